@@ -1,0 +1,455 @@
+Interface
+=========
+
+This is what the readout periphery shows at its ports and in its
+configuration registers. The testbenches and the reference model are
+written from it. Times are in cycles of ``clk`` (12.475 ns) unless a
+ring cycle (``ring_clk``, 100 ns) is named.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``clk``
+     - Main clock, 80.16 MHz. Every port but the ring's is timed to its rising edge.
+   * - ``ring_clk``
+     - Configuration ring clock, 10 MHz, asynchronous to ``clk``.
+   * - ``rst_n``
+     - Reset of the ``clk`` domain, active low, asserted asynchronously.
+   * - ``ring_rst_n``
+     - Reset of the ``ring_clk`` domain, active low, asserted asynchronously.
+
+The bunch clock of the accelerator (40.08 MHz) is not a port. A bunch
+crossing lasts two ``clk`` cycles, and its phase is set by
+``trg_bunch_reset`` (see `Trigger port`_).
+
+Each reset is released through a two-stage synchronizer in its own
+domain. The logic leaves reset at the second rising edge of its clock
+after the reset input rises, and each port accepts a transfer from the
+next edge onward (the first cycle after the reset ends). While a domain
+is in reset none of its ports accepts a transfer: ``clu_ready``,
+``evt_valid``, ``clu_valid``, ``mtx_strobe`` and ``ring_out`` are low,
+and ``trg_valid``, ``trg_bunch_reset``, ``ring_load`` and ``ring_in``
+are ignored.
+
+Each reset must be held low for at least 500 ns: five ring cycles or
+41 ``clk`` cycles. That covers both synchronizers and the
+request and acknowledge pair that carries status from ``clk`` to
+``ring_clk``, whose far side runs on the 100 ns clock. Shorter pulses
+are not supported.
+
+Reset of ``clk`` alone
+   Every frame, slot, queued trigger, partly sent event and status
+   counter is cleared. An event on the link is cut off where it stands;
+   the receiver must treat a reset as the end of the link's stream. The
+   bunch counter is unsynchronized until the next ``trg_bunch_reset``,
+   and no frame opens before it. The configuration held in the ring is
+   kept, and is loaded into the ``clk`` domain again as soon as the
+   reset ends.
+
+Reset of ``ring_clk`` alone
+   The ring's shift registers, its held configuration and its status
+   copies return to their reset values. The ``clk`` domain keeps its
+   configuration while the ring is in reset, and loads the held
+   (reset) values once the ring reset ends, as after a ``ring_load``.
+   Frames and events in progress continue.
+
+After either reset ends, the ``clk`` domain loads the held
+configuration once, whatever the state of the load toggle, and opens no
+frame until that load is done.
+
+Matrix port
+-----------
+
+Double-column d (0 to 127) holds pixel columns 2d and 2d+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``mtx_region_flag``
+     - 2048
+     - in
+     - bits 16d to 16d+15: region r of double-column d holds a hit
+   * - ``mtx_window_data``
+     - 2048
+     - in
+     - bits 16d to 16d+15: the window that double-column d selected
+   * - ``mtx_window_sel``
+     - 768
+     - out
+     - bits 6d to 6d+5: window index for double-column d
+   * - ``mtx_strobe``
+     - 1
+     - out
+     - the matrix latches hits while it is high
+
+Window w (0 to 63) covers rows 8w to 8w+7 of both columns, and region r
+(0 to 15) covers windows 4r to 4r+3. Bit b of a window is the pixel at
+row 8w + b/2 and column 2d + b%2. Counting pixels of a double-column in
+readout order (row ascending, left column first), pixel p = 16w + b is
+at row p/2 and column 2d + p%2.
+
+``mtx_strobe`` rises in the first cycle of a bunch crossing and stays
+high for L crossings (2L cycles). The matrix latches its hits as the
+strobe falls. The region flags are valid from the fourth rising edge
+after the edge that drives the strobe low, and stay valid until the
+strobe rises again.
+
+The window select is registered in the periphery. A select driven at
+edge t is registered by the matrix at edge t+1, and the window appears
+on ``mtx_window_data`` in time for edge t+2, where the periphery
+captures it. The select of a double-column that has nothing to fetch
+holds its last value.
+
+Only windows in flagged regions are read. A hit in a region whose flag
+is clear is not seen, and neither is any hit of a double-column whose
+enable bit is clear (see `Configuration ring`_).
+
+Clusters
+--------
+
+Within one double-column, the pixels seen in a frame are turned into
+clusters in readout order. The seed is the first pixel not yet covered
+that has a hit. The cluster covers the seed and the 15 pixels that
+follow it in readout order, which may lie in the next window. Pixels
+past row 511 do not exist and read as empty. Each cluster is one word.
+
+.. list-table:: Cluster word at the top level
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - column of the seed, 2d + p%2 (0 to 255)
+   * - 23:15
+     - row of the seed, p/2 (0 to 511)
+   * - 14:0
+     - bitmap: bit i is the pixel i+1 places after the seed
+
+A window can start at most one cluster, since a cluster covers 16
+pixels. A frame in which every pixel has a hit gives exactly one word
+for each window, with a bitmap of all ones.
+
+Words of one double-column leave in readout order. The order between
+double-columns, and between partitions, is free.
+
+Partition port
+--------------
+
+The partition ``column_readout`` serves double-columns 32j to 32j+31 as
+its local double-columns 0 to 31. Its matrix ports are the top's bits
+for those double-columns, with the same names (``mtx_region_flag[511:0]``,
+``mtx_window_data[511:0]``, ``mtx_window_sel[191:0]``). It has no
+strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``frm_start``
+     - 1
+     - in
+     - one-cycle pulse: register the region flags and start the frame's readout
+   * - ``frm_done``
+     - 1
+     - out
+     - high while no frame is in progress
+   * - ``clu_valid``
+     - 1
+     - out
+     - a cluster word is offered
+   * - ``clu_ready``
+     - 1
+     - in
+     - the word is taken at an edge where both are high
+   * - ``clu_data``
+     - 30
+     - out
+     - local column [29:24] (2i + p%2 for local double-column i), row [23:15], bitmap [14:0]
+
+``frm_done`` is low in reset and high once reset ends. The edge that
+samples ``frm_start`` drives it low, and it rises at the edge where the
+frame's last word is taken, or, for a frame without words, once every
+double-column has found nothing to read. ``frm_start`` is only pulsed
+while ``frm_done`` is high. ``clu_valid`` and ``clu_data`` hold until
+the word is taken. At most one word leaves in a cycle.
+
+Throughput. With ``clu_ready`` high and every pixel hit, a partition
+sends at least 990 words in every 1000 cycles from its frame's first
+word to its last (``PREFETCH_DEPTH`` of 2 or more). With a depth of 1,
+a double-column that holds every word left drains at one word every
+two cycles.
+
+At the top, each partition's port is always ready outside reset. The
+top prepends the partition index j to the local column, so that the
+column is 64j + local column.
+
+Trigger port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``trg_valid``
+     - 1
+     - a trigger for the crossing named by ``trg_stamp``
+   * - ``trg_stamp``
+     - 12
+     - bunch count of the triggered crossing
+   * - ``trg_bunch_reset``
+     - 1
+     - the crossing that starts in this cycle is crossing 0
+
+All three are one-cycle pulses in the first cycle of a crossing, and
+are sampled in every cycle. The cycle in which ``trg_bunch_reset`` is
+high is the first cycle of crossing 0; from then on a crossing starts
+every second cycle, and the bunch count rises by one at each crossing
+and wraps at 4096. A bunch reset that comes while the count is already
+in phase only clears it. At most one trigger arrives in a crossing.
+
+After ``rst_n`` the bunch count is unsynchronized until the first
+``trg_bunch_reset``. No frame opens before it, so triggers before it
+get empty, flagged events.
+
+A free-running crossing counter (16 bits), which ``trg_bunch_reset``
+does not clear, measures the age of frames.
+
+Frames and slots
+----------------
+
+The buffer holds four slots, each of up to 1024 words. A frame opens
+(the strobe rises at the start of the next crossing) when all of these
+hold:
+
+- the bunch count is synchronized and the configuration has been loaded
+  since the last reset;
+- the previous frame is complete: every partition has raised
+  ``frm_done`` after its ``frm_start``, and the last word has been
+  written;
+- a slot is free;
+- at least ``strobe_spacing`` crossings have passed since the last
+  strobe rose.
+
+The frame takes the free slot of lowest index, which becomes FILLING.
+The slot records its first stamp (the bunch count of the crossing in
+which the strobe rises) and its opening time on the free-running
+counter. In every crossing in which the strobe is high, the slot's last
+stamp is set to that crossing's bunch count, so a slot always covers
+exactly the crossings that its strobe has covered so far. L is sampled
+when the strobe rises. The partitions get ``frm_start`` at the fourth
+edge after the strobe falls.
+
+Words of a frame are numbered k = 0, 1, 2 and so on in order of arrival:
+by cycle, and within a cycle by partition index. Word k is stored in
+bank k mod 8 at address slot x 128 + k/8. A frame has at most 1024
+words; later words are dropped and the frame is marked overflowed. The
+slot becomes WAITING once the frame is complete.
+
+A slot is expired once its age (free-running count now minus its
+opening time) exceeds L + ``trigger_latency`` crossings. A slot is
+released (FREE) when it is expired, no queued trigger names it, and no
+read of it is in flight. It is never released earlier.
+
+Trigger matching
+----------------
+
+A trigger is matched in the cycle in which it arrives, against every
+slot that is FILLING or WAITING and not expired. It matches a slot when
+(stamp - first) mod 4096 <= (last - first) mod 4096. Frames cover
+disjoint crossings and a slot expires before its stamps can come round
+again, so at most one slot matches; should two match, the lower index
+wins.
+
+The trigger queue holds 16 triggers, each with its stamp and its
+matched slot or none. Each slot counts the queued triggers that name it.
+A trigger that meets a full queue is dropped and counted, and the next
+trigger that enters the queue has the ``lost`` flag set in its event.
+
+Each queued trigger produces exactly one event, in trigger order. A
+trigger that named no slot gets an empty event with the ``no_frame``
+flag. A trigger whose slot is still FILLING waits at the head of the
+queue until the frame is complete. Two triggers that name one slot give
+two events with the same words.
+
+Event link
+----------
+
+``evt_valid``, ``evt_data[15:0]`` out and ``evt_ready`` in form a
+valid/ready link: a half-word moves at each rising edge at which both
+are high. Once ``evt_valid`` is high, it and ``evt_data`` hold until
+the half-word is taken.
+
+.. list-table:: Event format
+   :header-rows: 1
+
+   * - Half-word
+     - Bits
+     - Content
+   * - header 0
+     - 15:12 = 4'b1000, 11:0
+     - trigger stamp
+   * - header 1
+     - 15:12, 11:0
+     - flags, first stamp of the frame (0 for no frame)
+   * - header 2
+     - 15:11 = 0, 10:0
+     - word count n, 0 to 1024
+   * - words
+     - 15:0
+     - each word as two half-words, high half first, words in order k
+   * - trailer
+     - 15:12 = 4'b1100, 11:0
+     - event number since ``rst_n``, modulo 4096
+
+.. list-table:: Event flags
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 12
+     - ``no_frame``
+     - the trigger matched no slot; n is 0
+   * - 13
+     - ``overflow``
+     - the frame had more than 1024 words; n is 1024
+   * - 14
+     - ``lost``
+     - a trigger was dropped at a full queue since the previous queued trigger
+   * - 15
+     - reserved
+     - 0
+
+The largest event is 2052 half-words. With ``evt_ready`` high, the link
+carries at least 990 half-words in every 1000 cycles of the largest
+event, from its first header to its trailer.
+
+Configuration ring
+------------------
+
+The ring is one shift register of 212 bits, RING[211:0], that runs from
+``ring_in`` on the west edge to ``ring_out`` on the east edge. At each
+rising edge of ``ring_clk`` with ``ring_load`` low, every bit moves one
+place towards ``ring_out`` (RING[i] takes RING[i+1], RING[211] takes
+``ring_in``), and ``ring_out`` shows RING[0]. The bit sent first
+therefore lands in RING[0] after 212 shifts.
+
+At an edge with ``ring_load`` high, the ring does not shift. Each
+configuration field is copied from the ring to its held register, and
+each status field of the ring is loaded with a copy of its counter. The
+configuration fields of the ring keep their values, so that they read
+back as written.
+
+.. list-table:: Ring segments
+   :header-rows: 1
+
+   * - Bits
+     - Segment
+   * - 211:180
+     - ``u_column0`` (double-columns 0 to 31)
+   * - 179:148
+     - ``u_column1`` (32 to 63)
+   * - 147:64
+     - top segment
+   * - 63:32
+     - ``u_column2`` (64 to 95)
+   * - 31:0
+     - ``u_column3`` (96 to 127)
+
+In a partition's segment, bit i enables local double-column i. The
+reset value is all ones. The mask is sampled at ``frm_start``.
+
+.. list-table:: Top segment (bit 0 is RING[64])
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Kind
+     - Reset
+     - Meaning
+   * - 7:0
+     - ``frame_length``
+     - config
+     - 8
+     - L, strobe length in crossings; 0 counts as 1
+   * - 23:8
+     - ``strobe_spacing``
+     - config
+     - 0
+     - least crossings from one strobe rise to the next
+   * - 34:24
+     - ``trigger_latency``
+     - config
+     - 400
+     - crossings after a frame's last one during which it can be matched
+   * - 50:35
+     - ``trigger_drop_count``
+     - status
+     - 0
+     - triggers dropped at a full queue, saturating
+   * - 66:51
+     - ``overflow_count``
+     - status
+     - 0
+     - frames that had more than 1024 words, saturating
+   * - 82:67
+     - ``event_count``
+     - status
+     - 0
+     - events sent, wrapping
+   * - 83
+     - ``synchronized``
+     - status
+     - 0
+     - a bunch reset has been seen since ``rst_n``
+
+Writing a status bit has no effect; the next ``ring_load`` overwrites
+it. A status field reads a value that its counter held at most 1 us
+before the load edge. The counters are cleared by ``rst_n``.
+
+A held configuration field reaches the ``clk`` domain within 1 us of
+its load edge. ``frame_length`` and ``strobe_spacing`` take effect at
+the next strobe rise, the masks at the next ``frm_start``, and
+``trigger_latency`` at once.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width (top / partition)
+     - Meaning
+   * - ``scan_en``
+     - 1 / 1
+     - shift the scan chains
+   * - ``test_mode``
+     - 1 / 1
+     - bypass the reset synchronizers and open the clock gates
+   * - ``scan_in``
+     - 25 / 5
+     - chain inputs
+   * - ``scan_out``
+     - 25 / 5
+     - chain outputs
+
+Both are 0 in functional use. At the partition, chains 0 to 3 are on
+``clk`` and chain 4 on ``ring_clk``. At the top, bits 5j to 5j+4 are
+the chains of ``u_columnj`` and bits 20 to 24 the top's own, chain 24
+on ``ring_clk``. The RTL ties ``scan_out`` low; chains are stitched in
+the layout.
