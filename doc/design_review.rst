@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work
+began, by working concrete cases through it. Each row gives the failing
+case, its severity, the fix now in the plan and the specification, and
+the test or run that covers it. A row whose cover is still to be run
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The prefetch loop takes three cycles if a captured window waits a
+       cycle before the multiplexer takes it: one dense double-column at
+       depth 2 delivers 667 words per 1000 cycles, and one in three at
+       depth 1.
+     - serious
+     - A captured window of the double-column that holds the grant
+       enters the multiplexer at its capture edge, and the grant is known
+       a cycle ahead, so the select reloads at that edge.
+     - partition bench, dense double-column run; tests/run_depth1.sh at
+       depth 1
+   * - 2
+     - A cluster across a window boundary is split when the token moves
+       on while the next window is still in flight, or the encoder
+       cannot tell an in-flight window from a dropped empty one.
+     - serious
+     - The token stays while the window after the head is in flight;
+       each window carries whether the next one follows; a cluster waits
+       only for an in-flight next window.
+     - partition bench, window-boundary run (next window in flight,
+       empty, unflagged)
+   * - 3
+     - A two half-word header cannot hold two stamps, the flags and a
+       count of 0 to 1024, so an overflowed frame loses its count and
+       the receiver its framing.
+     - serious
+     - Three half-word header; the largest event is 2052 half-words.
+     - top bench, overflow and empty events parsed by count; link figure
+   * - 4
+     - A frame that straddles a bunch reset holds stamps 3562, 3563, 0
+       and 1, but a window from the first stamp misses the last two, and
+       release by processed stamps frees live frames after a wrap.
+     - serious
+     - Each slot keeps its first and last stamp and matches modulo 4096;
+       ages come from a free-running counter; release is by age only.
+     - top bench, bunch-reset straddle and stamp-order run; slot model
+   * - 5
+     - A slot ages out while a trigger that matched it waits behind a
+       long event, and that trigger gets an empty event.
+     - serious
+     - Triggers are matched on arrival; each slot counts the queued
+       triggers naming it and is released only with none queued, its
+       age past the limit and no read in flight.
+     - top bench, long-event and back-pressure runs; slot model
+   * - 6
+     - The outcome of a trigger that meets a full queue is undefined.
+     - serious
+     - Queue of 16; a trigger meeting a full queue is dropped and
+       counted, and the next queued trigger's event is flagged.
+     - top bench, queue-full run with the status read over the ring
+   * - 7
+     - After a reset of ``clk`` alone the local bunch count is out of
+       step with the pad logic's stamps until the next bunch reset, so
+       frames are delivered for wrong triggers without a flag.
+     - serious
+     - No frame opens after ``rst_n`` until the first bunch reset;
+       earlier triggers get empty, flagged events.
+     - top bench, ``rst_n`` alone in mid-traffic
+   * - 8
+     - About 200 east-west wires cross the centre against too few free
+       met5 and channel tracks.
+     - serious
+     - 40 um write channel, 712 um outline, track budget in the plan,
+       met5 straps limited to what IR needs.
+     - first top global route (overflow and congestion map); track
+       budget in the plan
+   * - 9
+     - The centre gap of the first floorplan holds about 3,500 cells,
+       against some 10,500 for the central units.
+     - serious
+     - Banks packed to the sides; a 555 um centre gap; top cells counted
+       by unit at the first synthesis.
+     - first synthesis count by unit (runs/); centre utilization by
+       scripts/check_floorplan
+   * - 10
+     - A 50 ns ring budget at a 50 ns shift clock leaves negative slack
+       for ``ring_out``.
+     - serious
+     - In ``shift`` every port's budget is 20% of the shift clock.
+     - ``signoff run --early`` and full timing in ``shift``
+   * - 11
+     - The outline's bands add to 691.54 um, not 690, and the banks have
+       pins on three sides, not two.
+     - minor
+     - 712 um outline; pin groups by side in the plan.
+     - scripts/check_floorplan (macro orientation and pin sides)
+   * - 12
+     - The drain figure depends on the hit pattern.
+     - minor
+     - The figure's frame has every pixel hit, so each window starts
+       exactly one word.
+     - partition bench workload run
+   * - 13
+     - A slot held past its trigger window by long events still matches
+       a new trigger once the stamps come round again, and gives it the
+       previous turn's hits without a flag.
+     - serious
+     - A slot is marked expired once its age passes L plus the trigger
+       latency; expired slots take no new trigger but stay for those
+       queued.
+     - top bench, stamp-repeat run; slot model
+   * - 14
+     - The bunch-crossing enable has no defined phase and the trigger
+       pulse width is unstated, so triggers are missed or doubled
+       depending on the cycle of reset release.
+     - serious
+     - Trigger inputs are one-cycle pulses in the first cycle of a
+       crossing, sampled every cycle; the bunch reset sets the phase.
+     - top bench, two release phases of ``rst_n``
+   * - 15
+     - After a reset of one domain alone the configuration depends on
+       whether the number of loads was odd or even.
+     - serious
+     - Either reset's end makes the ``clk`` domain load the held data
+       once; no frame opens before that load.
+     - partition and top benches, odd and even loads before each reset
+   * - 16
+     - A slot's last stamp is unknown while the strobe is high and one
+       too large after it falls.
+     - serious
+     - The last stamp is written in every crossing while the strobe is
+       high.
+     - top bench, trigger inside a frame whose strobe is high and one
+       past its last crossing
+   * - 17
+     - The top's IR budget leaves out the partitions' current, which
+       has the longest path to the north row.
+     - serious
+     - The top's analysis loads each partition's met4 pins with the
+       power of its own sign-off run.
+     - top sign-off ir check (to be run)

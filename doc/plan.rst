@@ -1,0 +1,330 @@
+Readout periphery plan
+======================
+
+The periphery reads the hits of a 256 x 512 pixel matrix one frame at a
+time, turns them into 32-bit cluster words, keeps each frame in eight
+SRAM banks until its trigger decision, and sends the frames that a
+trigger selects as events over a 16-bit link. It is built in sky130hd
+(``sky130_fd_sc_hd``) at 80.16 MHz and sits between the pixel matrix to
+the north and the serializer and pads to the south.
+
+The design has two levels. The partition ``column_readout`` serves 32
+double-columns. It is hardened once and placed four times at the top as
+``u_column0`` to ``u_column3``, west to east. The top ``periphery``
+holds the four partitions, the eight banks, the write crossbar, the
+frame control, the event builder and the top's segment of the
+configuration ring. The ports, registers and behaviour are specified in
+doc/interface.rst.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 12.475 ns
+     - 50 ns
+     - everything but the configuration ring
+   * - ``ring_clk``
+     - 100 ns
+     - 50 ns
+     - configuration ring, asynchronous to ``clk``
+
+There is no divided clock. The bunch-crossing rate (40.08 MHz) is an
+enable that is true in the first of every two ``clk`` cycles, with its
+phase set by ``trg_bunch_reset``.
+
+Each domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer in that domain. Both levels synchronize
+both resets themselves, so the raw resets are the only ones that cross
+the partition boundary.
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are
+1: every flip-flop is a scan flip-flop, the clock gates are open and the
+reset synchronizers are bypassed. Chains never mix the two domains.
+
+Configuration crosses from ``ring_clk`` to ``clk`` as held data,
+qualified by a synchronized load toggle and by one load after either
+reset ends. Status crosses from ``clk`` to ``ring_clk`` by a request and
+acknowledge pair. Clock gates (``sky130_fd_sc_hd__sdlclkp``),
+synchronizers, reset synchronizers and the SRAMs are instantiated
+behind the wrappers ``clock_gate``, ``sync_cell``, ``reset_sync`` and
+``bank_ram``.
+
+Data flow
+---------
+
+Each double-column has a fetch unit that registers its 16 region flags
+at ``frm_start``, skips empty regions with a priority encoder and
+prefetches up to ``PREFETCH_DEPTH`` windows. A token chain grants one
+double-column a cycle. The window multiplexer brings the granted head
+window to the cluster encoder, which emits one word a cycle through a
+skid-buffered valid/ready port. The prefetch loop is closed at the
+capture edge: a window captured for the double-column that holds the
+grant enters the multiplexer at once, so its buffer entry and the
+select register turn over in the same cycle. A double-column therefore
+delivers min(1, D/2) windows a cycle for a depth D.
+
+At the top each partition's port feeds a lane register. The frame
+control numbers the words of a frame in order of arrival and spreads
+them over the eight banks, word k to bank k mod 8 at address
+slot x 128 + k/8, so the up to four words of one cycle always go to
+four different banks. The event builder matches triggers against the
+slots, reads word k back from the same place, and formats events on the
+link at one half-word a cycle.
+
+Latency
+-------
+
+.. list-table:: Write path, cluster port to SRAM (at most 4 cycles)
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - lane register takes the transfer
+     - under the partition's south edge
+   * - 1
+     - allocation (bank, address), data held in the lane
+     - centre
+   * - 2
+     - ``bank_write`` register
+     - write channel, beside the bank's write pins
+   * - 3
+     - SRAM input register (write at the falling edge)
+     - bank
+
+.. list-table:: Read path, request to event builder (5 cycles for every bank)
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - request register in ``event_builder``
+     - centre
+   * - 1
+     - address repeater in ``read_return``
+     - halfway to the outer banks
+   * - 2
+     - SRAM address capture, and the bank's select flag in ``bank_read``
+     - bank
+   * - 3
+     - ``bank_read`` data register
+     - read channel, beside the bank's read pins
+   * - 4
+     - return repeater in ``read_return`` (OR of its four banks)
+     - halfway back
+   * - 5
+     - event builder data register
+     - centre
+
+Every bank's read passes the same registers, so the latency does not
+depend on distance. The farthest bank lies about 2.9 mm from the event
+builder, so each repeater stage spans about 1.5 mm. The banks return
+read data after the falling edge, which leaves the data register at the
+macro about half a cycle for the access and the local wire.
+
+Floorplan
+---------
+
+The width is set by the matrix: 128 double-columns at 50 um make
+6400 um. The partitions are 1580 um wide, placed at x = 1600j + 10 in
+R0, which leaves 10 um at each die edge and 20 um channels between
+partitions.
+
+The north edge carries 38 matrix signals per double-column (16 flags,
+16 window bits and 6 select bits): 4864 pins over 6.4 mm, 1.32 um a pin,
+or 2.9 met2 tracks at the 0.46 um pitch. Each partition's 1216 pins lie
+on met2 along its north edge, in column order, at the same offsets in
+every instance, and the top's north pins lie directly above them.
+Within a double-column the order is select, flags, window data, each
+with its bits ascending from west to east. ``mtx_strobe`` leaves from
+the centre channel.
+
+.. list-table:: Outline, north to south
+   :header-rows: 1
+
+   * - Band
+     - Height
+   * - margin
+     - 5 um
+   * - partition row
+     - 225 um
+   * - write channel
+     - 40 um
+   * - bank row
+     - 416.54 um
+   * - read channel
+     - 25 um
+   * - die
+     - 711.54 um, rounded to 712 um
+
+The die is 6400 x 712 um, a strip of 9:1. The partition height follows
+from 50% utilization: about 14,000 cells at an average of 12.5 um2 each
+make 175,000 um2 of cells, which at 50% needs 350,000 um2, or 222 um
+over 1580 um. The outline is derived again at RTL freeze from the
+synthesized cell area.
+
+.. list-table:: Bank row, west to east (x in um)
+   :header-rows: 1
+
+   * - Item
+     - Width
+   * - edge gap
+     - 30
+   * - banks 0 and 1, 50 um apart
+     - 1416.2
+   * - outer gap
+     - 60
+   * - banks 2 and 3, 50 um apart
+     - 1416.2
+   * - centre gap (x = 2922.4 to 3477.6)
+     - 555.2
+   * - banks 4 and 5
+     - 1416.2
+   * - outer gap
+     - 60
+   * - banks 6 and 7
+     - 1416.2
+   * - edge gap
+     - 30
+
+Bank 2j is placed in MX, so that its write data faces north and its
+read data south, and bank 2j+1 in R180, its mirror. The address and
+control of port 0 then face the outer gap, and port 1's address the
+pair gap. ``bank_write`` sits in the write channel and the outer gap,
+``bank_read`` in the read channel and the pair gap. The frame control,
+event builder and top configuration sit in the centre gap and the read
+channel below it, next to the south-centre pins. Each lane sits under
+its partition's south edge.
+
+The centre gap holds 555 x 417 um, about 231,000 um2. At 45%
+utilization that takes about 104,000 um2 of cells, or some 8,300 cells
+at the average size. All the top's standing area (centre gap, write and
+read channels, pair and outer gaps) comes to about 800,000 um2, which
+holds about 29,000 cells at 45%. The cells of each unit are counted at
+the first synthesis (runs/) and the placed utilization of the centre
+region is measured by scripts/check_floorplan.
+
+Track budget
+------------
+
+Over the partitions and the banks only met5 is free for the top's
+signals. In the channels met3 runs east-west. The east-west wires that
+cross the cut at the west edge of the centre gap are counted below; the
+east edge is the mirror.
+
+.. list-table:: Wires across the cut at x = 2922 um
+   :header-rows: 1
+
+   * - Group
+     - Wires
+   * - lane data of lanes 0 and 1 to banks 4 to 7
+     - 64
+   * - lane data of lanes 2 and 3 to banks 0 to 3
+     - 64
+   * - lane valid of lanes 0 and 1
+     - 2
+   * - allocation to banks 0 to 3 (4 lanes x 13)
+     - 52
+   * - read request to the west half (valid, bank, address)
+     - 13
+   * - read return from the west half
+     - 32
+   * - total
+     - 227
+
+.. list-table:: Tracks across the same cut
+   :header-rows: 1
+
+   * - Layer and band
+     - Tracks
+   * - met3, write channel (40 um at 0.68 um)
+     - 58
+   * - met3, read channel (25 um)
+     - 36
+   * - met5, over the bank row (417 um at 3.4 um), less straps
+     - about 110
+   * - met5, over the partition row (225 um), less straps
+     - about 60
+   * - total
+     - about 264
+
+The cut is used to about 86%, so met5 power straps are limited to the
+pairs that the IR budget needs and are placed on the met5 track grid.
+The first global route of the top checks this budget.
+
+Power
+-----
+
+The partition has met1 rails and met4 straps, with its supply pins on
+met4. The top adds met4 straps in its gaps and channels and met5 straps
+across the whole die, which drop onto the partitions' met4 straps and
+the SRAMs' met4 rings. The supply enters on the south edge from the
+pads, and the IR analysis feeds it there.
+
+.. list-table:: Static IR drop budget
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 1.8 V
+   * - partition, from its met4 pins
+     - 1.0%
+     - 18 mV
+   * - top, from the south edge to every cell, SRAM and partition pin
+     - 2.0%
+     - 36 mV
+   * - total
+     - 3.0%
+     - 54 mV
+
+The two shares add because the partition's own drop starts at its
+supply pins, where the top's ends. The top's analysis counts each SRAM
+at 6 mW and each partition at the power measured in its own sign-off
+run under the sustained workload, drawn at its met4 supply pins, so the
+current that reaches the north row through the bank row's met4 gaps is
+included. The met5 strap pitch is chosen from that run.
+
+Clock structure
+---------------
+
+``clk`` enters at the south centre and is distributed as an H-tree:
+the centre (x = 3200), then x = 1600 and 4800, then x = 800, 2400, 4000
+and 5600, where each partition's clock pin and its bank pair lie. Each
+partition builds its own tree below its pin, and the top's tree is
+balanced to the partitions' insertion delay. ``ring_clk`` has its own
+balanced tree at each level.
+
+Timing budgets
+--------------
+
+Setup is closed at ss_100C_1v60 and hold at ss_100C_1v60 and
+ff_n40C_1v95, with 5% on-chip variation, 0.4 ns setup and 50 ps hold
+uncertainty. The SRAMs have a typical view only and are derated by 10%.
+The partition's port budgets are derived from its four placed contexts
+in constraints/README.rst.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin after the floorplan, and
+the chains are stitched by location after the first global placement.
+The partition has four ``clk`` chains and one ``ring_clk`` chain; the top
+has its own four ``clk`` chains and one ``ring_clk`` chain beside the
+partitions' twenty, 25 in all. Shift runs at 20 MHz.
+
+Size
+----
+
+The plan puts about 14,000 cells in each partition and 14,000 in the
+top's own logic, with ``PREFETCH_DEPTH`` chosen at the first synthesis,
+within 2 to 4, to come nearest. At depth 1 a dense double-column drains
+at one word every two cycles, below the rate the specification needs.
