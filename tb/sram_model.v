@@ -69,19 +69,17 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
-  // Reads sample the array 1 time unit after the falling edge, so a read
-  // and a write of one address in one cycle return the new word. The
-  // output holds between reads.
+  // Reads take the array as it was before this falling edge, so a read
+  // and a write of one address in one cycle return the old word. The
+  // outputs hold between reads.
   always @(negedge clk0) begin
     if (select0 && write0_n) begin
-      #1;
       read0 <= memory[address0];
     end
   end
 
   always @(negedge clk1) begin
     if (select1) begin
-      #1;
       read1 <= memory[address1];
     end
   end
