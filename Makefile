@@ -1,0 +1,107 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+.DEFAULT_GOAL := ci
+
+BUILD := build
+SIGNOFF := signoff -j 4
+LEVELS := column_readout periphery
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: ci signoff signoff-column_readout signoff-periphery synth model bench early eqcheck floorplan-check clean FORCE
+FORCE:
+
+# content stamps
+# A stamp is rewritten only when the sha256 of its files changes, so a stage is
+# redone after a change of its inputs' content, never after a new date alone.
+define stamp_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# sources, as each level's design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json 2>/dev/null)
+FILES_column_readout := $(call design_files,column_readout)
+FILES_periphery := $(call design_files,periphery)
+BLACKBOXES_column_readout :=
+BLACKBOXES_periphery := column_readout
+
+# run-time copy of the SRAM view without its 0.04 ns pin slew limit, which no
+# cell meets; the constraints set the limit there instead
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB := $(BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+
+$(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@.new
+	! grep -q 'max_transition *: *0.04' $@.new
+	mv $@.new $@
+
+# synthesis
+SYNTH_INPUTS = designs/$(1).json $(FILES_$(1)) constraints/$(1)_func.sdc constraints/common.sdc tools/synth.tcl $(SRAM_LIB)
+$(foreach level,$(LEVELS),$(eval $(call stamp_rule,$(BUILD)/$(level)/1_synth.sha256,$(call SYNTH_INPUTS,$(level)))))
+
+$(BUILD)/%/1_synth.done: $(BUILD)/%/1_synth.sha256
+	@test -n "$(FILES_$*)" || { echo "designs/$*.json lists no files"; exit 1; }
+	rm -rf $(BUILD)/$*/synth
+	$(call synthesize,$*,constraints/$*_func.sdc,$(BUILD)/$*/synth,$(SRAM_LIB),$(BLACKBOXES_$*),$(FILES_$*)) > $(BUILD)/$*/synth.log 2>&1 || { tail -n 20 $(BUILD)/$*/synth.log; exit 1; }
+	grep -E '^Note: \[FLOW-040\]' $(BUILD)/$*/synth.log
+	cat $(BUILD)/$*/synth/synth_units.txt
+	cmp -s $(BUILD)/$*/synth/1_synth.v $(BUILD)/$*/1_synth.v || cp $(BUILD)/$*/synth/1_synth.v $(BUILD)/$*/1_synth.v
+	touch $@
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.done ;
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
+
+# models of the slot protocol, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# bench, design and mutants of each level
+bench: $(foreach level,$(LEVELS),bench-$(level))
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/$*
+
+# constraints held to the limits before routing: the placed partition, and the
+# top's synthesized netlist, since CI does not place the top
+EARLY_column_readout := $(BUILD)/column_readout/4_place.def
+EARLY_periphery := $(BUILD)/periphery/1_synth.v
+early: $(foreach level,$(LEVELS),early-$(level))
+early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/signoff_early/$*
+early-column_readout: $(EARLY_column_readout)
+early-periphery: $(EARLY_periphery)
+
+# the partition's placed netlist against its RTL, scan held off
+EQCHECK_INPUTS := $(BUILD)/column_readout/4_place.odb $(BUILD)/column_readout/1_synth.v $(FILES_column_readout) tools/eqcheck/job.yaml tools/eqcheck/prove.sh tools/eqcheck/netlist.tcl
+$(eval $(call stamp_rule,$(BUILD)/column_readout/eqcheck.sha256,$(EQCHECK_INPUTS)))
+
+$(BUILD)/column_readout/eqcheck.done: $(BUILD)/column_readout/eqcheck.sha256
+	$(call prove,column_readout,$(BUILD)/column_readout/4_place.odb,$(BUILD)/column_readout/synth/synth_stages,$(BUILD)/column_readout/eqcheck,$(FILES_column_readout))
+	touch $@
+
+eqcheck: $(BUILD)/column_readout/eqcheck.done
+
+# floorplan and scan targets on the placed partition
+floorplan-check: $(BUILD)/column_readout/4_place.def scripts/check_floorplan.tcl
+	LEVEL=column_readout DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+# CI: benches, synthesis of both levels, the partition through global placement
+ci: bench synth early eqcheck floorplan-check
+
+# every level to GDS and through sign-off, the partition first, then the own scripts
+signoff: signoff-column_readout signoff-periphery
+signoff-column_readout: $(BUILD)/column_readout/7_final.gds
+	$(SIGNOFF) run signoff/column_readout.toml
+signoff-periphery: signoff-column_readout $(BUILD)/periphery/7_final.gds
+	$(SIGNOFF) run signoff/periphery.toml
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/kit $(BUILD)/signoff $(BUILD)/signoff_bench $(BUILD)/signoff_early

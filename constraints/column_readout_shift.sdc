@@ -1,0 +1,29 @@
+# clocks
+create_clock -name clk -period 50.0 [get_ports clk]
+create_clock -name ring_clk -period 50.0 [get_ports ring_clk]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# shift mode: every flop shifts, clock gates are open and the reset synchronizers are bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# ports on clk
+set inputs [get_ports {mtx_region_flag[*] mtx_window_data[*] clu_ready frm_start scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set outputs [get_ports {mtx_window_sel[*] clu_valid clu_data[*] frm_done scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$main -max 10.0 $inputs
+set_input_delay {*}$main -min 0.0 $inputs
+set_output_delay {*}$main -max 10.0 $outputs
+set_output_delay {*}$main -min 0.0 $outputs
+
+# ports on ring_clk, chain 4 among them
+set inputs [get_ports {ring_in ring_load scan_in[4]}]
+set outputs [get_ports {ring_out scan_out[4]}]
+set_input_delay {*}$ring -max 10.0 $inputs
+set_input_delay {*}$ring -min 0.0 $inputs
+set_output_delay {*}$ring -max 10.0 $outputs
+set_output_delay {*}$ring -min 0.0 $outputs

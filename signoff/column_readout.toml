@@ -1,0 +1,94 @@
+include = "signoff/column_readout.limits.toml"
+design = "designs/column_readout.json"
+
+[files]
+synth = "build/column_readout/1_synth.v"
+def = "build/column_readout/7_final.def"
+gds = "build/column_readout/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/column_readout_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/column_readout_shift.sdc"]
+
+# port budgets from the four placed contexts, derived in constraints/README.rst
+[[timing.port]]
+name = ["mtx_region_flag", "mtx_window_data"]
+modes = ["func"]
+input_ns = [0.0, 6.1]
+
+[[timing.port]]
+name = "mtx_window_sel"
+modes = ["func"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "clu_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "frm_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ring_in", "ring_load", "ring_out"]
+modes = ["func"]
+input_ns = [0.0, 50.0]
+output_ns = [0.0, 50.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0
+
+# ring_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_column_config.u_crossing.toggle"]
+reason = "the load toggle of the held enable mask"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.release_q"]
+reason = "the ring domain's reset state, which starts one load after a ring reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_column_config.held"]
+reason = "held enable mask, loaded in clk only after the synchronized toggle has moved"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw resets from the top, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are bypassed and the tester holds both resets"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and the chains stitched in the layout"

@@ -1,0 +1,79 @@
+include = "signoff/periphery.limits.toml"
+design = "designs/periphery.json"
+
+[files]
+synth = "build/periphery/1_synth.v"
+def = "build/periphery/7_final.def"
+gds = "build/periphery/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/periphery_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/periphery_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/sram_model.v"]
+
+[[macro]]
+name = "column_readout"
+lef = "build/column_readout/column_readout.lef"
+gds = "build/column_readout/7_final.gds"
+lib = { slow = "build/column_readout/column_readout_ss.lib", typical = "build/column_readout/column_readout_tt.lib", fast = "build/column_readout/column_readout_ff.lib" }
+
+[[timing.macro_pin]]
+name = ["g_bank[*].u_ram.u_sram/addr0*", "g_bank[*].u_ram.u_sram/wmask0*", "g_bank[*].u_ram.u_sram/addr1*"]
+reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets; they are held to the constraints' max transition"
+
+# ring_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_config.u_config_crossing.toggle"]
+reason = "the load toggle of the held configuration"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.release_q"]
+reason = "the ring domain's reset state, which starts one load after a ring reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_config.held"]
+reason = "held configuration, loaded in clk only after the synchronized toggle has moved"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_config.u_status_crossing.acknowledge", "u_top_config.u_status_crossing.ring_running"]
+reason = "the acknowledge of the status copy and the ring domain's running state"
+
+# clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_config.u_status_crossing.request", "u_top_config.u_status_crossing.clk_running"]
+reason = "the status request and the clk domain's running state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_config.u_status_crossing.held"]
+reason = "status held still from its request to its acknowledge, copied only after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are bypassed and the tester holds both resets"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and the chains stitched in the layout"
