@@ -1,0 +1,57 @@
+set macro_lefs {}
+set macro_libs {ss {} ff {}}
+
+# floorplan
+set die_width 1580.0
+set core_utilization 0.50
+set repair_allowance 0.10
+set core_margins {5.44 5.44 4.6 4.6}
+set min_routing_layer met1
+set max_routing_layer met4
+set macro_halo {0 0}
+set soft_blockages {}
+set bank_gaps {}
+set tap_distance 14
+set row_min_width 0
+
+# matrix pins
+set double_columns 32
+set double_column_pitch 50.0
+set matrix_pin_layer met2
+set matrix_pin_pitch 0.46
+set matrix_group_centre 15.0
+set matrix_buses {{mtx_window_sel 6} {mtx_region_flag 16} {mtx_window_data 16}}
+
+# other pins
+set south_pin_layer met2
+set south_pin_pitch 1.84
+set south_pins {
+  {scan_in 4 0} scan_en test_mode ring_load ring_rst_n rst_n frm_start frm_done
+  clk ring_clk
+  clu_valid clu_ready {clu_data 29 0} {scan_out 4 0}
+}
+set side_pin_layer met3
+set west_pins {ring_in}
+set east_pins {ring_out}
+
+# power
+set rail_width 0.48
+set straps {met4 1.6 49.68 24.84}
+set strap_connections {{met1 met4}}
+set channel_straps {}
+set pin_layers {met4}
+set macro_grids {}
+set south_supply_pins {}
+
+# placement
+set dcol_pattern {^g_dcol\\?\[([0-9]+)\\?\]\.}
+set dcol_region_width 49.375
+set dcol_region_type INCLUSIVE
+set place_density 0.60
+
+# scan
+set scan_chains {0 clk 1 clk 2 clk 3 clk 4 ring_clk}
+set scan_band 20.0
+
+# abstract
+set abstract_source 4_place

@@ -1,0 +1,79 @@
+# layout stages of both levels, run by the place and route tool (PNR, tools/tools.mk)
+FLOW_LEVELS := column_readout periphery
+FLOW_SRAM_LIB := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+FLOW_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_PARTITION_VIEWS := build/column_readout/column_readout.lef build/column_readout/column_readout_ss.lib build/column_readout/column_readout_ff.lib
+FLOW_KIT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+FLOW_LEFS_column_readout := $(FLOW_KIT_LEFS)
+FLOW_LEFS_periphery := $(FLOW_KIT_LEFS) $(FLOW_SRAM_LEF) build/column_readout/column_readout.lef
+FLOW_CONSTRAINTS = constraints/$(1)_func.sdc constraints/common.sdc
+
+# A stage's scripts and settings are held by content stamps, so that a new date
+# alone redoes nothing; the databases before it are held by date.
+define flow_stamp
+build/$(1)/$(2).sha256: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call flow_run,LEVEL,SCRIPT,LOG,SETTINGS): one session of the tool
+flow_run = LEVEL=$(1) $(4) $(PNR) -exit -log build/$(1)/$(3).log $(2) > build/$(1)/$(3).out 2>&1 \
+	|| { tail -n 30 build/$(1)/$(3).out; exit 1; }
+
+define flow_level
+$(call flow_stamp,$(1),2_floorplan,flow/floorplan.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl)
+$(call flow_stamp,$(1),3_pdn,flow/pdn.tcl flow/setup.tcl flow/$(1).tcl)
+$(call flow_stamp,$(1),4_place,flow/place.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
+
+build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/2_floorplan.sha256
+	$$(call flow_run,$(1),flow/floorplan.tcl,2_floorplan)
+	grep -E '^(outline|regions|scan):' build/$(1)/2_floorplan.log
+
+build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb build/$(1)/3_pdn.sha256
+	$$(call flow_run,$(1),flow/pdn.tcl,3_pdn)
+
+build/$(1)/4_place.odb build/$(1)/4_place.def &: build/$(1)/3_pdn.odb build/$(1)/4_place.sha256
+	$$(call flow_run,$(1),flow/place.tcl,4_place)
+	grep -E '^(scan:|worst slack|tns)' build/$(1)/4_place.log
+
+floorplan-$(1): build/$(1)/2_floorplan.odb
+pdn-$(1): build/$(1)/3_pdn.odb
+place-$(1): build/$(1)/4_place.def
+check-floorplan-$(1): build/$(1)/4_place.def scripts/check_floorplan.tcl
+	LEVEL=$(1) $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^floorplan'
+
+doc/images/$(1)_place.png: build/$(1)/4_place.def scripts/layout_image.tcl
+	@mkdir -p $$(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ LEFS="$(FLOW_LEFS_$(1))" openroad -no_init -exit scripts/layout_image.tcl > build/$(1)/image.out 2>&1 \
+		|| { tail -n 20 build/$(1)/image.out; exit 1; }
+
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# the top reads the partition's views and the SRAM's run-time view
+build/periphery/2_floorplan.odb: $(FLOW_PARTITION_VIEWS) $(FLOW_SRAM_LIB)
+
+# the partition's abstract and timing views, one corner a session
+$(eval $(call flow_stamp,column_readout,abstract,flow/abstract.tcl flow/setup.tcl flow/column_readout.tcl $(call FLOW_CONSTRAINTS,column_readout)))
+build/column_readout/column_readout.lef build/column_readout/column_readout_ss.lib &: build/column_readout/4_place.odb build/column_readout/abstract.sha256
+	$(call flow_run,column_readout,flow/abstract.tcl,abstract_ss,CORNER=ss)
+build/column_readout/column_readout_ff.lib: build/column_readout/4_place.odb build/column_readout/abstract.sha256
+	$(call flow_run,column_readout,flow/abstract.tcl,abstract_ff,CORNER=ff)
+abstract: $(FLOW_PARTITION_VIEWS)
+
+# the floorplan check must fail on each spoiled copy of the placed partition
+FLOOR_CASES := $(wildcard tests/cases/floorplan/*.tcl)
+check-floorplan-cases: build/column_readout/4_place.def scripts/check_floorplan.tcl $(FLOOR_CASES)
+	@for case in $(FLOOR_CASES); do \
+		name=$$(basename $$case .tcl); \
+		LEVEL=column_readout CASE=$$case $(PNR) -exit scripts/check_floorplan.tcl > build/column_readout/case_$$name.out 2>&1 && \
+			{ echo "floorplan case $$name: the check passed a spoiled layout"; exit 1; }; \
+		grep -E "^floorplan $$name +FAIL" build/column_readout/case_$$name.out || \
+			{ echo "floorplan case $$name: no failure of $$name"; tail -n 20 build/column_readout/case_$$name.out; exit 1; }; \
+	done
+
+images: doc/images/column_readout_place.png
+
+.PHONY: abstract check-floorplan-cases images

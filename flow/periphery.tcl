@@ -1,0 +1,69 @@
+set partition_build build/column_readout
+if {[info exists ::env(PARTITION_BUILD)]} {
+  set partition_build $::env(PARTITION_BUILD)
+}
+set sram_liberty $sram_dir/lib/${sram}_TT_1p8V_25C.lib
+if {[file exists build/kit/${sram}_TT_1p8V_25C.lib]} {
+  set sram_liberty build/kit/${sram}_TT_1p8V_25C.lib
+}
+set macro_lefs [list $sram_dir/lef/$sram.lef $partition_build/column_readout.lef]
+set macro_libs [dict create \
+  ss [list $sram_liberty $partition_build/column_readout_ss.lib] \
+  ff [list $sram_liberty $partition_build/column_readout_ff.lib]]
+
+# floorplan
+set die_width 6400.0
+set core_utilization 0.45
+set repair_allowance 0.10
+set core_margins {2.72 2.72 2.76 2.76}
+set north_margin 5.0
+set min_routing_layer met1
+set max_routing_layer met5
+set partition_pitch 1600.0
+set partition_offset 10.0
+set bank_y 25.0
+set write_channel 40.0
+set bank_gaps {30.0 50.0 60.0 50.0 555.2 50.0 60.0 50.0}
+set macro_halo {5.0 5.0}
+set tap_distance 14
+set row_min_width 14
+set soft_blockages {}
+set centre_region {2922.4 0.0 3477.6 441.54}
+set bank_pin_sides {
+  {din0\[[0-9]+\]|wmask0\[[0-9]\]|addr0\[[01]\]|addr1\[[78]\]} north
+  {addr0\[[2-8]\]|csb0|web0|clk0} outer
+  {addr1\[[2-6]\]|csb1} pair
+  {dout1\[[0-9]+\]|addr1\[[01]\]|clk1} south
+}
+
+# pins
+set matrix_pin_layer met2
+set centre_pins {mtx_strobe}
+set south_pin_layer met2
+set south_pin_pitch 1.84
+set south_pins {
+  {scan_in 24 0} scan_en test_mode
+  trg_bunch_reset trg_valid {trg_stamp 11 0}
+  ring_rst_n rst_n clk ring_clk
+  evt_ready evt_valid {evt_data 15 0}
+  {scan_out 24 0}
+}
+set side_pin_layer met3
+set west_pins {ring_in ring_load}
+set east_pins {ring_out}
+
+# power
+set rail_width 0.48
+set straps {met4 3.0 27.6 6.9 met5 1.6 68.0 17.0}
+set strap_connections {{met1 met4} {met4 met5}}
+set channel_straps {met4 6.0 2.0 1600.0 1590.24}
+set pin_layers {}
+set macro_grids [list banks $sram {met4 met5} partitions column_readout {met4 met5}]
+set south_supply_pins {VDD met4 VSS met4}
+
+# placement
+set place_density 0.50
+set scan_band 40.0
+
+# scan
+set scan_chains {20 clk 21 clk 22 clk 23 clk 24 ring_clk}

@@ -1,0 +1,37 @@
+source flow/setup.tcl
+source flow/scan.tcl
+read_db $build/3_pdn.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set block [ord::get_db_block]
+
+# first placement, for the scan order
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_placement -density $place_density -skip_io
+set chains [stitch_scan_chains $block $scan_chains $scan_band]
+foreach {index clock length} $chains {
+  puts "scan: chain $index on $clock, $length registers"
+}
+
+# placement with the chains
+global_placement -density $place_density -timing_driven -incremental
+repair_tie_fanout -separation 5 $tie_cell/LO
+repair_tie_fanout -separation 5 $tie_cell/HI
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -corner ss -group_path_count 5 -format end
+report_checks -path_delay max -corner ss -fields {slew cap fanout}
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/4_place.odb
+write_def $build/4_place.def

@@ -1,0 +1,44 @@
+set level $::env(LEVEL)
+set build build/$level
+if {[info exists ::env(BUILD)]} {
+  set build $::env(BUILD)
+}
+set sdc_file constraints/${level}_func.sdc
+if {[info exists ::env(SDC)]} {
+  set sdc_file $::env(SDC)
+}
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set track_grid {met2 {0.23 0.46} met3 {0.34 0.68} met4 {0.46 0.92} met5 {1.70 3.40}}
+set pin_sizes {met2 {0.14 0.5} met3 {0.8 0.3} met4 {0.3 0.8}}
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+source flow/$level.tcl
+set_thread_count 4
+
+# libraries
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+set corner_libs [dict create \
+  ss $cell_lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  ff $cell_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
+set corners [dict keys $corner_libs]
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner [dict get $corner_libs $corner]
+  foreach lib [dict get $macro_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
