@@ -9,7 +9,7 @@ set core_margins {5.44 5.44 4.6 4.6}
 set min_routing_layer met1
 set max_routing_layer met4
 set macro_halo {0 0}
-set soft_blockages {}
+set region_type INCLUSIVE
 set bank_gaps {}
 set tap_distance 14
 set row_min_width 0
@@ -36,9 +36,8 @@ set east_pins {ring_out}
 
 # power
 set rail_width 0.48
-set straps {met4 1.6 49.68 24.84}
+set straps {met4 1.6 0 49.68 24.84}
 set strap_connections {{met1 met4}}
-set channel_straps {}
 set pin_layers {met4}
 set macro_grids {}
 set south_supply_pins {}
@@ -46,7 +45,6 @@ set south_supply_pins {}
 # placement
 set dcol_pattern {^g_dcol\\?\[([0-9]+)\\?\]\.}
 set dcol_region_width 49.375
-set dcol_region_type INCLUSIVE
 set place_density 0.60
 
 # scan

@@ -99,9 +99,6 @@ foreach inst [$block getInsts] {
       [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
   }
 }
-foreach box $soft_blockages {
-  create_blockage -region $box -soft
-}
 
 # pins
 proc bus_bits {entries} {
@@ -186,30 +183,116 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
 # scan twins
 puts "scan: [swap_scan_flops $block scan_en] registers replaced by their scan twins"
 
-# double-column regions over the shared units' band
-if {[info exists dcol_pattern]} {
-  set column_area 0.0
-  set members {}
+# regions
+proc make_region {name boxes insts} {
+  global block dbu region_type
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $region_type
+  foreach box $boxes {
+    lassign $box left bottom right top
+    odb::dbBox_create $region [expr {int($left * $dbu)}] [expr {int($bottom * $dbu)}] [expr {int($right * $dbu)}] [expr {int($top * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
+
+proc members {pattern} {
+  global block
+  set found {}
   foreach inst [$block getInsts] {
-    if {[regexp $dcol_pattern [$inst getName] -> column]} {
-      dict lappend members $column $inst
+    if {[regexp $pattern [$inst getName] -> index]} {
+      dict lappend found $index $inst
+    }
+  }
+  return $found
+}
+
+# double-columns under their own pins, over the shared units' band
+if {[info exists dcol_pattern]} {
+  set columns [members $dcol_pattern]
+  set column_area 0.0
+  dict for {column insts} $columns {
+    foreach inst $insts {
       set column_area [expr {$column_area + [master_area [$inst getMaster]]}]
     }
   }
   set shared_rows [expr {round((1.0 - $column_area / $scan_area) * $core_height / $row_height)}]
-  set bottom [expr {int(($core_y + $shared_rows * $row_height) * $dbu)}]
-  set top [expr {int(($core_y + $core_height) * $dbu)}]
+  set bottom [expr {$core_y + $shared_rows * $row_height}]
+  set top [expr {$core_y + $core_height}]
   puts [format "regions: double-columns %.0f um2 of %.0f, shared band %d rows" $column_area $scan_area $shared_rows]
-  dict for {column insts} $members {
-    set left [expr {max(int($column * $dcol_region_width * $dbu), int($core_x * $dbu))}]
-    set right [expr {min(int(($column + 1) * $dcol_region_width * $dbu), int(($core_x + $core_width) * $dbu))}]
-    set region [odb::dbRegion_create $block "dcol_$column"]
-    $region setRegionType $dcol_region_type
-    odb::dbBox_create $region $left $bottom $right $top
-    set group [odb::dbGroup_create $region "dcol_$column"]
-    foreach inst $insts {
-      $group addInst $inst
+  dict for {column insts} $columns {
+    set left [expr {max($column * $dcol_region_width, $core_x)}]
+    set right [expr {min(($column + 1) * $dcol_region_width, $core_x + $core_width)}]
+    make_region dcol_$column [list [list $left $bottom $right $top]] $insts
+  }
+}
+
+# top units beside the pins they drive
+if {[llength $banks] > 0} {
+  lassign $macro_halo halo_x halo_y
+  set bank_top [expr {$bank_y + $bank_height}]
+  set read_top [expr {$bank_y - $halo_y}]
+  set write_bottom [expr {$bank_top + $halo_y}]
+  set write_top [expr {$partition_y - $halo_y}]
+  set write_middle [expr {($write_bottom + $write_top) / 2}]
+  set bank_middle [expr {$bank_y + $bank_height / 2}]
+  set edges {}
+  foreach item $banks {
+    set box [[lindex $item 1] getBBox]
+    lappend edges [microns [$box xMin]] [microns [$box xMax]]
+  }
+  set edges [concat $core_x $edges [expr {$core_x + $core_width}]]
+
+  # each bank's write unit over it and in its half of the outer gap, its read unit
+  # under it and in its half of the pair gap; the lower outer gap of each half
+  # between its pairs holds that half's repeaters
+  set writes [members $unit_patterns(write)]
+  set reads [members $unit_patterns(read)]
+  foreach item $banks {
+    set index [lindex $item 0]
+    lassign [lrange $edges [expr {2 * $index}] [expr {2 * $index + 3}]] west_limit left right east_limit
+    set west_gap [list [expr {max($west_limit + $halo_x, ($west_limit + $left) / 2, $left - $outer_strip)}] [expr {$left - $halo_x}]]
+    set east_gap [list [expr {$right + $halo_x}] [expr {min($east_limit - $halo_x, ($right + $east_limit) / 2, $right + $outer_strip)}]]
+    if {$index % 2 == 0} {
+      lassign [list $west_gap $east_gap] outer pair
+    } else {
+      lassign [list $east_gap $west_gap] outer pair
     }
+    make_region bank_write_$index [list \
+      [list $left $write_bottom $right $write_middle] \
+      [list [lindex $outer 0] $bank_middle [lindex $outer 1] $bank_top]] [dict get $writes $index]
+    make_region bank_read_$index [list \
+      [list $left $core_y $right $read_top] \
+      [list [lindex $pair 0] $bank_y [lindex $pair 1] $bank_top]] [dict get $reads $index]
+  }
+  dict for {half insts} [members $unit_patterns(half)] {
+    set left [expr {[lindex $edges [expr {4 + 8 * $half}]] + $halo_x}]
+    set right [expr {[lindex $edges [expr {5 + 8 * $half}]] - $halo_x}]
+    make_region read_return_$half [list [list $left $core_y $right $bank_middle]] $insts
+  }
+
+  # lanes under each partition's cluster port, the central units in the centre gap
+  dict for {index insts} [members $unit_patterns(lane)] {
+    set middle [expr {[microns [[[lindex $partitions $index 1] getBBox] xMin]] + [microns [$partition_master getWidth]] / 2}]
+    make_region lane_$index [list [list [expr {$middle - $lane_width / 2}] $write_middle [expr {$middle + $lane_width / 2}] $write_top]] $insts
+  }
+  set centre_left [expr {[lindex $edges 8] + $outer_strip}]
+  set centre_right [expr {[lindex $edges 9] - $outer_strip}]
+  set central {}
+  dict for {name insts} [members $unit_patterns(centre)] {
+    lappend central {*}$insts
+  }
+  make_region centre [list [list $centre_left $core_y $centre_right $write_top]] $central
+
+  # soft blockages at the mouths of the pair and outer gaps keep room for their wires
+  foreach {left right} [lrange $edges 2 end-2] {
+    if {$right - $left > 2 * $outer_strip} {
+      continue
+    }
+    create_blockage -region [list $left [expr {$bank_top - $mouth_depth}] $right $bank_top] -soft
+    create_blockage -region [list $left $bank_y $right [expr {$bank_y + $mouth_depth}]] -soft
   }
 }
 

@@ -27,7 +27,17 @@ set bank_gaps {30.0 50.0 60.0 50.0 555.2 50.0 60.0 50.0}
 set macro_halo {5.0 5.0}
 set tap_distance 14
 set row_min_width 14
-set soft_blockages {}
+set region_type INCLUSIVE
+set outer_strip 30.0
+set lane_width 300.0
+set mouth_depth 10.0
+array set unit_patterns {
+  lane {^g_lane\\?\[([0-9])\\?\]\.u_lane\.}
+  write {^g_bank\\?\[([0-9])\\?\]\.u_write\.}
+  read {^g_bank\\?\[([0-9])\\?\]\.u_read\.}
+  half {^g_half\\?\[([0-9])\\?\]\.u_return\.}
+  centre {^(u_frame_control|u_event_builder|u_top_config|u_reset_sync|u_ring_reset_sync)\.}
+}
 set centre_region {2922.4 0.0 3477.6 441.54}
 set bank_pin_sides {
   {din0\[[0-9]+\]|wmask0\[[0-9]\]|addr0\[[01]\]|addr1\[[78]\]} north
@@ -37,6 +47,9 @@ set bank_pin_sides {
 }
 
 # pins
+set double_columns 32
+set double_column_pitch 50.0
+set matrix_buses {{mtx_window_sel 6} {mtx_region_flag 16} {mtx_window_data 16}}
 set matrix_pin_layer met2
 set centre_pins {mtx_strobe}
 set south_pin_layer met2
@@ -54,9 +67,14 @@ set east_pins {ring_out}
 
 # power
 set rail_width 0.48
-set straps {met4 3.0 27.6 6.9 met5 1.6 68.0 17.0}
+# Pairs of met4 straps at 27.6 um stand in every gap and channel, one pair in each
+# channel between partitions, and a pair at each die edge beside the outer partitions.
+set straps {
+  met4 3.0 1.6 27.6 20.88
+  met4 3.2 1.0 6390.0 0.14
+  met5 1.6 0 68.0 17.0
+}
 set strap_connections {{met1 met4} {met4 met5}}
-set channel_straps {met4 6.0 2.0 1600.0 1590.24}
 set pin_layers {}
 set macro_grids [list banks $sram {met4 met5} partitions column_readout {met4 met5}]
 set south_supply_pins {VDD met4 VSS met4}

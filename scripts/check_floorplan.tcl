@@ -141,6 +141,28 @@ proc loads_through_buffers {net} {
   return $found
 }
 
+proc port_behind_buffers {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set input ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [repeater_output [$iterm getInst]] ne ""} {
+        set inst [$iterm getInst]
+        set input [$inst findITerm A]
+      }
+    }
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc ports_through_buffers {net} {
   set ports [lmap bterm [$net getBTerms] {$bterm getName}]
   foreach iterm [$net getITerms] {
@@ -341,7 +363,10 @@ check matrix_order {
       }
     }
   }
-  result matrix_order [expr {$misplaced == 0 && $offset_spread <= 0.47}] \
+  # snapping to met2 tracks moves a group by up to a track, and a partition's origin
+  # on the top's grid by up to another
+  set tolerance [expr {$partition_master eq "" ? 0.47 : 0.93}]
+  result matrix_order [expr {$misplaced == 0 && $offset_spread <= $tolerance}] \
     [format "%d matrix pins out of column order, offsets within each double-column differ by up to %.2f um" $misplaced $offset_spread]
   if {$partition_master ne ""} {
     set apart 0
@@ -529,7 +554,12 @@ check scan_chains {
         continue
       }
       incr partition_links
-      set ports [expr {[$iterm getNet] eq "NULL" ? {} : [lmap bterm [[$iterm getNet] getBTerms] {$bterm getName}]}]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        incr partition_faults
+        continue
+      }
+      set ports [expr {$direction eq "in" ? [port_behind_buffers $net] : [ports_through_buffers $net]}]
       if {[llength [lsearch -all -inline $ports "scan_$direction\\\[*"]] != 1} {
         incr partition_faults
       }
