@@ -1,0 +1,89 @@
+module cluster_port (
+  input             clk,
+  input             rst_n,
+  input             test_enable,
+  input             word_valid,
+  input      [29:0] word,
+  output reg        word_ready,
+  output reg        clu_valid,
+  output reg [29:0] clu_data,
+  input             clu_ready,
+  input             frm_start,
+  output reg        frame_load,
+  input      [31:0] fetch_idle,
+  input             pipeline_busy,
+  output reg        frm_done
+);
+
+  // output register and skid buffer
+  reg skid_valid;
+  reg [29:0] skid_data;
+
+  wire accept = word_valid & word_ready;
+  wire output_free = ~clu_valid | clu_ready;
+  wire load_output = output_free & (skid_valid | accept);
+  wire load_skid = ~output_free & accept;
+  wire skid_valid_next = ~output_free & (skid_valid | accept);
+
+  wire output_clock;
+  wire skid_clock;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load_output),
+    .test_enable (test_enable),
+    .gated_clk   (output_clock)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (load_skid),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always @(posedge output_clock)
+    clu_data <= skid_valid ? skid_data : word;
+
+  always @(posedge skid_clock)
+    skid_data <= word;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clu_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      word_ready <= 1'b0;
+    end else begin
+      clu_valid <= ~output_free | skid_valid | accept;
+      skid_valid <= skid_valid_next;
+      word_ready <= ~skid_valid_next;
+    end
+  end
+
+  // frame start and completion
+  reg busy;
+  reg all_idle;
+
+  // frm_start comes from the far side of the die and is registered before it fans out to the
+  // double-columns. They take the flags one edge later, while the flags are still valid.
+  // all_idle lags the double-columns by one cycle, less than any window takes to reach the port.
+
+  wire port_drains = ~skid_valid & output_free;
+  wire frame_complete = busy & ~frame_load & all_idle & ~pipeline_busy & port_drains;
+  wire busy_next = frm_start | (busy & ~frame_complete);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_load <= 1'b0;
+      all_idle <= 1'b0;
+      busy <= 1'b0;
+      frm_done <= 1'b0;
+    end else begin
+      frame_load <= frm_start;
+      all_idle <= ~frame_load & (&fetch_idle);
+      busy <= busy_next;
+      frm_done <= ~busy_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,48 @@
+module column_config (
+  input         clk,
+  input         rst_n,
+  input         ring_clk,
+  input         ring_rst_n,
+  input         ring_in,
+  input         ring_load,
+  output        ring_out,
+  output [31:0] cfg_enable,
+  output        cfg_loaded
+);
+
+  // ring segment, bit 0 next to ring_out
+  reg [31:0] segment;
+  reg [31:0] held;
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      segment <= 32'hffff_ffff;
+    else if (!ring_load)
+      segment <= {ring_in, segment[31:1]};
+  end
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n)
+      held <= 32'hffff_ffff;
+    else if (ring_load)
+      held <= segment;
+  end
+
+  // ring_out is low while the ring is in reset, although the segment resets to ones
+  assign ring_out = segment[0] & ring_rst_n;
+
+  config_crossing #(
+    .WIDTH       (32),
+    .RESET_VALUE (32'hffff_ffff)
+  ) u_crossing (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .load       (ring_load),
+    .held       (held),
+    .data       (cfg_enable),
+    .loaded     (cfg_loaded)
+  );
+
+endmodule

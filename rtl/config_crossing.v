@@ -1,0 +1,78 @@
+module config_crossing #(
+  parameter WIDTH = 32,
+  parameter [WIDTH-1:0] RESET_VALUE = {WIDTH{1'b0}}
+) (
+  input                  clk,
+  input                  rst_n,
+  input                  ring_clk,
+  input                  ring_rst_n,
+  input                  load,
+  input      [WIDTH-1:0] held,
+  output reg [WIDTH-1:0] data,
+  output                 loaded
+);
+
+  // ring side: one toggle per load, and one after reset
+  reg toggle;
+  reg first_load;
+
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      toggle <= 1'b0;
+      first_load <= 1'b1;
+    end else begin
+      toggle <= toggle ^ (load | first_load);
+      first_load <= 1'b0;
+    end
+  end
+
+  // clk side synchronizers
+  wire toggle_synced;
+  wire ring_running;
+
+  sync_cell u_toggle_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (toggle),
+    .q     (toggle_synced)
+  );
+
+  sync_cell u_ring_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_rst_n),
+    .q     (ring_running)
+  );
+
+  // the toggle passes one flop more than the ring's reset state. A reset of the ring clears the
+  // toggle, and that change must not reach the load before the reset itself is seen here.
+  reg toggle_delayed;
+  reg toggle_seen;
+  reg pending;
+
+  wire toggle_changed = toggle_delayed ^ toggle_seen;
+  wire load_now = ring_running & (pending | toggle_changed);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_delayed <= 1'b0;
+      toggle_seen <= 1'b0;
+      pending <= 1'b1;
+    end else begin
+      toggle_delayed <= toggle_synced;
+      toggle_seen <= toggle_delayed;
+      pending <= ~ring_running | (pending & ~load_now);
+    end
+  end
+
+  // held data, stable since the toggle moved
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      data <= RESET_VALUE;
+    else if (load_now)
+      data <= held;
+  end
+
+  assign loaded = ~pending;
+
+endmodule

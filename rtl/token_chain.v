@@ -1,0 +1,50 @@
+module token_chain (
+  input             clk,
+  input             rst_n,
+  input      [31:0] request,
+  input      [31:0] hold,
+  input             allow,
+  output reg [31:0] grant,
+  output reg        grant_valid
+);
+
+  // or of every bit at and below each position, in five levels
+  function [31:0] prefix_or;
+    input [31:0] value;
+    integer span;
+    begin
+      prefix_or = value;
+      for (span = 1; span < 32; span = span * 2)
+        prefix_or = prefix_or | (prefix_or << span);
+    end
+  endfunction
+
+  // the token holder, one hot
+  reg [31:0] owner;
+
+  wire owner_holds = |(owner & hold);
+
+  // round robin: first request above the owner, else the first from position 0
+  wire [31:0] above_owner = prefix_or(owner) & ~owner;
+  wire [31:0] later = request & above_owner;
+  wire [31:0] later_first = later & ~(prefix_or(later) << 1);
+  wire [31:0] wrapped_first = request & ~(prefix_or(request) << 1);
+  wire [31:0] pick = (|later) ? later_first : wrapped_first;
+
+  wire [31:0] next_owner = (owner_holds | ~|request) ? owner : pick;
+  wire next_active = |(next_owner & (request | hold));
+  wire next_grant = allow & next_active;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner <= 32'h8000_0000;
+      grant <= 32'd0;
+      grant_valid <= 1'b0;
+    end else begin
+      owner <= next_owner;
+      grant <= next_grant ? next_owner : 32'd0;
+      grant_valid <= next_grant;
+    end
+  end
+
+endmodule
