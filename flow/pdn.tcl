@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # standard cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins $pin_layers
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
-foreach {layer width spacing pitch offset} $straps {
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -extend_to_boundary
+foreach {layer width spacing pitch offset count} $straps {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset -number_of_straps $count -extend_to_boundary
 }
 foreach pair $strap_connections {
   add_pdn_connect -grid core -layers $pair

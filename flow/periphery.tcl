@@ -15,7 +15,7 @@ set macro_libs [dict create \
 set die_width 6400.0
 set core_utilization 0.45
 set repair_allowance 0.10
-set core_margins {2.72 2.72 2.76 2.76}
+set core_margins {2.72 2.72 0.0 0.0}
 set north_margin 5.0
 set min_routing_layer met1
 set max_routing_layer met5
@@ -67,12 +67,17 @@ set east_pins {ring_out}
 
 # power
 set rail_width 0.48
-# Pairs of met4 straps at 27.6 um stand in every gap and channel, one pair in each
-# channel between partitions, and a pair at each die edge beside the outer partitions.
+# The met4 pairs at 27.6 um stay clear of the channels between partitions, which
+# get a wide pair each, and of the die edges beside the outer partitions, which get
+# a narrow pair each. Met5 lies on its tracks, three pairs over the partition row and
+# six over the bank row as the track budget allows, with one pair more in the write
+# channel for the met4 pieces there.
 set straps {
-  met4 3.0 1.6 27.6 20.88
-  met4 3.2 1.0 6390.0 0.14
-  met5 1.6 0 68.0 17.0
+  met4 3.0 1.6 27.6 10.3 0
+  met4 6.0 1.6 1599.88 1596.26 3
+  met4 2.6 0.8 6392.0 2.3 0
+  met5 1.6 0 68.0 15.98 0
+  met5 1.6 18.8 100.0 447.78 1
 }
 set strap_connections {{met1 met4} {met4 met5}}
 set pin_layers {}
