@@ -36,7 +36,7 @@ set east_pins {ring_out}
 
 # power
 set rail_width 0.48
-set straps {met4 1.6 0 49.68 24.84}
+set straps {met4 1.6 0 49.68 24.84 0}
 set strap_connections {{met1 met4}}
 set pin_layers {met4}
 set macro_grids {}
