@@ -10,7 +10,6 @@ SIGNOFF := signoff -j 4
 LEVELS := column_readout periphery
 
 include tools/tools.mk
--include flow/flow.mk
 
 .PHONY: ci signoff signoff-column_readout signoff-periphery synth model bench early eqcheck floorplan-check clean FORCE
 FORCE:
@@ -42,6 +41,9 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 	sed -E '/^\s*max_transition\s*:\s*0\.04\s*;/d' $< > $@.new
 	! grep -q 'max_transition *: *0.04' $@.new
 	mv $@.new $@
+
+# layout stages, which build on the stamps and kit copies above
+-include flow/flow.mk
 
 # synthesis
 SYNTH_INPUTS = designs/$(1).json $(FILES_$(1)) constraints/$(1)_func.sdc constraints/common.sdc tools/synth.tcl $(SRAM_LIB)
@@ -89,9 +91,8 @@ $(BUILD)/column_readout/eqcheck.done: $(BUILD)/column_readout/eqcheck.sha256
 
 eqcheck: $(BUILD)/column_readout/eqcheck.done
 
-# floorplan and scan targets on the placed partition
-floorplan-check: $(BUILD)/column_readout/4_place.def scripts/check_floorplan.tcl
-	LEVEL=column_readout DEF=$< openroad -no_init -exit scripts/check_floorplan.tcl
+# floorplan and scan targets on the placed partition, and the check's own spoiled cases
+floorplan-check: check-floorplan-column_readout check-floorplan-cases
 
 # CI: benches, synthesis of both levels, the partition through global placement
 ci: bench synth early eqcheck floorplan-check
