@@ -22,6 +22,12 @@ repair_tie_fanout -separation 5 $tie_cell/HI
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Legalization moves some of the new buffers far from their nets, so the
+# limits are repaired once more on legal places.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement
 
 # timing at the slow corner

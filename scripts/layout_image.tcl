@@ -4,7 +4,7 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-set width 2400
+set width 1600
 if {[info exists ::env(WIDTH)]} {
   set width $::env(WIDTH)
 }
