@@ -9,6 +9,7 @@ module cluster_port (
   output reg [29:0] clu_data,
   input             clu_ready,
   input             frm_start,
+  input             config_loaded,
   output reg        frame_load,
   input      [31:0] fetch_idle,
   input             pipeline_busy,
@@ -63,23 +64,32 @@ module cluster_port (
   // frame start and completion
   reg busy;
   reg all_idle;
+  reg configured;
+  reg start_waiting;
+
+  // after a reset of clk the mask is loaded from the ring again, and a frame asked for before
+  // then waits for it
+  wire start_asked = frm_start | start_waiting;
+
+  // all_idle lags the double-columns by one cycle, less than any window takes to reach the port
+  wire port_drains = ~skid_valid & output_free;
+  wire frame_complete = busy & ~frame_load & ~start_waiting & all_idle & ~pipeline_busy & port_drains;
+  wire busy_next = frm_start | (busy & ~frame_complete);
 
   // frm_start comes from the far side of the die and is registered before it fans out to the
   // double-columns. They take the flags one edge later, while the flags are still valid.
-  // all_idle lags the double-columns by one cycle, less than any window takes to reach the port.
-
-  wire port_drains = ~skid_valid & output_free;
-  wire frame_complete = busy & ~frame_load & all_idle & ~pipeline_busy & port_drains;
-  wire busy_next = frm_start | (busy & ~frame_complete);
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      configured <= 1'b0;
+      start_waiting <= 1'b0;
       frame_load <= 1'b0;
       all_idle <= 1'b0;
       busy <= 1'b0;
       frm_done <= 1'b0;
     end else begin
-      frame_load <= frm_start;
+      configured <= configured | config_loaded;
+      start_waiting <= start_asked & ~configured;
+      frame_load <= start_asked & configured;
       all_idle <= ~frame_load & (&fetch_idle);
       busy <= busy_next;
       frm_done <= ~busy_next;

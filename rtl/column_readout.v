@@ -48,8 +48,8 @@ module column_readout #(
 
   // enable mask from the ring
   wire [31:0] cfg_enable;
+  wire cfg_loaded;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   column_config u_column_config (
     .clk        (clk),
     .rst_n      (core_rst_n),
@@ -59,9 +59,8 @@ module column_readout #(
     .ring_load  (ring_load),
     .ring_out   (ring_out),
     .cfg_enable (cfg_enable),
-    .cfg_loaded ()
+    .cfg_loaded (cfg_loaded)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // double-columns
   wire frame_load;
@@ -174,6 +173,7 @@ module column_readout #(
     .clu_data      (clu_data),
     .clu_ready     (clu_ready),
     .frm_start     (frm_start),
+    .config_loaded (cfg_loaded),
     .frame_load    (frame_load),
     .fetch_idle    (fetch_idle),
     .pipeline_busy (stage_hits | encoder_busy),
