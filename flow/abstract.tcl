@@ -39,5 +39,6 @@ puts -nonewline $view_sdc [sdc_without_drivers $sdc_file]
 close $view_sdc
 read_sdc $build/abstract_$corner.sdc
 source $platform/setRC.tcl
+set_wire_rc -signal -layers $signal_wire_layers
 estimate_parasitics -placement
 write_timing_model -corner $corner -library_name ${level}_$corner $build/${level}_$corner.lib

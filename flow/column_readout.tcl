@@ -43,12 +43,14 @@ set macro_grids {}
 set south_supply_pins {}
 
 # placement
+set signal_wire_layers {met2 met3}
 set dcol_pattern {^g_dcol\\?\[([0-9]+)\\?\]\.}
 set dcol_region_width 49.375
 set place_density 0.60
 
 # scan
 set scan_chains {0 clk 1 clk 2 clk 3 clk 4 ring_clk}
+set setup_margin 0.0
 set scan_band 20.0
 
 # abstract

@@ -286,6 +286,14 @@ if {[llength $banks] > 0} {
   }
   make_region centre [list [list $centre_left $core_y $centre_right $write_top]] $central
 
+  # no rows stand in the partition row, so the placer must put nothing there
+  create_blockage -region [list 0 [expr {$partition_y - $halo_y}] $die_width $die_height]
+  foreach item $banks {
+    set box [[lindex $item 1] getBBox]
+    create_blockage -region [list [expr {[microns [$box xMin]] - $halo_x}] [expr {$bank_y - $halo_y}] \
+      [expr {[microns [$box xMax]] + $halo_x}] [expr {$bank_top + $halo_y}]]
+  }
+
   # soft blockages at the mouths of the pair and outer gaps keep room for their wires
   foreach {left right} [lrange $edges 2 end-2] {
     if {$right - $left > 2 * $outer_strip} {

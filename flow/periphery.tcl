@@ -85,7 +85,9 @@ set macro_grids [list banks $sram {met4 met5} partitions column_readout {met4 me
 set south_supply_pins {VDD met4 VSS met4}
 
 # placement
+set signal_wire_layers {met4 met5}
 set place_density 0.50
+set setup_margin 0.0
 set scan_band 40.0
 
 # scan

@@ -111,12 +111,13 @@ proc clock_port {iterm} {
 
 # output of a buffer or inverter that repair may put into a chain
 proc repeater_output {inst} {
-  set master [[$inst getMaster] getName]
-  if {[regexp {__(buf|clkbuf|dlygate)[a-z0-9]*_[0-9]+$} $master]} {
-    return [$inst findITerm X]
+  if {![regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
+    return ""
   }
-  if {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
-    return [$inst findITerm Y]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
   }
   return ""
 }
