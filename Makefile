@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 BUILD := build
-SIGNOFF := signoff -j 4
+SIGNOFF := signoff
 LEVELS := column_readout periphery
 
 include tools/tools.mk
@@ -69,7 +69,7 @@ model:
 # bench, design and mutants of each level
 bench: $(foreach level,$(LEVELS),bench-$(level))
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/$*
+	$(SIGNOFF) run -j 4 signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/$*
 
 # constraints held to the limits before routing: the placed partition, and the
 # top's synthesized netlist, since CI does not place the top
@@ -77,7 +77,7 @@ EARLY_column_readout := $(BUILD)/column_readout/4_place.def
 EARLY_periphery := $(BUILD)/periphery/1_synth.v
 early: $(foreach level,$(LEVELS),early-$(level))
 early-%:
-	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/signoff_early/$*
+	$(SIGNOFF) run -j 4 signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/signoff_early/$*
 early-column_readout: $(EARLY_column_readout)
 early-periphery: $(EARLY_periphery)
 
@@ -100,9 +100,9 @@ ci: bench synth early eqcheck floorplan-check
 # every level to GDS and through sign-off, the partition first, then the own scripts
 signoff: signoff-column_readout signoff-periphery
 signoff-column_readout: $(BUILD)/column_readout/7_final.gds
-	$(SIGNOFF) run signoff/column_readout.toml
+	$(SIGNOFF) run -j 4 signoff/column_readout.toml
 signoff-periphery: signoff-column_readout $(BUILD)/periphery/7_final.gds
-	$(SIGNOFF) run signoff/periphery.toml
+	$(SIGNOFF) run -j 4 signoff/periphery.toml
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/kit $(BUILD)/signoff $(BUILD)/signoff_bench $(BUILD)/signoff_early
