@@ -1,0 +1,211 @@
+  // hit patterns
+  typedef enum int {
+    PATTERN_EMPTY,
+    PATTERN_SPARSE,
+    PATTERN_CLUSTERS,
+    PATTERN_FULL_DCOLS,
+    PATTERN_FULL_MATRIX,
+    PATTERN_DCOL_HITS,
+    PATTERN_MIXED
+  } pattern_kind_t;
+
+  typedef struct {
+    pattern_kind_t kind;
+    int count;
+    int hits;
+    int dcol;
+  } pattern_t;
+
+  pattern_t pattern_queue[$];
+  pattern_t background = '{PATTERN_EMPTY, 0, 0, 0};
+
+  function automatic pattern_t pattern(input pattern_kind_t kind, input int count = 0, input int hits = 0, input int dcol = 0);
+    pattern_t made;
+    made.kind = kind;
+    made.count = count;
+    made.hits = hits;
+    made.dcol = dcol;
+    return made;
+  endfunction
+
+  // matrix state: the next frame's hits, the hits latched at the strobe's fall, and the registered selects
+  logic [15:0] map_next [DCOLS][WINDOWS];
+  logic [15:0] map_held [DCOLS][WINDOWS];
+  logic [15:0] flags_held [DCOLS];
+  logic [5:0] select_held [DCOLS];
+  bit window_garbage = 1'b0;
+  bit flags_garbage = 1'b1;
+  int flags_valid_from = 0;
+
+  // spreads full double-columns over the four partitions
+  function automatic int spread_dcol(input int index);
+    return (index % 4) * 32 + ((index / 4) * 5 + index / 128) % 32;
+  endfunction
+
+  task automatic clear_next_map();
+    for (int d = 0; d < DCOLS; d++) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        map_next[d][w] = '0;
+      end
+    end
+  endtask
+
+  task automatic set_pixel(input int d, input int p);
+    map_next[d][p / 16][p % 16] = 1'b1;
+  endtask
+
+  // draws the double-column before the pixel, whatever order a simulator gives to arguments
+  task automatic set_random_pixel(input int d = -1);
+    int pixel;
+    if (d < 0) begin
+      d = random_below(DCOLS);
+    end
+    pixel = random_below(1024);
+    set_pixel(d, pixel);
+  endtask
+
+  task automatic make_map(input pattern_t recipe);
+    int d;
+    int p;
+    clear_next_map();
+    if (recipe.kind == PATTERN_MIXED) begin
+      case (random_below(4))
+        0: recipe = pattern(PATTERN_EMPTY);
+        1: recipe = pattern(PATTERN_SPARSE, random_between(1, recipe.count));
+        2: recipe = pattern(PATTERN_CLUSTERS, random_between(1, recipe.count / 4 + 1));
+        default: recipe = pattern(PATTERN_SPARSE, recipe.count / 8 + 1);
+      endcase
+    end
+    case (recipe.kind)
+      PATTERN_SPARSE: begin
+        for (int i = 0; i < recipe.count; i++) begin
+          set_random_pixel();
+        end
+      end
+      PATTERN_CLUSTERS: begin
+        for (int i = 0; i < recipe.count; i++) begin
+          d = random_below(DCOLS);
+          p = random_below(1024);
+          for (int k = 0; k < 6; k++) begin
+            if (chance(60) && p + k * 3 < 1024) begin
+              set_pixel(d, p + k * 3);
+            end
+          end
+          set_pixel(d, p);
+        end
+      end
+      PATTERN_FULL_DCOLS: begin
+        for (int i = 0; i < recipe.count; i++) begin
+          d = spread_dcol(i);
+          for (int w = 0; w < WINDOWS; w++) begin
+            map_next[d][w] = 16'hffff;
+          end
+        end
+        for (int i = 0; i < recipe.hits; i++) begin
+          set_random_pixel();
+        end
+      end
+      PATTERN_FULL_MATRIX: begin
+        for (int i = 0; i < DCOLS; i++) begin
+          for (int w = 0; w < WINDOWS; w++) begin
+            map_next[i][w] = 16'hffff;
+          end
+        end
+      end
+      PATTERN_DCOL_HITS: begin
+        for (int i = 0; i < recipe.hits; i++) begin
+          set_random_pixel(recipe.dcol);
+        end
+        for (int i = 0; i < recipe.count; i++) begin
+          set_random_pixel();
+        end
+      end
+      default: begin
+      end
+    endcase
+  endtask
+
+  // a double-column whose enable may still change gets no hits, so that either mask gives the same words
+  task automatic clear_unsettled(input logic [127:0] one, input logic [127:0] other);
+    for (int d = 0; d < DCOLS; d++) begin
+      if (one[d] != other[d]) begin
+        for (int w = 0; w < WINDOWS; w++) begin
+          map_next[d][w] = '0;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit pixel_next(input int d, input int p);
+    if (p >= 1024) begin
+      return 1'b0;
+    end
+    return map_next[d][p / 16][p % 16];
+  endfunction
+
+  // cluster words of the next frame, double-column by double-column in readout order
+  int unsigned word_store[$];
+
+  task automatic make_words(input int frame, input logic [127:0] enable);
+    int p;
+    int total;
+    logic [14:0] bitmap;
+    logic [7:0] column;
+    logic [8:0] row;
+    total = 0;
+    frame_base[frame % MAX_FRAMES] = word_store.size();
+    for (int d = 0; d < DCOLS; d++) begin
+      frame_dcol_base[frame % MAX_FRAMES][d] = word_store.size();
+      p = 0;
+      if (enable[d]) begin
+        while (p < 1024) begin
+          if (p % 16 == 0 && map_next[d][p / 16] == 16'h0) begin
+            p += 16;
+          end else if (pixel_next(d, p)) begin
+            for (int i = 0; i < 15; i++) begin
+              bitmap[i] = pixel_next(d, p + i + 1);
+            end
+            column = 8'(2 * d + p % 2);
+            row = 9'(p / 2);
+            word_store.push_back({column, row, bitmap});
+            total++;
+            p += 16;
+          end else begin
+            p++;
+          end
+        end
+      end
+      frame_dcol_count[frame % MAX_FRAMES][d] = word_store.size() - frame_dcol_base[frame % MAX_FRAMES][d];
+    end
+    frame_total[frame % MAX_FRAMES] = total;
+  endtask
+
+  task automatic latch_map();
+    logic [15:0] flags;
+    for (int d = 0; d < DCOLS; d++) begin
+      flags = '0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        map_held[d][w] = map_next[d][w];
+        if (map_next[d][w] != 16'h0) begin
+          flags[w / 4] = 1'b1;
+        end
+      end
+      flags_held[d] = flags;
+    end
+  endtask
+
+  // window data answer the select registered at the previous edge; flags are inverted while not valid
+  task automatic drive_matrix();
+    bit flags_ok;
+    flags_ok = !flags_garbage && cycle >= flags_valid_from;
+    for (int d = 0; d < DCOLS; d++) begin
+      mtx_window_data[16 * d +: 16] = window_garbage ? 16'hffff : map_held[d][select_held[d]];
+      mtx_region_flag[16 * d +: 16] = flags_ok ? flags_held[d] : ~flags_held[d];
+    end
+  endtask
+
+  task automatic capture_selects();
+    for (int d = 0; d < DCOLS; d++) begin
+      select_held[d] = mtx_window_sel[6 * d +: 6];
+    end
+  endtask

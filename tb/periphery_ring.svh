@@ -1,0 +1,206 @@
+  // the ring as a model of its 212 bits; status bits are known only after a load in a quiet time
+  logic [RING_BITS-1:0] ring_model;
+  logic [RING_BITS-1:0] ring_known = '1;
+  bit ring_in_reset = 1'b1;
+  int ring_release_edges = 0;
+  int ring_edges = 0;
+  bit status_exact = 1'b0;
+  int ring_loads = 0;
+
+  typedef struct {
+    int drops;
+    int overflows;
+    int events;
+    bit synchronized;
+  } status_t;
+
+  function automatic logic [RING_BITS-1:0] ring_image(input config_t setting, input status_t status);
+    logic [RING_BITS-1:0] image;
+    for (int i = 0; i < 32; i++) begin
+      image[180 + i] = setting.enable[i];
+      image[148 + i] = setting.enable[32 + i];
+      image[32 + i] = setting.enable[64 + i];
+      image[i] = setting.enable[96 + i];
+    end
+    image[TOP_SEGMENT +: 8] = setting.length;
+    image[TOP_SEGMENT + 8 +: 16] = setting.spacing;
+    image[TOP_SEGMENT + 24 +: 11] = setting.latency;
+    image[TOP_SEGMENT + 35 +: 16] = 16'(status.drops > 65535 ? 65535 : status.drops);
+    image[TOP_SEGMENT + 51 +: 16] = 16'(status.overflows > 65535 ? 65535 : status.overflows);
+    image[TOP_SEGMENT + 67 +: 16] = 16'(status.events);
+    image[TOP_SEGMENT + 83] = status.synchronized;
+    return image;
+  endfunction
+
+  function automatic config_t ring_setting(input logic [RING_BITS-1:0] image);
+    config_t setting;
+    for (int i = 0; i < 32; i++) begin
+      setting.enable[i] = image[180 + i];
+      setting.enable[32 + i] = image[148 + i];
+      setting.enable[64 + i] = image[32 + i];
+      setting.enable[96 + i] = image[i];
+    end
+    setting.length = image[TOP_SEGMENT +: 8];
+    setting.spacing = image[TOP_SEGMENT + 8 +: 16];
+    setting.latency = image[TOP_SEGMENT + 24 +: 11];
+    return setting;
+  endfunction
+
+  function automatic status_t ring_status(input logic [RING_BITS-1:0] image);
+    status_t status;
+    status.drops = int'(image[TOP_SEGMENT + 35 +: 16]);
+    status.overflows = int'(image[TOP_SEGMENT + 51 +: 16]);
+    status.events = int'(image[TOP_SEGMENT + 67 +: 16]);
+    status.synchronized = image[TOP_SEGMENT + 83];
+    return status;
+  endfunction
+
+  function automatic status_t status_now();
+    status_t status;
+    status.drops = drops_since_reset;
+    status.overflows = overflows_since_reset;
+    status.events = events_since_reset % 65536;
+    status.synchronized = dut_synchronized;
+    return status;
+  endfunction
+
+  function automatic logic [RING_BITS-1:0] status_mask();
+    logic [RING_BITS-1:0] mask;
+    mask = '0;
+    mask[TOP_SEGMENT + 35 +: 49] = '1;
+    return mask;
+  endfunction
+
+  function automatic status_t zero_status();
+    status_t status;
+    status.drops = 0;
+    status.overflows = 0;
+    status.events = 0;
+    status.synchronized = 1'b0;
+    return status;
+  endfunction
+
+  initial begin
+    ring_model = ring_image(default_config(), zero_status());
+  end
+
+  task automatic ring_reset_model();
+    ring_model = ring_image(default_config(), zero_status());
+    ring_known = '1;
+    config_held = default_config();
+  endtask
+
+  always @(negedge ring_rst_n) begin
+    ring_reset_model();
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    if (!ring_rst_n) begin
+      if (!ring_in_reset && trace_on) begin
+        $display("TRACE %0d ring_reset 1", cycle);
+      end
+      ring_in_reset = 1'b1;
+      ring_release_edges = 0;
+      ring_reset_model();
+      if (ring_edges > 1 && ring_out !== 1'b0) begin
+        failure("ring_out is not low in ring reset");
+      end
+    end else if (ring_in_reset) begin
+      ring_release_edges++;
+      if (ring_edges > 1 && ring_out !== 1'b0) begin
+        failure("ring_out is not low in ring reset");
+      end
+      if (ring_release_edges == 2) begin
+        ring_in_reset = 1'b0;
+        if (trace_on) begin
+          $display("TRACE %0d ring_reset 0", cycle);
+        end
+        if (!clk_in_reset) begin
+          config_changes(config_held, "ring_reset");
+        end
+      end
+    end else begin
+      check_count++;
+      if (ring_known[0] && ring_out !== ring_model[0]) begin
+        failure($sformatf("ring_out is %b, the ring model holds %b", ring_out, ring_model[0]));
+      end
+      if (ring_load) begin
+        ring_loads++;
+        config_held = ring_setting(ring_model);
+        ring_model = (ring_model & ~status_mask()) | (ring_image(config_held, status_now()) & status_mask());
+        ring_known = status_exact ? '1 : ~status_mask();
+        if (!clk_in_reset) begin
+          config_changes(config_held, "load");
+        end
+      end else begin
+        ring_model = {ring_in, ring_model[RING_BITS-1:1]};
+        ring_known = {1'b1, ring_known[RING_BITS-1:1]};
+      end
+    end
+  end
+
+  // ring steps start and end just after a falling edge of ring_clk
+  // shifts 212 bits through the ring, bit 0 first; returns what came out, which was the ring's content
+  task automatic ring_shift(input logic [RING_BITS-1:0] bits_in, output logic [RING_BITS-1:0] bits_out);
+    for (int i = 0; i < RING_BITS; i++) begin
+      bits_out[i] = ring_out;
+      ring_in = bits_in[i];
+      ring_load = 1'b0;
+      @(negedge ring_clk);
+    end
+    ring_in = 1'b0;
+  endtask
+
+  task automatic ring_load_pulse();
+    ring_load = 1'b1;
+    @(negedge ring_clk);
+    ring_load = 1'b0;
+  endtask
+
+  task automatic wait_ring_ready();
+    @(negedge ring_clk);
+    while (ring_in_reset || !ring_rst_n) begin
+      @(negedge ring_clk);
+    end
+  endtask
+
+  // writes a configuration with garbage in the status bits, then loads it
+  task automatic program_ring(input config_t setting, input int loads = 1);
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] out;
+    status_t garbage;
+    garbage.drops = random_below(65536);
+    garbage.overflows = random_below(65536);
+    garbage.events = random_below(65536);
+    garbage.synchronized = random_word() & 1;
+    wait_ring_ready();
+    image = ring_image(setting, garbage);
+    ring_shift(image, out);
+    for (int i = 0; i < loads; i++) begin
+      ring_load_pulse();
+    end
+    settle();
+  endtask
+
+  task automatic settle();
+    repeat (config_delay_cycles + 2) @(negedge clk);
+  endtask
+
+  // loads the status in a quiet time and shifts it out, writing the same configuration back
+  task automatic read_status(output status_t status);
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] out;
+    repeat (config_delay_cycles + 2) @(negedge clk);
+    wait_ring_ready();
+    status_exact = 1'b1;
+    ring_load_pulse();
+    status_exact = 1'b0;
+    image = ring_model;
+    ring_shift(image, out);
+    status = ring_status(out);
+    check_count++;
+    if (trace_on) begin
+      $display("TRACE %0d status %0d %0d %0d %0d", cycle, status.drops, status.overflows, status.events, status.synchronized);
+    end
+  endtask
