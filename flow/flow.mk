@@ -25,6 +25,8 @@ define flow_level
 $(call flow_stamp,$(1),2_floorplan,flow/floorplan.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl)
 $(call flow_stamp,$(1),3_pdn,flow/pdn.tcl flow/setup.tcl flow/$(1).tcl)
 $(call flow_stamp,$(1),4_place,flow/place.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
+$(call flow_stamp,$(1),5_cts,flow/cts.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
+$(call flow_stamp,$(1),6_route,flow/route.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 
 build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/2_floorplan.sha256
 	$$(call flow_run,$(1),flow/floorplan.tcl,2_floorplan)
@@ -37,9 +39,19 @@ build/$(1)/4_place.odb build/$(1)/4_place.def &: build/$(1)/3_pdn.odb build/$(1)
 	$$(call flow_run,$(1),flow/place.tcl,4_place)
 	grep -E '^(scan:|worst slack|tns)' build/$(1)/4_place.log
 
+build/$(1)/5_cts.odb build/$(1)/5_cts.def &: build/$(1)/4_place.odb build/$(1)/5_cts.sha256
+	$$(call flow_run,$(1),flow/cts.tcl,5_cts)
+	grep -E '^(worst slack|tns)' build/$(1)/5_cts.log
+
+build/$(1)/6_route.odb build/$(1)/6_route.def &: build/$(1)/5_cts.odb build/$(1)/6_route.sha256
+	$$(call flow_run,$(1),flow/route.tcl,6_route)
+	grep -E '^(worst slack)|GRT-9038|Number of violations' build/$(1)/6_route.log | tail -n 4
+
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/4_place.def
+cts-$(1): build/$(1)/5_cts.def
+route-$(1): build/$(1)/6_route.def
 check-floorplan-$(1): build/$(1)/4_place.def scripts/check_floorplan.tcl
 	LEVEL=$(1) $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^floorplan'
 
@@ -48,7 +60,7 @@ doc/images/$(1)_place.png: build/$(1)/4_place.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ LEFS="$(FLOW_LEFS_$(1))" openroad -no_init -exit scripts/layout_image.tcl > build/$(1)/image.out 2>&1 \
 		|| { tail -n 20 build/$(1)/image.out; exit 1; }
 
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) check-floorplan-$(1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 

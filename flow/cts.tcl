@@ -1,0 +1,37 @@
+source flow/setup.tcl
+read_db $build/4_place.odb
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_wire_rc -signal -layers $signal_wire_layers
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# clock trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# timing after the tree, hold at every corner
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# report
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_checks -path_delay max -corner ss -group_path_count 5 -format end
+report_checks -path_delay min -corner ff -group_path_count 5 -format end
+report_checks -path_delay min -corner ss -group_path_count 5 -format end
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build/5_cts.odb
+write_def $build/5_cts.def

@@ -1,0 +1,24 @@
+source flow/setup.tcl
+read_db $build/5_cts.odb
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+
+# global route
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_antennas $antenna_diode -ratio_margin 30
+
+# detailed route
+detailed_route -output_drc $build/6_route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+check_antennas -report_file $build/6_antenna.rpt
+
+write_db $build/6_route.odb
+write_def $build/6_route.def
