@@ -26,7 +26,7 @@
     "inc": [],
     "data": ["tests/cases/column_readout"],
     "timescale": "1ns/1ps",
-    "seconds": 5,
+    "seconds": 3,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

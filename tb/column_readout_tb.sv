@@ -333,6 +333,8 @@ module column_readout_tb;
       frame_optional = 0;
     end
     else begin
+      // within 1 us of a load or a reset the old or the new mask may apply, so a double-column
+      // whose bit may change must give all of its words or none
       target = ring_logic_reset ? '1 : ring_held;
       frame_optional = mask_before_known ? (mask_before ^ target) : '1;
       frame_enable = target | frame_optional;
@@ -466,6 +468,7 @@ module column_readout_tb;
         taken = 1;
       end
 
+      // empty windows may still be fetched after the last word, so frm_done is timed to it only after a long stall
       done_exact_due = taken && frame_active && frame_optional == 0 && required_left == 0 && ready_low_run >= LAST_WORD_STALL;
       done_low_due = 0;
       hold_due = clu_valid === 1'b1 && clu_ready !== 1'b1;

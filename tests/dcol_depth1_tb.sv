@@ -120,7 +120,7 @@ module dcol_depth1_tb #(
     drain(22);
     drain(31);
     if (failures == 0)
-      $display("DEPTH PASS: %0d cycles between words at depth %0d", INTERVAL, PREFETCH_DEPTH);
+      $display("DEPTH PASS: interval %0d at depth %0d", INTERVAL, PREFETCH_DEPTH);
     else
       $fatal(1, "DEPTH FAIL: %0d errors at depth %0d", failures, PREFETCH_DEPTH);
     $finish;
