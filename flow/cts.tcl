@@ -12,6 +12,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# port delays count from the mean clock arrival of the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
 # timing after the tree, hold at every corner
 repair_design
 repair_timing -setup -setup_margin $setup_margin

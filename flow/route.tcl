@@ -1,8 +1,10 @@
 source flow/setup.tcl
 read_db $build/5_cts.odb
+source $platform/setRC.tcl
+set_wire_rc -signal -layers $signal_wire_layers
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 
