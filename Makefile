@@ -11,7 +11,7 @@ LEVELS := column_readout periphery
 
 include tools/tools.mk
 
-.PHONY: ci signoff signoff-column_readout signoff-periphery synth model bench early eqcheck floorplan-check clean FORCE
+.PHONY: ci signoff signoff-column_readout signoff-periphery checks synth model bench early eqcheck floorplan-check clean FORCE
 FORCE:
 
 # content stamps
@@ -97,8 +97,14 @@ floorplan-check: check-floorplan-column_readout check-floorplan-cases
 # CI: benches, synthesis of both levels, the partition through global placement
 ci: bench synth early eqcheck floorplan-check
 
-# every level to GDS and through sign-off, the partition first, then the own scripts
+# the project's own checks of what sign-off does not measure
+CHECKS := tests/run_depth1.sh tests/check_event_model.sh
+checks: $(CHECKS)
+	status=0; for check in $(CHECKS); do $$check || status=1; done; exit $$status
+
+# every level to GDS and through sign-off, the partition first, then the own checks
 signoff: signoff-column_readout signoff-periphery
+	$(MAKE) checks
 signoff-column_readout: $(BUILD)/column_readout/7_final.gds
 	$(SIGNOFF) run -j 4 signoff/column_readout.toml
 signoff-periphery: signoff-column_readout $(BUILD)/periphery/7_final.gds
