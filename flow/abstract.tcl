@@ -37,8 +37,13 @@ proc sdc_without_drivers {path} {
 set view_sdc [open $build/abstract_$corner.sdc w]
 puts -nonewline $view_sdc [sdc_without_drivers $sdc_file]
 close $view_sdc
-read_sdc $build/abstract_$corner.sdc
 source $platform/setRC.tcl
 set_wire_rc -signal -layers $signal_wire_layers
-estimate_parasitics -placement
+set ::clock_tree_built [expr {$abstract_source ne "4_place"}]
+read_sdc $build/abstract_$corner.sdc
+if {$abstract_source eq "6_route"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name ${level}_$corner $build/${level}_$corner.lib

@@ -54,7 +54,7 @@ set setup_margin 0.0
 set scan_band 20.0
 
 # abstract
-set abstract_source 4_place
+set abstract_source 6_route
 
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16

@@ -69,9 +69,9 @@ build/periphery/2_floorplan.odb: $(FLOW_PARTITION_VIEWS) $(FLOW_SRAM_LIB)
 
 # the partition's abstract and timing views, one corner a session
 $(eval $(call flow_stamp,column_readout,abstract,flow/abstract.tcl flow/setup.tcl flow/column_readout.tcl $(call FLOW_CONSTRAINTS,column_readout)))
-build/column_readout/column_readout.lef build/column_readout/column_readout_ss.lib &: build/column_readout/4_place.odb build/column_readout/abstract.sha256
+build/column_readout/column_readout.lef build/column_readout/column_readout_ss.lib &: build/column_readout/6_route.odb build/column_readout/abstract.sha256
 	$(call flow_run,column_readout,flow/abstract.tcl,abstract_ss,CORNER=ss)
-build/column_readout/column_readout_ff.lib: build/column_readout/4_place.odb build/column_readout/abstract.sha256
+build/column_readout/column_readout_ff.lib: build/column_readout/6_route.odb build/column_readout/abstract.sha256
 	$(call flow_run,column_readout,flow/abstract.tcl,abstract_ff,CORNER=ff)
 abstract: $(FLOW_PARTITION_VIEWS)
 
