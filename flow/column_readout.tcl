@@ -43,6 +43,7 @@ set macro_grids {}
 set south_supply_pins {}
 
 # placement
+set direct_nets {}
 set signal_wire_layers {met2 met3}
 set dcol_pattern {^g_dcol\\?\[([0-9]+)\\?\]\.}
 set dcol_region_width 49.375

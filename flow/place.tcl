@@ -5,6 +5,9 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_wire_rc -signal -layers $signal_wire_layers
 set_dont_use $dont_use
+foreach pattern $direct_nets {
+  set_dont_touch [get_nets $pattern]
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set block [ord::get_db_block]
 
