@@ -6,6 +6,11 @@ FLOW_PARTITION_VIEWS := build/column_readout/column_readout.lef build/column_rea
 FLOW_KIT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 FLOW_LEFS_column_readout := $(FLOW_KIT_LEFS)
 FLOW_LEFS_periphery := $(FLOW_KIT_LEFS) $(FLOW_SRAM_LEF) build/column_readout/column_readout.lef
+FLOW_KIT_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+FLOW_GDS_column_readout := $(FLOW_KIT_GDS)
+FLOW_GDS_periphery := $(FLOW_KIT_GDS) $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds build/column_readout/7_final.gds
+FLOW_BLOCKS_column_readout :=
+FLOW_BLOCKS_periphery := column_readout
 FLOW_CONSTRAINTS = constraints/$(1)_func.sdc constraints/common.sdc
 
 # A stage's scripts and settings are held by content stamps, so that a new date
@@ -27,6 +32,7 @@ $(call flow_stamp,$(1),3_pdn,flow/pdn.tcl flow/setup.tcl flow/$(1).tcl)
 $(call flow_stamp,$(1),4_place,flow/place.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),5_cts,flow/cts.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),6_route,flow/route.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
+$(call flow_stamp,$(1),7_final,flow/final.tcl flow/stream_gds.py flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 
 build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/2_floorplan.sha256
 	$$(call flow_run,$(1),flow/floorplan.tcl,2_floorplan)
@@ -47,11 +53,22 @@ build/$(1)/6_route.odb build/$(1)/6_route.def &: build/$(1)/5_cts.odb build/$(1)
 	$$(call flow_run,$(1),flow/route.tcl,6_route)
 	grep -E '^(worst slack)|GRT-9038|Number of violations' build/$(1)/6_route.log | tail -n 4
 
+build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v &: build/$(1)/6_route.odb build/$(1)/7_final.sha256
+	$$(call flow_run,$(1),flow/final.tcl,7_final)
+	grep -E '^(worst slack|tns)' build/$(1)/7_final.log
+
+build/$(1)/7_final.gds: build/$(1)/7_final.def $(FLOW_GDS_$(1))
+	klayout -zz -rd in_def=$$< -rd out=$$(@:.gds=.new.gds) -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		-rd lefs="$(FLOW_LEFS_$(1))" -rd gds="$(FLOW_GDS_$(1))" -rd blocks="$(FLOW_BLOCKS_$(1))" \
+		-r flow/stream_gds.py > build/$(1)/gds.out 2>&1 || { tail -n 20 build/$(1)/gds.out; exit 1; }
+	mv $$(@:.gds=.new.gds) $$@
+
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/4_place.def
 cts-$(1): build/$(1)/5_cts.def
 route-$(1): build/$(1)/6_route.def
+final-$(1): build/$(1)/7_final.gds
 check-floorplan-$(1): build/$(1)/4_place.def scripts/check_floorplan.tcl
 	LEVEL=$(1) $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^floorplan'
 
@@ -60,7 +77,7 @@ doc/images/$(1)_place.png: build/$(1)/4_place.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ LEFS="$(FLOW_LEFS_$(1))" openroad -no_init -exit scripts/layout_image.tcl > build/$(1)/image.out 2>&1 \
 		|| { tail -n 20 build/$(1)/image.out; exit 1; }
 
-.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 

@@ -105,3 +105,7 @@ set hold_margin 0.05
 # routing
 set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.15}
 set antenna_diode sky130_fd_sc_hd__diode_2
+
+# final
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*}
