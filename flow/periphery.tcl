@@ -103,7 +103,7 @@ set clock_max_skew 0.3
 set hold_margin 0.05
 
 # routing
-set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.15}
+set route_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1 met5 0.05}
 set antenna_diode sky130_fd_sc_hd__diode_2
 
 # final
