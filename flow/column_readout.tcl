@@ -61,7 +61,7 @@ set abstract_source 6_route
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
-set hold_margin 0.05
+set hold_margin 0.15
 
 # routing
 set route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}

@@ -100,7 +100,7 @@ set scan_chains {20 clk 21 clk 22 clk 23 clk 24 ring_clk}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
-set hold_margin 0.05
+set hold_margin 0.15
 
 # routing
 set route_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1 met5 0.05}

@@ -16,6 +16,18 @@ global_route -congestion_report_file $build/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# repair on the global routes, then route again around the moved cells
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+global_route -congestion_report_file $build/6_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 repair_antennas $antenna_diode -ratio_margin 30
 
 # detailed route
