@@ -26,6 +26,7 @@ class Frame:
         self.words = []
         self.closed = False
         self.dead = False
+        self.expired_before = 0
 
     def covers(self, stamp):
         return (stamp - self.first) % STAMPS <= (self.last - self.first) % STAMPS
@@ -103,13 +104,14 @@ class Model:
     def latencies(self):
         return {self.active.latency, self.before.latency} if self.settling() else {self.active.latency}
 
-    def expiry(self, frame, free):
+    def expiry(self, frame, free, latencies=None):
         states = set()
-        for latency in self.latencies():
+        for latency in latencies or self.latencies():
             age = free - frame.opened
             limit = frame.length + latency
             states.add(0 if age <= limit - 1 else 2 if age >= limit + 2 else 1)
-        return states.pop() if len(states) == 1 else 1
+        state = states.pop() if len(states) == 1 else 1
+        return max(state, frame.expired_before)
 
     def live_frames(self):
         return [frame for frame in self.frames if not frame.dead]
@@ -136,6 +138,12 @@ class Model:
             self.before = setting
             self.settle = 0
             return
+        # a frame may have expired, and been released, under a shorter latency before the change
+        _, _, free = self.crossing(self.cycle)
+        later = free + (settle - self.cycle) // 2 + 1
+        for frame in self.live_frames():
+            for latency in self.latencies():
+                frame.expired_before = max(frame.expired_before, self.expiry(frame, later, {latency}))
         if not self.settling():
             self.before = self.active
         self.active = setting

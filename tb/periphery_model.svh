@@ -33,7 +33,21 @@
     return cycle <= config_settle;
   endfunction
 
+  // a frame may have expired, and been released, under a shorter latency before a change; it stays so
   task automatic config_changes(input config_t next, input string cause);
+    int crossing;
+    int state;
+    crossing = drive_free + config_delay_cycles / 2 + 1;
+    for (int f = epoch_first_frame; f < frame_count; f++) begin
+      state = expiry_state(f, crossing, int'(config_active.latency));
+      if (settling()) begin
+        state = state > expiry_state(f, crossing, int'(config_before.latency)) ? state :
+                expiry_state(f, crossing, int'(config_before.latency));
+      end
+      if (state > frame_expired_before[f % MAX_FRAMES]) begin
+        frame_expired_before[f % MAX_FRAMES] = state;
+      end
+    end
     config_before = settling() ? config_before : config_active;
     config_active = next;
     config_settle = cycle + config_delay_cycles;
@@ -45,6 +59,7 @@
 
   // clk domain reset, as the design sees it through its synchronizer
   bit clk_in_reset = 1'b1;
+  bit clk_reset_seen = 1'b0;
   int clk_release_edges = 0;
   bit dut_synchronized = 1'b0;
 
@@ -88,6 +103,7 @@
   int frame_rise [MAX_FRAMES];
   int frame_fall [MAX_FRAMES];
   int frame_total [MAX_FRAMES];
+  int frame_expired_before [MAX_FRAMES];
   int frame_base [MAX_FRAMES];
   int frame_dcol_base [MAX_FRAMES][DCOLS];
   int frame_dcol_count [MAX_FRAMES][DCOLS];
@@ -220,13 +236,25 @@
     end
   endtask
 
+  // outputs are sampled in the middle of their cycle, so that no judgement depends on the order of
+  // processes at a clock edge
+  logic strobe_seen;
+  logic valid_seen;
+  logic [15:0] data_seen;
+  logic reset_low_seen;
+
   always @(negedge clk) begin
     if (!started && trace_on) begin
       $display("TRACE %0d origin", cycle);
     end
     started = 1'b1;
+    strobe_seen = mtx_strobe;
+    valid_seen = evt_valid;
+    data_seen = evt_data;
+    reset_low_seen = !rst_n;
     drive_crossing();
     drive_matrix();
+    capture_selects();
     drive_ready();
   end
 
@@ -240,6 +268,10 @@
   task automatic judge_cycle();
     bit leaving;
     leaving = 1'b0;
+    if (!clk_reset_seen) begin
+      clk_reset_seen = rst_n === 1'b0;
+      return;
+    end
     if (!rst_n) begin
       if (!clk_in_reset) begin
         enter_clk_reset();
@@ -252,17 +284,16 @@
     end
 
     if (clk_in_reset) begin
-      if (cycle > 2 && evt_valid !== 1'b0) begin
+      if (reset_low_seen && valid_seen !== 1'b0) begin
         failure("evt_valid is not low in reset");
       end
-      if (cycle > 2 && mtx_strobe !== 1'b0) begin
+      if (reset_low_seen && strobe_seen !== 1'b0) begin
         failure("mtx_strobe is not low in reset");
       end
       if (strobe_before) begin
         latch_on_fall();
       end
       strobe_before = 1'b0;
-      capture_selects();
       if (leaving) begin
         leave_clk_reset();
       end
@@ -281,7 +312,6 @@
     end
     judge_strobe();
     judge_link();
-    capture_selects();
   endtask
 
   task automatic enter_clk_reset();
@@ -340,7 +370,7 @@
         state = 1;
       end
     end
-    return state;
+    return state > frame_expired_before[f % MAX_FRAMES] ? state : frame_expired_before[f % MAX_FRAMES];
   endfunction
 
   function automatic bit covers(input int f, input int stamp);
@@ -411,11 +441,11 @@
     int gap;
     int length;
     pattern_t recipe;
-    if (mtx_strobe === 1'bx || mtx_strobe === 1'bz) begin
+    if (strobe_seen === 1'bx || strobe_seen === 1'bz) begin
       failure("mtx_strobe is unknown");
       return;
     end
-    if (mtx_strobe && !strobe_before) begin
+    if (strobe_seen && !strobe_before) begin
       check_count++;
       if (drive_phase != 0) begin
         failure("mtx_strobe rose in the second cycle of a crossing");
@@ -443,6 +473,7 @@
       frame_open[f % MAX_FRAMES] = drive_free;
       frame_rise[f % MAX_FRAMES] = cycle;
       frame_fall[f % MAX_FRAMES] = -1;
+      frame_expired_before[f % MAX_FRAMES] = 0;
       frame_length[f % MAX_FRAMES] = effective_length(config_active.length);
       frame_length_other[f % MAX_FRAMES] = settling() ? effective_length(config_before.length) : frame_length[f % MAX_FRAMES];
       open_frame_stamps.delete();
@@ -466,10 +497,10 @@
         $display("TRACE %0d strobe 1", cycle);
         trace_frame_words(f);
       end
-    end else if (mtx_strobe && strobe_before && open_frame >= 0 && drive_phase == 0) begin
+    end else if (strobe_seen && strobe_before && open_frame >= 0 && drive_phase == 0) begin
       frame_last[open_frame % MAX_FRAMES] = drive_bunch;
       open_frame_stamps.push_back(drive_bunch);
-    end else if (!mtx_strobe && strobe_before) begin
+    end else if (!strobe_seen && strobe_before) begin
       latch_on_fall();
       last_fall_cycle = cycle;
       if (trace_on) begin
@@ -496,7 +527,7 @@
         end
       end
     end
-    strobe_before = mtx_strobe;
+    strobe_before = strobe_seen;
   endtask
 
   task automatic plan_frame_trigger();
@@ -523,29 +554,29 @@
 
   // link
   task automatic judge_link();
-    if (evt_valid !== 1'b0 && evt_valid !== 1'b1) begin
+    if (valid_seen !== 1'b0 && valid_seen !== 1'b1) begin
       failure("evt_valid is unknown");
       return;
     end
     if (link_stalled) begin
       check_count++;
-      if (evt_valid !== 1'b1 || evt_data !== link_data_before) begin
+      if (valid_seen !== 1'b1 || data_seen !== link_data_before) begin
         failure($sformatf("evt_valid or evt_data changed before the half-word %04h was taken", link_data_before));
       end
     end
     if (link_state != LINK_HEADER0 && !evt_ready) begin
       event_ready_dropped = 1'b1;
     end
-    if (evt_valid && evt_ready) begin
-      if ($isunknown(evt_data)) begin
+    if (valid_seen && evt_ready) begin
+      if ($isunknown(data_seen)) begin
         failure("evt_data is unknown while evt_valid is high");
       end
-      take_halfword(evt_data);
+      take_halfword(data_seen);
       link_transfers++;
       last_transfer_cycle = cycle;
     end
-    link_stalled = evt_valid && !evt_ready;
-    link_data_before = evt_data;
+    link_stalled = valid_seen && !evt_ready;
+    link_data_before = data_seen;
   endtask
 
   task automatic take_halfword(input logic [15:0] half);

@@ -2,6 +2,7 @@
   logic [RING_BITS-1:0] ring_model;
   logic [RING_BITS-1:0] ring_known = '1;
   bit ring_in_reset = 1'b1;
+  bit ring_reset_seen = 1'b0;
   int ring_release_edges = 0;
   int ring_edges = 0;
   bit status_exact = 1'b0;
@@ -94,21 +95,34 @@
     ring_reset_model();
   end
 
+  logic ring_out_seen;
+  logic ring_reset_low_seen;
+
+  always @(negedge ring_clk) begin
+    ring_out_seen = ring_out;
+    ring_reset_low_seen = !ring_rst_n;
+  end
+
   always @(posedge ring_clk) begin
     ring_edges++;
-    if (!ring_rst_n) begin
+    if (ring_edges == 1 || !ring_reset_seen) begin
+      ring_reset_seen = ring_rst_n === 1'b0;
+    end
+    if (!ring_reset_seen) begin
+      ring_in_reset = 1'b1;
+    end else if (!ring_rst_n) begin
       if (!ring_in_reset && trace_on) begin
         $display("TRACE %0d ring_reset 1", cycle);
       end
       ring_in_reset = 1'b1;
       ring_release_edges = 0;
       ring_reset_model();
-      if (ring_edges > 1 && ring_out !== 1'b0) begin
+      if (ring_reset_low_seen && ring_out_seen !== 1'b0) begin
         failure("ring_out is not low in ring reset");
       end
     end else if (ring_in_reset) begin
       ring_release_edges++;
-      if (ring_edges > 1 && ring_out !== 1'b0) begin
+      if (ring_reset_low_seen && ring_out_seen !== 1'b0) begin
         failure("ring_out is not low in ring reset");
       end
       if (ring_release_edges == 2) begin
@@ -122,8 +136,8 @@
       end
     end else begin
       check_count++;
-      if (ring_known[0] && ring_out !== ring_model[0]) begin
-        failure($sformatf("ring_out is %b, the ring model holds %b", ring_out, ring_model[0]));
+      if (ring_known[0] && ring_out_seen !== ring_model[0]) begin
+        failure($sformatf("ring_out is %b, the ring model holds %b", ring_out_seen, ring_model[0]));
       end
       if (ring_load) begin
         ring_loads++;

@@ -15,8 +15,8 @@ module periphery_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic [2047:0] mtx_region_flag = '0;
   logic [2047:0] mtx_window_data = '0;
   wire [767:0] mtx_window_sel;
@@ -64,12 +64,18 @@ module periphery_tb;
   real ring_period_ns = 100.0;
   int config_delay_cycles;
 
+  // the halves are whole picoseconds and add up to the period exactly
+  real clk_high_ns;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     config_delay_cycles = int'(1000.0 / clk_period_ns) + 4;
+    clk_high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
     forever begin
-      #(clk_period_ns / 2.0);
-      clk = ~clk;
+      #(clk_period_ns - clk_high_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
     end
   end
 
@@ -90,9 +96,15 @@ module periphery_tb;
   int error_limit = 1;
   int check_count = 0;
 
+  `include "periphery_random.svh"
+  `include "periphery_matrix.svh"
+  `include "periphery_model.svh"
+  `include "periphery_ring.svh"
+  `include "periphery_tests.svh"
+
   task automatic failure(input string message);
     error_count++;
-    $display("ERROR at %0t ns, cycle %0d: %s", $time, cycle, message);
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
     if (error_count >= error_limit) begin
       finish_run();
     end
@@ -108,12 +120,6 @@ module periphery_tb;
     end
     $finish;
   endtask
-
-  `include "periphery_random.svh"
-  `include "periphery_matrix.svh"
-  `include "periphery_model.svh"
-  `include "periphery_ring.svh"
-  `include "periphery_tests.svh"
 
   // watchdog
   real watchdog_us = 4000.0;

@@ -92,8 +92,13 @@
     end
   endtask
 
-  // both resets held from time zero, then released in the middle of a cycle
+  // both resets rise with the supply and fall a few ring cycles later. Registers start at zero in two-state
+  // simulation, so the synchronized resets would never fall without it, and registers that see no clock edge
+  // in reset (on gated clocks) would keep zero instead of their reset values.
   task automatic power_up(input config_t setting, input int loads = 1);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #(350.0);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #(600.0);
