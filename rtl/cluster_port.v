@@ -13,7 +13,7 @@ module cluster_port (
   output reg        frame_load,
   input      [31:0] fetch_idle,
   input             pipeline_busy,
-  output reg        frm_done
+  output            frm_done
 );
 
   // output register and skid buffer
@@ -66,6 +66,7 @@ module cluster_port (
   reg all_idle;
   reg configured;
   reg start_waiting;
+  reg idle;
 
   // after a reset of clk the mask is loaded from the ring again, and a frame asked for before
   // then waits for it
@@ -85,15 +86,19 @@ module cluster_port (
       frame_load <= 1'b0;
       all_idle <= 1'b0;
       busy <= 1'b0;
-      frm_done <= 1'b0;
+      idle <= 1'b1;
     end else begin
       configured <= configured | config_loaded;
       start_waiting <= start_asked & ~configured;
       frame_load <= start_asked & configured;
       all_idle <= ~frame_load & (&fetch_idle);
       busy <= busy_next;
-      frm_done <= ~busy_next;
+      idle <= ~busy_next;
     end
   end
+
+  // frm_done is high from the edge that releases the reset, so that a frm_start in the first
+  // cycle after the reset is legal
+  assign frm_done = idle & rst_n;
 
 endmodule
