@@ -21,8 +21,20 @@ module column_config (
       segment <= {ring_in, segment[31:1]};
   end
 
+  // held has no asynchronous reset. A ring reset that falls while the clk side is loading would
+  // otherwise change the bits under that load; the reset value is taken at the first edge after
+  // the reset instead, together with the crossing's first load.
+  reg started;
+
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n)
+      started <= 1'b0;
+    else
+      started <= 1'b1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n & ~started)
       held <= 32'hffff_ffff;
     else if (ring_load)
       held <= segment;
