@@ -71,7 +71,6 @@
   int crossings_since_bunch_reset = 0;
   bit bunch_reset_request = 1'b0;
   bit bunch_reset_now_request = 1'b0;
-  int last_bunch_reset_cycle = -1;
 
   typedef struct {
     int stamp;
@@ -114,9 +113,6 @@
   bit open_frame_auto = 1'b0;
   bit strobe_before = 1'b0;
   int last_rise_free = -1;
-  int last_rise_cycle = -1;
-  int last_fall_cycle = -1;
-  int rises_since_reset = 0;
   int overflows_since_reset = 0;
 
   // expected events, one for each trigger that entered the queue
@@ -155,7 +151,6 @@
   int event_cycles[$];
   bit link_stalled = 1'b0;
   logic [15:0] link_data_before;
-  int link_transfers = 0;
   int last_transfer_cycle = 0;
 
   // throughput of the largest event
@@ -302,7 +297,6 @@
 
     if (trg_bunch_reset) begin
       dut_synchronized = 1'b1;
-      last_bunch_reset_cycle = cycle;
       if (trace_on) begin
         $display("TRACE %0d bunch_reset", cycle);
       end
@@ -327,7 +321,6 @@
     drops_since_reset = 0;
     overflows_since_reset = 0;
     accepted_since_reset = 0;
-    rises_since_reset = 0;
     last_rise_free = -1;
     link_state = LINK_HEADER0;
     link_stalled = 1'b0;
@@ -479,8 +472,6 @@
       open_frame_stamps.delete();
       open_frame_stamps.push_back(drive_bunch);
       last_rise_free = drive_free;
-      last_rise_cycle = cycle;
-      rises_since_reset++;
       open_frame_auto = pattern_queue.size() == 0;
       recipe = open_frame_auto ? background : pattern_queue.pop_front();
       make_map(recipe);
@@ -502,7 +493,6 @@
       open_frame_stamps.push_back(drive_bunch);
     end else if (!strobe_seen && strobe_before) begin
       latch_on_fall();
-      last_fall_cycle = cycle;
       if (trace_on) begin
         $display("TRACE %0d strobe 0", cycle);
       end
@@ -572,7 +562,6 @@
         failure("evt_data is unknown while evt_valid is high");
       end
       take_halfword(data_seen);
-      link_transfers++;
       last_transfer_cycle = cycle;
     end
     link_stalled = valid_seen && !evt_ready;

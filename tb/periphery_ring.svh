@@ -6,7 +6,6 @@
   int ring_release_edges = 0;
   int ring_edges = 0;
   bit status_exact = 1'b0;
-  int ring_loads = 0;
 
   typedef struct {
     int drops;
@@ -140,7 +139,6 @@
         failure($sformatf("ring_out is %b, the ring model holds %b", ring_out_seen, ring_model[0]));
       end
       if (ring_load) begin
-        ring_loads++;
         config_held = ring_setting(ring_model);
         ring_model = (ring_model & ~status_mask()) | (ring_image(config_held, status_now()) & status_mask());
         ring_known = status_exact ? '1 : ~status_mask();

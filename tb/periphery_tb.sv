@@ -115,7 +115,9 @@ module periphery_tb;
       $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
       $error("periphery bench: %0d errors", error_count);
     end else begin
-      $display("checks %0d, events %0d, frames %0d, triggers %0d", check_count, events_checked, frame_count, triggers_seen);
+      $display("checks %0d, frames %0d, triggers %0d, events %0d: %0d without frame, %0d empty, %0d overflowed, %0d lost",
+               check_count, frame_count, triggers_seen, events_checked, events_no_frame, events_empty, events_overflow,
+               events_lost);
       $display("BENCH PASS");
     end
     $finish;

@@ -70,9 +70,7 @@
     expect_status(status_now());
   endtask
 
-  // the next frame to close gets a trigger for one of its crossings
-  int forced_triggers = 0;
-
+  // a trigger for one of the frame's crossings
   task automatic trigger_frame(input int f, input int delay);
     int count;
     count = (frame_last[f % MAX_FRAMES] - frame_first[f % MAX_FRAMES] + 4096) % 4096;
@@ -92,9 +90,8 @@
     end
   endtask
 
-  // both resets rise with the supply and fall a few ring cycles later. Registers start at zero in two-state
-  // simulation, so the synchronized resets would never fall without it, and registers that see no clock edge
-  // in reset (on gated clocks) would keep zero instead of their reset values.
+  // both resets start high and fall a few ring cycles later. Registers start at zero in two-state simulation,
+  // so without a falling reset the registers on gated clocks would keep zero instead of their reset values.
   task automatic power_up(input config_t setting, input int loads = 1);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -574,7 +571,7 @@
     power_up(make_config(2, 0, 60));
     quiet_traffic();
     for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 12; offset++) begin
+      for (int offset = 0; offset < 16; offset++) begin
         setting = make_config(3 + 2 * (offset % 2), offset, 60 + offset);
         wait_ring_ready();
         ring_shift(ring_image(setting, zero_status()), out);

@@ -1,19 +1,23 @@
 #!/bin/bash
 # usage: tests/check_event_model.sh [test ...]
-# SIMULATE may hold another simulator's command, which is given the sources, --top and the plusargs.
+# DESIGN names another design description. SIMULATE may hold another simulator's command, which is given the sources, --top and the plusargs.
 set -u
 cd "$(dirname "$0")/.."
 
 tests=${*:-"workload backpressure overflow slots queue stamps clk_reset ring_reset reset_sweep random"}
 out=build/event_model
 mkdir -p "$out"
+cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+library="-DFUNCTIONAL -DUNIT_DELAY= $cells/primitives.v -v $cells/sky130_fd_sc_hd.v"
 
-files=$(python3 -c '
+design=${DESIGN:-designs/periphery.json}
+files=$(DESIGN="$design" python3 -c '
 import json
-design = json.load(open("designs/periphery.json"))
+import os
+design = json.load(open(os.environ["DESIGN"]))
 models = [path for macro in design["macros"] for path in macro["model"]]
 print(" ".join(design["files"] + models + design["bench"]["files"]))') || {
-    echo "cannot read designs/periphery.json"
+    echo "cannot read $design"
     exit 1
 }
 for file in $files; do
@@ -28,8 +32,9 @@ if [ -z "${SIMULATE:-}" ]; then
         echo "verilator is not installed"
         exit 1
     fi
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -DFUNCTIONAL \
-        --top-module periphery_tb -Itb -Irtl $files --Mdir "$out/obj" -o bench -j 4 >"$out/build.log" 2>&1 || {
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY $library \
+        --top-module periphery_tb -Itb -Irtl $files --Mdir "$out/obj" -o bench -j 4 \
+        -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" >"$out/build.log" 2>&1 || {
         echo "the bench does not build, see $out/build.log"
         exit 1
     }
@@ -42,7 +47,8 @@ for test in $tests; do
     if [ -z "${SIMULATE:-}" ]; then
         timeout 600 "$out/obj/bench" +test="$test" +trace +period_ns=12.475 >"$trace" 2>&1
     else
-        timeout 600 $SIMULATE -Itb -Irtl $files --top periphery_tb +test="$test" +trace +period_ns=12.475 >"$trace" 2>&1
+        timeout 600 $SIMULATE --timescale 1ns/1ps $library -Itb -Irtl $files --top periphery_tb +test="$test" +trace \
+            +period_ns=12.475 >"$trace" 2>&1
     fi
     verdict=$(grep -v '^TRACE ' "$trace" | grep -E '^BENCH (PASS|FAIL)' | tail -1)
     model=$(python3 model/event_model.py "$trace")
