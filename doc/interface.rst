@@ -36,6 +36,10 @@ is in reset none of its ports accepts a transfer: ``clu_ready``,
 and ``trg_valid``, ``trg_bunch_reset``, ``ring_load`` and ``ring_in``
 are ignored.
 
+Both levels synchronize each reset themselves, so in silicon the
+levels can leave reset one edge apart. The ring is therefore used from
+the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+
 Each reset must be held low for at least 500 ns: five ring cycles or
 41 ``clk`` cycles. That covers both synchronizers and the
 request and acknowledge pair that carries status from ``clk`` to
@@ -221,6 +225,14 @@ every second cycle, and the bunch count rises by one at each crossing
 and wraps at 4096. A bunch reset that comes while the count is already
 in phase only clears it. At most one trigger arrives in a crossing.
 
+The bunch reset is expected once in every orbit of 3564 crossings, in
+phase, so that once the count is synchronized it never reaches 3564.
+A frame whose strobe straddles a bunch reset then covers, modulo 4096,
+stamps that really occur only in the frame. A bunch reset at any other
+time resynchronizes the count; for one trigger latency after it, a
+trigger may match a frame that straddled it although its crossing lay
+outside the frame.
+
 After ``rst_n`` the bunch count is unsynchronized until the first
 ``trg_bunch_reset``. No frame opens before it, so triggers before it
 get empty, flagged events.
@@ -260,15 +272,19 @@ words; later words are dropped and the frame is marked overflowed. The
 slot becomes WAITING once the frame is complete.
 
 A slot is expired once its age (free-running count now minus its
-opening time) exceeds L + ``trigger_latency`` crossings. A slot is
-released (FREE) when it is expired, no queued trigger names it, and no
-read of it is in flight. It is never released earlier.
+opening time) exceeds L + ``trigger_latency`` crossings, and stays
+expired until it is released, however long it is held. A slot is
+released (FREE) when its frame is complete (WAITING), it is expired, no
+queued trigger names it, and no read of it is in flight. It is never
+released earlier, so a frame that takes longer to read out than its
+trigger window keeps its slot until it is complete.
 
 Trigger matching
 ----------------
 
-A trigger is matched in the cycle in which it arrives, against every
-slot that is FILLING or WAITING and not expired. It matches a slot when
+A trigger is registered at the port and matched in the following
+cycle, the second of its crossing, against every slot that is FILLING
+or WAITING and not expired. It matches a slot when
 (stamp - first) mod 4096 <= (last - first) mod 4096. Frames cover
 disjoint crossings and a slot expires before its stamps can come round
 again, so at most one slot matches; should two match, the lower index
@@ -276,8 +292,11 @@ wins.
 
 The trigger queue holds 16 triggers, each with its stamp and its
 matched slot or none. Each slot counts the queued triggers that name it.
-A trigger that meets a full queue is dropped and counted, and the next
-trigger that enters the queue has the ``lost`` flag set in its event.
+A trigger stays in the queue, and counted against its slot, until the
+link has taken the trailer of its event. A trigger that finds 16
+triggers in the queue is dropped and counted, even if the head leaves
+in the same cycle, and the next trigger that enters the queue has the
+``lost`` flag set in its event.
 
 Each queued trigger produces exactly one event, in trigger order. A
 trigger that named no slot gets an empty event with the ``no_frame``
@@ -418,7 +437,7 @@ reset value is all ones. The mask is sampled at ``frm_start``.
      - a bunch reset has been seen since ``rst_n``
 
 Writing a status bit has no effect; the next ``ring_load`` overwrites
-it. A status field reads a value that its counter held at most 1 us
+it. A status field reads a value that its counter held at most 2 us
 before the load edge. The counters are cleared by ``rst_n``.
 
 A held configuration field reaches the ``clk`` domain within 1 us of
