@@ -197,9 +197,26 @@ synthesized cell area.
      - 30
 
 Bank 2j is placed in MX, so that its write data faces north and its
-read data south, and bank 2j+1 in R180, its mirror. The address and
-control of port 0 then face the outer gap, and port 1's address the
-pair gap. ``bank_write`` sits in the write channel and the outer gap,
+read data south, and bank 2j+1 in R180, its mirror.
+
+.. list-table:: Bank pins by side, for a bank in MX (R180 mirrors east and west)
+   :header-rows: 1
+
+   * - Pins
+     - Side
+   * - ``din0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``
+     - north, into the write channel
+   * - ``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``
+     - outer side, 231 to 376 um above the south edge
+   * - ``addr1[6:2]``, ``csb1``
+     - pair gap side
+   * - ``dout1``, ``addr1[1:0]``, ``clk1``
+     - south, into the read channel
+
+Port 0's address and control face the outer gap, which is the 30 um die
+edge gap for banks 0 and 7 and the centre gap for banks 3 and 4. The
+slot bits of port 1's address (``addr1[8:7]``) face north and reach the
+pair gap on met4. ``bank_write`` sits in the write channel and the outer gap,
 ``bank_read`` in the read channel and the pair gap. The frame control,
 event builder and top configuration sit in the centre gap and the read
 channel below it, next to the south-centre pins. Each lane sits under
@@ -213,33 +230,47 @@ holds about 29,000 cells at 45%. The cells of each unit are counted at
 the first synthesis (runs/) and the placed utilization of the centre
 region is measured by scripts/check_floorplan.
 
+The top's 45% is read as standard-cell area over the core less the
+macros, the partitions and their halos, since the macros alone fill
+about 73% of the die. Halos are 10 um around each bank and 5 um around
+each partition.
+
 Track budget
 ------------
 
 Over the partitions and the banks only met5 is free for the top's
-signals. In the channels met3 runs east-west. The east-west wires that
-cross the cut at the west edge of the centre gap are counted below; the
-east edge is the mirror.
+signals. In the channels met3 runs east-west. Every vertical cut that
+passes through a bank has the same tracks; the cut through bank 1 at
+x = 1400 um carries the most wires, because both buses of a lane cross
+it. Two choices keep it in budget. The allocation is not broadcast as
+a bank and address for each lane; instead the frame control sends the
+lane valids, the frame's word base and its slot (17 wires), and each
+``bank_write`` works out which lane's word is its own. The read data
+of the two banks of a pair are ORed in the pair gap, so one 32-bit bus
+a pair goes to the return repeater. The scan ports of each partition
+lie on the south edge below it.
 
-.. list-table:: Wires across the cut at x = 2922 um
+.. list-table:: Wires across the cut at x = 1400 um
    :header-rows: 1
 
    * - Group
      - Wires
-   * - lane data of lanes 0 and 1 to banks 4 to 7
-     - 64
-   * - lane data of lanes 2 and 3 to banks 0 to 3
-     - 64
-   * - lane valid of lanes 0 and 1
-     - 2
-   * - allocation to banks 0 to 3 (4 lanes x 13)
-     - 52
-   * - read request to the west half (valid, bank, address)
-     - 13
-   * - read return from the west half
+   * - lane data of lane 0 to banks 2 to 7
      - 32
+   * - lane data of lanes 1 to 3 to banks 0 and 1
+     - 96
+   * - allocation (lane valids, word base, slot, frame open)
+     - 17
+   * - read request to banks 0 and 1 (valid, bank, address)
+     - 13
+   * - read return of the pair of banks 0 and 1
+     - 32
+   * - frame start and done, resets, test controls, ring load of partition 0
+     - 8
+   * - clock trunks (``clk``, ``ring_clk``)
+     - 2
    * - total
-     - 227
+     - 200
 
 .. list-table:: Tracks across the same cut
    :header-rows: 1
@@ -257,9 +288,11 @@ east edge is the mirror.
    * - total
      - about 264
 
-The cut is used to about 86%, so met5 power straps are limited to the
-pairs that the IR budget needs and are placed on the met5 track grid.
-The first global route of the top checks this budget.
+The cut is used to about 76%. At the west edge of the centre gap
+(x = 2922 um) the same count gives about 190 wires, 72%. The met5
+power straps are limited to the pairs that the IR budget needs and are
+placed on the met5 track grid. The first global route of the top checks
+this budget.
 
 Power
 -----
@@ -311,6 +344,37 @@ ff_n40C_1v95, with 5% on-chip variation, 0.4 ns setup and 50 ps hold
 uncertainty. The SRAMs have a typical view only and are derated by 10%.
 The partition's port budgets are derived from its four placed contexts
 in constraints/README.rst.
+
+.. list-table:: Port budgets of the top in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``mtx_region_flag``, ``mtx_window_data``
+     - 5.6 ns
+     -
+   * - ``mtx_window_sel``, ``mtx_strobe``
+     -
+     - 5.0 ns
+   * - ``trg_valid``, ``trg_stamp``, ``trg_bunch_reset``
+     - 6.8 ns
+     -
+   * - ``evt_ready``; ``evt_valid``, ``evt_data``
+     - 4.4 ns
+     - 4.4 ns
+   * - ``ring_in``, ``ring_load``; ``ring_out``
+     - 50 ns
+     - 50 ns
+   * - ``scan_in``; ``scan_out``
+     - 20% of the clock
+     - 20% of the clock
+
+In ``shift`` every port's budget is 20% of the 50 ns shift clock,
+10 ns, the ring ports included, since a 50 ns budget at a 50 ns clock
+leaves no time for the register. The 6.8 ns trigger input leaves about
+5 ns, so triggers are registered at the port and matched in the next
+cycle.
 
 Scan
 ----
