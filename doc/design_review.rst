@@ -147,3 +147,83 @@ says so.
      - The top's analysis loads each partition's met4 pins with the
        power of its own sign-off run.
      - top sign-off ir check (to be run)
+   * - 18
+     - The cut through bank 1 at x = 1400 um carries about 262 wires
+       against about 264 tracks, because the allocation is broadcast as
+       52 wires and both banks of a pair send their own read data.
+     - serious
+     - Allocation sent as lane valids, word base and slot (17 wires) and
+       worked out beside each bank; read data ORed by pair in the pair
+       gap; each partition's scan ports on the south edge below it.
+     - track budget in the plan; first top global route (overflow)
+   * - 19
+     - A ring reset that falls while the ``clk`` side is loading changes
+       the held bits under the load, so a mix of old and reset values
+       can take effect, such as a trigger latency of 0.
+     - serious
+     - The held configuration has no asynchronous reset; it takes its
+       reset value at the first ring edge after the reset, with the
+       crossing's first load.
+     - partition and top benches, reset in each cycle of a ring-to-main
+       transfer
+   * - 20
+     - A slot can be released while its event is still being sent, if a
+       trigger leaves the queue when its event starts and the link then
+       stalls.
+     - serious
+     - A trigger stays queued, and counted against its slot, until its
+       trailer is taken.
+     - top bench, expired slot with ``evt_ready`` low and a frame
+       waiting to open (to be added)
+   * - 21
+     - Each level synchronizes the ring reset itself, so segments can
+       leave reset one ring edge apart and a host that shifts at once
+       loses a bit.
+     - serious
+     - The ring is used from the fourth ring edge after the reset
+       rises; the specification says so.
+     - no simulation shows it; stated as a rule for the host
+   * - 22
+     - A 16-bit age counter wraps, so a slot held for more than 65,536
+       crossings reads as not expired again.
+     - minor
+     - Expiry is sticky until release.
+     - top bench, long back-pressure run
+   * - 23
+     - A bunch reset during a strobe gives the slot a wrapped range that
+       takes stamps from before the frame.
+     - minor
+     - None in the logic: the bunch reset comes once an orbit of 3564
+       crossings, so the stamps that the wrap adds never occur; the
+       specification states the outcome of an irregular bunch reset.
+     - top bench, frame straddling the bunch reset
+   * - 24
+     - The 6.8 ns trigger input leaves too little time to match in the
+       same cycle.
+     - minor
+     - Triggers are registered at the port and matched in the second
+       cycle of the crossing.
+     - sign-off timing of the ``trg_`` inputs
+   * - 25
+     - ``ring_out`` in ``shift`` and several ports have no stated budget.
+     - minor
+     - Port budgets of both modes in the plan, from the specification.
+     - ``signoff run --early`` (sdc, constrained)
+   * - 26
+     - A four-phase status handshake can exceed the 1 us status age.
+     - minor
+     - The status age is specified as 2 us.
+     - top bench, status read after a count change
+   * - 27
+     - The outcome of a trigger at a full queue whose head leaves in the
+       same cycle, and of a FILLING slot that expires, is not stated.
+     - minor
+     - Such a trigger is dropped; a slot is released only once its frame
+       is complete.
+     - top bench, queue-full run and a full frame with no trigger
+   * - 28
+     - The top's utilization reading is not stated, and the port-1
+       address pins do not all face the pair gap.
+     - minor
+     - Reading and halo widths in the plan; pin sides listed.
+     - scripts/check_floorplan
