@@ -55,7 +55,10 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/event_model.py",
-  "macros": [{"name": "sky130_sram_2kbyte_1rw1r_32x512_8", "model": ["tb/sram_model.v"]}],
+  "macros": [
+    {"name": "sky130_sram_2kbyte_1rw1r_32x512_8", "model": ["tb/sram_model.v"]},
+    {"name": "column_readout", "model": ["rtl/column_readout.v"]}
+  ],
   "platform": "sky130hd",
   "flow": {"config": "Makefile", "sdc": ["constraints/periphery_func.sdc"]},
   "goal": {"figure": "bench_link_halfwords_per_kcycle", "claimed": null},

@@ -15,8 +15,8 @@ files=$(DESIGN="$design" python3 -c '
 import json
 import os
 design = json.load(open(os.environ["DESIGN"]))
-models = [path for macro in design["macros"] for path in macro["model"]]
-print(" ".join(design["files"] + models + design["bench"]["files"]))') || {
+models = [path for macro in design["macros"] for path in macro.get("model", [])]
+print(" ".join(dict.fromkeys(design["files"] + models + design["bench"]["files"])))') || {
     echo "cannot read $design"
     exit 1
 }
