@@ -3,6 +3,7 @@ module bank_read (
   input rst_n,
   input ram_csb,
   input [31:0] ram_dout,
+  input [31:0] partner,
   output [31:0] data,
   input test_mode
 );
@@ -39,6 +40,7 @@ module bank_read (
     end
   end
 
-  assign data = word;
+  // the pair's two banks merge here, in the pair gap
+  assign data = word | partner;
 
 endmodule

@@ -4,8 +4,8 @@ module bank_write #(
   input clk,
   input rst_n,
   input [3:0] alloc_valid,
-  input [11:0] alloc_bank,
-  input [35:0] alloc_addr,
+  input [9:0] alloc_base,
+  input [1:0] alloc_slot,
   input [127:0] lane_data,
   output ram_csb,
   output ram_web,
@@ -17,25 +17,47 @@ module bank_write #(
 
   localparam [2:0] NUMBER = BANK;
 
+  wire [2:0] offset;
+  wire [1:0] rank1;
+  wire [1:0] rank2;
+  wire [1:0] rank3;
   wire [3:0] select;
-  wire [163:0] masked;
-  wire [40:0] entry;
+  wire [127:0] masked;
+  wire [31:0] word;
+  wire wrapped;
+  wire [6:0] row;
   wire hit;
   wire entry_clk;
   reg write_n;
   reg [40:0] stored;
 
-  // crossbar: at most one lane is allocated to this bank
+  // Valid lanes take words base, base + 1 and so on in lane order, and
+  // word k goes to bank k mod 8, so this bank's word is the one at rank
+  // (BANK - base) mod 8 among the valid lanes.
+  assign offset = NUMBER - alloc_base[2:0];
+  assign rank1 = {1'b0, alloc_valid[0]};
+  assign rank2 = rank1 + {1'b0, alloc_valid[1]};
+  assign rank3 = rank2 + {1'b0, alloc_valid[2]};
+
+  assign select[0] = alloc_valid[0] & (offset == 3'd0);
+  assign select[1] = alloc_valid[1] & (offset == {1'b0, rank1});
+  assign select[2] = alloc_valid[2] & (offset == {1'b0, rank2});
+  assign select[3] = alloc_valid[3] & (offset == {1'b0, rank3});
+  assign hit = |select;
+
+  // crossbar: at most one lane is selected
   genvar lane;
   generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
-      assign select[lane] = alloc_valid[lane] & (alloc_bank[3*lane+2:3*lane] == NUMBER);
-      assign masked[41*lane+40:41*lane] = {41{select[lane]}} & {alloc_addr[9*lane+8:9*lane], lane_data[32*lane+31:32*lane]};
+      assign masked[32*lane+31:32*lane] = {32{select[lane]}} & lane_data[32*lane+31:32*lane];
     end
   endgenerate
 
-  assign entry = masked[40:0] | masked[81:41] | masked[122:82] | masked[163:123];
-  assign hit = |select;
+  assign word = masked[31:0] | masked[63:32] | masked[95:64] | masked[127:96];
+
+  // address slot x 128 + k/8, one row further when k mod 8 wrapped past 7
+  assign wrapped = NUMBER < alloc_base[2:0];
+  assign row = alloc_base[9:3] + {6'b0, wrapped};
 
   // edge 2: write port register
   always @(posedge clk or negedge rst_n) begin
@@ -54,7 +76,7 @@ module bank_write #(
   );
 
   always @(posedge entry_clk) begin
-    stored <= entry;
+    stored <= {alloc_slot, row, word};
   end
 
   assign ram_csb = write_n;

@@ -36,6 +36,9 @@ module periphery (
   wire [3:0] alloc_valid;
   wire [11:0] alloc_bank;
   wire [35:0] alloc_addr;
+  wire [11:0] alloc_place;
+  wire [9:0] alloc_base;
+  wire [1:0] alloc_slot;
 
   wire [7:0] slot_state;
   wire [47:0] slot_first;
@@ -59,6 +62,7 @@ module periphery (
   wire [17:0] ram_read_addr;
   wire [255:0] ram_read_dout;
   wire [255:0] bank_data;
+  wire [255:0] partner_data;
 
   wire [7:0] cfg_frame_length;
   wire [15:0] cfg_strobe_spacing;
@@ -228,6 +232,16 @@ module periphery (
     .test_mode(test_mode)
   );
 
+  // Allocation broadcast to the banks: lane valids, the frame's word base
+  // and its slot, 16 wires in place of a bank and address for each lane.
+  // The first lane with a word holds the base, the others follow in order.
+  assign alloc_place = alloc_valid[0] ? {alloc_addr[8:0], alloc_bank[2:0]} :
+                       alloc_valid[1] ? {alloc_addr[17:9], alloc_bank[5:3]} :
+                       alloc_valid[2] ? {alloc_addr[26:18], alloc_bank[8:6]} :
+                       {alloc_addr[35:27], alloc_bank[11:9]};
+  assign alloc_base = alloc_place[9:0];
+  assign alloc_slot = alloc_place[11:10];
+
   // banks: write register, macro, read data register
   genvar b;
   generate
@@ -238,8 +252,8 @@ module periphery (
         .clk(clk),
         .rst_n(reset_n),
         .alloc_valid(alloc_valid),
-        .alloc_bank(alloc_bank),
-        .alloc_addr(alloc_addr),
+        .alloc_base(alloc_base),
+        .alloc_slot(alloc_slot),
         .lane_data(lane_data),
         .ram_csb(ram_write_csb[b]),
         .ram_web(ram_write_web[b]),
@@ -261,11 +275,19 @@ module periphery (
         .r_dout(ram_read_dout[32*b+31:32*b])
       );
 
+      // the odd bank of a pair merges its partner's read data
+      if (b % 2 == 1) begin : g_merge
+        assign partner_data[32*b+31:32*b] = bank_data[32*b-1:32*b-32];
+      end else begin : g_alone
+        assign partner_data[32*b+31:32*b] = 32'b0;
+      end
+
       bank_read u_read (
         .clk(clk),
         .rst_n(reset_n),
         .ram_csb(ram_read_csb[b]),
         .ram_dout(ram_read_dout[32*b+31:32*b]),
+        .partner(partner_data[32*b+31:32*b]),
         .data(bank_data[32*b+31:32*b]),
         .test_mode(test_mode)
       );
@@ -286,7 +308,7 @@ module periphery (
         .req_addr(rd_addr),
         .ram_csb(ram_read_csb[4*h+3:4*h]),
         .ram_addr(ram_read_addr[9*h+8:9*h]),
-        .bank_data(bank_data[128*h+127:128*h]),
+        .pair_data({bank_data[128*h+127:128*h+96], bank_data[128*h+63:128*h+32]}),
         .ret_data(rd_data[32*h+31:32*h]),
         .test_mode(test_mode)
       );

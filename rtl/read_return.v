@@ -8,7 +8,7 @@ module read_return #(
   input [8:0] req_addr,
   output [3:0] ram_csb,
   output [8:0] ram_addr,
-  input [127:0] bank_data,
+  input [63:0] pair_data,
   output [31:0] ret_data,
   input test_mode
 );
@@ -68,7 +68,7 @@ module read_return #(
     end
   end
 
-  // edge 4: merge the half's banks; an unread bank returns zero
+  // edge 4: merge the half's two pairs; an unread bank returns zero
   clock_gate u_data_gate (
     .clk(clk),
     .enable(read_at_bank | read_at_return),
@@ -80,7 +80,7 @@ module read_return #(
     if (!rst_n) begin
       merged <= 32'b0;
     end else begin
-      merged <= bank_data[31:0] | bank_data[63:32] | bank_data[95:64] | bank_data[127:96];
+      merged <= pair_data[31:0] | pair_data[63:32];
     end
   end
 

@@ -21,10 +21,12 @@ module top_config (
   localparam [34:0] CONFIG_RESET = {11'd400, 16'd0, 8'd8};
 
   reg [83:0] segment;
+  reg started;
   reg [34:0] held;
   wire [48:0] status;
   wire [48:0] status_copy;
   wire [34:0] config_data;
+  wire held_enable;
   wire held_clk;
 
   // ring segment: shift, or capture status at a load
@@ -38,16 +40,30 @@ module top_config (
     end
   end
 
-  // held configuration
+  // Held configuration. It has no asynchronous reset, so a ring reset
+  // cannot change it under a load in the clk domain; it takes its reset
+  // value at the first ring edge after the reset, with the crossing's
+  // first load. The reset itself masks the enable, so that ring_load is
+  // ignored while the ring is in reset.
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
+  assign held_enable = ring_rst_n & (ring_load | ~started);
+
   clock_gate u_held_gate (
     .clk(ring_clk),
-    .enable(ring_load),
+    .enable(held_enable),
     .test_enable(test_mode),
     .gated_clk(held_clk)
   );
 
-  always @(posedge held_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always @(posedge held_clk) begin
+    if (!started) begin
       held <= CONFIG_RESET;
     end else begin
       held <= segment[34:0];
