@@ -42,12 +42,12 @@ class Frame:
 
 
 class Trigger:
-    def __init__(self, stamp, cycle, frame, other, may_drop):
+    def __init__(self, stamp, cycle, frame, other, lost):
         self.stamp = stamp
         self.cycle = cycle
         self.frame = frame
         self.other = other
-        self.may_drop = may_drop
+        self.lost = lost
 
 
 class Setting:
@@ -69,7 +69,7 @@ class Model:
         self.in_reset = True
         self.synchronized = False
         self.active = Setting()
-        self.before = Setting()
+        self.others = []
         self.settle = 0
         self.frames = []
         self.open_frame = None
@@ -82,6 +82,7 @@ class Model:
         self.events_total = 0
         self.triggers = 0
         self.outcomes = []
+        self.link_seen = True
 
     def fault(self, text):
         self.faults.append(f"cycle {self.cycle}: {text}")
@@ -101,8 +102,11 @@ class Model:
     def settling(self):
         return self.cycle <= self.settle
 
+    def candidates(self):
+        return [self.active] + (self.others if self.settling() else [])
+
     def latencies(self):
-        return {self.active.latency, self.before.latency} if self.settling() else {self.active.latency}
+        return {setting.latency for setting in self.candidates()}
 
     def expiry(self, frame, free, latencies=None):
         states = set()
@@ -135,7 +139,7 @@ class Model:
     def configure(self, setting, settle, cause):
         if cause == "reload":
             self.active = setting
-            self.before = setting
+            self.others = []
             self.settle = 0
             return
         # a frame may have expired, and been released, under a shorter latency before the change
@@ -145,15 +149,15 @@ class Model:
             for latency in self.latencies():
                 frame.expired_before = max(frame.expired_before, self.expiry(frame, later, {latency}))
         if not self.settling():
-            self.before = self.active
+            self.others = []
+        self.others.append(self.active)
         self.active = setting
         self.settle = settle
 
     def held_slots(self, free):
         held = 0
         for frame in self.live_frames():
-            named = any(not entry.may_drop and entry.other is None and entry.frame is frame
-                        for entry in self.expected[2:])
+            named = any(entry.other is None and entry.frame is frame for entry in self.expected)
             held += frame is self.open_frame or self.expiry(frame, free) == 0 or named
         return held
 
@@ -166,14 +170,11 @@ class Model:
                 self.fault("strobe rose before the first bunch reset after rst_n")
             if self.last_rise is not None:
                 gap = free - self.last_rise
-                spacings = [self.active.spacing] + ([self.before.spacing] if self.settling() else [])
-                if gap < min(spacings):
+                if gap < min(setting.spacing for setting in self.candidates()):
                     self.fault(f"strobe rose {gap} crossings after the last rise")
             if self.held_slots(free) >= SLOTS:
                 self.fault("strobe rose while all four slots were held")
-            lengths = [effective_length(self.active.length)]
-            if self.settling():
-                lengths.append(effective_length(self.before.length))
+            lengths = [effective_length(setting.length) for setting in self.candidates()]
             frame = Frame(len(self.frames), bunch, free, self.cycle, lengths)
             self.frames.append(frame)
             self.open_frame = frame
@@ -216,19 +217,21 @@ class Model:
             frame, other = maybe[0], "none"
         else:
             frame, other = None, None
-        self.expected.append(Trigger(stamp, self.cycle, frame, other, len(self.expected) >= QUEUE_DEPTH))
+        # the queue is judged in the next cycle, where a trailer taken at its end still counts
+        if len(self.expected) >= QUEUE_DEPTH and self.link_seen:
+            self.drops += 1
+            self.lost_pending = True
+            return
+        self.expected.append(Trigger(stamp, self.cycle, frame, other, self.lost_pending))
+        self.lost_pending = False
 
     def event(self, header0, header1, header2, trailer, words):
         self.events_total += 1
-        while self.expected and self.expected[0].may_drop and self.expected[0].stamp != header0 & 0xFFF:
-            self.expected.pop(0)
-            self.drops += 1
-            self.lost_pending = True
         if not self.expected:
             self.fault(f"event for stamp {header0 & 0xFFF} with no trigger waiting")
             return
         entry = self.expected.pop(0)
-        lost, self.lost_pending = self.lost_pending, False
+        lost = entry.lost
         number = self.events
         self.events += 1
         label = f"event {number} for stamp {entry.stamp}"
@@ -272,8 +275,6 @@ class Model:
             self.fault(f"{label}: trailer is {trailer:04x}, expected {0xC000 | (number % STAMPS):04x}")
 
     def status(self, drops, overflows, events, synchronized):
-        if all(entry.may_drop for entry in self.expected):
-            self.finish()
         want = (self.drops, self.overflows, self.events % 65536, int(self.synchronized))
         if (drops, overflows, events, synchronized) != want:
             self.fault(f"status reads {drops} {overflows} {events} {synchronized}, expected {' '.join(map(str, want))}")
@@ -284,9 +285,6 @@ class Model:
             self.fault(f"link carried {figure:.1f} half-words per 1000 cycles, least {least} in a window")
 
     def finish(self):
-        while self.expected and self.expected[0].may_drop:
-            self.expected.pop(0)
-            self.drops += 1
         if self.expected:
             self.fault(f"{len(self.expected)} triggers got no event, the first for stamp {self.expected[0].stamp}")
 
@@ -305,9 +303,10 @@ def read_trace(lines):
 
 def replay(records, with_events=True):
     model = Model()
+    model.link_seen = with_events
     pending = None
-    order = {"origin": 0, "reset": 1, "ring_reset": 1, "config": 2, "bunch_reset": 3, "trigger": 4, "strobe": 5,
-             "words": 6, "event": 7, "event_words": 8, "rate": 9, "status": 10}
+    order = {"origin": 0, "reset": 1, "ring_reset": 1, "config": 2, "bunch_reset": 3, "event": 4, "event_words": 5,
+             "trigger": 6, "strobe": 7, "words": 8, "rate": 9, "status": 10}
     records.sort(key=lambda record: (record[0], order.get(record[1], 11), record[3]))
     done = None
     for cycle, kind, values, number in records:
@@ -355,7 +354,6 @@ def replay(records, with_events=True):
 
 
 def describe(model):
-    lost = False
     for entry in model.expected:
         frame = entry.frame
         words = len(frame.words) if frame else 0
@@ -364,7 +362,7 @@ def describe(model):
             flags.append("no_frame")
         if words > FRAME_WORDS:
             flags.append("overflow")
-        if lost:
+        if entry.lost:
             flags.append("lost")
         first = frame.first if frame else 0
         text = f"stamp {entry.stamp}: first {first}, {min(words, FRAME_WORDS)} words"
@@ -372,8 +370,6 @@ def describe(model):
             text += ", " + " ".join(flags)
         if entry.other is not None:
             text += " (on the expiry boundary: may also be " + ("no frame" if entry.other == "none" else entry.other.name()) + ")"
-        if entry.may_drop:
-            text += " (queue may be full: may be dropped)"
         print(text)
 
 

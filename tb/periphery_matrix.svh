@@ -125,25 +125,27 @@
     endcase
   endtask
 
-  // a double-column whose enable may still change gets no hits, so that either mask gives the same words
+  // a double-column whose enable may still change at the frame start gets no hits, so that either mask gives
+  // the same words; flags are not valid yet when this is done
   task automatic clear_unsettled(input logic [127:0] one, input logic [127:0] other);
     for (int d = 0; d < DCOLS; d++) begin
       if (one[d] != other[d]) begin
         for (int w = 0; w < WINDOWS; w++) begin
-          map_next[d][w] = '0;
+          map_held[d][w] = '0;
         end
+        flags_held[d] = '0;
       end
     end
   endtask
 
-  function automatic bit pixel_next(input int d, input int p);
+  function automatic bit pixel_held(input int d, input int p);
     if (p >= 1024) begin
       return 1'b0;
     end
-    return map_next[d][p / 16][p % 16];
+    return map_held[d][p / 16][p % 16];
   endfunction
 
-  // cluster words of the next frame, double-column by double-column in readout order
+  // cluster words of the latched frame, double-column by double-column in readout order
   int unsigned word_store[$];
 
   task automatic make_words(input int frame, input logic [127:0] enable);
@@ -159,11 +161,11 @@
       p = 0;
       if (enable[d]) begin
         while (p < 1024) begin
-          if (p % 16 == 0 && map_next[d][p / 16] == 16'h0) begin
+          if (p % 16 == 0 && map_held[d][p / 16] == 16'h0) begin
             p += 16;
-          end else if (pixel_next(d, p)) begin
+          end else if (pixel_held(d, p)) begin
             for (int i = 0; i < 15; i++) begin
-              bitmap[i] = pixel_next(d, p + i + 1);
+              bitmap[i] = pixel_held(d, p + i + 1);
             end
             column = 8'(2 * d + p % 2);
             row = 9'(p / 2);

@@ -22,7 +22,7 @@
 
   config_t config_held = default_config();
   config_t config_active = default_config();
-  config_t config_before = default_config();
+  config_t config_others[$];
   int config_settle = 0;
 
   function automatic int effective_length(input logic [7:0] length);
@@ -33,22 +33,37 @@
     return cycle <= config_settle;
   endfunction
 
+  // the configurations that may be in force in the clk domain: the active one, and while a change settles
+  // the ones before it
+  function automatic void config_candidates(output config_t found[$]);
+    found.delete();
+    found.push_back(config_active);
+    if (settling()) begin
+      foreach (config_others[i]) begin
+        found.push_back(config_others[i]);
+      end
+    end
+  endfunction
+
   // a frame may have expired, and been released, under a shorter latency before a change; it stays so
   task automatic config_changes(input config_t next, input string cause);
     int crossing;
     int state;
+    config_t found[$];
+    config_candidates(found);
     crossing = drive_free + config_delay_cycles / 2 + 1;
     for (int f = epoch_first_frame; f < frame_count; f++) begin
-      state = expiry_state(f, crossing, int'(config_active.latency));
-      if (settling()) begin
-        state = state > expiry_state(f, crossing, int'(config_before.latency)) ? state :
-                expiry_state(f, crossing, int'(config_before.latency));
-      end
-      if (state > frame_expired_before[f % MAX_FRAMES]) begin
-        frame_expired_before[f % MAX_FRAMES] = state;
+      foreach (found[i]) begin
+        state = expiry_state(f, crossing, int'(found[i].latency));
+        if (state > frame_expired_before[f % MAX_FRAMES]) begin
+          frame_expired_before[f % MAX_FRAMES] = state;
+        end
       end
     end
-    config_before = settling() ? config_before : config_active;
+    if (!settling()) begin
+      config_others.delete();
+    end
+    config_others.push_back(config_active);
     config_active = next;
     config_settle = cycle + config_delay_cycles;
     if (trace_on) begin
@@ -98,7 +113,7 @@
   int frame_last [MAX_FRAMES];
   int frame_open [MAX_FRAMES];
   int frame_length [MAX_FRAMES];
-  int frame_length_other [MAX_FRAMES];
+  logic [255:0] frame_lengths [MAX_FRAMES];
   int frame_rise [MAX_FRAMES];
   int frame_fall [MAX_FRAMES];
   int frame_total [MAX_FRAMES];
@@ -111,6 +126,7 @@
   int open_frame = -1;
   int open_frame_stamps[$];
   bit open_frame_auto = 1'b0;
+  int words_frame = -1;
   bit strobe_before = 1'b0;
   int last_rise_free = -1;
   int overflows_since_reset = 0;
@@ -120,7 +136,7 @@
     int stamp;
     int frame;
     int other;
-    bit may_drop;
+    bit lost;
     int arrival;
   } expected_t;
 
@@ -248,6 +264,9 @@
     data_seen = evt_data;
     reset_low_seen = !rst_n;
     drive_crossing();
+    if (!clk_in_reset) begin
+      frame_start_words();
+    end
     drive_matrix();
     capture_selects();
     drive_ready();
@@ -301,11 +320,11 @@
         $display("TRACE %0d bunch_reset", cycle);
       end
     end
+    judge_link();
     if (trg_valid) begin
       trigger_arrives(int'(trg_stamp));
     end
     judge_strobe();
-    judge_link();
   endtask
 
   task automatic enter_clk_reset();
@@ -329,7 +348,7 @@
   task automatic leave_clk_reset();
     clk_in_reset = 1'b0;
     config_active = config_held;
-    config_before = config_held;
+    config_others.delete();
     config_settle = 0;
     if (trace_on) begin
       $display("TRACE %0d reset 0", cycle + 1);
@@ -355,11 +374,11 @@
 
   function automatic int expiry_now(input int f, input int crossing);
     int state;
-    int other;
+    config_t found[$];
+    config_candidates(found);
     state = expiry_state(f, crossing, int'(config_active.latency));
-    if (settling()) begin
-      other = expiry_state(f, crossing, int'(config_before.latency));
-      if (other != state) begin
+    foreach (found[i]) begin
+      if (expiry_state(f, crossing, int'(found[i].latency)) != state) begin
         state = 1;
       end
     end
@@ -390,7 +409,17 @@
     end
     entry.stamp = stamp;
     entry.arrival = cycle;
-    entry.may_drop = expected.size() >= QUEUE_DEPTH;
+    // the queue is judged in the next cycle; a trailer taken at its end still counts
+    if (expected.size() >= QUEUE_DEPTH) begin
+      drops_since_reset++;
+      lost_pending = 1'b1;
+      if (trace_on) begin
+        $display("TRACE %0d trigger %0d", cycle, stamp);
+      end
+      return;
+    end
+    entry.lost = lost_pending;
+    lost_pending = 1'b0;
     if (definite.size() > 0) begin
       entry.frame = definite[0];
       entry.other = definite.size() > 1 ? definite[1] : (maybe.size() > 0 ? maybe[0] : -2);
@@ -413,6 +442,29 @@
     window_garbage = 1'b0;
     flags_garbage = 1'b0;
     flags_valid_from = cycle + 3;
+    words_frame = -1;
+  endtask
+
+  // the frame's words follow from the hits and the mask that the partitions take at the frame start
+  task automatic frame_start_words();
+    int f;
+    config_t found[$];
+    if (words_frame < 0 || cycle != flags_valid_from) begin
+      return;
+    end
+    f = words_frame;
+    words_frame = -1;
+    config_candidates(found);
+    foreach (found[i]) begin
+      clear_unsettled(found[i].enable, config_active.enable);
+    end
+    make_words(f, config_active.enable);
+    if (frame_total[f % MAX_FRAMES] > FRAME_WORDS) begin
+      overflows_since_reset++;
+    end
+    if (trace_on) begin
+      trace_frame_words(f);
+    end
   endtask
 
   function automatic int held_slots(input int crossing);
@@ -421,8 +473,8 @@
     count = 0;
     for (int f = epoch_first_frame; f < frame_count; f++) begin
       held = f == open_frame || expiry_now(f, crossing) == 0;
-      for (int i = 2; i < expected.size() && !held; i++) begin
-        held = !expected[i].may_drop && expected[i].other == -2 && expected[i].frame == f;
+      for (int i = 0; i < expected.size() && !held; i++) begin
+        held = expected[i].other == -2 && expected[i].frame == f;
       end
       count += held;
     end
@@ -433,7 +485,9 @@
     int f;
     int gap;
     int length;
+    int spacing;
     pattern_t recipe;
+    config_t found[$];
     if (strobe_seen === 1'bx || strobe_seen === 1'bz) begin
       failure("mtx_strobe is unknown");
       return;
@@ -446,9 +500,14 @@
       if (!dut_synchronized) begin
         failure("mtx_strobe rose before the first bunch reset after rst_n");
       end
+      config_candidates(found);
       if (last_rise_free >= 0) begin
         gap = drive_free - last_rise_free;
-        if (gap < int'(config_active.spacing) && !(settling() && gap >= int'(config_before.spacing))) begin
+        spacing = int'(config_active.spacing);
+        foreach (found[i]) begin
+          spacing = int'(found[i].spacing) < spacing ? int'(found[i].spacing) : spacing;
+        end
+        if (gap < spacing) begin
           failure($sformatf("mtx_strobe rose %0d crossings after the last rise, spacing is %0d", gap, config_active.spacing));
         end
       end
@@ -468,25 +527,21 @@
       frame_fall[f % MAX_FRAMES] = -1;
       frame_expired_before[f % MAX_FRAMES] = 0;
       frame_length[f % MAX_FRAMES] = effective_length(config_active.length);
-      frame_length_other[f % MAX_FRAMES] = settling() ? effective_length(config_before.length) : frame_length[f % MAX_FRAMES];
+      frame_lengths[f % MAX_FRAMES] = '0;
+      foreach (found[i]) begin
+        frame_lengths[f % MAX_FRAMES][effective_length(found[i].length)] = 1'b1;
+      end
       open_frame_stamps.delete();
       open_frame_stamps.push_back(drive_bunch);
       last_rise_free = drive_free;
       open_frame_auto = pattern_queue.size() == 0;
       recipe = open_frame_auto ? background : pattern_queue.pop_front();
       make_map(recipe);
-      if (settling()) begin
-        clear_unsettled(config_before.enable, config_active.enable);
-      end
-      make_words(f, config_active.enable);
-      if (frame_total[f % MAX_FRAMES] > FRAME_WORDS) begin
-        overflows_since_reset++;
-      end
+      frame_total[f % MAX_FRAMES] = 0;
       window_garbage = 1'b1;
       flags_garbage = 1'b1;
       if (trace_on) begin
         $display("TRACE %0d strobe 1", cycle);
-        trace_frame_words(f);
       end
     end else if (strobe_seen && strobe_before && open_frame >= 0 && drive_phase == 0) begin
       frame_last[open_frame % MAX_FRAMES] = drive_bunch;
@@ -500,13 +555,14 @@
         f = open_frame;
         length = cycle - frame_rise[f % MAX_FRAMES];
         check_count++;
-        if (length == 2 * frame_length_other[f % MAX_FRAMES]) begin
-          frame_length[f % MAX_FRAMES] = frame_length_other[f % MAX_FRAMES];
-        end else if (length != 2 * frame_length[f % MAX_FRAMES]) begin
+        if (length % 2 == 0 && length / 2 < 256 && frame_lengths[f % MAX_FRAMES][length / 2]) begin
+          frame_length[f % MAX_FRAMES] = length / 2;
+        end else begin
           failure($sformatf("mtx_strobe was high for %0d cycles, expected %0d", length, 2 * frame_length[f % MAX_FRAMES]));
         end
         frame_fall[f % MAX_FRAMES] = cycle;
         open_frame = -1;
+        words_frame = f;
         if (open_frame_auto && auto_trigger_percent > 0) begin
           if (chance(auto_trigger_percent)) begin
             plan_frame_trigger();
@@ -665,19 +721,13 @@
     logic [11:0] number;
     check_count++;
     events_checked++;
-    while (expected.size() > 0 && expected[0].may_drop && expected[0].stamp != int'(event_header0[11:0])) begin
-      void'(expected.pop_front());
-      drops_since_reset++;
-      lost_pending = 1'b1;
-    end
     if (expected.size() == 0) begin
       failure($sformatf("event for stamp %0d with no trigger waiting", event_header0[11:0]));
       return;
     end
     entry = expected.pop_front();
     accepted_since_reset++;
-    want_lost = lost_pending;
-    lost_pending = 1'b0;
+    want_lost = entry.lost;
     if (event_header0[11:0] != 12'(entry.stamp)) begin
       failure($sformatf("event %0d has trigger stamp %0d, expected %0d", events_since_reset, event_header0[11:0], entry.stamp));
       return;
@@ -789,7 +839,7 @@
     end
   endtask
 
-  // waits until every expected event has come; triggers still open at a full queue count as dropped
+  // waits until every expected event has come
   task automatic wait_events(input int limit_cycles);
     int waited;
     int quiet;
@@ -806,17 +856,11 @@
       if (quiet > 200 && expected.size() == 0) begin
         return;
       end
-      if (quiet > 400) begin
-        while (expected.size() > 0 && expected[0].may_drop) begin
-          void'(expected.pop_front());
-          drops_since_reset++;
-          lost_pending = 1'b1;
-        end
-        if (expected.size() == 0) begin
-          return;
-        end
-      end
     end
-    failure($sformatf("%0d events did not come, the first for stamp %0d (%s)", expected.size(), expected[0].stamp,
-                      frame_name(expected[0].frame)));
+    if (expected.size() == 0) begin
+      failure("the link did not go quiet");
+    end else begin
+      failure($sformatf("%0d events did not come, the first for stamp %0d (%s)", expected.size(), expected[0].stamp,
+                        frame_name(expected[0].frame)));
+    end
   endtask

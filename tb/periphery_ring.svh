@@ -1,11 +1,10 @@
-  // the ring as a model of its 212 bits; status bits are known only after a load in a quiet time
+  // the ring as a model of its 212 bits; status bits are compared by the test that reads them
   logic [RING_BITS-1:0] ring_model;
   logic [RING_BITS-1:0] ring_known = '1;
   bit ring_in_reset = 1'b1;
   bit ring_reset_seen = 1'b0;
   int ring_release_edges = 0;
   int ring_edges = 0;
-  bit status_exact = 1'b0;
 
   typedef struct {
     int drops;
@@ -121,16 +120,18 @@
       end
     end else if (ring_in_reset) begin
       ring_release_edges++;
-      if (ring_reset_low_seen && ring_out_seen !== 1'b0) begin
+      if (ring_release_edges <= 2 && ring_out_seen !== 1'b0) begin
         failure("ring_out is not low in ring reset");
       end
-      if (ring_release_edges == 2) begin
+      if (ring_release_edges == 2 && !clk_in_reset) begin
+        config_changes(config_held, "ring_reset");
+      end
+      // the levels may leave reset an edge apart, so the third edge moves the ring by an unknown amount
+      if (ring_release_edges == 3) begin
         ring_in_reset = 1'b0;
+        ring_known = '0;
         if (trace_on) begin
           $display("TRACE %0d ring_reset 0", cycle);
-        end
-        if (!clk_in_reset) begin
-          config_changes(config_held, "ring_reset");
         end
       end
     end else begin
@@ -141,7 +142,7 @@
       if (ring_load) begin
         config_held = ring_setting(ring_model);
         ring_model = (ring_model & ~status_mask()) | (ring_image(config_held, status_now()) & status_mask());
-        ring_known = status_exact ? '1 : ~status_mask();
+        ring_known = ~status_mask();
         if (!clk_in_reset) begin
           config_changes(config_held, "load");
         end
@@ -170,6 +171,7 @@
     ring_load = 1'b0;
   endtask
 
+  // the ring is used from the fourth edge after its reset
   task automatic wait_ring_ready();
     @(negedge ring_clk);
     while (ring_in_reset || !ring_rst_n) begin
@@ -199,16 +201,16 @@
     repeat (config_delay_cycles + 2) @(negedge clk);
   endtask
 
-  // loads the status in a quiet time and shifts it out, writing the same configuration back
+  // writes the held configuration back, loads the status and shifts it out. The ring shifts at every edge
+  // without a load, so it holds the configuration only right after a full shift. The shift in takes 21 us,
+  // longer than the status may lag, so counters that are quiet from the start read exactly.
   task automatic read_status(output status_t status);
     logic [RING_BITS-1:0] image;
     logic [RING_BITS-1:0] out;
-    repeat (config_delay_cycles + 2) @(negedge clk);
+    image = ring_image(config_held, zero_status());
     wait_ring_ready();
-    status_exact = 1'b1;
+    ring_shift(image, out);
     ring_load_pulse();
-    status_exact = 1'b0;
-    image = ring_model;
     ring_shift(image, out);
     status = ring_status(out);
     check_count++;

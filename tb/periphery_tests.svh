@@ -323,28 +323,34 @@
     int g;
     int old_frame;
     int crossing;
-    int c;
     int placed;
     power_up(make_config(4, 32, 40));
     quiet_traffic();
     background = pattern(PATTERN_SPARSE, 8);
     measure_rises();
 
-    wait_frames(1);
-    f = frame_count - 1;
-    c = frame_first[f % MAX_FRAMES];
-    wait_crossing(frame_open[f % MAX_FRAMES] + 1);
-    bunch_reset_request = 1'b1;
+    placed = 0;
+    for (int attempt = 0; attempt < 3 && !placed; attempt++) begin
+      place_frame_at(3562, 4, crossing);
+      orbit_crossings = 3564;
+      wait_crossing(crossing + 1);
+      f = frame_count - 1;
+      placed = frame_open[f % MAX_FRAMES] == crossing && frame_first[f % MAX_FRAMES] == 3562;
+    end
+    if (!placed) begin
+      failure("bench: no frame could be placed across the orbit's bunch reset");
+      return;
+    end
     wait_fall_of(f);
     if (frame_last[f % MAX_FRAMES] != 1) begin
       failure($sformatf("bench: the frame across the bunch reset ends at stamp %0d, not 1", frame_last[f % MAX_FRAMES]));
     end
     cycles(2);
-    plan_trigger((c + 1) % 4096, drive_free + 1);
+    plan_trigger(3563, drive_free + 1);
     plan_trigger(0, drive_free + 2);
     plan_trigger(1, drive_free + 3);
     plan_trigger(2, drive_free + 4);
-    plan_trigger(c, drive_free + 5);
+    plan_trigger(3562, drive_free + 5);
     cycles(14);
     if (expected.size() < 5 || expected[expected.size() - 5].frame != f || expected[expected.size() - 4].frame != f ||
         expected[expected.size() - 3].frame != f || expected[expected.size() - 2].frame != -1 ||
@@ -355,7 +361,12 @@
     g = frame_count - 1;
     wait_fall_of(g);
     trigger_frame(g, 1);
+    cycles(6);
+    if (expected[expected.size() - 1].frame != g || frame_first[g % MAX_FRAMES] >= frame_first[f % MAX_FRAMES]) begin
+      failure("bench: the later frame is not stamped below the older one");
+    end
     wait_events(4000);
+    orbit_crossings = 0;
 
     placed = 0;
     for (int attempt = 0; attempt < 3 && !placed; attempt++) begin
