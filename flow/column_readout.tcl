@@ -8,7 +8,6 @@ set repair_allowance 0.10
 set core_margins {5.44 5.44 4.6 4.6}
 set min_routing_layer met1
 set max_routing_layer met4
-set macro_halo {0 0}
 set region_type INCLUSIVE
 set bank_gaps {}
 set tap_distance 14

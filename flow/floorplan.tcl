@@ -75,14 +75,9 @@ initialize_floorplan -site $site \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $platform/make_tracks.tcl
 
-# partitions and banks
-# A partition's origin sits on the top's met2, met3 and met4 tracks, so that its
-# pins and straps line up with the top's; this moves it by up to 0.46 um.
-foreach item $partitions {
-  lassign $item index inst
-  set x [snap [expr {$partition_pitch * $index + $partition_offset}] 0.92]
-  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
-}
+# banks, then partitions
+# Rows are cut around the banks with their halo before the partitions are
+# placed, so that the taps' cut keeps the partitions' smaller halo.
 set x 0.0
 foreach item $banks gap [lrange $bank_gaps 0 [expr {[llength $banks] - 1}]] {
   lassign $item index inst
@@ -90,6 +85,17 @@ foreach item $banks gap [lrange $bank_gaps 0 [expr {[llength $banks] - 1}]] {
   set orientation [expr {$index % 2 == 0 ? "MX" : "R180"}]
   place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation -exact
   set x [expr {$x + [microns [[$inst getMaster] getWidth]]}]
+}
+if {[llength $banks] > 0} {
+  cut_rows -halo_width_x [lindex $bank_halo 0] -halo_width_y [lindex $bank_halo 1] -row_min_width $row_min_width
+}
+
+# A partition's origin sits on the top's met2, met3 and met4 tracks, so that its
+# pins and straps line up with the top's; this moves it by up to 0.46 um.
+foreach item $partitions {
+  lassign $item index inst
+  set x [snap [expr {$partition_pitch * $index + $partition_offset}] 0.92]
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -144,7 +150,8 @@ if {[llength $partitions] > 0} {
 place_pin_row [bus_bits $west_pins] $side_pin_layer west [on_track $side_y $side_pin_layer] 1.36
 place_pin_row [bus_bits $east_pins] $side_pin_layer east [on_track $side_y $side_pin_layer] 1.36
 
-# matrix pins: the partition's by double-column, the top's above each partition pin
+# matrix pins: the partition's by double-column, the top's above each partition
+# pin, and the top's ports of each partition's chains below its pins
 if {[llength $partitions] == 0} {
   for {set column 0} {$column < $double_columns} {incr column} {
     set pins {}
@@ -163,13 +170,23 @@ if {[llength $partitions] == 0} {
     set origin [microns [[$inst getBBox] xMin]]
     foreach iterm [$inst getITerms] {
       set pin_name [[$iterm getMTerm] getName]
-      if {![string match mtx_* $pin_name]} {
+      set edge ""
+      if {[string match mtx_* $pin_name]} {
+        set edge north
+      }
+      foreach pattern $pins_below {
+        if {[string match $pattern $pin_name]} {
+          set edge south
+        }
+      }
+      if {$edge eq "" || [$iterm getNet] eq "NULL"} {
         continue
       }
       set box [[$iterm getMTerm] getBBox]
       set x [expr {$origin + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      set layer [expr {$edge eq "north" ? $matrix_pin_layer : $south_pin_layer}]
       foreach bterm [[$iterm getNet] getBTerms] {
-        place_pin_row [list [$bterm getName]] $matrix_pin_layer north $x 0
+        place_pin_row [list [$bterm getName]] $layer $edge $x 0
       }
     }
   }
@@ -177,8 +194,9 @@ if {[llength $partitions] == 0} {
 }
 
 # taps
+set tap_halo [expr {[llength $partitions] > 0 ? $partition_halo : {0 0}}]
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
-  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1] -row_min_width $row_min_width
+  -halo_width_x [lindex $tap_halo 0] -halo_width_y [lindex $tap_halo 1] -row_min_width $row_min_width
 
 # scan twins
 puts "scan: [swap_scan_flops $block scan_en] registers replaced by their scan twins"
@@ -196,6 +214,17 @@ proc make_region {name boxes insts} {
   foreach inst $insts {
     $group addInst $inst
   }
+}
+
+proc pin_span {inst pattern} {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if {[regexp $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [microns [$box xMin]] [microns [$box xMax]]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 }
 
 proc members {pattern} {
@@ -231,11 +260,11 @@ if {[info exists dcol_pattern]} {
 
 # top units beside the pins they drive
 if {[llength $banks] > 0} {
-  lassign $macro_halo halo_x halo_y
+  lassign $bank_halo halo_x halo_y
   set bank_top [expr {$bank_y + $bank_height}]
   set read_top [expr {$bank_y - $halo_y}]
   set write_bottom [expr {$bank_top + $halo_y}]
-  set write_top [expr {$partition_y - $halo_y}]
+  set write_top [expr {$partition_y - [lindex $partition_halo 1]}]
   set write_middle [expr {($write_bottom + $write_top) / 2}]
   set bank_middle [expr {$bank_y + $bank_height / 2}]
   set edges {}
@@ -245,9 +274,10 @@ if {[llength $banks] > 0} {
   }
   set edges [concat $core_x $edges [expr {$core_x + $core_width}]]
 
-  # each bank's write unit over it and in its half of the outer gap, its read unit
-  # under it and in its half of the pair gap; the lower outer gap of each half
-  # between its pairs holds that half's repeaters
+  # each bank's write unit over its data pins and in its half of the outer gap, its
+  # read unit under its data pins, whose load limit (0.03 pF) leaves it no room to
+  # stray into the pair gap; the lower outer gap of each half between its pairs
+  # holds that half's repeaters
   set writes [members $unit_patterns(write)]
   set reads [members $unit_patterns(read)]
   foreach item $banks {
@@ -256,16 +286,17 @@ if {[llength $banks] > 0} {
     set west_gap [list [expr {max($west_limit + $halo_x, ($west_limit + $left) / 2, $left - $outer_strip)}] [expr {$left - $halo_x}]]
     set east_gap [list [expr {$right + $halo_x}] [expr {min($east_limit - $halo_x, ($right + $east_limit) / 2, $right + $outer_strip)}]]
     if {$index % 2 == 0} {
-      lassign [list $west_gap $east_gap] outer pair
+      set outer $west_gap
     } else {
-      lassign [list $east_gap $west_gap] outer pair
+      set outer $east_gap
     }
+    lassign [pin_span [lindex $item 1] $write_pins] write_left write_right
+    lassign [pin_span [lindex $item 1] $read_pins] read_left read_right
     make_region bank_write_$index [list \
-      [list $left $write_bottom $right $write_middle] \
+      [list [expr {$write_left - $pin_reach}] $write_bottom [expr {$write_right + $pin_reach}] $write_middle] \
       [list [lindex $outer 0] $bank_middle [lindex $outer 1] $bank_top]] [dict get $writes $index]
     make_region bank_read_$index [list \
-      [list $left $core_y $right $read_top] \
-      [list [lindex $pair 0] $bank_y [lindex $pair 1] $bank_top]] [dict get $reads $index]
+      [list [expr {$read_left - $pin_reach}] $core_y [expr {$read_right + $pin_reach}] $read_top]] [dict get $reads $index]
   }
   dict for {half insts} [members $unit_patterns(half)] {
     set left [expr {[lindex $edges [expr {4 + 8 * $half}]] + $halo_x}]
@@ -287,7 +318,7 @@ if {[llength $banks] > 0} {
   make_region centre [list [list $centre_left $core_y $centre_right $write_top]] $central
 
   # no rows stand in the partition row, so the placer must put nothing there
-  create_blockage -region [list 0 [expr {$partition_y - $halo_y}] $die_width $die_height]
+  create_blockage -region [list 0 $write_top $die_width $die_height]
   foreach item $banks {
     set box [[lindex $item 1] getBBox]
     create_blockage -region [list [expr {[microns [$box xMin]] - $halo_x}] [expr {$bank_y - $halo_y}] \

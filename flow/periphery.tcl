@@ -15,7 +15,9 @@ set macro_libs [dict create \
 set die_width 6400.0
 set core_utilization 0.45
 set repair_allowance 0.10
-set core_margins {2.72 2.72 0.0 0.0}
+# The core reaches the south edge: rows in the 25 um read channel under a bank's
+# 10 um halo are cut away unless they span 14 um or more.
+set core_margins {0.0 2.72 0.0 0.0}
 set north_margin 5.0
 set min_routing_layer met1
 set max_routing_layer met5
@@ -24,11 +26,15 @@ set partition_offset 10.0
 set bank_y 25.0
 set write_channel 40.0
 set bank_gaps {30.0 50.0 60.0 50.0 555.2 50.0 60.0 50.0}
-set macro_halo {5.0 5.0}
+set bank_halo {10.0 10.0}
+set partition_halo {5.0 5.0}
 set tap_distance 14
 set row_min_width 14
 set region_type INCLUSIVE
 set outer_strip 30.0
+set write_pins {^(din0|wmask0)\[}
+set read_pins {^dout1\[}
+set pin_reach 10.0
 set lane_width 300.0
 set mouth_depth 10.0
 array set unit_patterns {
@@ -54,12 +60,13 @@ set matrix_pin_layer met2
 set centre_pins {mtx_strobe}
 set south_pin_layer met2
 set south_pin_pitch 1.84
+set pins_below {scan_in* scan_out*}
 set south_pins {
-  {scan_in 24 0} scan_en test_mode
+  {scan_in 24 20} scan_en test_mode
   trg_bunch_reset trg_valid {trg_stamp 11 0}
   ring_rst_n rst_n clk ring_clk
   evt_ready evt_valid {evt_data 15 0}
-  {scan_out 24 0}
+  {scan_out 24 20}
 }
 set side_pin_layer met3
 set west_pins {ring_in ring_load}
@@ -76,8 +83,8 @@ set straps {
   met4 3.0 1.6 27.6 10.3 0
   met4 6.0 1.6 1599.88 1596.26 3
   met4 2.6 0.8 6392.0 2.3 0
-  met5 1.6 0 68.0 15.98 0
-  met5 1.6 18.8 100.0 447.78 1
+  met5 1.6 0 68.0 18.7 0
+  met5 1.6 18.8 100.0 450.5 1
 }
 set strap_connections {{met1 met4} {met4 met5}}
 set pin_layers {}

@@ -11,46 +11,6 @@ foreach pattern $direct_nets {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set block [ord::get_db_block]
 
-# The legalizer keeps cells of no group out of every region, and repair puts its
-# buffers into the group of a load that may stand far away. So each new cell joins
-# the region in which it stands, or none, and so does a cell of no group.
-proc join_regions {block} {
-  set boxes {}
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    set group [$inst getGroup]
-    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ($group ne "NULL" && [$inst getSourceType] ne "TIMING")} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set home "NULL"
-    foreach item $boxes {
-      lassign $item left bottom right top candidate
-      if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
-        set home $candidate
-        break
-      }
-    }
-    if {$home ne $group} {
-      if {$group ne "NULL"} {
-        $group removeInst $inst
-      }
-      if {$home ne "NULL"} {
-        $home addInst $inst
-      }
-      incr moved
-    }
-  }
-  return $moved
-}
-
 # first placement, for the scan order
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -density $place_density -skip_io
@@ -61,13 +21,26 @@ foreach {index clock length} $chains {
 
 # placement with the chains
 global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
-puts "regions: [join_regions $block] cells changed region after placement"
+
+# The regions guide global placement alone: the legalizer would keep repair's
+# buffers out of them and take those over macros far away.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-puts "regions: [join_regions $block] cells changed region after repair"
+detailed_placement
+
+# Repair puts some buffers over macros, from where legalization takes them far
+# away, so the limits are repaired once more on legal places.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
 

@@ -72,6 +72,16 @@ proc bits {entries} {
   return $pins
 }
 
+proc halo_of {inst} {
+  if {[[$inst getMaster] getName] eq $::sram && [info exists ::bank_halo]} {
+    return $::bank_halo
+  }
+  if {[info exists ::partition_halo]} {
+    return $::partition_halo
+  }
+  return {0 0}
+}
+
 proc is_tap {inst} {
   return [string match *TAP* [[$inst getMaster] getType]]
 }
@@ -220,10 +230,11 @@ check utilization {
   set free [area $core]
   foreach inst $macros {
     set box [$inst getBBox]
-    set left [expr {max([um [$box xMin]] - [lindex $macro_halo 0], [um [$core xMin]])}]
-    set right [expr {min([um [$box xMax]] + [lindex $macro_halo 0], [um [$core xMax]])}]
-    set bottom [expr {max([um [$box yMin]] - [lindex $macro_halo 1], [um [$core yMin]])}]
-    set top [expr {min([um [$box yMax]] + [lindex $macro_halo 1], [um [$core yMax]])}]
+    lassign [halo_of $inst] halo_x halo_y
+    set left [expr {max([um [$box xMin]] - $halo_x, [um [$core xMin]])}]
+    set right [expr {min([um [$box xMax]] + $halo_x, [um [$core xMax]])}]
+    set bottom [expr {max([um [$box yMin]] - $halo_y, [um [$core yMin]])}]
+    set top [expr {min([um [$box yMax]] + $halo_y, [um [$core yMax]])}]
     if {$right > $left && $top > $bottom} {
       set free [expr {$free - ($right - $left) * ($top - $bottom)}]
     }
@@ -252,8 +263,8 @@ check keep_outs {
     set box [$inst getBBox]
     foreach macro $macros {
       set keep [$macro getBBox]
-      set halo_x [expr {int([lindex $macro_halo 0] * $dbu)}]
-      set halo_y [expr {int([lindex $macro_halo 1] * $dbu)}]
+      set halo_x [expr {int([lindex [halo_of $macro] 0] * $dbu)}]
+      set halo_y [expr {int([lindex [halo_of $macro] 1] * $dbu)}]
       if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
           [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
         incr intruders
@@ -263,6 +274,9 @@ check keep_outs {
   result keep_outs [expr {$intruders == 0}] "$intruders cells within the halo of a macro or partition"
 }
 
+# The columns guide global placement, and legalization and repair then move a
+# cell by a few microns, so a cell may stand up to 5 um beyond its column.
+set column_tolerance 5.0
 check columns {
   if {[info exists dcol_pattern]} {
     set strays 0
@@ -273,11 +287,11 @@ check columns {
       }
       incr counted
       lassign [centre [$inst getBBox]] x y
-      if {$x < $column * $dcol_region_width - 1.0 || $x > ($column + 1) * $dcol_region_width + 1.0} {
+      if {$x < $column * $dcol_region_width - $column_tolerance || $x > ($column + 1) * $dcol_region_width + $column_tolerance} {
         incr strays
       }
     }
-    result columns [expr {$counted > 0 && $strays == 0}] "$strays of $counted double-column cells outside their own column"
+    result columns [expr {$counted > 0 && $strays == 0}] "$strays of $counted double-column cells more than $column_tolerance um outside their own column"
   }
 }
 
@@ -306,8 +320,16 @@ check pin_sides {
       continue
     }
     incr checked
+    set below 0
+    if {[info exists pins_below]} {
+      foreach pattern $pins_below {
+        set below [expr {$below || [string match $pattern $name]}]
+      }
+    }
     if {[string match mtx_* $name] && ![dict exists $planned $name]} {
       set expected [list north $matrix_pin_layer]
+    } elseif {$below && ![dict exists $planned $name]} {
+      set expected [list south $south_pin_layer]
     } elseif {[dict exists $planned $name]} {
       set expected [dict get $planned $name]
     } else {
@@ -377,7 +399,12 @@ check matrix_order {
         continue
       }
       foreach iterm [$inst getITerms] {
-        if {![string match mtx_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        set pin_name [[$iterm getMTerm] getName]
+        set aligned [string match mtx_* $pin_name]
+        foreach pattern $pins_below {
+          set aligned [expr {$aligned || [string match $pattern $pin_name]}]
+        }
+        if {!$aligned || [$iterm getNet] eq "NULL"} {
           continue
         }
         incr checked
@@ -390,7 +417,7 @@ check matrix_order {
         }
       }
     }
-    result pins_above [expr {$checked > 0 && $apart == 0}] "$apart of $checked top matrix pins not directly above their partition pin"
+    result pins_aligned [expr {$checked > 0 && $apart == 0}] "$apart of $checked top matrix and partition scan pins not in line with their partition pin"
   }
 }
 
