@@ -53,7 +53,7 @@ build/$(1)/6_route.odb build/$(1)/6_route.def &: build/$(1)/5_cts.odb build/$(1)
 	$$(call flow_run,$(1),flow/route.tcl,6_route)
 	grep -E '^(worst slack)|GRT-9038|Number of violations' build/$(1)/6_route.log | tail -n 4
 
-build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v &: build/$(1)/6_route.odb build/$(1)/7_final.sha256
+build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v build/$(1)/7_final.spef build/$(1)/7_final.sdc &: build/$(1)/6_route.odb build/$(1)/7_final.sha256
 	$$(call flow_run,$(1),flow/final.tcl,7_final)
 	grep -E '^(worst slack|tns)' build/$(1)/7_final.log
 
