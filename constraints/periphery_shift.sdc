@@ -20,6 +20,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets high while the chains shift. Through the
+# bypass they would otherwise reach ring_out and every clear pin directly.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
