@@ -145,43 +145,6 @@
     return map_held[d][p / 16][p % 16];
   endfunction
 
-  // cluster words of the latched frame, double-column by double-column in readout order
-  int unsigned word_store[$];
-
-  task automatic make_words(input int frame, input logic [127:0] enable);
-    int p;
-    int total;
-    logic [14:0] bitmap;
-    logic [7:0] column;
-    logic [8:0] row;
-    total = 0;
-    frame_base[frame % MAX_FRAMES] = word_store.size();
-    for (int d = 0; d < DCOLS; d++) begin
-      frame_dcol_base[frame % MAX_FRAMES][d] = word_store.size();
-      p = 0;
-      if (enable[d]) begin
-        while (p < 1024) begin
-          if (p % 16 == 0 && map_held[d][p / 16] == 16'h0) begin
-            p += 16;
-          end else if (pixel_held(d, p)) begin
-            for (int i = 0; i < 15; i++) begin
-              bitmap[i] = pixel_held(d, p + i + 1);
-            end
-            column = 8'(2 * d + p % 2);
-            row = 9'(p / 2);
-            word_store.push_back({column, row, bitmap});
-            total++;
-            p += 16;
-          end else begin
-            p++;
-          end
-        end
-      end
-      frame_dcol_count[frame % MAX_FRAMES][d] = word_store.size() - frame_dcol_base[frame % MAX_FRAMES][d];
-    end
-    frame_total[frame % MAX_FRAMES] = total;
-  endtask
-
   task automatic latch_map();
     logic [15:0] flags;
     for (int d = 0; d < DCOLS; d++) begin

@@ -1,8 +1,3 @@
-  // cycle n lies between rising edges n and n+1: inputs for it are driven at its falling edge,
-  // and it is judged at edge n+1, where the design samples the same inputs
-  int cycle = 0;
-  bit started = 1'b0;
-
   // configuration in the clk domain; the previous one may still hold until config_settle
   typedef struct packed {
     logic [7:0] length;
@@ -32,45 +27,6 @@
   function automatic bit settling();
     return cycle <= config_settle;
   endfunction
-
-  // the configurations that may be in force in the clk domain: the active one, and while a change settles
-  // the ones before it
-  function automatic void config_candidates(output config_t found[$]);
-    found.delete();
-    found.push_back(config_active);
-    if (settling()) begin
-      foreach (config_others[i]) begin
-        found.push_back(config_others[i]);
-      end
-    end
-  endfunction
-
-  // a frame may have expired, and been released, under a shorter latency before a change; it stays so
-  task automatic config_changes(input config_t next, input string cause);
-    int crossing;
-    int state;
-    config_t found[$];
-    config_candidates(found);
-    crossing = drive_free + config_delay_cycles / 2 + 1;
-    for (int f = epoch_first_frame; f < frame_count; f++) begin
-      foreach (found[i]) begin
-        state = expiry_state(f, crossing, int'(found[i].latency));
-        if (state > frame_expired_before[f % MAX_FRAMES]) begin
-          frame_expired_before[f % MAX_FRAMES] = state;
-        end
-      end
-    end
-    if (!settling()) begin
-      config_others.delete();
-    end
-    config_others.push_back(config_active);
-    config_active = next;
-    config_settle = cycle + config_delay_cycles;
-    if (trace_on) begin
-      $display("TRACE %0d config %0d %0d %0d %0d %032h %s", cycle, next.length, next.spacing, next.latency,
-               config_settle, next.enable, cause);
-    end
-  endtask
 
   // clk domain reset, as the design sees it through its synchronizer
   bit clk_in_reset = 1'b1;
@@ -127,9 +83,86 @@
   int open_frame_stamps[$];
   bit open_frame_auto = 1'b0;
   int words_frame = -1;
+
+  // the configurations that may be in force in the clk domain: the active one, and while a change settles
+  // the ones before it
+  function automatic void config_candidates(output config_t found[$]);
+    found.delete();
+    found.push_back(config_active);
+    if (settling()) begin
+      foreach (config_others[i]) begin
+        found.push_back(config_others[i]);
+      end
+    end
+  endfunction
+
+  // a frame may have expired, and been released, under a shorter latency before a change; it stays so
+  task automatic config_changes(input config_t next, input string cause);
+    int crossing;
+    int state;
+    config_t found[$];
+    config_candidates(found);
+    crossing = drive_free + config_delay_cycles / 2 + 1;
+    for (int f = epoch_first_frame; f < frame_count; f++) begin
+      foreach (found[i]) begin
+        state = expiry_state(f, crossing, int'(found[i].latency));
+        if (state > frame_expired_before[f % MAX_FRAMES]) begin
+          frame_expired_before[f % MAX_FRAMES] = state;
+        end
+      end
+    end
+    if (!settling()) begin
+      config_others.delete();
+    end
+    config_others.push_back(config_active);
+    config_active = next;
+    config_settle = cycle + config_delay_cycles;
+    if (trace_on) begin
+      $display("TRACE %0d config %0d %0d %0d %0d %032h %s", cycle, next.length, next.spacing, next.latency,
+               config_settle, next.enable, cause);
+    end
+  endtask
+
   bit strobe_before = 1'b0;
   int last_rise_free = -1;
   int overflows_since_reset = 0;
+
+  // cluster words of the latched frame, double-column by double-column in readout order
+  int unsigned word_store[$];
+
+  task automatic make_words(input int frame, input logic [127:0] enable);
+    int p;
+    int total;
+    logic [14:0] bitmap;
+    logic [7:0] column;
+    logic [8:0] row;
+    total = 0;
+    frame_base[frame % MAX_FRAMES] = word_store.size();
+    for (int d = 0; d < DCOLS; d++) begin
+      frame_dcol_base[frame % MAX_FRAMES][d] = word_store.size();
+      p = 0;
+      if (enable[d]) begin
+        while (p < 1024) begin
+          if (p % 16 == 0 && map_held[d][p / 16] == 16'h0) begin
+            p += 16;
+          end else if (pixel_held(d, p)) begin
+            for (int i = 0; i < 15; i++) begin
+              bitmap[i] = pixel_held(d, p + i + 1);
+            end
+            column = 8'(2 * d + p % 2);
+            row = 9'(p / 2);
+            word_store.push_back({column, row, bitmap});
+            total++;
+            p += 16;
+          end else begin
+            p++;
+          end
+        end
+      end
+      frame_dcol_count[frame % MAX_FRAMES][d] = word_store.size() - frame_dcol_base[frame % MAX_FRAMES][d];
+    end
+    frame_total[frame % MAX_FRAMES] = total;
+  endtask
 
   // expected events, one for each trigger that entered the queue
   typedef struct {

@@ -96,6 +96,11 @@ module periphery_tb;
   int error_limit = 1;
   int check_count = 0;
 
+  // cycle n lies between rising edges n and n+1: inputs for it are driven at its falling edge,
+  // and it is judged at edge n+1, where the design samples the same inputs
+  int cycle = 0;
+  bit started = 1'b0;
+
   `include "periphery_random.svh"
   `include "periphery_matrix.svh"
   `include "periphery_model.svh"
