@@ -42,6 +42,7 @@ set macro_grids {}
 set south_supply_pins {}
 
 # placement
+set case_ports {scan_en test_mode}
 set direct_nets {}
 set signal_wire_layers {met2 met3}
 set dcol_pattern {^g_dcol\\?\[([0-9]+)\\?\]\.}

@@ -18,7 +18,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # timing after the tree, hold at every corner
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -92,6 +92,7 @@ set macro_grids [list banks $sram {met4 met5} partitions column_readout {met4 me
 set south_supply_pins {VDD met4 VSS met4}
 
 # placement
+set case_ports {scan_en test_mode}
 # The matrix ports face the partitions' pins 5 um below, and the partitions'
 # budgets count on that wire alone, so repair leaves these nets unbuffered.
 set direct_nets {mtx_region_flag* mtx_window_data* mtx_window_sel*}

@@ -32,15 +32,16 @@ foreach region [$block getRegions] {
 }
 repair_tie_fanout -separation 5 $tie_cell/LO
 repair_tie_fanout -separation 5 $tie_cell/HI
+buffer_ports
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 # Repair puts some buffers over macros, from where legalization takes them far
 # away, so the limits are repaired once more on legal places.
 estimate_parasitics -placement
-repair_design
+repair_limits
 detailed_placement
 check_placement
 

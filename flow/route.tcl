@@ -18,7 +18,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # repair on the global routes, then route again around the moved cells
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1

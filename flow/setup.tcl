@@ -22,6 +22,15 @@ set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 source flow/$level.tcl
 set_thread_count 4
 
+# Nets held constant by case analysis get no repair, yet sign-off holds their
+# slew to the limit too, so repair runs with the test ports free.
+proc repair_limits {} {
+  set ports [get_ports $::case_ports]
+  unset_case_analysis $ports
+  repair_design -case_ports
+  set_case_analysis 0 $ports
+}
+
 # libraries
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
