@@ -81,12 +81,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "raw resets from the top, asserted asynchronously and released through reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are bypassed and the tester holds both resets"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
