@@ -262,7 +262,9 @@ which the strobe rises) and its opening time on the free-running
 counter. In every crossing in which the strobe is high, the slot's last
 stamp is set to that crossing's bunch count, so a slot always covers
 exactly the crossings that its strobe has covered so far. L is sampled
-when the strobe rises. The partitions get ``frm_start`` at the fourth
+when the strobe rises. A strobe that rises in the crossing that a bunch
+reset then names crossing 0 records 0 as its first stamp, and a bunch
+reset while the strobe is high sets the last stamp to 0. The partitions get ``frm_start`` at the fourth
 edge after the strobe falls.
 
 Words of a frame are numbered k = 0, 1, 2 and so on in order of arrival:
@@ -272,7 +274,8 @@ words; later words are dropped and the frame is marked overflowed. The
 slot becomes WAITING once the frame is complete.
 
 A slot is expired once its age (free-running count now minus its
-opening time) exceeds L + ``trigger_latency`` crossings, and stays
+opening time) exceeds L + ``trigger_latency`` crossings, from the
+start of the crossing in which that first holds, and stays
 expired until it is released, however long it is held. A slot is
 released (FREE) when its frame is complete (WAITING), it is expired, no
 queued trigger names it, and no read of it is in flight. It is never
@@ -293,7 +296,10 @@ wins.
 The trigger queue holds 16 triggers, each with its stamp and its
 matched slot or none. Each slot counts the queued triggers that name it.
 A trigger stays in the queue, and counted against its slot, until the
-link has taken the trailer of its event. A trigger that finds 16
+read of its event's last word has been issued (at once, for an event
+without words). A read is in flight from the request register to the
+event builder's data register, five edges later; words that have
+reached the event builder no longer depend on the slot. A trigger that finds 16
 triggers in the queue is dropped and counted, even if the head leaves
 in the same cycle, and the next trigger that enters the queue has the
 ``lost`` flag set in its event.
