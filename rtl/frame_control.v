@@ -32,32 +32,27 @@ module frame_control (
   localparam DRAIN = 3'd4;
 
   // bunch crossing phase and counts
-  reg bunch_reset_q;
   reg second_cycle;
   reg [11:0] bunch_count;
   reg [15:0] crossing_time;
 
-  // The bunch reset is seen one cycle late, in the second cycle of crossing 0,
-  // so the count is forced to 0 there. Slot stamps are written in that cycle.
-  wire crossing_end = second_cycle | bunch_reset_q;
-  wire [11:0] crossing_stamp = bunch_reset_q ? 12'd0 : bunch_count;
-  wire synchronized = stat_synchronized | bunch_reset_q;
+  // trg_bunch_reset acts at the edge that ends its own cycle, the first of
+  // crossing 0, so no crossing starts there and the next cycle is the second
+  wire crossing_start = second_cycle & ~trg_bunch_reset;
+  wire [11:0] count_next = trg_bunch_reset ? 12'd0 : bunch_count + {11'd0, second_cycle};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bunch_reset_q <= 1'b0;
       second_cycle <= 1'b0;
       bunch_count <= 12'd0;
       crossing_time <= 16'd0;
       stat_synchronized <= 1'b0;
     end else begin
-      bunch_reset_q <= trg_bunch_reset;
-      second_cycle <= ~crossing_end;
-      if (crossing_end) begin
-        bunch_count <= crossing_stamp + 12'd1;
+      second_cycle <= trg_bunch_reset | ~second_cycle;
+      bunch_count <= count_next;
+      if (crossing_start)
         crossing_time <= crossing_time + 16'd1;
-      end
-      if (bunch_reset_q)
+      if (trg_bunch_reset)
         stat_synchronized <= 1'b1;
     end
   end
@@ -65,11 +60,10 @@ module frame_control (
   // frame sequence
   reg [2:0] frame_phase;
   reg [1:0] frame_slot;
-  reg [7:0] frame_length;
   reg [7:0] strobe_left;
   reg [15:0] spacing_left;
   reg [1:0] wait_left;
-  reg opening;
+  reg strobe_new;
   reg [3:0] done_q;
   reg [3:0] low_seen;
   reg [3:0] done_seen;
@@ -80,9 +74,10 @@ module frame_control (
                          slot_free[1] ? 2'd1 :
                          slot_free[2] ? 2'd2 : 2'd3;
 
-  wire can_open = synchronized & cfg_loaded & any_free & (spacing_left == 16'd0) & (&done_q);
-  wire frame_open = crossing_end & (frame_phase == IDLE) & can_open;
-  wire strobe_fall = crossing_end & (frame_phase == STROBE) & (strobe_left == 8'd1);
+  wire can_open = stat_synchronized & cfg_loaded & any_free & (spacing_left == 16'd0) & (&done_q);
+  wire frame_open = crossing_start & (frame_phase == IDLE) & can_open;
+  wire strobe_fall = crossing_start & (frame_phase == STROBE) & (strobe_left == 8'd0);
+  wire stamp_taken = (crossing_start | trg_bunch_reset) & (frame_phase == STROBE) & ~strobe_fall;
   wire all_done = &done_seen;
   wire complete = (frame_phase == DRAIN) & (wait_left == 2'd0);
   wire [7:0] length_sample = (cfg_frame_length == 8'd0) ? 8'd1 : cfg_frame_length;
@@ -93,18 +88,16 @@ module frame_control (
       mtx_strobe <= 1'b0;
       frm_start <= 1'b0;
       frame_slot <= 2'd0;
-      frame_length <= 8'd1;
       strobe_left <= 8'd0;
       spacing_left <= 16'd0;
       wait_left <= 2'd0;
-      opening <= 1'b0;
+      strobe_new <= 1'b0;
     end else begin
       frm_start <= 1'b0;
-      if (crossing_end)
-        opening <= 1'b0;
-      if (crossing_end & (spacing_left != 16'd0))
+      strobe_new <= frame_open;
+      if (crossing_start & (spacing_left != 16'd0))
         spacing_left <= spacing_left - 16'd1;
-      if (crossing_end & (frame_phase == STROBE))
+      if (crossing_start & (frame_phase == STROBE))
         strobe_left <= strobe_left - 8'd1;
       if (wait_left != 2'd0)
         wait_left <= wait_left - 2'd1;
@@ -113,10 +106,8 @@ module frame_control (
           if (frame_open) begin
             frame_phase <= STROBE;
             mtx_strobe <= 1'b1;
-            opening <= 1'b1;
             frame_slot <= free_slot;
-            frame_length <= length_sample;
-            strobe_left <= length_sample;
+            strobe_left <= length_sample - 8'd1;
             spacing_left <= (cfg_strobe_spacing == 16'd0) ? 16'd0 : cfg_strobe_spacing - 16'd1;
           end
         end
@@ -185,23 +176,27 @@ module frame_control (
   );
 
   // slot table
+  // A bunch reset in the first cycle of the strobe's first crossing also
+  // rewrites the first stamp, which the crossing start had set one count early.
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slot
       wire [1:0] index = s;
+      wire opens = frame_open & (free_slot == index);
       wire selected = frame_slot == index;
 
       frame_slot u_slot (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
-        .crossing_end(crossing_end),
-        .stamp(crossing_stamp),
+        .crossing_start(crossing_start),
+        .stamp(count_next),
         .crossing_time(crossing_time),
         .trigger_latency(cfg_trigger_latency),
-        .open(crossing_end & opening & selected),
-        .extend(crossing_end & mtx_strobe & selected),
-        .frame_length(frame_length),
+        .open(opens),
+        .extend(stamp_taken & selected),
+        .restart(trg_bunch_reset & strobe_new & selected),
+        .frame_length(length_sample),
         .complete(complete & selected),
         .word_count(word_count),
         .word_overflow(word_overflow),

@@ -2,12 +2,13 @@ module frame_slot (
   input clk,
   input rst_n,
   input test_mode,
-  input crossing_end,
+  input crossing_start,
   input [11:0] stamp,
   input [15:0] crossing_time,
   input [10:0] trigger_latency,
   input open,
   input extend,
+  input restart,
   input [7:0] frame_length,
   input complete,
   input [10:0] word_count,
@@ -29,12 +30,12 @@ module frame_slot (
   reg [7:0] length;
   reg [11:0] limit;
 
-  // entry fields change only at open, in strobe crossings and at completion
+  // entry fields change only at open, under the strobe and at completion
   wire entry_clk;
 
   clock_gate u_entry_gate (
     .clk(clk),
-    .enable(open | extend | complete),
+    .enable(open | extend | restart | complete),
     .test_enable(test_mode),
     .gated_clk(entry_clk)
   );
@@ -48,12 +49,13 @@ module frame_slot (
       count <= 11'd0;
       overflow <= 1'b0;
     end else begin
-      if (open) begin
+      if (open | restart)
         first <= stamp;
+      if (open) begin
         open_time <= crossing_time;
         length <= frame_length;
       end
-      if (extend)
+      if (open | extend)
         last <= stamp;
       if (open) begin
         count <= 11'd0;
@@ -65,7 +67,7 @@ module frame_slot (
     end
   end
 
-  // age against L plus the trigger latency, once per crossing
+  // age at the next crossing start against L plus the trigger latency
   wire [15:0] age = crossing_time - open_time;
   wire too_old = age > {4'b0000, limit};
   wire held = state != FREE;
@@ -86,7 +88,7 @@ module frame_slot (
         state <= FREE;
       if (open | releasable)
         expired <= 1'b0;
-      else if (crossing_end & held & too_old)
+      else if (crossing_start & held & too_old)
         expired <= 1'b1;
     end
   end
