@@ -12,17 +12,17 @@ module config_crossing #(
   output                 loaded
 );
 
-  // ring side: one toggle per load, and one after reset
+  // ring side: one toggle per load, and one at the first edge after reset
   reg toggle;
-  reg first_load;
+  reg running;
 
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       toggle <= 1'b0;
-      first_load <= 1'b1;
+      running <= 1'b0;
     end else begin
-      toggle <= toggle ^ (load | first_load);
-      first_load <= 1'b0;
+      toggle <= toggle ^ (load | ~running);
+      running <= 1'b1;
     end
   end
 
@@ -37,10 +37,12 @@ module config_crossing #(
     .q     (toggle_synced)
   );
 
+  // the held data takes its reset value at the edge that sets running, so a load after a ring
+  // reset waits for running rather than for the end of the reset itself
   sync_cell u_ring_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (ring_rst_n),
+    .d     (running),
     .q     (ring_running)
   );
 
