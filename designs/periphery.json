@@ -7,6 +7,8 @@
     "rtl/frame_slot.v",
     "rtl/write_allocator.v",
     "rtl/event_builder.v",
+    "rtl/trigger_queue.v",
+    "rtl/event_formatter.v",
     "rtl/bank_write.v",
     "rtl/bank_ram.v",
     "rtl/bank_read.v",

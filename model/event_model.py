@@ -42,12 +42,12 @@ class Frame:
 
 
 class Trigger:
-    def __init__(self, stamp, cycle, frame, other, lost):
+    def __init__(self, stamp, cycle, frame, other, may_drop):
         self.stamp = stamp
         self.cycle = cycle
         self.frame = frame
         self.other = other
-        self.lost = lost
+        self.may_drop = may_drop
 
 
 class Setting:
@@ -83,6 +83,7 @@ class Model:
         self.triggers = 0
         self.outcomes = []
         self.link_seen = True
+        self.head_left = False
 
     def fault(self, text):
         self.faults.append(f"cycle {self.cycle}: {text}")
@@ -109,11 +110,7 @@ class Model:
         return {setting.latency for setting in self.candidates()}
 
     def expiry(self, frame, free, latencies=None):
-        states = set()
-        for latency in latencies or self.latencies():
-            age = free - frame.opened
-            limit = frame.length + latency
-            states.add(0 if age <= limit - 1 else 2 if age >= limit + 2 else 1)
+        states = {2 if free - frame.opened > frame.length + latency else 0 for latency in latencies or self.latencies()}
         state = states.pop() if len(states) == 1 else 1
         return max(state, frame.expired_before)
 
@@ -129,6 +126,7 @@ class Model:
             self.last_rise = None
             self.expected = []
             self.lost_pending = False
+            self.head_left = False
             self.synchronized = False
             self.drops = 0
             self.overflows = 0
@@ -142,12 +140,16 @@ class Model:
             self.others = []
             self.settle = 0
             return
-        # a frame may have expired, and been released, under a shorter latency before the change
+        # a frame that expired under a shorter latency before the change stays expired, and one that would
+        # have expired while the change settles may be either
         _, _, free = self.crossing(self.cycle)
         later = free + (settle - self.cycle) // 2 + 1
         for frame in self.live_frames():
             for latency in self.latencies():
-                frame.expired_before = max(frame.expired_before, self.expiry(frame, later, {latency}))
+                now = self.expiry(frame, free, {latency})
+                if now == 0 and self.expiry(frame, later, {latency}) == 2:
+                    now = 1
+                frame.expired_before = max(frame.expired_before, now)
         if not self.settling():
             self.others = []
         self.others.append(self.active)
@@ -155,11 +157,7 @@ class Model:
         self.settle = settle
 
     def held_slots(self, free):
-        held = 0
-        for frame in self.live_frames():
-            named = any(entry.other is None and entry.frame is frame for entry in self.expected)
-            held += frame is self.open_frame or self.expiry(frame, free) == 0 or named
-        return held
+        return sum(frame is self.open_frame or self.expiry(frame, free) == 0 for frame in self.live_frames())
 
     def strobe(self, high):
         phase, bunch, free = self.crossing(self.cycle)
@@ -217,21 +215,23 @@ class Model:
             frame, other = maybe[0], "none"
         else:
             frame, other = None, None
-        # the queue is judged in the next cycle, where a trailer taken at its end still counts
-        if len(self.expected) >= QUEUE_DEPTH and self.link_seen:
-            self.drops += 1
-            self.lost_pending = True
-            return
-        self.expected.append(Trigger(stamp, self.cycle, frame, other, self.lost_pending))
-        self.lost_pending = False
+        # a trigger leaves the queue when its last read is issued, which the link shows by the last word or,
+        # for an event without words, by its header; until then it may hold a place
+        queued = len(self.expected) - int(self.head_left)
+        self.expected.append(Trigger(stamp, self.cycle, frame, other, queued >= QUEUE_DEPTH and self.link_seen))
 
     def event(self, header0, header1, header2, trailer, words):
         self.events_total += 1
+        while self.expected and self.expected[0].may_drop and self.expected[0].stamp != header0 & 0xFFF:
+            self.expected.pop(0)
+            self.drops += 1
+            self.lost_pending = True
         if not self.expected:
             self.fault(f"event for stamp {header0 & 0xFFF} with no trigger waiting")
             return
         entry = self.expected.pop(0)
-        lost = entry.lost
+        self.head_left = False
+        lost, self.lost_pending = self.lost_pending, False
         number = self.events
         self.events += 1
         label = f"event {number} for stamp {entry.stamp}"
@@ -274,7 +274,15 @@ class Model:
         if trailer != 0xC000 | (number % STAMPS):
             self.fault(f"{label}: trailer is {trailer:04x}, expected {0xC000 | (number % STAMPS):04x}")
 
+    def resolve_drops(self):
+        while self.expected and self.expected[0].may_drop:
+            self.expected.pop(0)
+            self.drops += 1
+            self.lost_pending = True
+
     def status(self, drops, overflows, events, synchronized):
+        if all(entry.may_drop for entry in self.expected):
+            self.resolve_drops()
         want = (self.drops, self.overflows, self.events % 65536, int(self.synchronized))
         if (drops, overflows, events, synchronized) != want:
             self.fault(f"status reads {drops} {overflows} {events} {synchronized}, expected {' '.join(map(str, want))}")
@@ -285,6 +293,7 @@ class Model:
             self.fault(f"link carried {figure:.1f} half-words per 1000 cycles, least {least} in a window")
 
     def finish(self):
+        self.resolve_drops()
         if self.expected:
             self.fault(f"{len(self.expected)} triggers got no event, the first for stamp {self.expected[0].stamp}")
 
@@ -306,7 +315,7 @@ def replay(records, with_events=True):
     model.link_seen = with_events
     pending = None
     order = {"origin": 0, "reset": 1, "ring_reset": 1, "config": 2, "bunch_reset": 3, "event": 4, "event_words": 5,
-             "trigger": 6, "strobe": 7, "words": 8, "rate": 9, "status": 10}
+             "head_left": 6, "trigger": 7, "strobe": 8, "words": 9, "rate": 10, "status": 11}
     records.sort(key=lambda record: (record[0], order.get(record[1], 11), record[3]))
     done = None
     for cycle, kind, values, number in records:
@@ -342,6 +351,8 @@ def replay(records, with_events=True):
             pending = (int(values[1], 16), int(values[2], 16), int(values[3], 16), int(values[4], 16), [])
         elif kind == "event_words":
             pending[4].extend(int(value, 16) for value in values)
+        elif kind == "head_left":
+            model.head_left = True
         elif kind == "rate":
             model.rate(int(values[0]), int(values[1]), int(values[2]))
         elif kind == "status":
@@ -362,8 +373,8 @@ def describe(model):
             flags.append("no_frame")
         if words > FRAME_WORDS:
             flags.append("overflow")
-        if entry.lost:
-            flags.append("lost")
+        if entry.may_drop:
+            flags.append("(may be dropped at a full queue)")
         first = frame.first if frame else 0
         text = f"stamp {entry.stamp}: first {first}, {min(words, FRAME_WORDS)} words"
         if flags:

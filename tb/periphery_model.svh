@@ -96,7 +96,8 @@
     end
   endfunction
 
-  // a frame may have expired, and been released, under a shorter latency before a change; it stays so
+  // a frame that expired under a shorter latency before a change stays expired, and one that would have
+  // expired while the change settles may be either
   task automatic config_changes(input config_t next, input string cause);
     int crossing;
     int state;
@@ -105,7 +106,10 @@
     crossing = drive_free + config_delay_cycles / 2 + 1;
     for (int f = epoch_first_frame; f < frame_count; f++) begin
       foreach (found[i]) begin
-        state = expiry_state(f, crossing, int'(found[i].latency));
+        state = expiry_state(f, drive_free, int'(found[i].latency));
+        if (state == 0 && expiry_state(f, crossing, int'(found[i].latency)) == 2) begin
+          state = 1;
+        end
         if (state > frame_expired_before[f % MAX_FRAMES]) begin
           frame_expired_before[f % MAX_FRAMES] = state;
         end
@@ -169,12 +173,13 @@
     int stamp;
     int frame;
     int other;
-    bit lost;
+    bit may_drop;
     int arrival;
   } expected_t;
 
   expected_t expected[$];
   bit lost_pending = 1'b0;
+  bit head_left = 1'b0;
   int triggers_seen = 0;
   int drops_since_reset = 0;
   int events_since_reset = 0;
@@ -368,6 +373,7 @@
     epoch_first_frame = frame_count;
     expected.delete();
     lost_pending = 1'b0;
+    head_left = 1'b0;
     dut_synchronized = 1'b0;
     events_since_reset = 0;
     drops_since_reset = 0;
@@ -390,19 +396,11 @@
     end
   endtask
 
-  // expiry of frame f at a crossing: 0 live, 1 on the boundary (either outcome), 2 expired
+  // expiry of frame f in a crossing: 0 live, 2 expired, 1 either (while the latency changes)
   function automatic int expiry_state(input int f, input int crossing, input int latency);
     int age;
-    int limit;
     age = crossing - frame_open[f % MAX_FRAMES];
-    limit = frame_length[f % MAX_FRAMES] + latency;
-    if (age <= limit - 1) begin
-      return 0;
-    end
-    if (age >= limit + 2) begin
-      return 2;
-    end
-    return 1;
+    return age > frame_length[f % MAX_FRAMES] + latency ? 2 : 0;
   endfunction
 
   function automatic int expiry_now(input int f, input int crossing);
@@ -442,17 +440,11 @@
     end
     entry.stamp = stamp;
     entry.arrival = cycle;
-    // the queue is judged in the next cycle; a trailer taken at its end still counts
-    if (expected.size() >= QUEUE_DEPTH) begin
-      drops_since_reset++;
-      lost_pending = 1'b1;
-      if (trace_on) begin
-        $display("TRACE %0d trigger %0d", cycle, stamp);
-      end
-      return;
-    end
-    entry.lost = lost_pending;
-    lost_pending = 1'b0;
+    // A trigger leaves the queue once the read of its last word is issued, which the link shows only later:
+    // by the last word's transfer, or by its header for an event without words. The queue is judged in the
+    // next cycle, so a trigger may be dropped only while that many could still be queued; which ones were
+    // is learnt from the events that follow.
+    entry.may_drop = expected.size() - head_left >= QUEUE_DEPTH;
     if (definite.size() > 0) begin
       entry.frame = definite[0];
       entry.other = definite.size() > 1 ? definite[1] : (maybe.size() > 0 ? maybe[0] : -2);
@@ -500,18 +492,30 @@
     end
   endtask
 
+  // slots that cannot be free: the open frame and every frame not yet expired. A slot that a queued trigger
+  // names may be free already, since reads run ahead of the link; reusing it too early shows in the events.
+  function automatic bit held(input int f, input int crossing);
+    return f == open_frame || expiry_now(f, crossing) == 0;
+  endfunction
+
   function automatic int held_slots(input int crossing);
     int count;
-    bit held;
     count = 0;
     for (int f = epoch_first_frame; f < frame_count; f++) begin
-      held = f == open_frame || expiry_now(f, crossing) == 0;
-      for (int i = 0; i < expected.size() && !held; i++) begin
-        held = expected[i].other == -2 && expected[i].frame == f;
-      end
-      count += held;
+      count += held(f, crossing);
     end
     return count;
+  endfunction
+
+  function automatic string held_names(input int crossing);
+    string names;
+    names = "";
+    for (int f = epoch_first_frame; f < frame_count; f++) begin
+      if (held(f, crossing)) begin
+        names = {names, $sformatf(" frame %0d opened %0d crossings before;", f, crossing - frame_open[f % MAX_FRAMES])};
+      end
+    end
+    return names;
   endfunction
 
   task automatic judge_strobe();
@@ -545,7 +549,7 @@
         end
       end
       if (held_slots(drive_free) >= SLOTS) begin
-        failure("mtx_strobe rose while all four slots were held");
+        failure($sformatf("mtx_strobe rose while all four slots were held: %s", held_names(drive_free)));
       end
       if (frame_count - epoch_first_frame >= MAX_FRAMES) begin
         failure("bench frame table overflow");
@@ -592,6 +596,7 @@
           frame_length[f % MAX_FRAMES] = length / 2;
         end else begin
           failure($sformatf("mtx_strobe was high for %0d cycles, expected %0d", length, 2 * frame_length[f % MAX_FRAMES]));
+          frame_length[f % MAX_FRAMES] = (length + 1) / 2;
         end
         frame_fall[f % MAX_FRAMES] = cycle;
         open_frame = -1;
@@ -657,6 +662,13 @@
     link_data_before = data_seen;
   endtask
 
+  task automatic note_head_left();
+    head_left = 1'b1;
+    if (trace_on) begin
+      $display("TRACE %0d head_left", cycle);
+    end
+  endtask
+
   task automatic take_halfword(input logic [15:0] half);
     event_cycles.push_back(cycle);
     case (link_state)
@@ -686,6 +698,9 @@
         end
         event_halves_left = 2 * int'(half[10:0]);
         link_state = event_halves_left > 0 ? LINK_WORDS : LINK_TRAILER;
+        if (event_halves_left == 0) begin
+          note_head_left();
+        end
       end
       LINK_WORDS: begin
         if (event_halves_left % 2 == 0) begin
@@ -696,6 +711,7 @@
         event_halves_left--;
         if (event_halves_left == 0) begin
           link_state = LINK_TRAILER;
+          note_head_left();
         end
       end
       LINK_TRAILER: begin
@@ -754,13 +770,20 @@
     logic [11:0] number;
     check_count++;
     events_checked++;
+    while (expected.size() > 0 && expected[0].may_drop && expected[0].stamp != int'(event_header0[11:0])) begin
+      void'(expected.pop_front());
+      drops_since_reset++;
+      lost_pending = 1'b1;
+    end
     if (expected.size() == 0) begin
       failure($sformatf("event for stamp %0d with no trigger waiting", event_header0[11:0]));
       return;
     end
     entry = expected.pop_front();
+    head_left = 1'b0;
     accepted_since_reset++;
-    want_lost = entry.lost;
+    want_lost = lost_pending;
+    lost_pending = 1'b0;
     if (event_header0[11:0] != 12'(entry.stamp)) begin
       failure($sformatf("event %0d has trigger stamp %0d, expected %0d", events_since_reset, event_header0[11:0], entry.stamp));
       return;
@@ -888,6 +911,13 @@
       end
       if (quiet > 200 && expected.size() == 0) begin
         return;
+      end
+      if (quiet > 400) begin
+        while (expected.size() > 0 && expected[0].may_drop) begin
+          void'(expected.pop_front());
+          drops_since_reset++;
+          lost_pending = 1'b1;
+        end
       end
     end
     if (expected.size() == 0) begin

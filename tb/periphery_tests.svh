@@ -258,7 +258,7 @@
     settle_and_check_status();
   endtask
 
-  // a trigger in every crossing with the link stopped
+  // a trigger in every crossing with the link stopped behind a long event
   task automatic test_queue();
     int stamp;
     int accepted;
@@ -267,6 +267,8 @@
     background = pattern(PATTERN_SPARSE, 10);
     ready_percent = 0;
     wait_frames(3);
+    push_frame(pattern(PATTERN_FULL_DCOLS, 4), 1, 1);
+    cycles(40);
     sent = 40;
     stamp = drive_bunch;
     for (int i = 0; i < sent; i++) begin
@@ -276,10 +278,10 @@
     ready_percent = 100;
     wait_events(40000);
     accepted = accepted_since_reset;
-    $display("queue: %0d of %0d triggers entered the queue with the link stopped", accepted, sent);
+    $display("queue: %0d of %0d triggers entered the queue with the link stopped", accepted - 1, sent);
     check_count++;
     if (accepted < QUEUE_DEPTH || accepted > QUEUE_DEPTH + 1) begin
-      failure($sformatf("%0d of %0d triggers were queued with the link stopped, the queue holds 16", accepted, sent));
+      failure($sformatf("%0d triggers were queued with the link stopped, the queue holds 16", accepted));
     end
     push_frame(pattern(PATTERN_SPARSE, 20), 1, 2);
     wait_events(20000);
