@@ -156,7 +156,7 @@ the centre channel.
    * - margin
      - 5 um
    * - partition row
-     - 225 um
+     - 261.12 um
    * - write channel
      - 40 um
    * - bank row
@@ -164,13 +164,15 @@ the centre channel.
    * - read channel
      - 25 um
    * - die
-     - 711.54 um, rounded to 712 um
+     - 747.66 um, 748.24 um on the row grid
 
-The die is 6400 x 712 um, a strip of 9:1. The partition height follows
-from 50% utilization: about 14,000 cells at an average of 12.5 um2 each
-make 175,000 um2 of cells, which at 50% needs 350,000 um2, or 222 um
-over 1580 um. The outline is derived again at RTL freeze from the
-synthesized cell area.
+The die is 6400 x 748.24 um, a strip of 8.6:1. The partition height
+follows from 50% utilization of its cells after the scan flip-flops are
+swapped in: the synthesized netlist (14,530 cells at a prefetch depth
+of 4) takes 194,946 um2 with scan, which at 50% needs a core of
+1570.8 x 250.24 um, or 261.12 um of partition with its margins. The
+first estimate was 14,000 cells at 12.5 um2, or 225 um. The outline is
+derived again at RTL freeze from the synthesized cell area.
 
 .. list-table:: Bank row, west to east (x in um)
    :header-rows: 1
@@ -388,7 +390,32 @@ partitions' twenty, 25 in all. Shift runs at 20 MHz.
 Size
 ----
 
-The plan puts about 14,000 cells in each partition and 14,000 in the
+The plan put about 14,000 cells in each partition and 14,000 in the
 top's own logic, with ``PREFETCH_DEPTH`` chosen at the first synthesis,
 within 2 to 4, to come nearest. At depth 1 a dense double-column drains
 at one word every two cycles, below the rate the specification needs.
+
+.. list-table:: Cells at the first synthesis (slow corner, before scan)
+   :header-rows: 1
+
+   * - Level or unit
+     - Cells
+   * - partition, depth 2
+     - 11,074
+   * - partition, depth 3
+     - 12,813
+   * - partition, depth 4 (chosen)
+     - 14,163
+   * - top's own logic
+     - 6,798
+   * - of which ``frame_control`` and ``event_builder``
+     - 1,774 and 2,239
+
+Depth 4 comes nearest the planned size, and is the default of
+``PREFETCH_DEPTH``. The top's own logic is half the estimate, so the
+planned size of the top is corrected to about 7,000 cells. Its height is
+not set by its utilization: the matrix fixes the width, and the
+partition row, the bank row and the channels that the track budget
+needs fix the height. Its cells therefore fill about 13% of the area
+left by the macros, partitions and halos, against the 45% planned, and
+the centre gap holds the central units with room to spare.
