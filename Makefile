@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 BUILD := build
 SIGNOFF := signoff
+SIGNOFF_CORES := 6
 LEVELS := column_readout periphery
 
 include tools/tools.mk
@@ -69,7 +70,7 @@ model:
 # bench, design and mutants of each level
 bench: $(foreach level,$(LEVELS),bench-$(level))
 bench-%:
-	$(SIGNOFF) run -j 4 signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/$*
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/$*
 
 # constraints held to the limits before routing: the placed partition, and the
 # top's synthesized netlist, since CI does not place the top
@@ -77,7 +78,7 @@ EARLY_column_readout := $(BUILD)/column_readout/4_place.def
 EARLY_periphery := $(BUILD)/periphery/1_synth.v
 early: $(foreach level,$(LEVELS),early-$(level))
 early-%:
-	$(SIGNOFF) run -j 4 signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/signoff_early/$*
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/signoff_early/$*
 early-column_readout: $(EARLY_column_readout)
 early-periphery: $(EARLY_periphery)
 
@@ -94,7 +95,8 @@ eqcheck: $(BUILD)/column_readout/eqcheck.done
 # floorplan and scan targets on the placed partition, and the check's own spoiled cases
 floorplan-check: check-floorplan-column_readout check-floorplan-cases
 
-# CI: benches, synthesis of both levels, the partition through global placement
+# CI: benches, synthesis of both levels, the partition through global placement;
+# .ci/run takes three of these at a time
 ci: bench synth early eqcheck floorplan-check
 
 # the project's own checks of what sign-off does not measure
@@ -107,9 +109,9 @@ checks: $(CHECKS)
 signoff: signoff-column_readout signoff-periphery
 	$(MAKE) checks
 signoff-column_readout: $(BUILD)/column_readout/7_final.gds
-	$(SIGNOFF) run -j 4 signoff/column_readout.toml
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/column_readout.toml
 signoff-periphery: signoff-column_readout $(BUILD)/periphery/7_final.gds
-	$(SIGNOFF) run -j 4 signoff/periphery.toml
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/periphery.toml
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/kit $(BUILD)/signoff $(BUILD)/signoff_bench $(BUILD)/signoff_early
