@@ -4,12 +4,41 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# one run, from its sources to its verdict
+run() {
+  local level=$1 kind=$2 top=$3
+  shift 3
+  local log=build/four_state/$level/$kind.log file result
+  for file in "$@"; do
+    if [ ! -f "$file" ]; then
+      echo "four state $level $kind: FAIL, missing $file"
+      return 1
+    fi
+  done
+  tools/sim.sh "$top" "$log" "$@"
+  result=$?
+  grep -E '^[a-z_0-9.]+: (known|unknown) |FOUR STATE' "$log" | sed "s/^/$kind: /"
+  if [ $result -ne 0 ] || ! grep -q '^FOUR STATE PASS' "$log" || grep -q 'FOUR STATE FAIL' "$log"; then
+    echo "four state $level $kind: FAIL (exit $result), see $log"
+    return 1
+  fi
+  echo "four state $level $kind: PASS"
+}
+
 levels=${*:-"column_readout periphery"}
 status=0
 for level in $levels; do
   case "$level" in
-    column_readout) bench=tests/four_state_partition_tb.sv top=four_state_partition_tb ;;
-    periphery) bench=tests/four_state_top_tb.sv top=four_state_top_tb ;;
+    column_readout)
+      bench=tests/four_state_partition_tb.sv
+      top=four_state_partition_tb
+      netlists="build/column_readout/1_synth.v"
+      ;;
+    periphery)
+      bench=tests/four_state_top_tb.sv
+      top=four_state_top_tb
+      netlists="build/periphery/1_synth.v build/column_readout/1_synth.v tb/sram_model.v"
+      ;;
     *)
       echo "four state: FAIL, unknown level $level"
       status=1
@@ -17,7 +46,6 @@ for level in $levels; do
       ;;
   esac
   bench=${BENCH:-$bench}
-  out=build/four_state/$level
 
   # the level's sources and macro models, as its design description lists them
   files=$(python3 -c '
@@ -30,26 +58,10 @@ print(" ".join(dict.fromkeys(design["files"] + models)))' "designs/$level.json")
     status=1
     continue
   }
-  missing=0
-  for file in $files "$bench"; do
-    if [ ! -f "$file" ]; then
-      echo "four state $level: FAIL, missing $file"
-      missing=1
-    fi
-  done
-  if [ $missing -ne 0 ]; then
-    status=1
-    continue
-  fi
+  run "$level" rtl "$top" $files "$bench" || status=1
 
-  tools/sim.sh "$top" "$out/run.log" $files "$bench"
-  result=$?
-  grep -E '^[a-z_0-9.]+: (known|unknown) |FOUR STATE' "$out/run.log"
-  if [ $result -ne 0 ] || ! grep -q '^FOUR STATE PASS' "$out/run.log" || grep -q '^FOUR STATE FAIL' "$out/run.log"; then
-    echo "four state $level: FAIL (exit $result), see $out/run.log"
-    status=1
-  else
-    echo "four state $level: PASS"
-  fi
+  # The RTL takes the else branch of an if on an unknown condition, and so
+  # hides unknown inputs and state. The cells of the synthesized netlist do not.
+  run "$level" netlist "$top" $netlists "$bench" || status=1
 done
 exit $status
