@@ -1,5 +1,6 @@
 # one mode and corner a session: FLAT_MODE (func, shift) and FLAT_CORNER (ss_100C_1v60, ff_n40C_1v95)
-# FLAT_LEVEL column_readout times the partition alone; the FLAT_*_NETLIST and FLAT_*_SPEF variables name other files
+# FLAT_LEVEL column_readout times the partition alone; the FLAT_*_NETLIST and FLAT_*_SPEF variables name other files,
+# where {corner} in a SPEF's name stands for the corner
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -39,12 +40,12 @@ set report $out/${mode}_$corner.rpt
 # inputs, all checked before anything is read
 set cell_lib [require $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
 set partition_netlist [require [setting FLAT_PARTITION_NETLIST build/column_readout/7_final.v]]
-set partition_spef [require [setting FLAT_PARTITION_SPEF build/column_readout/7_final.spef]]
+set partition_spef [require [string map [list {{corner}} $corner] [setting FLAT_PARTITION_SPEF build/column_readout/7_final.spef]]]
 set sdc [require constraints/${level}_$mode.sdc]
 if {$level eq "periphery"} {
   set sram_lib [require build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
   set top_netlist [require [setting FLAT_TOP_NETLIST build/periphery/7_final.v]]
-  set top_spef [require [setting FLAT_TOP_SPEF build/periphery/7_final.spef]]
+  set top_spef [require [string map [list {{corner}} $corner] [setting FLAT_TOP_SPEF build/periphery/7_final.spef]]]
 }
 
 if {[catch {
