@@ -276,8 +276,7 @@ if {[llength $banks] > 0} {
 
   # each bank's write unit over its data pins and in its half of the outer gap, its
   # read unit under its data pins, whose load limit (0.03 pF) leaves it no room to
-  # stray into the pair gap; the lower outer gap of each half between its pairs
-  # holds that half's repeaters
+  # stray into the pair gap
   set writes [members $unit_patterns(write)]
   set reads [members $unit_patterns(read)]
   foreach item $banks {
@@ -298,13 +297,24 @@ if {[llength $banks] > 0} {
     make_region bank_read_$index [list \
       [list [expr {$read_left - $pin_reach}] $core_y [expr {$read_right + $pin_reach}] $read_top]] [dict get $reads $index]
   }
+  # The odd bank of each pair merges the pair's read data, and its read unit lies
+  # east of its partner's. In the west half both pairs' data head east, so its
+  # repeaters sit at the centre gap's west edge. In the east half they head away
+  # from the centre, and repeaters at the centre would have three buses under
+  # bank 4, so they sit in the outer gap between banks 5 and 6.
   dict for {half insts} [members $unit_patterns(half)] {
-    set left [expr {[lindex $edges [expr {4 + 8 * $half}]] + $halo_x}]
-    set right [expr {[lindex $edges [expr {5 + 8 * $half}]] - $halo_x}]
+    if {$half == 0} {
+      set left [expr {[lindex $edges 8] + $halo_x}]
+      set right [expr {[lindex $edges 8] + $outer_strip}]
+    } else {
+      set left [expr {[lindex $edges 12] + $halo_x}]
+      set right [expr {[lindex $edges 13] - $halo_x}]
+    }
     make_region read_return_$half [list [list $left $core_y $right $bank_middle]] $insts
   }
 
   # lanes under each partition's cluster port, the central units in the centre gap
+  # below the write channel, which the lane buses cross
   dict for {index insts} [members $unit_patterns(lane)] {
     set middle [expr {[microns [[[lindex $partitions $index 1] getBBox] xMin]] + [microns [$partition_master getWidth]] / 2}]
     make_region lane_$index [list [list [expr {$middle - $lane_width / 2}] $write_middle [expr {$middle + $lane_width / 2}] $write_top]] $insts
@@ -315,7 +325,7 @@ if {[llength $banks] > 0} {
   dict for {name insts} [members $unit_patterns(centre)] {
     lappend central {*}$insts
   }
-  make_region centre [list [list $centre_left $core_y $centre_right $write_top]] $central
+  make_region centre [list [list $centre_left $core_y $centre_right $bank_top]] $central
 
   # no rows stand in the partition row, so the placer must put nothing there
   create_blockage -region [list 0 $write_top $die_width $die_height]

@@ -15,7 +15,7 @@ set macro_libs [dict create \
 set die_width 6400.0
 set core_utilization 0.45
 set repair_allowance 0.10
-# The core reaches the south edge: rows in the 25 um read channel under a bank's
+# The core reaches the south edge: rows in the 35 um read channel under a bank's
 # 10 um halo are cut away unless they span 14 um or more.
 set core_margins {0.0 2.72 0.0 0.0}
 set north_margin 5.0
@@ -23,8 +23,13 @@ set min_routing_layer met1
 set max_routing_layer met5
 set partition_pitch 1600.0
 set partition_offset 10.0
-set bank_y 25.0
-set write_channel 40.0
+# Every bank_write takes all four lanes, so the 128 lane wires and the allocation
+# run the whole width in the write channel, and the pair data and the return buses
+# in the read channel. Met5 over a macro is reachable only through met4 in the
+# gaps, so the channels carry these buses on their own tracks: 40 and 25 um
+# overflowed by 4,800 tracks, 70 and 35 um route.
+set bank_y 35.0
+set write_channel 70.0
 set bank_gaps {30.0 50.0 60.0 50.0 555.2 50.0 60.0 50.0}
 set bank_halo {10.0 10.0}
 set partition_halo {5.0 5.0}
@@ -84,7 +89,7 @@ set straps {
   met4 6.0 1.6 1599.88 1596.26 3
   met4 2.6 0.8 6392.0 2.3 0
   met5 1.6 0 68.0 18.7 0
-  met5 1.6 18.8 100.0 450.5 1
+  met5 1.6 18.8 100.0 474.3 1
 }
 set strap_connections {{met1 met4} {met4 met5}}
 set pin_layers {}
@@ -97,7 +102,9 @@ set case_ports {scan_en test_mode}
 # budgets count on that wire alone, so repair leaves these nets unbuffered.
 set direct_nets {mtx_region_flag* mtx_window_data* mtx_window_sel*}
 set signal_wire_layers {met4 met5}
-set place_density 0.50
+# The top's cells fill about a sixth of their room; a low density spreads the
+# lanes and bank units out of the pin columns where their wires meet.
+set place_density 0.25
 set setup_margin 0.0
 set scan_band 40.0
 
@@ -111,7 +118,8 @@ set clock_max_skew 0.3
 set hold_margin 0.15
 
 # routing
-set route_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1 met5 0.05}
+# A 6.9 um gcell holds two met5 tracks, which any adjustment rounds down to one.
+set route_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1 met5 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 
 # final

@@ -1,0 +1,54 @@
+Runs
+====
+
+Each run that decided something has a row here and a record beside this
+file. Setup is the worst slack at ss_100C_1v60 and hold the worst at any
+corner, from sign-off where the stage is sign-off and from the flow's
+own timing otherwise. Overflow counts tracks over the global router's
+adjusted capacity; cell area leaves out macros, taps and fill.
+runs/signoff.csv holds the figures of the last recorded sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+   * - column_readout_signoff
+     - column_readout
+     - sign-off, open on record only
+     - +0.159 ns
+     - 0
+     - +0.122 ns
+     - not kept
+     - 0
+     - 231,752 um2
+   * - periphery_global_route, trial floorplan
+     - periphery
+     - detailed route, stopped
+     - +0.495 ns placed
+     - 0
+     - -0.265 ns after the tree
+     - 8,263
+     - 5 when stopped
+     - 130,897 um2 placed
+   * - periphery_global_route, this floorplan
+     - periphery
+     - detailed route
+     - +0.919 ns placed, -0.081 ns routed
+     - 0 placed
+     - -0.277 ns routed
+     - 52, within free tracks
+     - 0
+     - 133,447 um2 placed
+
+Records:
+
+- column_readout_signoff.rst
+- periphery_global_route.rst
