@@ -40,7 +40,7 @@
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 20,
+    "seconds": 21,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=2",
@@ -52,7 +52,8 @@
       "+test=ring_reset +seed=8",
       "+test=reset_sweep +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11"
+      "+test=random +seed=11",
+      "+test=columns +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

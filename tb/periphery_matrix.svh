@@ -6,7 +6,9 @@
     PATTERN_FULL_DCOLS,
     PATTERN_FULL_MATRIX,
     PATTERN_DCOL_HITS,
-    PATTERN_MIXED
+    PATTERN_MIXED,
+    PATTERN_BOUNDARIES,
+    PATTERN_ONE_DCOL
   } pattern_kind_t;
 
   typedef struct {
@@ -51,7 +53,9 @@
   endtask
 
   task automatic set_pixel(input int d, input int p);
-    map_next[d][p / 16][p % 16] = 1'b1;
+    if (p < 1024) begin
+      map_next[d][p / 16][p % 16] = 1'b1;
+    end
   endtask
 
   // draws the double-column before the pixel, whatever order a simulator gives to arguments
@@ -62,6 +66,56 @@
     end
     pixel = random_below(1024);
     set_pixel(d, pixel);
+  endtask
+
+  // clusters that reach into the next window: within a region, across a region boundary, over an empty
+  // window into the one after it, and next to a region without hits; count limits the seeds placed
+  task automatic add_boundaries(input int d, input int count);
+    int w;
+    int s;
+    int placed;
+    w = random_below(4);
+    placed = 0;
+    while (w < WINDOWS - 3 && placed < count) begin
+      s = random_between(1, 15);
+      case (random_below(6))
+        0: begin
+          set_pixel(d, 16 * w + s);
+          set_pixel(d, 16 * (w + 1) + random_below(s));
+          w += 2;
+        end
+        1: begin
+          set_pixel(d, 16 * w + s);
+          set_pixel(d, 16 * (w + 2) + random_below(s));
+          w += 3;
+        end
+        2: begin
+          w = w | 3;
+          set_pixel(d, 16 * w + s);
+          set_pixel(d, 16 * (w + 1) + random_below(s));
+          if (chance(50)) begin
+            set_pixel(d, 16 * (w + 1) + random_between(s, 15));
+          end
+          w += 2;
+        end
+        3: begin
+          w = w | 3;
+          set_pixel(d, 16 * w + s);
+          w += 5;
+        end
+        4: begin
+          set_pixel(d, 16 * w + s);
+          set_pixel(d, 16 * (w + 1) + random_below(s));
+          set_pixel(d, 16 * (w + 1) + random_between(s, 15));
+          w += 1;
+        end
+        default: begin
+          w += random_between(1, 5);
+          placed--;
+        end
+      endcase
+      placed++;
+    end
   endtask
 
   task automatic make_map(input pattern_t recipe);
@@ -111,6 +165,16 @@
             map_next[i][w] = 16'hffff;
           end
         end
+      end
+      PATTERN_BOUNDARIES: begin
+        for (int i = 0; i < DCOLS; i++) begin
+          if (random_below(DCOLS) < recipe.count) begin
+            add_boundaries(i, recipe.hits);
+          end
+        end
+      end
+      PATTERN_ONE_DCOL: begin
+        add_boundaries(recipe.dcol, 64);
       end
       PATTERN_DCOL_HITS: begin
         for (int i = 0; i < recipe.hits; i++) begin

@@ -34,6 +34,30 @@
   int clk_release_edges = 0;
   bit dut_synchronized = 1'b0;
 
+  // A select moves only to a window in a flagged region of an enabled double-column, and holds
+  // otherwise. Reset may move it anywhere.
+  logic [127:0] frame_enable = '1;
+  bit selects_judged = 1'b0;
+
+  task automatic judge_selects();
+    logic [5:0] select;
+    bit judged;
+    judged = !clk_in_reset && rst_n === 1'b1;
+    for (int d = 0; d < DCOLS; d++) begin
+      select = mtx_window_sel[6 * d +: 6];
+      if (judged && selects_judged && select !== select_held[d]) begin
+        check_count++;
+        if ($isunknown(select)) begin
+          failure($sformatf("mtx_window_sel of double-column %0d is unknown", d));
+        end else if (!frame_enable[d] || !flags_held[d][select / 4]) begin
+          failure($sformatf("double-column %0d selected window %0d after %0d, outside its flagged regions %04h%s", d,
+                            select, select_held[d], flags_held[d], frame_enable[d] ? "" : " (disabled)"));
+        end
+      end
+    end
+    selects_judged = judged;
+  endtask
+
   // crossings as the trigger source counts them
   int drive_phase = 1;
   int drive_bunch = 4095;
@@ -305,6 +329,7 @@
     if (!clk_in_reset) begin
       frame_start_words();
     end
+    judge_selects();
     drive_matrix();
     capture_selects();
     drive_ready();
@@ -484,6 +509,7 @@
       clear_unsettled(found[i].enable, config_active.enable);
     end
     make_words(f, config_active.enable);
+    frame_enable = config_active.enable;
     if (frame_total[f % MAX_FRAMES] > FRAME_WORDS) begin
       overflows_since_reset++;
     end

@@ -218,3 +218,45 @@
       $display("TRACE %0d status %0d %0d %0d %0d", cycle, status.drops, status.overflows, status.events, status.synchronized);
     end
   endtask
+
+  // A ring reset with ring_in low, then the ring read back from its first usable edge. Each level may
+  // leave reset an edge apart, so each segment holds its reset value, or that value moved once towards
+  // ring_out with an unknown bit at its top.
+  task automatic check_segment(input logic [RING_BITS-1:0] seen, input int low, input int high, input string name);
+    logic [RING_BITS-1:0] want;
+    bit held_still;
+    bit moved_once;
+    want = ring_image(default_config(), zero_status());
+    held_still = 1'b1;
+    moved_once = 1'b1;
+    for (int i = low; i <= high; i++) begin
+      held_still &= seen[i] == want[i];
+      if (i < high) begin
+        moved_once &= seen[i] == want[i + 1];
+      end
+    end
+    check_count++;
+    if (!held_still && !moved_once) begin
+      failure($sformatf("after a ring reset the %s segment reads %0h, its reset value is %0h", name,
+                        seen[low +: 84] & ((84'd1 << (high - low + 1)) - 1), want[low +: 84] & ((84'd1 << (high - low + 1)) - 1)));
+    end
+  endtask
+
+  task automatic ring_reset_readback(input logic [RING_BITS-1:0] image);
+    logic [RING_BITS-1:0] out;
+    wait_ring_ready();
+    #(13.0);
+    ring_in = 1'b0;
+    ring_load = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    #(21.0);
+    ring_rst_n = 1'b1;
+    wait_ring_ready();
+    ring_shift(image, out);
+    check_segment(out, 180, 211, "u_column0");
+    check_segment(out, 148, 179, "u_column1");
+    check_segment(out, 64, 147, "top");
+    check_segment(out, 32, 63, "u_column2");
+    check_segment(out, 0, 31, "u_column3");
+  endtask

@@ -79,9 +79,16 @@
 
   task automatic push_frame(input pattern_t recipe, input int triggers = 1, input int delay = 2);
     int f;
+    int waited;
     pattern_queue.push_back(recipe);
+    waited = 0;
     while (pattern_queue.size() > 0) begin
       cycles(1);
+      waited++;
+      if (waited > 40000) begin
+        failure("frames stopped opening: a queued hit pattern found no frame");
+        return;
+      end
     end
     f = frame_count - 1;
     wait_fall_of(f);
@@ -681,6 +688,68 @@
     settle_and_check_status();
   endtask
 
+  // every double-column alone in its frame, so that its partition ends last, and frames in which
+  // clusters reach into the next window everywhere; the ring and its masks read right after a ring reset
+  function automatic config_t masked_config(input int length, input int latency);
+    config_t made;
+    made = make_config(length, 0, latency);
+    for (int d = 0; d < DCOLS; d++) begin
+      made.enable[d] = d % 8 == 3 || chance(50);
+    end
+    for (int j = 0; j < 4; j++) begin
+      made.enable[32 * j + 5 + random_below(20)] = 1'b0;
+    end
+    return made;
+  endfunction
+
+  task automatic test_columns();
+    config_t setting;
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] out;
+    setting = make_config(1, 0, 30);
+    power_up(setting);
+    quiet_traffic();
+
+    program_ring(masked_config(2, 60));
+    push_frame(pattern(PATTERN_BOUNDARIES, DCOLS, 2), 1, 2);
+    wait_events(8000);
+    for (int i = 0; i < RING_BITS; i++) begin
+      image[i] = random_word() & 1;
+    end
+    for (int i = 0; i < RING_BITS; i += 7) begin
+      image[i] = 1'b0;
+    end
+    ring_shift(image, out);
+    ring_reset_readback(ring_image(default_config(), zero_status()));
+    settle();
+    push_frame(pattern(PATTERN_BOUNDARIES, DCOLS, 1), 1, 2);
+    wait_events(8000);
+
+    program_ring(setting);
+    for (int i = 0; i < DCOLS; i++) begin
+      push_frame(pattern(PATTERN_ONE_DCOL, 0, 0, (i % 4) * 32 + i / 4), 1, 2);
+    end
+    wait_events(8000);
+    for (int i = 0; i < 4; i++) begin
+      push_frame(pattern(PATTERN_BOUNDARIES, DCOLS, 4), 1, 2);
+      push_frame(pattern(PATTERN_BOUNDARIES, 24, 64), 1, 2);
+    end
+    wait_events(20000);
+
+    // a full queue with the link stopped, so that the drop count read below has its low bits set
+    ready_percent = 0;
+    for (int i = 0; i < QUEUE_DEPTH + 14; i++) begin
+      plan_trigger((drive_bunch + 100 + i) % 4096, drive_free + 2 + i);
+    end
+    cycles(2 * (QUEUE_DEPTH + 14) + 100);
+    ready_percent = 100;
+    settle_and_check_status();
+    check_count++;
+    if (drops_since_reset < 12) begin
+      failure($sformatf("bench: %0d triggers were dropped at the full queue, expected at least 12", drops_since_reset));
+    end
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -693,6 +762,7 @@
       "ring_reset": test_ring_reset();
       "reset_sweep": test_reset_sweep();
       "random": test_random();
+      "columns": test_columns();
       default: failure($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests=${*:-"workload backpressure overflow slots queue stamps clk_reset ring_reset reset_sweep random"}
+tests=${*:-"workload backpressure overflow slots queue stamps clk_reset ring_reset reset_sweep random columns"}
 out=build/event_model
 mkdir -p "$out"
 cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
