@@ -694,7 +694,7 @@
     config_t made;
     made = make_config(length, 0, latency);
     for (int d = 0; d < DCOLS; d++) begin
-      made.enable[d] = d % 8 == 3 || chance(50);
+      made.enable[d] = chance(50);
     end
     for (int j = 0; j < 4; j++) begin
       made.enable[32 * j + 5 + random_below(20)] = 1'b0;
