@@ -51,7 +51,9 @@ set place_density 0.60
 
 # scan
 set scan_chains {0 clk 1 clk 2 clk 3 clk 4 ring_clk}
-set setup_margin 0.0
+# Sign-off extracts with the kit's own rules, which gave the long matrix input
+# paths 0.31 ns more than the flow's estimate, so repair keeps that much in hand.
+set setup_margin 0.3
 set scan_band 20.0
 
 # abstract

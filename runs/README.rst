@@ -29,6 +29,24 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not kept
      - 0
      - 231,752 um2
+   * - column_readout_signoff, rebuilt
+     - column_readout
+     - sign-off, failed slack and crossings
+     - -0.070 ns
+     - -0.070 ns
+     - +0.145 ns
+     - 755, within free tracks
+     - 0
+     - 234,800 um2
+   * - column_readout_signoff, setup margin 0.3 ns
+     - column_readout
+     - SIGNOFF PASS, recorded
+     - +0.541 ns
+     - 0
+     - +0.122 ns
+     - 726, within free tracks
+     - 0
+     - 236,154 um2
    * - periphery_global_route, trial floorplan
      - periphery
      - detailed route, stopped
@@ -41,12 +59,12 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
    * - periphery_global_route, this floorplan
      - periphery
      - detailed route
-     - +0.919 ns placed, -0.081 ns routed
+     - +0.540 ns placed, +0.138 ns routed
      - 0 placed
-     - -0.277 ns routed
-     - 52, within free tracks
+     - -0.267 ns routed
+     - 12, within free tracks
      - 0
-     - 133,447 um2 placed
+     - 133,469 um2 placed
 
 Records:
 

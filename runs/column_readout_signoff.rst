@@ -59,6 +59,62 @@ The clock-pin slew and the clock gates' SCE slew needed no new setting
 in this run: the tree met 150 ps at the typical corner as built, and the
 scan enable was already repaired as a signal.
 
-After these runs the partition's RTL changed again (the ring side of
-``config_crossing`` at 06:27), so ``make`` rebuilt the partition. That
-rebuild is not signed off yet.
+Rebuild with the next RTL
+-------------------------
+
+The ring side of ``config_crossing`` then gained a ``running`` flag
+(RTL of 06:27), and ``make`` rebuilt the partition. Its whole sign-off
+(out build/signoff_g2/column_readout_rebuilt) failed three checks:
+
+.. code-block:: text
+
+   FAIL  crossings  unlisted/func: u_column_config.u_crossing.running (ring_clk) to
+                    u_column_config.u_crossing.u_ring_sync.stage (clk)
+                    synchroniser/u_ring_reset_sync.release_q: matches no crossing
+   FAIL  slack      setup/func/ss_100C_1v60: -0.070128 ns, mtx_window_data[435] to
+                    u_window_mux.g_group[3].follow$_DFF_P_/D
+   FAIL  record     synth_cells: 14183, recorded as 14530
+
+The flow's own final timing had given that path +0.237 ns, so sign-off's
+extraction costs the long matrix input paths 0.31 ns more than the
+flow's estimate. The flow now keeps 0.3 ns of setup margin in every
+repair of the partition, which took its final estimate to +0.869 ns for
+0.6% more cell area. The synchronizer entry of the sign-off
+configuration now names the new flag in place of the ring reset
+synchronizer's stage, which no longer crosses.
+
+The whole sign-off then ran once more, with ``--record`` (out
+build/signoff_g2/column_readout_margin), and gave SIGNOFF PASS: 28
+checks passed, and runs/signoff.csv holds its figures.
+
+.. list-table:: Partition, rebuilt
+   :header-rows: 1
+
+   * - Figure
+     - Rebuilt, margin 0
+     - Margin 0.3 ns
+   * - setup WNS, ss_100C_1v60
+     - -0.070 ns
+     - +0.541 ns
+   * - hold WNS, ff_n40C_1v95
+     - +0.145 ns
+     - +0.122 ns
+   * - clock pin slew at tt_025C_1v80
+     -
+     - 105 ps
+   * - clock latency, skew
+     -
+     - 2.20 ns, 201 ps
+   * - power, IR drop
+     - 9.07 mW
+     - 9.13 mW, 0.16 mV
+   * - synthesized cells, cell area
+     - 14,183, 234,800 um2
+     - 14,183, 236,154 um2
+   * - router violations, DRC
+     - 0
+     - 0
+
+The benches ran as the working tree held them at the time, with two
+runs more (``boundary``, ``test_mode``) than the committed design
+description lists.

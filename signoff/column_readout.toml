@@ -67,8 +67,8 @@ reason = "the load toggle of the held enable mask"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_reset_sync.release_q"]
-reason = "the ring domain's reset state, which starts one load after a ring reset"
+from = ["u_column_config.u_crossing.running"]
+reason = "the ring side's running state, set at the first ring edge after a ring reset, which starts one load"
 
 [[crossing]]
 scheme = "qualified"
