@@ -8,7 +8,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # clock trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+set tree_options {}
+if {[info exists clock_cluster_size]} {
+  lappend tree_options -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

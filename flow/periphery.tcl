@@ -115,6 +115,11 @@ set scan_chains {20 clk 21 clk 22 clk 23 clk 24 ring_clk}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
+# Leaves of at most 16 registers within 50 um: with the default clusters the
+# tree ran 4.9 to 6.7 ns at the slow corner and hold missed by 0.17 ns after
+# it, with these 2.8 to 4.6 ns and 0.02 ns.
+set clock_cluster_size 16
+set clock_cluster_diameter 50
 set hold_margin 0.15
 
 # routing

@@ -66,7 +66,18 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - 0
      - 133,469 um2 placed
 
+   * - periphery_clock_tree, clustered leaves
+     - periphery
+     - detailed route
+     - +0.540 ns placed, +0.152 ns routed
+     - 0 placed
+     - -0.202 ns routed
+     - 44, within free tracks
+     - 0
+     - 158,427 um2 routed
+
 Records:
 
 - column_readout_signoff.rst
 - periphery_global_route.rst
+- periphery_clock_tree.rst

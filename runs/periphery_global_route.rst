@@ -107,52 +107,64 @@ Result
      - 6400 x 787.68 um
    * - placed cells (area, taps aside)
      - 8,831 (130,897 um2)
-     - 9,277 (133,447 um2)
+     - 9,195 (133,469 um2)
    * - placed setup WNS at ss_100C_1v60
      - +0.495 ns
-     - +0.919 ns
+     - +0.540 ns
    * - hold WNS after the clock tree
      - -0.265 ns
-     - -0.117 ns
+     - -0.168 ns
    * - global route, tracks kept (over adjusted capacity)
      - 8,263
-     - 52, every one within the free tracks
+     - 12, every one within the free tracks
    * - flow's first global route
      - 6,712
-     - 57, every one within the free tracks
+     - 111, every one within the free tracks
    * - detailed route violations
      - 5 when stopped
      - 0
+   * - setup and hold WNS on the global routes, after repair
+     - +0.181 ns, -0.414 ns
+     - +0.138 ns, -0.267 ns
 
 The figures come from ``make route-periphery`` (the stage logs under
 build/periphery), and the two global routes with tracks kept from
 ``scripts/global_route_map.tcl`` on each floorplan's ``5_cts.odb``. The
 trial floorplan was built from the flow scripts before this change with
-the same netlist.
+the same netlist and the partition's views of that time; this floorplan
+uses the views of the partition built with 0.3 ns of setup margin
+(column_readout_signoff.rst).
 
 The congestion maps (doc/images/periphery_congestion_trial.png before,
 doc/images/periphery_congestion.png after, ``make
 doc/images/periphery_congestion.png``) shade each gcell by its guides'
 use of its tracks on the fullest layer, grey where a macro blocks met1 to
 met4, and mark in red the gcells that the report lists over capacity.
-The remaining 52 lie at the lanes' pin columns under each partition's
+The remaining 12 lie at the lanes' pin columns under each partition's
 cluster port, where the lane registers, their clock gates and the clock
 tree buffers meet, and at the read channel under bank 4.
 
 Open
 ----
 
-- After the clock tree and repair on the global routes, setup is
-  -0.081 ns and hold -0.277 ns at the route stage. The hold misses are at
-  the partitions' matrix pins, whose nets are left unbuffered on purpose,
-  and repair can do nothing there. The top's tree brings the partitions'
-  clock pins too late against the top's mean arrival: at ss_100C_1v60 on
-  ``u_column0/mtx_window_data[410]`` the partition's clock pin sees 5.35
-  ns, the mean is 6.38 ns, and the partition's hold arc of 1.08 ns leaves
-  -0.10 ns (placement parasitics on the routed database). The top's tree
-  has a latency of 5.0 to 6.8 ns at that corner, because the stock tree
-  balances the top's registers against the partitions' own 2.4 ns. The
-  planned H-tree is not built yet.
+- With the stock clock tree of that build (periphery_clock_tree.rst has
+  the tree that followed), hold misses by 0.267 ns at the route stage, at the partitions' matrix
+  pins, whose nets are left unbuffered on purpose, so repair can do
+  nothing there. The top's tree brings the partitions' clock pins too
+  late against the top's mean arrival: on
+  ``u_column2/mtx_window_data[374]`` the partition's clock pin sees
+  5.34 ns at ss_100C_1v60 against a mean of 6.26 ns, and its hold arc of
+  1.07 ns leaves -0.19 ns (-0.11 ns at ff_n40C_1v95; placement parasitics
+  on the routed database). The same matrix ports also set the worst
+  setup (``mtx_window_data[435]``) and the worst output hold
+  (``mtx_window_sel``), so the partitions' clocks cannot simply be moved
+  earlier: moving each partition's clock pin one tree level up mended
+  this hold and broke setup at ``mtx_window_data[435]`` by 0.20 ns and
+  output hold by 0.19 ns. The stock tree has a latency of 4.9 to 6.7 ns
+  and a skew of 1.74 ns among the top's registers at ss_100C_1v60, far
+  over the 0.5 ns that the partitions' port budgets allow for the spread
+  between their clock and the top's mean. The planned H-tree is not
+  built yet.
 - The synthesized top misses its clock by nothing on
   ``trg_bunch_reset`` to ``u_frame_control.crossing_time``: the input is
   used in the cycle it arrives, after its 6.8 ns budget.

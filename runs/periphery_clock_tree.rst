@@ -1,0 +1,100 @@
+Top clock tree
+==============
+
+Once the top routed, its clock tree was the largest fault left. The
+stock tree of ``clk`` ran from 4.94 to 6.68 ns at ss_100C_1v60, with
+1.74 ns of skew among the top's registers, and hold missed by 0.168 ns
+after it (TNS -81.5 ns). The partitions' matrix ports take the misses
+that repair cannot mend, since their nets are left unbuffered.
+
+The tree options were tried on the same placed database
+(build/periphery/4_place.odb), each with the flow's clock tree step and
+its repair:
+
+.. list-table:: Clock tree trials, ss_100C_1v60 latency and the step's own timing
+   :header-rows: 1
+
+   * - Options
+     - Latency
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+   * - stock
+     - 4.94 to 6.68 ns
+     - +0.026 ns
+     - -0.168 ns
+     - -81.5 ns
+   * - ``-clone_clock_gates``
+     - 5.49 to 7.22 ns
+     - +0.001 ns
+     - -0.115 ns
+     - -88.0 ns
+   * - ``-distance_between_buffers 300``
+     - 6.27 to 7.89 ns
+     - +0.019 ns
+     - -0.290 ns
+     - -287.3 ns
+   * - ``-sink_clustering_size 16 -sink_clustering_max_diameter 50``
+     - 2.76 to 4.57 ns
+     - +0.388 ns
+     - -0.015 ns
+     - -0.103 ns
+
+The flow now builds the top's tree with leaves of at most 16 registers
+within 50 um. On the build before the partition's setup margin, moving
+each partition's clock pin one, two or three levels up the stock tree
+was also tried. It mended hold at the matrix inputs (+0.11, +0.33 and
++0.72 ns on ``u_column0/mtx_window_data[410]``), but setup at
+``mtx_window_data[435]`` fell to -0.20, -0.40 and -0.79 ns and hold at
+the ``mtx_window_sel`` outputs to -0.19, -0.26 and -0.39 ns, so it was
+dropped.
+
+.. list-table:: Top through detailed route (``make route-periphery``)
+   :header-rows: 1
+
+   * - Figure
+     - Stock tree
+     - Clustered leaves
+   * - setup WNS after the tree
+     - +0.026 ns
+     - +0.388 ns
+   * - hold WNS after the tree
+     - -0.168 ns
+     - -0.015 ns
+   * - setup and hold WNS on the global routes, after repair
+     - +0.138 ns, -0.267 ns
+     - +0.152 ns, -0.202 ns
+   * - global route, tracks kept (over adjusted capacity)
+     - 12
+     - 44, every one within the free tracks
+   * - detailed route violations
+     - 0
+     - 0
+   * - cells after routing (area, taps aside)
+     -
+     - 12,418 (158,427 um2)
+
+Open
+----
+
+The hold misses that stay are at the partitions' matrix ports. On the
+routed database with placement parasitics, the worst matrix input holds
+by -0.030 ns and the worst ``mtx_window_sel`` output by -0.019 ns at
+ff_n40C_1v95 (+0.076 and +0.100 ns at ss_100C_1v60), while their setup
+slack is +0.82 and +5.6 ns. The two holds pull the partitions' clock in
+opposite directions and add up to less than zero, so no shift of the
+partitions' clock pins can close both. The partition is closed against
+minimum delays of 0 at its matrix ports, measured from its own mean
+clock arrival; at the top the same ports see the top's mean through
+several nanoseconds of tree that the two ends do not share, and the 5%
+derate on that part takes more than the partition's hold margin. A
+minimum input and output delay of about -0.15 ns on the partition's
+matrix ports (the locked limits allow any value up to 0) would give it
+that margin, at the cost of hold buffers inside the partition, where its
+setup slack on those ports allows it. That is a change of the
+partition's budgets and was not made here.
+
+The plan's H-tree is not built, and the skew among the top's registers
+(1.81 ns with clustered leaves) is far over the 0.5 ns that sign-off's
+clocks check allows for registers on port paths. Sign-off has not run on
+the top.
