@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work
 began, by working concrete cases through it. Each row gives the failing
 case, its severity, the fix now in the plan and the specification, and
-the test or run that covers it. A row whose cover is still to be run
+the test or run that covers it. A row whose cover has not passed yet
 says so.
 
 .. list-table::
@@ -25,8 +25,7 @@ says so.
      - A captured window of the double-column that holds the grant
        enters the multiplexer at its capture edge, and the grant is known
        a cycle ahead, so the select reloads at that edge.
-     - partition bench, dense double-column run; tests/run_depth1.sh at
-       depth 1
+     - partition bench run test=dense_column; tests/run_depth1.sh at depth 1
    * - 2
      - A cluster across a window boundary is split when the token moves
        on while the next window is still in flight, or the encoder
@@ -35,15 +34,14 @@ says so.
      - The token stays while the window after the head is in flight;
        each window carries whether the next one follows; a cluster waits
        only for an in-flight next window.
-     - partition bench, window-boundary run (next window in flight,
-       empty, unflagged)
+     - partition bench run test=cases (tests/cases/column_readout); top bench run test=columns
    * - 3
      - A two half-word header cannot hold two stamps, the flags and a
        count of 0 to 1024, so an overflowed frame loses its count and
        the receiver its framing.
      - serious
      - Three half-word header; the largest event is 2052 half-words.
-     - top bench, overflow and empty events parsed by count; link figure
+     - top bench run test=overflow; link figure in test=workload
    * - 4
      - A frame that straddles a bunch reset holds stamps 3562, 3563, 0
        and 1, but a window from the first stamp misses the last two, and
@@ -51,7 +49,7 @@ says so.
      - serious
      - Each slot keeps its first and last stamp and matches modulo 4096;
        ages come from a free-running counter; release is by age only.
-     - top bench, bunch-reset straddle and stamp-order run; slot model
+     - top bench run test=stamps; Murphi event_pipeline model
    * - 5
      - A slot ages out while a trigger that matched it waits behind a
        long event, and that trigger gets an empty event.
@@ -59,13 +57,13 @@ says so.
      - Triggers are matched on arrival; each slot counts the queued
        triggers naming it and is released only with none queued, its
        age past the limit and no read in flight.
-     - top bench, long-event and back-pressure runs; slot model
+     - top bench run test=slots; Murphi slot_protocol model
    * - 6
      - The outcome of a trigger that meets a full queue is undefined.
      - serious
      - Queue of 16; a trigger meeting a full queue is dropped and
        counted, and the next queued trigger's event is flagged.
-     - top bench, queue-full run with the status read over the ring
+     - top bench run test=queue, with the drop count read over the ring in test=columns
    * - 7
      - After a reset of ``clk`` alone the local bunch count is out of
        step with the pad logic's stamps until the next bunch reset, so
@@ -73,29 +71,27 @@ says so.
      - serious
      - No frame opens after ``rst_n`` until the first bunch reset;
        earlier triggers get empty, flagged events.
-     - top bench, ``rst_n`` alone in mid-traffic
+     - top bench run test=clk_reset
    * - 8
      - About 200 east-west wires cross the centre against too few free
        met5 and channel tracks.
      - serious
      - 40 um write channel, 712 um outline, track budget in the plan,
        met5 straps limited to what IR needs.
-     - first top global route (overflow and congestion map); track
-       budget in the plan
+     - runs/periphery_global_route.rst: overflow 8,263 on the first floorplan, 52 within free tracks after the fix
    * - 9
      - The centre gap of the first floorplan holds about 3,500 cells,
        against some 10,500 for the central units.
      - serious
      - Banks packed to the sides; a 555 um centre gap; top cells counted
        by unit at the first synthesis.
-     - first synthesis count by unit (runs/); centre utilization by
-       scripts/check_floorplan
+     - first synthesis count by unit in the plan's Size section; scripts/check_floorplan
    * - 10
      - A 50 ns ring budget at a 50 ns shift clock leaves negative slack
        for ``ring_out``.
      - serious
      - In ``shift`` every port's budget is 20% of the shift clock.
-     - ``signoff run --early`` and full timing in ``shift``
+     - signoff run --early at both levels in CI; the partition's sign-off in shift
    * - 11
      - The outline's bands add to 691.54 um, not 690, and the banks have
        pins on three sides, not two.
@@ -107,7 +103,7 @@ says so.
      - minor
      - The figure's frame has every pixel hit, so each window starts
        exactly one word.
-     - partition bench workload run
+     - partition bench run test=workload
    * - 13
      - A slot held past its trigger window by long events still matches
        a new trigger once the stamps come round again, and gives it the
@@ -116,7 +112,7 @@ says so.
      - A slot is marked expired once its age passes L plus the trigger
        latency; expired slots take no new trigger but stay for those
        queued.
-     - top bench, stamp-repeat run; slot model
+     - top bench run test=stamps (an aged frame whose stamps come round again); Murphi slot_protocol model
    * - 14
      - The bunch-crossing enable has no defined phase and the trigger
        pulse width is unstated, so triggers are missed or doubled
@@ -124,29 +120,28 @@ says so.
      - serious
      - Trigger inputs are one-cycle pulses in the first cycle of a
        crossing, sampled every cycle; the bunch reset sets the phase.
-     - top bench, two release phases of ``rst_n``
+     - top bench run test=clk_reset, released in either phase of a crossing
    * - 15
      - After a reset of one domain alone the configuration depends on
        whether the number of loads was odd or even.
      - serious
      - Either reset's end makes the ``clk`` domain load the held data
        once; no frame opens before that load.
-     - partition and top benches, odd and even loads before each reset
+     - partition bench run test=reset_transfer; top bench runs test=ring_reset and test=reset_sweep
    * - 16
      - A slot's last stamp is unknown while the strobe is high and one
        too large after it falls.
      - serious
      - The last stamp is written in every crossing while the strobe is
        high.
-     - top bench, trigger inside a frame whose strobe is high and one
-       past its last crossing
+     - top bench run test=backpressure (triggers inside a frame whose strobe is high and one past its end); Murphi event_pipeline model
    * - 17
      - The top's IR budget leaves out the partitions' current, which
        has the longest path to the north row.
      - serious
      - The top's analysis loads each partition's met4 pins with the
        power of its own sign-off run.
-     - top sign-off ir check (to be run)
+     - plan's Power section; top sign-off ir check, not yet passed
    * - 18
      - The cut through bank 1 at x = 1400 um carries about 262 wires
        against about 264 tracks, because the allocation is broadcast as
@@ -155,7 +150,7 @@ says so.
      - Allocation sent as lane valids, word base and slot (17 wires) and
        worked out beside each bank; read data ORed by pair in the pair
        gap; each partition's scan ports on the south edge below it.
-     - track budget in the plan; first top global route (overflow)
+     - track budget in the plan; runs/periphery_global_route.rst
    * - 19
      - A ring reset that falls while the ``clk`` side is loading changes
        the held bits under the load, so a mix of old and reset values
@@ -164,8 +159,7 @@ says so.
      - The held configuration has no asynchronous reset; it takes its
        reset value at the first ring edge after the reset, with the
        crossing's first load.
-     - partition and top benches, reset in each cycle of a ring-to-main
-       transfer
+     - partition bench run test=reset_transfer; top bench run test=reset_sweep
    * - 20
      - A slot can be released while its event is still being sent, if a
        trigger leaves the queue when its event starts and the link then
@@ -173,8 +167,7 @@ says so.
      - serious
      - A trigger stays queued, and counted against its slot, until its
        trailer is taken.
-     - top bench, expired slot with ``evt_ready`` low and a frame
-       waiting to open (to be added)
+     - Murphi slot_protocol model (release with a read in flight); top bench run test=slots
    * - 21
      - Each level synchronizes the ring reset itself, so segments can
        leave reset one ring edge apart and a host that shifts at once
@@ -182,13 +175,13 @@ says so.
      - serious
      - The ring is used from the fourth ring edge after the reset
        rises; the specification says so.
-     - no simulation shows it; stated as a rule for the host
+     - no simulation shows it; stated as a rule for the host in the specification
    * - 22
      - A 16-bit age counter wraps, so a slot held for more than 65,536
        crossings reads as not expired again.
      - minor
      - Expiry is sticky until release.
-     - top bench, long back-pressure run
+     - sticky expiry in frame control; top bench run test=slots (link stopped past the latency limit)
    * - 23
      - A bunch reset during a strobe gives the slot a wrapped range that
        takes stamps from before the frame.
@@ -196,31 +189,31 @@ says so.
      - None in the logic: the bunch reset comes once an orbit of 3564
        crossings, so the stamps that the wrap adds never occur; the
        specification states the outcome of an irregular bunch reset.
-     - top bench, frame straddling the bunch reset
+     - top bench run test=stamps (a frame across a bunch reset)
    * - 24
      - The 6.8 ns trigger input leaves too little time to match in the
        same cycle.
      - minor
      - Triggers are registered at the port and matched in the second
        cycle of the crossing.
-     - sign-off timing of the ``trg_`` inputs
+     - sign-off timing of the ``trg_`` inputs, once the top signs off
    * - 25
      - ``ring_out`` in ``shift`` and several ports have no stated budget.
      - minor
      - Port budgets of both modes in the plan, from the specification.
-     - ``signoff run --early`` (sdc, constrained)
+     - signoff run --early (sdc, constrained) at both levels
    * - 26
      - A four-phase status handshake can exceed the 1 us status age.
      - minor
      - The status age is specified as 2 us.
-     - top bench, status read after a count change
+     - top bench runs test=columns and test=queue (status read over the ring)
    * - 27
      - The outcome of a trigger at a full queue whose head leaves in the
        same cycle, and of a FILLING slot that expires, is not stated.
      - minor
      - Such a trigger is dropped; a slot is released only once its frame
        is complete.
-     - top bench, queue-full run and a full frame with no trigger
+     - top bench runs test=queue and test=overflow; Murphi slot_protocol model (release of a FILLING slot)
    * - 28
      - The top's utilization reading is not stated, and the port-1
        address pins do not all face the pair gap.
