@@ -81,8 +81,10 @@ doc/images/$(1)_place.png: build/$(1)/4_place.def scripts/layout_image.tcl
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# the top reads the partition's views and the SRAM's run-time view
+# the top reads the partition's views and the SRAM's run-time view, and its
+# sign-off the typical view too
 build/periphery/2_floorplan.odb: $(FLOW_PARTITION_VIEWS) $(FLOW_SRAM_LIB)
+build/periphery/7_final.gds: build/column_readout/column_readout_tt.lib
 
 # the partition's abstract and timing views, one corner a session
 $(eval $(call flow_stamp,column_readout,abstract,flow/abstract.tcl flow/setup.tcl flow/column_readout.tcl $(call FLOW_CONSTRAINTS,column_readout)))
@@ -90,7 +92,9 @@ build/column_readout/column_readout.lef build/column_readout/column_readout_ss.l
 	$(call flow_run,column_readout,flow/abstract.tcl,abstract_ss,CORNER=ss)
 build/column_readout/column_readout_ff.lib: build/column_readout/6_route.odb build/column_readout/abstract.sha256
 	$(call flow_run,column_readout,flow/abstract.tcl,abstract_ff,CORNER=ff)
-abstract: $(FLOW_PARTITION_VIEWS)
+build/column_readout/column_readout_tt.lib: build/column_readout/6_route.odb build/column_readout/abstract.sha256
+	$(call flow_run,column_readout,flow/abstract.tcl,abstract_tt,CORNER=tt)
+abstract: $(FLOW_PARTITION_VIEWS) build/column_readout/column_readout_tt.lib
 
 # the floorplan check must fail on each spoiled copy of the placed partition
 FLOOR_CASES := $(wildcard tests/cases/floorplan/*.tcl)

@@ -44,10 +44,15 @@ set corners [dict keys $corner_libs]
 if {[info exists ::env(CORNER)]} {
   set corners [list $::env(CORNER)]
 }
+
+# the typical corner serves a block's timing view alone
+set view_libs [dict merge $corner_libs [dict create tt $cell_lib/sky130_fd_sc_hd__tt_025C_1v80.lib]]
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner [dict get $corner_libs $corner]
-  foreach lib [dict get $macro_libs $corner] {
-    read_liberty -corner $corner $lib
+  read_liberty -corner $corner [dict get $view_libs $corner]
+  if {[dict exists $macro_libs $corner]} {
+    foreach lib [dict get $macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
