@@ -74,6 +74,27 @@ dropped.
      -
      - 12,418 (158,427 um2)
 
+Sign-off on the routed top
+--------------------------
+
+``signoff run -j 4 signoff/periphery.toml --only slack,electrical,clocks``
+(out build/signoff_g2/periphery_timing), on the final layout with
+extracted wires and the partition's three views:
+
+.. code-block:: text
+
+   slack       setup +0.392 ns; hold/func/ff_n40C_1v95: -0.029273 ns, mtx_window_data[1908]
+               to u_column3/mtx_window_data[372]; 32 of 9490 endpoints miss, by 0.4479 ns in all
+   electrical  slew/func/ss_100C_1v60: 13 pins over; worst u_event_builder._1372_/B 0.8848 ns
+               port_buffers: 4864 ports meet logic with no buffer or pad between
+   clocks      passes
+
+A repair with 20% of slew and capacitance margin, to answer the 13 slew
+misses, moved the placement enough that the tree came out at 5.96 to
+7.61 ns and hold after it at -0.254 ns, so it was dropped. That the
+stock tree moves so far with a small change of the placement is one
+more reason for a built H-tree.
+
 Open
 ----
 
@@ -94,7 +115,13 @@ that margin, at the cost of hold buffers inside the partition, where its
 setup slack on those ports allows it. That is a change of the
 partition's budgets and was not made here.
 
+The 4864 matrix ports meet the partitions' pins with no buffer, since
+the north margin of 5 um holds no rows. The partitions' budgets allow a
+buffer on that wire (Constraints, "Partition port budgets"), and a buffer would also
+add to both matrix holds above. Two rows above the partitions' halo need
+a north margin of 14.28 um, but in a trial the row cut around the
+partitions removed every row above them, so the rows would have to be
+made there by the floorplan itself; that was not done.
+
 The plan's H-tree is not built, and the skew among the top's registers
-(1.81 ns with clustered leaves) is far over the 0.5 ns that sign-off's
-clocks check allows for registers on port paths. Sign-off has not run on
-the top.
+is 1.81 ns with clustered leaves.
