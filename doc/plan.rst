@@ -158,15 +158,17 @@ the centre channel.
    * - partition row
      - 261.12 um
    * - write channel
-     - 40 um
+     - 70 um
    * - bank row
      - 416.54 um
    * - read channel
-     - 25 um
+     - 35 um
    * - die
-     - 747.66 um, 748.24 um on the row grid
+     - 787.66 um, 787.68 um on the row grid
 
-The die is 6400 x 748.24 um, a strip of 8.6:1. The partition height
+The die is 6400 x 787.68 um, a strip of 8.1:1. The channels are wider
+than first planned (40 and 25 um) because the lane buses cannot use
+met5 over the macros (see `Track budget`_). The partition height
 follows from 50% utilization of its cells after the scan flip-flops are
 swapped in: the synthesized netlist (14,530 cells at a prefetch depth
 of 4) takes 194,946 um2 with scan, which at 50% needs a core of
@@ -279,22 +281,24 @@ lie on the south edge below it.
 
    * - Layer and band
      - Tracks
-   * - met3, write channel (40 um at 0.68 um)
-     - 58
-   * - met3, read channel (25 um)
-     - 36
-   * - met5, over the bank row (417 um at 3.4 um), less straps
-     - about 110
-   * - met5, over the partition row (225 um), less straps
-     - about 60
-   * - total
-     - about 264
+   * - met1 and met3, write channel (70 um at 0.34 and 0.68 um, less rails)
+     - about 250
+   * - met3, read channel (35 um)
+     - 51
+   * - total in the channels
+     - about 300
 
-The cut is used to about 76%. At the west edge of the centre gap
-(x = 2922 um) the same count gives about 190 wires, 72%. The met5
-power straps are limited to the pairs that the IR budget needs and are
-placed on the met5 track grid. The first global route of the top checks
-this budget.
+The first floorplan counted met5 over the bank row and the partition
+row as well, but a wire reaches met5 over a macro only through met4,
+which the banks and the partitions block. Those tracks are usable only
+from the gaps between the banks, which every bank's write unit would
+need for all its wires, so the buses stay in the channels. With the
+first channels of 40 and 25 um the global route ran 8,263 tracks over
+capacity (runs/periphery_global_route.rst). With 70 and 35 um the cut is
+used to about 67%, and the route ends 52 tracks over the adjusted
+capacity, all within free tracks. The met5 power straps are limited to
+the pairs that the IR budget needs and are placed on the met5 track
+grid.
 
 Power
 -----
