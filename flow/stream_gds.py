@@ -37,5 +37,9 @@ for info in list(layout.layer_infos()):
         drawing = layout.layer(info.layer, 20)
         top.shapes(drawing).insert(top.shapes(layout.layer(info)))
 
-layout.write(out)
+# no time stamps, so that a rebuild of the same layout gives the same file,
+# which the top's sign-off compares with the partition's signed-off GDS
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("stream_gds: %d cells from %d files into %s" % (len(filled), len(gds.split()), out))
