@@ -76,8 +76,19 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - 0
      - 158,427 um2 routed
 
+   * - periphery_signoff, first whole run (stopped)
+     - periphery
+     - sign-off, layout and timing checks
+     - +0.392 ns
+     - 0
+     - -0.029 ns (32 ends, -0.448 ns)
+     - 44, within free tracks
+     - 1
+     - 158,427 um2 routed
+
 Records:
 
 - column_readout_signoff.rst
 - periphery_global_route.rst
 - periphery_clock_tree.rst
+- periphery_signoff.rst

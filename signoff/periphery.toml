@@ -36,8 +36,8 @@ reason = "the load toggle of the held configuration"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_reset_sync.release_q"]
-reason = "the ring domain's reset state, which starts one load after a ring reset"
+from = ["u_top_config.u_config_crossing.running"]
+reason = "the ring side's running state, set at the first ring edge after a ring reset, which starts one load"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,48 @@
+Top sign-off, first run
+=======================
+
+The top's first whole sign-off ran on its final layout (floorplan of
+periphery_global_route.rst, clock tree of periphery_clock_tree.rst) with
+the partition's three timing views:
+
+.. code-block:: sh
+
+   signoff run -j 4 signoff/periphery.toml --out build/signoff_g2/periphery
+
+It was stopped after 22 minutes, with every layout and timing check
+done and the bench, coverage, mutants, levels and goals still to come,
+so that the partition's sign-off could run where the top's levels and
+LVS checks look for it. The lines that fail:
+
+.. code-block:: text
+
+   crossings   unlisted/func: u_top_config.u_config_crossing.running (ring_clk) to
+               u_top_config.u_config_crossing.u_ring_sync.stage (clk)
+               synchroniser/u_ring_reset_sync.release_q: matches no crossing
+   antenna     net20321 on met3 at u_column3/frm_start (ratio 6287.55, at most 4025.60),
+               net22719 on met3 at u_column1/scan_in[3] (ratio 581.33, at most 400.00)
+   electrical  slew/func/ss_100C_1v60: 13 pins over; worst u_event_builder._1372_/B 0.8848 ns
+               port_buffers: 4864 ports meet logic with no buffer or pad between
+   slack       hold/func/ff_n40C_1v95: -0.029273 ns, mtx_window_data[1908] to
+               u_column3/mtx_window_data[372]; 32 of 9490 endpoints miss, by 0.4479 ns in all
+   drc         rule/m4.7: 1 of 'm4.7 : min. m4 holes area : 0.2um2' at (2582.54, 31.48)
+   lvs         inside/column_readout: nothing shows that this macro is clean
+
+Size, structure, equivalence, rtl, placement, macros, grid, routing,
+parasitics, corners, IR drop, power, clocks, sdc, constrained,
+exceptions and gatesim passed. Setup is +0.392 ns.
+
+The crossing is the ring side's new running flag of ``config_crossing``
+(as in the partition), and its entry now replaces the ring reset
+synchronizer's. A run of that check alone afterwards (``--only
+crossings``, out build/signoff_g2/periphery_crossings) passed both items
+and left a third: ``ring_rst_n`` and ``rst_n`` reach the partitions'
+pins, which it counts as resets that reach no flip-flop, since the
+partitions are timed by their views. The antennas sit on long met3 nets into partition pins,
+which the flow's own check after routing passed (0 net violations), so
+the flow's diode repair and sign-off's check disagree about the
+partition's pins. The DRC marker lies in the read channel under bank 3,
+where the met4 straps meet the bank's supply ring. The LVS error and the
+levels check need the partition's whole sign-off under build/signoff,
+which ran after this run was stopped. Slack and the unbuffered matrix
+ports are discussed in periphery_clock_tree.rst.
