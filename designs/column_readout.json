@@ -37,7 +37,9 @@
       "+test=reset_main +seed=4",
       "+test=reset_ring +seed=5",
       "+test=reset_both +seed=6",
-      "+test=reset_transfer +seed=7"
+      "+test=reset_transfer +seed=7",
+      "+test=boundary +seed=8",
+      "+test=test_mode +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

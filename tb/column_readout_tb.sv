@@ -182,28 +182,46 @@ module column_readout_tb;
   int ring_reset_edges = 0;
   event ring_load_edge;
 
-  bit [31:0] mask_settled = '1;
+  // masks that a frame may get, as the union and the intersection of the candidates; they settle
+  // on the held mask once the last change is 1 us old
+  localparam realtime NEVER = 1.0e12;
+  bit [31:0] mask_possible = '1;
+  bit [31:0] mask_certain = '1;
   bit mask_stable = 0;
-  bit [31:0] mask_before = '1;
-  bit mask_before_known = 0;
   realtime mask_change_time = 0;
 
-  task automatic mask_change();
-    if (mask_stable) begin
-      mask_before = mask_settled;
-      mask_before_known = 1;
-    end
-    else
-      mask_before_known = 0;
+  // after a reset of clk no frame opens before the first load, so what the ring does until then
+  // still reaches a frame that is already waiting
+  realtime reload_until = 0;
+
+  task automatic mask_candidate(bit [31:0] value);
+    mask_possible |= value;
+    mask_certain &= value;
     mask_stable = 0;
     mask_change_time = $realtime;
+    widen_waiting_frame(value);
+  endtask
+
+  task automatic ring_release();
+    ring_logic_reset = 0;
+    ring_reset_edges = 3;
+    mask_candidate('1);
+    if (reload_until == NEVER)
+      reload_until = $realtime + SETTLE_TIME;
   endtask
 
   always @(negedge ring_rst_n) begin
     ring_logic_reset = 1;
-    if (!mask_stable)
-      mask_before_known = 0;
+    if ($realtime < reload_until) begin
+      mask_candidate('1);
+      reload_until = NEVER;
+    end
   end
+
+  // test_mode bypasses the reset synchronizers
+  always @(posedge ring_rst_n)
+    if (test_mode === 1'b1 && ring_logic_reset)
+      ring_release();
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n || ring_logic_reset) begin
@@ -219,7 +237,7 @@ module column_readout_tb;
         fail("ring_out is unknown");
       if (ring_load) begin
         ring_held = ring_segment;
-        mask_change();
+        mask_candidate(ring_held);
         -> ring_load_edge;
       end
       else begin
@@ -235,11 +253,8 @@ module column_readout_tb;
     end
     else if (ring_logic_reset) begin
       ring_release_edges++;
-      if (ring_release_edges == 2) begin
-        ring_logic_reset = 0;
-        ring_reset_edges = 3;
-        mask_change();
-      end
+      if (ring_release_edges == 2)
+        ring_release();
     end
   end
 
@@ -302,6 +317,8 @@ module column_readout_tb;
   int frame_number = 0;
   bit [31:0] frame_enable;
   bit [31:0] frame_optional;
+  bit frame_waits_load = 0;
+  int frame_gaps = 0;
   int required_left = 0;
   int frame_words = 0;
   longint frame_first_cycle = 0;
@@ -327,18 +344,10 @@ module column_readout_tb;
   endfunction
 
   task automatic start_expectation();
-    bit [31:0] target;
-    if (mask_stable) begin
-      frame_enable = mask_settled;
-      frame_optional = 0;
-    end
-    else begin
-      // within 1 us of a load or a reset the old or the new mask may apply, so a double-column
-      // whose bit may change must give all of its words or none
-      target = ring_logic_reset ? '1 : ring_held;
-      frame_optional = mask_before_known ? (mask_before ^ target) : '1;
-      frame_enable = target | frame_optional;
-    end
+    // a double-column whose bit differs between the candidates gives all of its words or none
+    frame_enable = mask_possible;
+    frame_optional = mask_possible & ~mask_certain;
+    frame_waits_load = $realtime < reload_until;
     expect_frame(frame_enable);
     required_left = 0;
     for (int column = 0; column < COLUMNS; column++)
@@ -347,7 +356,26 @@ module column_readout_tb;
     frame_number++;
     frame_active = 1;
     frame_words = 0;
+    frame_gaps = 0;
     frame_idle = 0;
+  endtask
+
+  // a candidate that comes while the frame still waits for its first load after a reset of clk
+  task automatic widen_waiting_frame(bit [31:0] value);
+    int heads [COLUMNS];
+    bit [31:0] certain;
+    if (!frame_active || !frame_waits_load || $realtime >= reload_until)
+      return;
+    certain = frame_enable & ~frame_optional & value;
+    frame_enable |= value;
+    frame_optional = frame_enable & ~certain;
+    heads = expect_head;
+    expect_frame(frame_enable);
+    expect_head = heads;
+    required_left = 0;
+    for (int column = 0; column < COLUMNS; column++)
+      if (!frame_optional[column])
+        required_left += expect_count[column] - expect_head[column];
   endtask
 
   task automatic take_word(logic [29:0] word);
@@ -376,6 +404,8 @@ module column_readout_tb;
       frame_first_cycle = cycle;
       frame_first_time = $realtime;
     end
+    else if (cycle != frame_last_cycle + 1)
+      frame_gaps++;
     frame_words++;
     frame_last_cycle = cycle;
     frame_last_time = $realtime;
@@ -506,8 +536,9 @@ module column_readout_tb;
     else
       ready_low_run++;
 
-    if (!mask_stable && !ring_logic_reset && $realtime - mask_change_time >= SETTLE_TIME) begin
-      mask_settled = ring_held;
+    if (!mask_stable && !ring_logic_reset && $realtime >= reload_until && $realtime - mask_change_time >= SETTLE_TIME) begin
+      mask_possible = ring_held;
+      mask_certain = ring_held;
       mask_stable = 1;
     end
 
@@ -517,15 +548,26 @@ module column_readout_tb;
     end
     else if (clk_logic_reset) begin
       clk_release_edges++;
-      if (clk_release_edges == 2) begin
-        clk_logic_reset = 0;
-        clk_reset_edges = 3;
-        mask_stable = 0;
-        mask_before_known = 0;
-        mask_change_time = $realtime;
-      end
+      if (clk_release_edges == 2)
+        clk_release();
     end
   end
+
+  // the first load after the reset takes what the ring holds then, its reset value while the ring
+  // is in reset
+  task automatic clk_release();
+    clk_logic_reset = 0;
+    clk_reset_edges = 3;
+    mask_possible = ring_logic_reset ? '1 : ring_held;
+    mask_certain = mask_possible;
+    mask_stable = 0;
+    mask_change_time = $realtime;
+    reload_until = ring_logic_reset ? NEVER : $realtime + SETTLE_TIME;
+  endtask
+
+  always @(posedge rst_n)
+    if (test_mode === 1'b1 && clk_logic_reset)
+      clk_release();
 
   // consumer: random back-pressure, and a long stall before the last word of some frames
 
@@ -534,9 +576,26 @@ module column_readout_tb;
   bit stall_last_word = 0;
   int stall_left = 0;
   int last_word_hold = 0;
+  bit burst_mode = 0;
+  bit burst_ready = 0;
+  int burst_left = 0;
+  int directed_stall = 0;
 
   always @(negedge clk) begin
-    if (stall_last_word && frame_active && frame_optional == 0 && required_left == 1 && clu_valid === 1'b1) begin
+    if (directed_stall > 0) begin
+      directed_stall--;
+      clu_ready = 0;
+    end
+    else if (burst_mode) begin
+      // runs of ready and of stall, long enough to fill the encoder's queue
+      if (burst_left == 0) begin
+        burst_ready = !burst_ready;
+        burst_left = burst_ready ? $urandom_range(12, 1) : $urandom_range(24, 1);
+      end
+      burst_left--;
+      clu_ready = burst_ready;
+    end
+    else if (stall_last_word && frame_active && frame_optional == 0 && required_left == 1 && clu_valid === 1'b1) begin
       last_word_hold++;
       clu_ready = last_word_hold > LAST_WORD_STALL;
     end
@@ -801,6 +860,10 @@ module column_readout_tb;
       fail($sformatf("workload frame gave %0d words, not %0d", frame_words, COLUMNS * WINDOWS));
     if (rate < 990.0)
       fail($sformatf("drain rate %.1f words per 1000 cycles is below 990", rate));
+
+    // the grant is known a cycle ahead, so the token moves between double-columns without a lost cycle
+    if (frame_gaps != 0)
+      fail($sformatf("workload frame has %0d cycles without a word between its first and last word", frame_gaps));
   endtask
 
   task automatic test_random(int frames);
@@ -818,29 +881,64 @@ module column_readout_tb;
     end
   endtask
 
+  task automatic dense(int column);
+    for (int window = 0; window < WINDOWS; window++)
+      next_window[WINDOWS * column + window] = 16'hffff;
+    next_flag[column] = 16'hffff;
+  endtask
+
+  task automatic check_stream(string name, int words, int cycles);
+    $display("%s: %0d words from cycle %0d to %0d", name, frame_words, frame_first_cycle, frame_last_cycle);
+    if (frame_words != words || frame_last_cycle - frame_first_cycle + 1 != cycles)
+      fail($sformatf("%s gave %0d words in %0d cycles, not %0d in %0d", name, frame_words,
+                     frame_last_cycle - frame_first_cycle + 1, words, cycles));
+  endtask
+
   task automatic test_dense_column();
-    int columns [6] = '{0, 1, 15, 16, 30, 31};
+    int column;
+    int stalls [7] = '{1, 2, 3, 4, 6, 10, 40};
     consumer_always_ready();
-    foreach (columns[entry]) begin
+
+    // hits outside the flagged double-column are not seen
+    for (column = 0; column < COLUMNS; column++) begin
       clear_frame();
       fill_level(3, 0, COLUMNS - 1);
-      for (int window = 0; window < WINDOWS; window++)
-        next_window[WINDOWS * columns[entry] + window] = 16'hffff;
-      next_flag[columns[entry]] = 16'hffff;
+      dense(column);
       run_frame(random_gap());
-      $display("dense double-column %0d: %0d words from cycle %0d to %0d", columns[entry], frame_words,
-               frame_first_cycle, frame_last_cycle);
-      if (frame_words != WINDOWS || frame_last_cycle - frame_first_cycle + 1 != WINDOWS)
-        fail($sformatf("dense double-column %0d gave %0d words in %0d cycles, not one a cycle", columns[entry],
-                       frame_words, frame_last_cycle - frame_first_cycle + 1));
+      check_stream($sformatf("dense double-column %0d", column), WINDOWS, WINDOWS);
     end
+
+    // the token moves from one dense double-column to the next without a lost cycle. The owner is
+    // double-column 31 here, so 7 goes before 8, then 31 before 0 and 30 before 31
     clear_frame();
-    for (int window = 0; window < WINDOWS; window++) begin
-      next_window[WINDOWS * 7 + window] = 16'hffff;
-      next_window[WINDOWS * 8 + window] = 16'hffff;
-    end
-    flag_hits();
+    dense(7);
+    dense(8);
     run_frame();
+    check_stream("dense double-columns 7 and 8", 2 * WINDOWS, 2 * WINDOWS);
+    clear_frame();
+    dense(31);
+    dense(0);
+    run_frame();
+    check_stream("dense double-columns 31 and 0", 2 * WINDOWS, 2 * WINDOWS);
+    clear_frame();
+    dense(30);
+    dense(31);
+    run_frame();
+    check_stream("dense double-columns 30 and 31", 2 * WINDOWS, 2 * WINDOWS);
+
+    // a stall of the port costs its own length and no more
+    foreach (stalls[entry]) begin
+      column = $urandom_range(COLUMNS - 1);
+      clear_frame();
+      dense(column);
+      start_frame();
+      while (frame_words < 20)
+        @(negedge clk);
+      directed_stall = stalls[entry];
+      wait_frame_end();
+      check_stream($sformatf("dense double-column %0d with a stall of %0d cycles", column, stalls[entry]), WINDOWS,
+                   WINDOWS + stalls[entry]);
+    end
   endtask
 
   string case_names [11] = '{"boundary_in_flight", "boundary_dropped", "boundary_unflagged", "boundary_stripes",
@@ -929,8 +1027,11 @@ module column_readout_tb;
         ignored_frame_start();
       join
 
-      // frame in the first cycle after the reset ends
-      random_frame();
+      // frame in the first cycle after the reset ends, with the mask that the ring held before it
+      if (round % 2 == 0)
+        one_hit_per_column();
+      else
+        random_frame();
       start_frame(0, 1);
       wait_frame_end();
       wait (!ring_job_pending);
@@ -986,8 +1087,9 @@ module column_readout_tb;
   endtask
 
   task automatic test_reset_both(int rounds);
-    ring_noise = 1;
     for (int round = 0; round < rounds; round++) begin
+      // without loads in the ring reset the held mask keeps its old value, which the clk side must not take
+      ring_noise = round % 2 == 0;
       busy_frame();
       random_consumer();
       stall_last_word = 0;
@@ -1019,7 +1121,10 @@ module column_readout_tb;
       join
 
       // both domains are accessed in their first cycle after the resets end
-      random_frame();
+      if (round % 2 == 1)
+        one_hit_per_column();
+      else
+        random_frame();
       fork
         start_frame(0, 1);
         ring_write(random_mask());
@@ -1061,6 +1166,100 @@ module column_readout_tb;
       end
   endtask
 
+  // clusters that reach into the next window, which is hit, empty or unflagged, while the port
+  // stalls in runs that fill the encoder's queue
+  task automatic boundary_frame();
+    int seed_bit;
+    bit [15:0] bits;
+    clear_frame();
+    for (int column = 0; column < COLUMNS; column++)
+      for (int window = 0; window < WINDOWS; window++) begin
+        case ($urandom_range(9))
+          0, 1, 2, 3: bits = 0;
+          4, 5, 6: begin
+            seed_bit = $urandom_range(15, 1);
+            bits = (16'd1 << seed_bit) | (random_bits(1) << seed_bit);
+          end
+          default: bits = random_bits(2) | 16'd1;
+        endcase
+        next_window[WINDOWS * column + window] = bits;
+      end
+    flag_hits();
+    if ($urandom_range(1) == 0)
+      flag_noise($urandom_range(40), $urandom_range(40));
+  endtask
+
+  task automatic test_boundary(int frames);
+    for (int frame = 0; frame < frames; frame++) begin
+      boundary_frame();
+      random_consumer();
+      burst_mode = frame % 2 == 0;
+      wait_stable();
+      run_frame(random_gap());
+    end
+    burst_mode = 0;
+
+    // one double-column alone streams its windows as they arrive, and the port stalls once, at a
+    // different word in each frame, while a cluster waits for the window after its own
+    consumer_always_ready();
+    for (int column = 0; column < COLUMNS; column++)
+      for (int offset = 0; offset < 8; offset++) begin
+        clear_frame();
+        for (int window = 0; window < WINDOWS; window++)
+          case (window % 4)
+            0: next_window[WINDOWS * column + window] = 16'd1 << $urandom_range(15, 1);
+            2: next_window[WINDOWS * column + window] = 16'($urandom) | 16'd1;
+            default: ;
+          endcase
+        next_flag[column] = 16'hffff;
+        start_frame();
+        while (frame_words == 0 && frame_active)
+          @(negedge clk);
+        wait_cycles(offset);
+        directed_stall = $urandom_range(30, 8);
+        wait_frame_end();
+      end
+  endtask
+
+  // test_mode also opens every clock gate, so no window is read while it is high. A frame without
+  // flags and the ring still work, and the logic leaves reset as soon as its reset input rises.
+  task automatic test_test_mode(int rounds);
+    bit [31:0] mask;
+    consumer_always_ready();
+    for (int round = 0; round < rounds; round++) begin
+      wait_frame_end();
+      @(negedge clk);
+      test_mode = 1;
+      case (round % 3)
+        0: pulse_reset(1, 1);
+        1: pulse_reset(1, 0);
+        default: pulse_reset(0, 1);
+      endcase
+
+      // a frame start at the first edge after rst_n rises, and a ring write from its first edge
+      clear_frame();
+      do
+        mask = random_mask();
+      while (mask == ring_held);
+      fork
+        start_frame(0, 1);
+        ring_write(mask);
+      join
+      wait_frame_end();
+      wait_stable();
+      @(negedge clk);
+      test_mode = 0;
+
+      // the mask that was written in test mode is in force
+      one_hit_per_column();
+      run_frame();
+      busy_frame();
+      random_consumer();
+      run_frame();
+      consumer_always_ready();
+    end
+  endtask
+
   int watchdog_us = 5000;
 
   initial begin
@@ -1085,6 +1284,8 @@ module column_readout_tb;
       "reset_ring": test_reset_ring(12);
       "reset_both": test_reset_both(9);
       "reset_transfer": test_reset_transfer();
+      "boundary": test_boundary(40);
+      "test_mode": test_test_mode(6);
       default: fail($sformatf("no test %s", test_name));
     endcase
     wait_frame_end();
