@@ -52,8 +52,11 @@ set place_density 0.60
 # scan
 set scan_chains {0 clk 1 clk 2 clk 3 clk 4 ring_clk}
 # Sign-off extracts with the kit's own rules, which gave the long matrix input
-# paths 0.31 ns more than the flow's estimate, so repair keeps that much in hand.
+# paths 0.31 ns more than the flow's estimate, so repair keeps that much in hand
+# from the tree on. At placement the margin took a double-column's inverters up
+# to 930 um into the shared band, away from the column's own pins.
 set setup_margin 0.3
+set placement_setup_margin 0.0
 set scan_band 20.0
 
 # abstract

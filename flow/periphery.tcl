@@ -106,6 +106,7 @@ set signal_wire_layers {met4 met5}
 # lanes and bank units out of the pin columns where their wires meet.
 set place_density 0.25
 set setup_margin 0.0
+set placement_setup_margin 0.0
 set scan_band 40.0
 
 # scan
@@ -115,11 +116,12 @@ set scan_chains {20 clk 21 clk 22 clk 23 clk 24 ring_clk}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
-# Leaves of at most 16 registers within 50 um: with the default clusters the
-# tree ran 4.9 to 6.7 ns at the slow corner and hold missed by 0.17 ns after
-# it, with these 2.8 to 4.6 ns and 0.02 ns.
-set clock_cluster_size 16
-set clock_cluster_diameter 50
+# Leaves of at most 20 registers within 60 um: with the default clusters the
+# tree ran 5.0 to 6.8 ns at the slow corner and hold missed by 0.13 ns after
+# it, with these 2.9 to 4.6 ns and 0.04 ns. The tree moves far with small
+# changes of the placement, so these were chosen on the last one.
+set clock_cluster_size 20
+set clock_cluster_diameter 60
 set hold_margin 0.15
 
 # routing

@@ -35,7 +35,7 @@ repair_tie_fanout -separation 5 $tie_cell/HI
 buffer_ports
 estimate_parasitics -placement
 repair_limits
-repair_timing -setup -setup_margin $setup_margin -skip_remap
+repair_timing -setup -setup_margin $placement_setup_margin -skip_remap
 detailed_placement
 
 # Repair puts some buffers over macros, from where legalization takes them far

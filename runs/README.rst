@@ -47,6 +47,15 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - 726, within free tracks
      - 0
      - 236,154 um2
+   * - column_readout_signoff, no margin at placement
+     - column_readout
+     - SIGNOFF PASS, recorded
+     - +0.217 ns
+     - 0
+     - +0.133 ns
+     - not kept
+     - 0
+     - 237,120 um2
    * - periphery_global_route, trial floorplan
      - periphery
      - detailed route, stopped
@@ -85,6 +94,16 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - 44, within free tracks
      - 1
      - 158,427 um2 routed
+
+   * - periphery_clock_tree, leaves of 20 within 60 um
+     - periphery
+     - detailed route, sign-off timing
+     - +1.246 ns final stage
+     - 0
+     - -0.096 ns at sign-off (1282 ends, -28.5 ns)
+     - 32, within free tracks
+     - 0 router violations
+     - 154,173 um2 routed
 
 Records:
 

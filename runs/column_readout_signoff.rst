@@ -118,3 +118,14 @@ checks passed, and runs/signoff.csv holds its figures.
 The benches ran as the working tree held them at the time, with two
 runs more (``boundary``, ``test_mode``) than the committed design
 description lists.
+
+The margin at placement then took three inverters of double-columns 26,
+29 and 30 up to 930 um into the shared band, which the floorplan check
+of CI failed (columns: 3 of 12435 double-column cells more than 5 um
+outside their own column). The placement's repair now keeps no margin,
+and the clock tree and routing repairs keep 0.3 ns: the check passes,
+and the flow's final estimate is +0.723 ns of setup. The whole sign-off
+of that build ran with ``--record`` under build/signoff/column_readout,
+where the top's levels and LVS checks read it, and gave SIGNOFF PASS:
+setup +0.217 ns, hold +0.133 ns, 237,120 um2 of cells, 9.05 mW.
+

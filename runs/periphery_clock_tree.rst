@@ -95,6 +95,53 @@ misses, moved the placement enough that the tree came out at 5.96 to
 stock tree moves so far with a small change of the placement is one
 more reason for a built H-tree.
 
+Partition views of the last build
+---------------------------------
+
+The partition was built once more, with its setup margin kept out of
+its placement (column_readout_signoff.rst), and the top with its new
+views. With leaves of 16 within 50 um the tree then came out at 5.01 to
+6.77 ns, hold after it at -0.126 ns (TNS -85.1 ns) and at -0.700 ns in
+the final stage's own timing. Five leaf settings were tried on that
+placement:
+
+.. list-table:: Leaf trials on the last placement, after the tree
+   :header-rows: 1
+
+   * - Leaves
+     - Latency at ss_100C_1v60
+     - Setup WNS
+     - Hold WNS
+   * - 16 within 50 um
+     - 5.01 to 6.77 ns
+     - +0.224 ns
+     - -0.126 ns
+   * - 12 within 40 um
+     - 4.67 to 6.38 ns
+     -
+     -
+   * - 20 within 60 um
+     - 2.94 to 4.63 ns
+     - +0.035 ns
+     - -0.036 ns
+   * - 16 within 40 um
+     - 4.40 to 6.18 ns
+     -
+     -
+   * - 10 within 30 um
+     - 4.56 to 6.34 ns
+     -
+     -
+
+The flow now uses 20 within 60 um. ``make final-periphery`` then gives
+placed setup +0.920 ns, hold -0.036 ns after the tree (TNS -0.54 ns), 38
+tracks over the adjusted capacity in the route step (all within free
+tracks), no detailed routing violation, and +1.246 ns of setup and
+-0.220 ns of hold in the final stage's own timing (TNS -60.4 ns). The
+congestion map counts 32 tracks over, all within free tracks. That the
+tree swings between 3 and 5 ns of latency with the leaf setting and the
+placement is the strongest reason for the planned H-tree.
+
 Open
 ----
 

@@ -2,16 +2,16 @@ name,figure,value
 column_readout,bench_drain_end_ns,27428.5
 column_readout,bench_drain_start_ns,1890.11
 column_readout,bench_drain_words_per_kcycle,1000
-column_readout,cell_area_um2,236154
+column_readout,cell_area_um2,237124
 column_readout,core_area_um2,392987
 column_readout,die_area_um2,412570
 column_readout,excepted_endpoints,148
 column_readout,exceptions,10
-column_readout,hold_slack_ns,0.122394
+column_readout,hold_slack_ns,0.133483
 column_readout,max_delays_ns,10
 column_readout,period_ns,12.475
-column_readout,power_mw,9.13107
-column_readout,setup_slack_ns,0.540965
+column_readout,power_mw,9.04915
+column_readout,setup_slack_ns,0.217098
 column_readout,synth_cells,14183
 column_readout,timed_endpoints,21243
-column_readout,wire_length_um,871501
+column_readout,wire_length_um,878409
