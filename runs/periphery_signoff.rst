@@ -46,3 +46,18 @@ where the met4 straps meet the bank's supply ring. The LVS error and the
 levels check need the partition's whole sign-off under build/signoff,
 which ran after this run was stopped. Slack and the unbuffered matrix
 ports are discussed in periphery_clock_tree.rst.
+
+Last build
+----------
+
+After the partition's last build and the new leaf setting
+(periphery_clock_tree.rst), ``signoff run -j 4 signoff/periphery.toml
+--only slack,electrical,antenna,drc,clocks,routing`` (out
+build/signoff_g2/periphery_final) passed antenna, drc, clocks and
+routing. Hold got worse: -0.096 ns at ff_n40C_1v95 on 1282 ends (-28.5 ns
+in all), -0.097 ns at tt_025C_1v80 and -0.054 ns at ss_100C_1v60, all at
+the partitions' matrix inputs (worst ``mtx_window_data[1946]`` to
+``u_column3/mtx_window_data[410]``); setup passes. Ten pins are over the
+slew limit (0.901 ns at ``antbuf25471/A``), and the 4864 matrix ports
+still have no buffer.
+
