@@ -104,6 +104,15 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - 32, within free tracks
      - 0 router violations
      - 154,173 um2 routed
+   * - periphery_flat_timing, both levels flat
+     - periphery with four column_readout
+     - flat timing on the routed top
+     - +0.286 ns
+     - 0
+     - -0.036 ns at ff_n40C_1v95
+     - not applicable
+     - not applicable
+     - not applicable
 
 Records:
 
@@ -111,3 +120,4 @@ Records:
 - periphery_global_route.rst
 - periphery_clock_tree.rst
 - periphery_signoff.rst
+- periphery_flat_timing.rst

@@ -1,0 +1,42 @@
+Top flat timing
+===============
+
+scripts/flat_timing.sh periphery read the routed top's netlist and
+SPEF (build/periphery/7_final.v and 7_final.spef, built from the
+scripts of commit f3f6a60) with the routed partition's netlist linked under each of
+u_column0 to u_column3 and its SPEF read with -path for each, then
+timed each mode at the slow and fast corners with the mode's SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, ss_100C_1v60
+     - +0.286 ns
+     - +0.096 ns
+   * - func, ff_n40C_1v95
+     - +3.486 ns
+     - -0.036 ns
+   * - shift, ss_100C_1v60
+     - +7.871 ns
+     - +0.096 ns
+   * - shift, ff_n40C_1v95
+     - +9.341 ns
+     - -0.036 ns
+
+The check fails. Hold misses at the fast corner on the matrix inputs
+into the partitions, as sign-off's hierarchical timing shows with the
+partition's views (-0.096 ns there, since the views carry the
+partition's worst arcs). The script also reports 277 drivers with no
+parasitics in the top's SPEF, besides 58 ties, which it counts as a
+failure; they are the top's nets that the flow's extraction left out
+and are not yet traced.
+
+The same script on the partition alone, with sign-off's extracted
+parasitics, gave sign-off's own figures at every mode and corner.
+
+scripts/scan_shift.sh periphery passed on the same netlist: 25 chains,
+21,344 registers, chains 20 to 23 of 566 or 567 registers and chain 24
+of 179, every walking one out after exactly its chain's length.
