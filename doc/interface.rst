@@ -182,6 +182,10 @@ strobe.
      - out
      - local column [29:24] (2i + p%2 for local double-column i), row [23:15], bitmap [14:0]
 
+The partition registers ``frm_start`` before it reaches the 32
+double-columns, so the flags and the enable mask are taken at the edge
+after the one that samples it, while they are still valid.
+
 ``frm_done`` is low in reset and high once reset ends. The edge that
 samples ``frm_start`` drives it low, and it rises at the edge where the
 frame's last word is taken, or, for a frame without words, once every
@@ -443,7 +447,10 @@ reset value is all ones. The mask is sampled at ``frm_start``.
      - a bunch reset has been seen since ``rst_n``
 
 Writing a status bit has no effect; the next ``ring_load`` overwrites
-it. A status field reads a value that its counter held at most 2 us
+it. Since the ring shifts at every edge without ``ring_load``, reading
+the status shifts the whole ring, so the host shifts the configuration
+in again as it reads the status out, and loads once more if it must
+change nothing. The first event after ``rst_n`` is numbered 0. A status field reads a value that its counter held at most 2 us
 before the load edge. The counters are cleared by ``rst_n``.
 
 A held configuration field reaches the ``clk`` domain within 1 us of
