@@ -61,6 +61,13 @@ from = ["u_top_config.u_status_crossing.held"]
 reason = "status held still from its request to its acknowledge, copied only after the synchronized request"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_column0", "u_column1", "u_column2", "u_column3"]
+modes = ["func"]
+reason = "raw resets into the partitions, which release them through their own reset_sync; the partition's own sign-off checks those synchronizers"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
