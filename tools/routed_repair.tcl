@@ -1,0 +1,5 @@
+# hold and limits on extracted wires, routed again after each round; the
+# slow corner's rules, since slew binds there
+repair_routed_timing -hold_margin $routed_hold_margin \
+  -design_args [list -case_ports -slew_margin $routed_slew_margin -cap_margin $routed_slew_margin] \
+  -extract_args [list -ext_model_file [dict get $corner_rules ss]]
