@@ -1,5 +1,9 @@
 source flow/setup.tcl
-read_db $build/6_route.odb
+set routed 6_route
+if {[info exists routed_stage]} {
+  set routed $routed_stage
+}
+read_db $build/$routed.odb
 
 # fill and supplies
 filler_placement $fill_cells
@@ -11,12 +15,20 @@ write_def $build/7_final.def
 write_verilog -remove_cells $physical_cells $build/7_final.v
 
 # timing on extracted wires
+# each corner's wires from the kit's extraction rules for that corner
 source $platform/setRC.tcl
+foreach corner $corners {
+  extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+  write_spef $build/7_final_[dict get $corner_names $corner].spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/7_final_[dict get $corner_names $corner].spef
+}
+
+# the port budgets take their reference register from the extracted tree
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_final.spef
 write_sdc $build/7_final.sdc
 report_checks -path_delay max -corner ss -group_path_count 5 -format end
 report_checks -path_delay min -corner ff -group_path_count 5 -format end

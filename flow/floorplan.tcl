@@ -327,8 +327,8 @@ if {[llength $banks] > 0} {
   }
   make_region centre [list [list $centre_left $core_y $centre_right $bank_top]] $central
 
-  # no rows stand in the partition row, so the placer must put nothing there
-  create_blockage -region [list 0 $write_top $die_width $die_height]
+  # nothing goes into the partition row, only into the rows north of it
+  create_blockage -region [list 0 $write_top $die_width [expr {$partition_y + $partition_height + [lindex $partition_halo 1]}]]
   foreach item $banks {
     set box [[lindex $item 1] getBBox]
     create_blockage -region [list [expr {[microns [$box xMin]] - $halo_x}] [expr {$bank_y - $halo_y}] \

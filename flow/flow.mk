@@ -53,7 +53,7 @@ build/$(1)/6_route.odb build/$(1)/6_route.def &: build/$(1)/5_cts.odb build/$(1)
 	$$(call flow_run,$(1),flow/route.tcl,6_route)
 	grep -E '^(worst slack)|GRT-9038|Number of violations' build/$(1)/6_route.log | tail -n 4
 
-build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v build/$(1)/7_final.spef build/$(1)/7_final.sdc &: build/$(1)/6_route.odb build/$(1)/7_final.sha256
+build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v build/$(1)/7_final_ss_100C_1v60.spef build/$(1)/7_final_ff_n40C_1v95.spef build/$(1)/7_final.sdc &: build/$(1)/6_route.odb build/$(1)/7_final.sha256
 	$$(call flow_run,$(1),flow/final.tcl,7_final)
 	grep -E '^(worst slack|tns)' build/$(1)/7_final.log
 
@@ -80,6 +80,15 @@ doc/images/$(1)_place.png: build/$(1)/4_place.def scripts/layout_image.tcl
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# the top's repair on its routed layout
+$(eval $(call flow_stamp,periphery,6_eco,flow/eco.tcl $(ROUTED_REPAIR) flow/setup.tcl flow/periphery.tcl $(call FLOW_CONSTRAINTS,periphery)))
+build/periphery/6_eco.odb build/periphery/6_eco.def &: build/periphery/6_route.odb build/periphery/6_eco.sha256
+	$(call flow_run,periphery,flow/eco.tcl,6_eco)
+	grep -E '^(worst slack|tns)|Number of violations' build/periphery/6_eco.log | tail -n 5
+build/periphery/7_final.odb build/periphery/7_final.def build/periphery/7_final.v build/periphery/7_final_ss_100C_1v60.spef build/periphery/7_final_ff_n40C_1v95.spef build/periphery/7_final.sdc: build/periphery/6_eco.odb
+eco-periphery: build/periphery/6_eco.def
+.PHONY: eco-periphery
 
 # the top reads the partition's views and the SRAM's run-time view, and its
 # sign-off the typical view too

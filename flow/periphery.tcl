@@ -18,7 +18,9 @@ set repair_allowance 0.10
 # The core reaches the south edge: rows in the 35 um read channel under a bank's
 # 10 um halo are cut away unless they span 14 um or more.
 set core_margins {0.0 2.72 0.0 0.0}
-set north_margin 5.0
+# Five rows between the partitions' halo and the north edge hold the matrix
+# ports' buffers and the delay cells that hold at the partitions' inputs needs.
+set north_margin 24.0
 set min_routing_layer met1
 set max_routing_layer met5
 set partition_pitch 1600.0
@@ -98,9 +100,7 @@ set south_supply_pins {VDD met4 VSS met4}
 
 # placement
 set case_ports {scan_en test_mode}
-# The matrix ports face the partitions' pins 5 um below, and the partitions'
-# budgets count on that wire alone, so repair leaves these nets unbuffered.
-set direct_nets {mtx_region_flag* mtx_window_data* mtx_window_sel*}
+set direct_nets {}
 set signal_wire_layers {met4 met5}
 # The top's cells fill about a sixth of their room; a low density spreads the
 # lanes and bank units out of the pin columns where their wires meet.
@@ -128,6 +128,11 @@ set hold_margin 0.15
 # A 6.9 um gcell holds two met5 tracks, which any adjustment rounds down to one.
 set route_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1 met5 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
+
+# repair on the routed layout
+set routed_stage 6_eco
+set routed_hold_margin 0.05
+set routed_slew_margin 40
 
 # final
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

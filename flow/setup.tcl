@@ -41,6 +41,9 @@ set corner_libs [dict create \
   ss $cell_lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   ff $cell_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]
 set corners [dict keys $corner_libs]
+set corner_names [dict create ss ss_100C_1v60 ff ff_n40C_1v95 tt tt_025C_1v80]
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set corner_rules [dict create ss $rcx_rules.max.calibre ff $rcx_rules.min.calibre tt $rcx_rules.nom.calibre]
 if {[info exists ::env(CORNER)]} {
   set corners [list $::env(CORNER)]
 }

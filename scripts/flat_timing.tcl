@@ -40,12 +40,12 @@ set report $out/${mode}_$corner.rpt
 # inputs, all checked before anything is read
 set cell_lib [require $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib]
 set partition_netlist [require [setting FLAT_PARTITION_NETLIST build/column_readout/7_final.v]]
-set partition_spef [require [string map [list {{corner}} $corner] [setting FLAT_PARTITION_SPEF build/column_readout/7_final.spef]]]
+set partition_spef [require [string map [list {{corner}} $corner] [setting FLAT_PARTITION_SPEF build/column_readout/7_final_{corner}.spef]]]
 set sdc [require constraints/${level}_$mode.sdc]
 if {$level eq "periphery"} {
   set sram_lib [require build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
   set top_netlist [require [setting FLAT_TOP_NETLIST build/periphery/7_final.v]]
-  set top_spef [require [string map [list {{corner}} $corner] [setting FLAT_TOP_SPEF build/periphery/7_final.spef]]]
+  set top_spef [require [string map [list {{corner}} $corner] [setting FLAT_TOP_SPEF build/periphery/7_final_{corner}.spef]]]
 }
 
 if {[catch {
@@ -79,6 +79,7 @@ if {[catch {
   set unannotated 0
   set partial 0
   set ties 0
+  set open 0
   set section ""
   foreach line [split $annotation \n] {
     set pin [string trim $line]
@@ -89,7 +90,17 @@ if {[catch {
       continue
     }
     set cell [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
-    if {$section ne ""} {
+    # an output that drives nothing (an SRAM's unused read port, an antenna
+    # load gate) has no wire to annotate
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    set loads 0
+    if {$net ne ""} {
+      set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
+    if {$loads == 0} {
+      incr open
+    } elseif {$section ne ""} {
       incr partial
     } elseif {[string match sky130_fd_sc_hd__conb_* $cell]} {
       incr ties
@@ -123,8 +134,8 @@ if {![regexp {worst slack max\s+(-?[0-9.]+)} $totals -> setup] || ![regexp {wors
   fail "$name: no worst slack in\n$totals"
 }
 
-set summary [format "flat timing %s: setup %+.3f ns, hold %+.3f ns, %d drivers unannotated and %d partly, besides %d ties" \
-  $name $setup $hold $unannotated $partial $ties]
+set summary [format "flat timing %s: setup %+.3f ns, hold %+.3f ns, %d drivers unannotated and %d partly, besides %d ties and %d outputs that drive nothing" \
+  $name $setup $hold $unannotated $partial $ties $open]
 set file [open $report w]
 puts $file $summary
 puts $file $annotation

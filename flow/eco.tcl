@@ -1,0 +1,34 @@
+source flow/setup.tcl
+read_db $build/6_route.odb
+source $platform/setRC.tcl
+set_wire_rc -signal -layers $signal_wire_layers
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# The extracted wires read up to 0.1 ns worse for hold than the global routes
+# at the partitions' inputs, and the antenna repeaters leave slow edges, so
+# hold and the limits are repaired once more on the routed layout.
+source $::env(ROUTED_REPAIR)
+check_antennas -report_file $build/6_eco_antenna.rpt
+
+# report
+foreach corner $corners {
+  extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+  write_spef $build/6_eco_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $build/6_eco_$corner.spef
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build/6_eco.odb
+write_def $build/6_eco.def
