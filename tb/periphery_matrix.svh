@@ -39,6 +39,10 @@
   bit flags_garbage = 1'b1;
   int flags_valid_from = 0;
 
+  // flags driven in place of the latched ones, for the test_mode case
+  bit flags_forced_on = 1'b0;
+  logic [15:0] flags_forced [DCOLS];
+
   // spreads full double-columns over the four partitions
   function automatic int spread_dcol(input int index);
     return (index % 4) * 32 + ((index / 4) * 5 + index / 128) % 32;
@@ -230,6 +234,9 @@
     for (int d = 0; d < DCOLS; d++) begin
       mtx_window_data[16 * d +: 16] = window_garbage ? 16'hffff : map_held[d][select_held[d]];
       mtx_region_flag[16 * d +: 16] = flags_ok ? flags_held[d] : ~flags_held[d];
+      if (flags_forced_on) begin
+        mtx_region_flag[16 * d +: 16] = flags_forced[d];
+      end
     end
   endtask
 

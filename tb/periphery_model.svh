@@ -35,14 +35,14 @@
   bit dut_synchronized = 1'b0;
 
   // A select moves only to a window in a flagged region of an enabled double-column, and holds
-  // otherwise. Reset may move it anywhere.
+  // otherwise. Reset may move it anywhere, and test_mode is judged by its own case.
   logic [127:0] frame_enable = '1;
   bit selects_judged = 1'b0;
 
   task automatic judge_selects();
     logic [5:0] select;
     bit judged;
-    judged = !clk_in_reset && rst_n === 1'b1;
+    judged = !clk_in_reset && rst_n === 1'b1 && test_mode === 1'b0 && !flags_forced_on;
     for (int d = 0; d < DCOLS; d++) begin
       select = mtx_window_sel[6 * d +: 6];
       if (judged && selects_judged && select !== select_held[d]) begin

@@ -689,7 +689,8 @@
   endtask
 
   // every double-column alone in its frame, so that its partition ends last, and frames in which
-  // clusters reach into the next window everywhere; the ring and its masks read right after a ring reset
+  // clusters reach into the next window everywhere; the ring and its masks read right after a ring reset,
+  // and the region flags in test_mode
   function automatic config_t masked_config(input int length, input int latency);
     config_t made;
     made = make_config(length, 0, latency);
@@ -748,6 +749,108 @@
     if (drops_since_reset < 12) begin
       failure($sformatf("bench: %0d triggers were dropped at the full queue, expected at least 12", drops_since_reset));
     end
+
+    test_mode_flags();
+  endtask
+
+  function automatic string window_list(input int windows[$]);
+    string text;
+    text = "";
+    foreach (windows[i]) begin
+      text = {text, $sformatf(" %0d", windows[i])};
+    end
+    return windows.size() == 0 ? " none" : text;
+  endfunction
+
+  function automatic bit same_windows(input int one[$], input int other[$]);
+    if (one.size() != other.size()) begin
+      return 1'b0;
+    end
+    foreach (one[i]) begin
+      if (one[i] != other[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // test_mode opens the clock gates, so the region flags are taken at every edge and not only at the frame
+  // start. After an empty frame, each enabled double-column then selects every window of the regions that
+  // the port flags, in order, and a disabled one holds. The strobe spacing keeps the next frame away, and
+  // both resets clear the state that the open gates leave.
+  task automatic test_mode_flags();
+    config_t setting;
+    int f;
+    int want [DCOLS][$];
+    int seen [DCOLS][$];
+    logic [5:0] start_select [DCOLS];
+    logic [5:0] select;
+    bit matched;
+    setting = make_config(1, 4000, 30);
+    for (int j = 0; j < 4; j++) begin
+      setting.enable[32 * j + random_below(32)] = 1'b0;
+    end
+    quiet_traffic();
+    program_ring(setting);
+    wait_frames(1);
+    f = frame_count - 1;
+    wait_fall_of(f);
+    cycles(20);
+    if (mtx_strobe || frame_total[f % MAX_FRAMES] != 0) begin
+      failure("bench: no empty frame was read before the test_mode case");
+      return;
+    end
+
+    for (int d = 0; d < DCOLS; d++) begin
+      flags_forced[d] = 16'(random_word()) | (16'h1 << random_below(16));
+      start_select[d] = mtx_window_sel[6 * d +: 6];
+      if (config_active.enable[d]) begin
+        for (int w = 0; w < WINDOWS; w++) begin
+          if (flags_forced[d][w / 4]) begin
+            want[d].push_back(w);
+          end
+        end
+      end
+    end
+    flags_forced_on = 1'b1;
+    test_mode = 1'b1;
+    for (int i = 0; i < 160; i++) begin
+      cycles(1);
+      for (int d = 0; d < DCOLS; d++) begin
+        select = mtx_window_sel[6 * d +: 6];
+        if (seen[d].size() == 0 ? select !== start_select[d] : select !== 6'(seen[d][seen[d].size() - 1])) begin
+          seen[d].push_back(int'(select));
+        end
+      end
+    end
+    test_mode = 1'b0;
+
+    // a first window equal to the select already held shows no change
+    for (int d = 0; d < DCOLS; d++) begin
+      check_count++;
+      matched = same_windows(seen[d], want[d]);
+      if (!matched && want[d].size() > 0 && want[d][0] == int'(start_select[d])) begin
+        void'(want[d].pop_front());
+        matched = same_windows(seen[d], want[d]);
+      end
+      if (!matched) begin
+        failure($sformatf("in test_mode double-column %0d (enable %0d, flags %04h) selected windows%s after %0d, expected%s",
+                          d, config_active.enable[d], flags_forced[d], window_list(seen[d]), start_select[d],
+                          window_list(want[d])));
+      end
+    end
+
+    reset_fell_at = $realtime;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_reset_length(2);
+    flags_forced_on = 1'b0;
+    cycles(4);
+    bunch_reset_request = 1'b1;
+    wait_ring_ready();
+    settle();
+    push_frame(pattern(PATTERN_BOUNDARIES, DCOLS, 2), 1, 2);
+    settle_and_check_status();
   endtask
 
   task automatic run_test(input string name);
