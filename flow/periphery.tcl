@@ -129,6 +129,11 @@ set hold_margin 0.15
 set route_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1 met5 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 
+# The flow's extraction reads long wires in the read channel up to a fifth
+# faster than the kit's slow rules at sign-off, and a routed net is only
+# resized, so the global routes get their repeaters with a margin.
+set route_slew_margin 30
+
 # repair on the routed layout
 set routed_stage 6_eco
 set routed_hold_margin 0.05

@@ -18,7 +18,11 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # repair on the global routes, then route again around the moved cells
-repair_limits
+set margin 0
+if {[info exists route_slew_margin]} {
+  set margin $route_slew_margin
+}
+repair_limits $margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_cell -left 1 -right 1

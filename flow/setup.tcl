@@ -24,10 +24,10 @@ set_thread_count 4
 
 # Nets held constant by case analysis get no repair, yet sign-off holds their
 # slew to the limit too, so repair runs with the test ports free.
-proc repair_limits {} {
+proc repair_limits {{margin 0}} {
   set ports [get_ports $::case_ports]
   unset_case_analysis $ports
-  repair_design -case_ports
+  repair_design -case_ports -slew_margin $margin -cap_margin $margin
   set_case_analysis 0 $ports
 }
 
