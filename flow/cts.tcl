@@ -12,6 +12,32 @@ set tree_options {}
 if {[info exists clock_cluster_size]} {
   lappend tree_options -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 }
+# An own trunk carries clk to the taps, and the tree builder builds below
+# them, below every clock gate and on the other clocks.
+if {[info exists clock_trunk]} {
+  source flow/clock_trunk.tcl
+  set block [ord::get_db_block]
+  set tree_nets [build_clock_trunk {*}$clock_trunk]
+  global_connect
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match [lindex $clock_trunk 0]_t* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $clock_ports && [$bterm getName] ne [lindex $clock_trunk 0]} {
+      lappend tree_nets [$bterm getNet]
+    }
+  }
+  set names [lmap net $tree_nets {$net getName}]
+  lappend tree_options -clk_nets $names
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

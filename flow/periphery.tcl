@@ -114,6 +114,15 @@ set scan_chains {20 clk 21 clk 22 clk 23 clk 24 ring_clk}
 
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+# The planned H-tree: clk runs from its south pin up the centre gap to a root
+# in the write channel, then in hops of 800 um to halves at x = 1600 and 4800
+# and taps at x = 800, 2400, 4000 and 5600, beside each partition's clock pin.
+# Its gated branches are not yet balanced against the taps, so it is built
+# only on request (CLOCK_TRUNK=1) and the stock tree serves.
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) eq "1"} {
+  set clock_trunk {clk 489.0 3200.0 {1600.0 4800.0} {800.0 2400.0 4000.0 5600.0}}
+  set clock_ports {clk ring_clk}
+}
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
 # Leaves of at most 20 registers within 60 um: with the default clusters the
