@@ -67,10 +67,10 @@ synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 model:
 	$(MAKE) -C model/murphi
 
-# bench, design and mutants of each level
+# bench, line and branch coverage, design and mutants of each level
 bench: $(foreach level,$(LEVELS),bench-$(level))
 bench-%:
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_bench/$*
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench/$*
 
 # constraints held to the limits before routing: the placed partition, and the
 # top's synthesized netlist, since CI does not place the top
@@ -95,7 +95,7 @@ eqcheck: $(BUILD)/column_readout/eqcheck.done
 # floorplan and scan targets on the placed partition, and the check's own spoiled cases
 floorplan-check: check-floorplan-column_readout check-floorplan-cases
 
-# CI: benches, synthesis of both levels, the partition through global placement;
+# CI: benches with coverage, synthesis of both levels, the partition through global placement;
 # .ci/run takes three of these at a time
 ci: bench synth early eqcheck floorplan-check
 
