@@ -153,8 +153,8 @@ the centre channel.
 
    * - Band
      - Height
-   * - margin
-     - 5 um
+   * - port buffer rows, over the partitions' 5 um halo
+     - 24 um
    * - partition row
      - 261.12 um
    * - write channel
@@ -164,9 +164,15 @@ the centre channel.
    * - read channel
      - 35 um
    * - die
-     - 787.66 um, 787.68 um on the row grid
+     - 806.66 um, 806.68 um on the row grid
 
-The die is 6400 x 787.68 um, a strip of 8.1:1. The channels are wider
+The die is 6400 x 806.68 um, a strip of 7.9:1. Five rows north of the
+partitions' halo (y = 788.8 to 802.4 um) hold a buffer for each matrix
+port and the delay cells that hold at the partitions' matrix inputs
+needs, so that no port meets a partition pin unbuffered. The 4864 port
+buffers (buf_1, 1.38 um) take 6,712 um of the 31,000 um of row. On the
+routed top the rows hold 7,306 cells: the port buffers, some resized to
+delay buffers, and the buffers and delay cells of hold repair. The channels are wider
 than first planned (40 and 25 um) because the lane buses cannot use
 met5 over the macros (see `Track budget`_). The partition height
 follows from 50% utilization of its cells after the scan flip-flops are
@@ -342,6 +348,17 @@ partition builds its own tree below its pin, and the top's tree is
 balanced to the partitions' insertion delay. ``ring_clk`` has its own
 balanced tree at each level.
 
+The H-tree is not built yet. Its trunk (flow/clock_trunk.tcl, taps on
+y = 489 um in the write channel, every hop 800 um) reaches the four
+taps within 80 ps of each other at ss_100C_1v60, but the trees below
+the 62 clock gates are not balanced against the taps, and the latency
+ran from 1.20 to 7.05 ns with setup 0.60 ns short after the tree
+(runs/periphery_clock_tree.rst). The layout therefore uses the stock
+tree with leaves of at most 20 registers within 60 um, which runs from
+2.95 to 4.80 ns at ss_100C_1v60 and passes sign-off timing, but clocks
+the partitions' own registers up to 2 ns after the top's. Flat timing
+shows that skew (signoff/pending row flat_timing).
+
 Timing budgets
 --------------
 
@@ -381,6 +398,51 @@ In ``shift`` every port's budget is 20% of the 50 ns shift clock,
 leaves no time for the register. The 6.8 ns trigger input leaves about
 5 ns, so triggers are registered at the port and matched in the next
 cycle.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit 215146f, the last change to rtl/. The
+outline below is derived from the netlists synthesized from it, with
+every register counted at its scan twin's area (flow/floorplan.tcl
+prints these areas).
+
+.. list-table:: Outline from the utilization targets
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - cell area with scan twins
+     - 195,016 um2
+     - 104,993 um2 of own logic
+   * - utilization target
+     - 50%
+     - 45% of the core less macros, partitions and halos
+   * - area the target needs
+     - 390,032 um2
+     - 233,318 um2
+   * - height it gives
+     - 250.24 um of core (92 rows at 1570.8 um), 261.12 um with margins
+     - 707.66 um (see below)
+   * - height built
+     - 261.12 um
+     - 806.68 um
+   * - utilization measured on the placed layout
+     - 50.7% before repair, 62.0% with tree, repair and taps
+     - 11.2% before repair, 15.8% after
+
+The partition's height follows from its area alone. The top's does not,
+because its width is the matrix's 6400 um and two rows of hard blocks
+span it: the partition row with its halo (271.12 um) and the bank row
+with its halo (436.54 um). The gaps of the bank row alone (about
+775 x 416 um free) hold more than the 233,318 um2 that 45% asks, so the
+targets give a die of 707.66 um, a strip of 9.0:1, with no channels. A
+10:1 strip (640 um) is lower than the two block rows and cannot be
+built. The die is 99 um higher than the targets give, because the
+track budget needs a 70 um write channel and a 35 um read channel, and
+the port buffers need their rows, so the top's cells fill about a
+sixth of the free core.
 
 Scan
 ----

@@ -15,3 +15,17 @@ column_readout,setup_slack_ns,0.217098
 column_readout,synth_cells,14183
 column_readout,timed_endpoints,21243
 column_readout,wire_length_um,878409
+periphery,bench_link_halfwords_per_kcycle,998.5
+periphery,cell_area_um2,192875
+periphery,core_area_um2,5.13534e+06
+periphery,die_area_um2,5.16275e+06
+periphery,excepted_endpoints,388
+periphery,exceptions,14
+periphery,hold_slack_ns,0.101335
+periphery,max_delays_ns,10
+periphery,period_ns,12.475
+periphery,power_mw,128.479
+periphery,setup_slack_ns,0.328196
+periphery,synth_cells,6771
+periphery,timed_endpoints,22400
+periphery,wire_length_um,2.03187e+06
