@@ -13,6 +13,42 @@ module read_path_tb;
     return bench.cycle;
   endfunction
 
+  // probe points
+  // a routed netlist keeps instance names but not net names, so there they are flop outputs and macro pins
+  wire rd_valid;
+  wire [2:0] rd_bank;
+  wire [8:0] rd_addr;
+  wire [31:0] rd_data_west;
+  wire [31:0] rd_data_east;
+  wire [31:0] buffer [8];
+  wire landing;
+  wire [2:0] write_pointer;
+  wire sram_select_n [BANKS];
+  wire sram_write_n [BANKS];
+  wire [8:0] sram_address [BANKS];
+  wire [31:0] sram_data [BANKS];
+
+`ifdef NETLIST
+  `include "read_path_probes.svh"
+`else
+  assign rd_valid = bench.dut.u_event_builder.rd_valid;
+  assign rd_bank = bench.dut.u_event_builder.rd_bank;
+  assign rd_addr = bench.dut.u_event_builder.rd_addr;
+  assign rd_data_west = bench.dut.u_event_builder.rd_data_west;
+  assign rd_data_east = bench.dut.u_event_builder.rd_data_east;
+  assign landing = bench.dut.u_event_builder.u_formatter.land;
+  assign write_pointer = bench.dut.u_event_builder.u_formatter.write_pointer;
+  for (genvar i = 0; i < 8; i++) begin : entry
+    assign buffer[i] = bench.dut.u_event_builder.u_formatter.g_word[i].value;
+  end
+  for (genvar b = 0; b < BANKS; b++) begin : macro
+    assign sram_select_n[b] = bench.dut.g_bank[b].u_ram.u_sram.csb0;
+    assign sram_write_n[b] = bench.dut.g_bank[b].u_ram.u_sram.web0;
+    assign sram_address[b] = bench.dut.g_bank[b].u_ram.u_sram.addr0;
+    assign sram_data[b] = bench.dut.g_bank[b].u_ram.u_sram.din0;
+  end
+`endif
+
   // write path: cluster port transfer at edge 0, SRAM write edge
   typedef struct {
     int at;
@@ -75,8 +111,8 @@ module read_path_tb;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     always @(negedge bench.clk) begin
-      if (bench.started && !bench.clk_in_reset && bench.dut.g_bank[b].u_ram.u_sram.csb0 === 1'b0 && bench.dut.g_bank[b].u_ram.u_sram.web0 === 1'b0) begin
-        bank_write(b, bench.dut.g_bank[b].u_ram.u_sram.addr0, bench.dut.g_bank[b].u_ram.u_sram.din0);
+      if (bench.started && !bench.clk_in_reset && sram_select_n[b] === 1'b0 && sram_write_n[b] === 1'b0) begin
+        bank_write(b, sram_address[b], sram_data[b]);
       end
     end
   end
@@ -96,15 +132,9 @@ module read_path_tb;
   int return_most [BANKS];
   int read_lost = 0;
 
-  wire [31:0] returned = bench.dut.u_event_builder.rd_data_west | bench.dut.u_event_builder.rd_data_east;
+  wire [31:0] returned = rd_data_west | rd_data_east;
 
   // the event builder's data register is the entry of its word buffer that the write pointer names
-  wire [31:0] buffer [8];
-  for (genvar i = 0; i < 8; i++) begin : entry
-    assign buffer[i] = bench.dut.u_event_builder.u_formatter.g_word[i].value;
-  end
-  wire landing = bench.dut.u_event_builder.u_formatter.land;
-  wire [2:0] write_pointer = bench.dut.u_event_builder.u_formatter.write_pointer;
   bit landing_before = 1'b0;
   bit [2:0] pointer_before;
 
@@ -143,10 +173,10 @@ module read_path_tb;
     registered_valid[0] = landing_before;
     landing_before = landing === 1'b1;
     pointer_before = write_pointer;
-    if (bench.dut.u_event_builder.rd_valid === 1'b1) begin
+    if (rd_valid === 1'b1) begin
       entry.at = edge_number();
-      entry.bank = int'(bench.dut.u_event_builder.rd_bank);
-      entry.word = shadow[entry.bank][bench.dut.u_event_builder.rd_addr];
+      entry.bank = int'(rd_bank);
+      entry.word = shadow[entry.bank][rd_addr];
       requests.push_back(entry);
     end
     while (requests.size() > 0 && requests[0].at <= edge_number() - 11) begin
