@@ -25,11 +25,15 @@ if {[info exists clock_trunk]} {
       $inst setPlacementStatus FIRM
     }
   }
+  # the trees behind the clock gates first, so that the trees above them
+  # are balanced to the latency they add
+  set gated {}
   foreach inst [$block getInsts] {
     if {[string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
-      lappend tree_nets [[$inst findITerm GCLK] getNet]
+      lappend gated [[[$inst findITerm GCLK] getNet] getName]
     }
   }
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options -clk_nets $gated
   foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $clock_ports && [$bterm getName] ne [lindex $clock_trunk 0]} {
       lappend tree_nets [$bterm getNet]
