@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work
-began, by working concrete cases through it. Each row gives the failing
+began, by working concrete cases through it, and the changed top
+floorplan (wider channels, rows for the matrix ports' buffers, the
+stock clock tree) again (rows 29 to 34). Each row gives the failing
 case, its severity, the fix now in the plan and the specification, and
 the test or run that covers it. A row whose cover has not passed yet
 says so.
@@ -220,3 +222,58 @@ says so.
      - minor
      - Reading and halo widths in the plan; pin sides listed.
      - scripts/check_floorplan
+   * - 29
+     - With port buffers and hold cells in the north rows, the matrix
+       inputs reach the partition pins 6.19 to 6.47 ns after the
+       partitions' mean clock arrival at ss (nominal), against the
+       partition's 6.1 ns input budget (``mtx_window_data[922]`` through
+       a ``clkdlybuf4s50_1`` of 0.78 ns). The top passes only on the
+       partition's slack beyond its budget.
+     - serious
+     - Open. Re-derive the top's share with the north-row cells and the
+       measured clock offset, close the partition at the new budget, or
+       move the hold padding into the partition.
+     - open: a per-port budget check on the top's final database, and
+       the partition's sign-off at the revised budget
+   * - 30
+     - Hold cells on ``mtx_window_sel`` take 0.75 to 1.75 ns at ss between
+       the partition pin and the port, against a 0.5 ns share. A
+       partition that used its whole 5.5 ns output budget would miss the
+       top's output budget by 1.39 ns.
+     - serious
+     - Open. A minimum output delay above 0 on the partition's
+       ``mtx_window_sel``, so the padding sits inside it.
+     - open: as row 29, for the outputs
+   * - 31
+     - The top's clock is the stock tree, not the planned H-tree; the
+       partitions' registers run 0.02 to 0.26 ns early of the top's mean
+       at ss, and their own against the top's registers up to 2 ns apart
+       in flat timing.
+     - serious
+     - Open. The trunk exists as a trial (CLOCK_TRUNK=1); its gated
+       branches must be balanced before it becomes the default.
+     - open: flat timing (scripts/flat_timing.sh), signoff/pending row
+       flat_timing
+   * - 32
+     - The supply pins are not on the south edge alone: the grid leaves
+       met4 pins on the north edge and met5 pins on the east and west
+       edges, and the IR check feeds VDD from the side pins, so its
+       1.45% does not describe a south feed.
+     - serious
+     - Open. Supply pins on the south edge only, then IR again.
+     - open: the top's IR check with south pins only
+   * - 33
+     - The outline misses the 45% utilization and the 10:1 aspect: the
+       two rows of hard blocks are 677.66 um high, above a 10:1 strip.
+     - minor
+     - The deviation and its reason are derived in the plan (Outline at
+       RTL freeze); the north rows are 38% full and could be four.
+     - scripts/check_floorplan (utilization as an upper bound only)
+   * - 34
+     - The plan's matrix pin pitch, partition origins and repeater
+       positions, and the constraints' 5 um matrix wire, no longer match
+       the layout.
+     - minor
+     - Open. Correct the plan and constraints/README.rst.
+     - open
+
