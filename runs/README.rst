@@ -113,6 +113,24 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not applicable
      - not applicable
      - not applicable
+   * - periphery_signoff, buffered floorplan
+     - periphery
+     - SIGNOFF PASS, recorded
+     - +0.328 ns
+     - 0
+     - +0.101 ns
+     - not kept
+     - 0
+     - 192,875 um2
+   * - periphery_clock_tree, H-tree trial
+     - periphery
+     - final, flow timing
+     - -0.001 ns
+     - -0.001 ns
+     - +0.133 ns
+     - not kept
+     - 0 router violations
+     - not kept
 
 Records:
 

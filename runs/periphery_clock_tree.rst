@@ -172,3 +172,47 @@ made there by the floorplan itself; that was not done.
 
 The plan's H-tree is not built, and the skew among the top's registers
 is 1.81 ns with clustered leaves.
+
+H-tree trial
+------------
+
+``flow/clock_trunk.tcl`` builds the planned trunk: a root buffer at
+x = 3200 um on y = 489 um in the write channel, fed from the south pin,
+then clkbuf_16 hops of 800 um to halves at x = 1600 and 4800 and taps
+at x = 800, 2400, 4000 and 5600. Each tap takes the clock sinks of its
+quarter, and the tree builder builds below the taps, below the 62 clock
+gates and on ``ring_clk``. It runs with ``CLOCK_TRUNK=1`` on the placed
+database of commit 8d6e68b (BUILD=build/htree3).
+
+.. list-table:: ss_100C_1v60
+   :header-rows: 1
+
+   * - Figure
+     - Stock tree
+     - Trunk, gated trees built with the taps'
+     - Trunk, gated trees built first
+   * - arrival at the four taps
+     -
+     - 2.70 to 2.78 ns
+     - 2.70 to 2.78 ns
+   * - register latency after the tree
+     - 2.95 to 4.80 ns
+     - 1.20 to 7.05 ns
+     - 1.35 to 6.22 ns
+   * - setup WNS after the tree (flow)
+     - +0.395 ns
+     - -0.603 ns
+     - +0.172 ns
+   * - setup WNS, routed and repaired (flow)
+     - +0.328 ns (sign-off)
+     -
+     - -0.001 ns
+   * - flat timing setup, func
+     - -0.161 ns
+     -
+     - -0.899 ns
+
+The trunk itself is balanced within 80 ps, but the trees below the
+gates add 0.7 to 1.0 ns that the taps' trees do not fully take up, and
+the whole trunk costs 2.7 ns of latency before the taps. The stock tree
+stays in the flow until the gated branches are balanced.

@@ -40,3 +40,40 @@ parasitics, gave sign-off's own figures at every mode and corner.
 scripts/scan_shift.sh periphery passed on the same netlist: 25 chains,
 21,344 registers, chains 20 to 23 of 566 or 567 registers and chain 24
 of 179, every walking one out after exactly its chain's length.
+
+Buffered floorplan
+------------------
+
+On the layout of commit 8d6e68b (runs/periphery_signoff.rst), with each
+corner's SPEF from the kit's rules for that corner, the check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, ss_100C_1v60
+     - -0.161 ns
+     - +0.342 ns
+   * - func, ff_n40C_1v95
+     - +3.432 ns
+     - +0.055 ns
+   * - shift, ss_100C_1v60
+     - +7.848 ns
+     - +0.342 ns
+   * - shift, ff_n40C_1v95
+     - +9.357 ns
+     - +0.055 ns
+
+The 277 drivers without parasitics were outputs that drive nothing (an
+SRAM's unused read port ``dout0``, antenna load gates, the unused output
+of tie cells); the script now counts them apart (335 in all), and every
+driver with a load is annotated. Hold now passes. Setup misses at ss on
+ports into the top's clock gates (``trg_bunch_reset`` to the gate of
+``u_frame_control.g_slot[1]``, -0.161 ns): flat, the constraints' mean
+clock arrival counts the partitions' own registers, which the stock
+tree clocks up to 2 ns after the top's, so every top port's budget moves
+later. It stays open with the clock tree (signoff/pending rows
+flat_timing and clock_tree).
+

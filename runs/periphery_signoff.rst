@@ -61,3 +61,67 @@ the partitions' matrix inputs (worst ``mtx_window_data[1946]`` to
 slew limit (0.901 ns at ``antbuf25471/A``), and the 4864 matrix ports
 still have no buffer.
 
+
+Whole run on the buffered floorplan
+-----------------------------------
+
+The die grew to 6400 x 806.68 um for five rows north of the partitions'
+halo, where every matrix port gets a buffer and hold repair its delay
+cells. A repair stage on the routed layout (``flow/eco.tcl``) mends
+hold and limits on extracted wires, the global routes are repaired with
+30% of slew margin, and the flow now extracts each corner with the
+kit's rules for it, after which its own timing agrees with sign-off's
+within 0.1 ns (before, its extraction of two corners in one session
+read hold at ff 0.2 ns worse). The layout is that of commit 8d6e68b.
+
+.. code-block:: sh
+
+   signoff run -j 8 --record signoff/periphery.toml --out build/signoff/periphery
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  ir           drop/VDD 1.4509 % (at most 2), 26.1 mV at g_bank[3].u_ram.u_sram
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      all 86.667 % (at least 85), 26 of 30 caught
+   PASS  coverage     lines 100 %, branches 99.69 %
+   PASS  levels       build/signoff/column_readout/report.json says PASS
+   SIGNOFF PASS periphery: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - This run
+   * - setup WNS, ss_100C_1v60
+     - +0.392 ns
+     - +0.328 ns
+   * - hold WNS, any corner
+     - -0.096 ns (1,282 ends at ff)
+     - +0.101 ns
+   * - slew misses at ss
+     - 10
+     - 0
+   * - matrix ports without a buffer
+     - 4864
+     - 0
+   * - IR drop VDD, partitions drawing their power
+     - 1.26%, partitions at 0 W
+     - 1.45%
+   * - mutants caught
+     - 25 of 30
+     - 26 of 30
+   * - clock skew, sign-off's figure
+     - 0.525 ns
+     - 0.304 ns
+
+The run took 11 minutes with eight jobs. Sign-off passes, but the review
+of this floorplan found that the north rows' cells spend more of the
+matrix ports' time than the partition's budgets leave to the top, that
+the supply pins are not on the south edge alone, and that the clock is
+still the stock tree (doc/design_review.rst rows 29 to 32, and rows of
+signoff/pending). Flat timing across both levels misses setup by
+0.161 ns at ss (periphery_flat_timing.rst).
