@@ -105,6 +105,11 @@ CHECKS += scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh
 checks: $(CHECKS)
 	status=0; for check in $(CHECKS); do $$check || status=1; done; exit $$status
 
+# clock arrivals and skew by level and group, a report with no limit
+.PHONY: clock-report
+clock-report:
+	BUILD=$(BUILD) scripts/clock_report.sh
+
 # every level to GDS and through sign-off, the partition first, then the own checks
 signoff: signoff-column_readout signoff-periphery
 	$(MAKE) checks

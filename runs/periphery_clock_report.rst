@@ -1,0 +1,357 @@
+Clock arrivals between the levels
+=================================
+
+The clock report times the routed top with the routed partition linked
+under ``u_column0`` to ``u_column3``, each level with its own SPEF for
+the corner (the partition's read with ``-path`` for each copy), in
+``func`` with propagated clocks, and then the partition alone with its
+own SPEF. It ran on the layout in build/ at commit 8442b54
+(build/periphery/7_final.v and build/column_readout/7_final.v with their
+7_final_ss_100C_1v60.spef and 7_final_ff_n40C_1v95.spef):
+
+.. code-block:: sh
+
+   make clock-report        # BUILD=build scripts/clock_report.sh
+
+The four timer sessions ran side by side in 46 s and wrote
+build/periphery/clock_report/CORNER.tsv and
+build/column_readout/clock_report/CORNER.tsv. Every clock driver with a
+load was annotated at both corners.
+
+Each figure is the latency of the rising edge of the clock from its
+source port, midway between the early and the late arrival. With the
+constraints' derates of 0.95 and 1.05 this is close to the underated
+latency. The timer keeps no arrival at a hierarchical pin, so a
+partition's clock pin is read at the pin that it drives inside the
+partition (``clkbuf_0_clk/A``). That figure includes the top's wire to
+the pin and the partition's own wire from the pin to that buffer, and
+the partition's insertion is counted from it, in place and alone alike.
+The SRAMs have a typical view only, so the arrivals at their clock pins
+rest on its pin capacitance at both corners and are estimates.
+
+Arrivals of ``clk``
+-------------------
+
+.. list-table:: ``clk`` arrival in ns, func mode
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - ss min
+     - ss mean
+     - ss max
+     - ss spread
+     - ff min
+     - ff mean
+     - ff max
+     - ff spread
+   * - top registers
+     - 2265
+     - 4.410
+     - 4.625
+     - 4.739
+     - 0.329
+     - 1.603
+     - 1.676
+     - 1.716
+     - 0.113
+   * - top clock gates
+     - 60
+     - 3.477
+     - 3.648
+     - 3.843
+     - 0.366
+     - 1.277
+     - 1.333
+     - 1.409
+     - 0.132
+   * - SRAM clock pins
+     - 16
+     - 4.382
+     - 4.544
+     - 4.636
+     - 0.254
+     - 1.598
+     - 1.657
+     - 1.691
+     - 0.093
+   * - ``u_column0`` clock pin
+     - 1
+     -
+     - 3.150
+     -
+     -
+     -
+     - 1.143
+     -
+     -
+   * - ``u_column1`` clock pin
+     - 1
+     -
+     - 3.161
+     -
+     -
+     -
+     - 1.142
+     -
+     -
+   * - ``u_column2`` clock pin
+     - 1
+     -
+     - 2.860
+     -
+     -
+     -
+     - 1.048
+     -
+     -
+   * - ``u_column3`` clock pin
+     - 1
+     -
+     - 2.948
+     -
+     -
+     -
+     - 1.085
+     -
+     -
+   * - ``u_column0`` registers
+     - 4656
+     - 5.274
+     - 5.365
+     - 5.452
+     - 0.178
+     - 1.910
+     - 1.945
+     - 1.979
+     - 0.069
+   * - ``u_column1`` registers
+     - 4656
+     - 5.286
+     - 5.377
+     - 5.463
+     - 0.178
+     - 1.909
+     - 1.943
+     - 1.978
+     - 0.069
+   * - ``u_column2`` registers
+     - 4656
+     - 4.934
+     - 5.025
+     - 5.111
+     - 0.178
+     - 1.804
+     - 1.839
+     - 1.873
+     - 0.069
+   * - ``u_column3`` registers
+     - 4656
+     - 5.037
+     - 5.128
+     - 5.215
+     - 0.178
+     - 1.844
+     - 1.878
+     - 1.913
+     - 0.069
+   * - all partition registers
+     - 18624
+     - 4.934
+     - 5.224
+     - 5.463
+     - 0.530
+     - 1.804
+     - 1.901
+     - 1.979
+     - 0.175
+
+.. list-table:: ``clk`` arrival at each SRAM clock pin in ns (estimates)
+   :header-rows: 1
+
+   * - Bank
+     - ss ``clk0``
+     - ss ``clk1``
+     - ff ``clk0``
+     - ff ``clk1``
+   * - 0
+     - 4.382
+     - 4.542
+     - 1.598
+     - 1.652
+   * - 1
+     - 4.635
+     - 4.612
+     - 1.674
+     - 1.673
+   * - 2
+     - 4.636
+     - 4.500
+     - 1.675
+     - 1.643
+   * - 3
+     - 4.536
+     - 4.506
+     - 1.651
+     - 1.645
+   * - 4
+     - 4.603
+     - 4.449
+     - 1.677
+     - 1.617
+   * - 5
+     - 4.616
+     - 4.438
+     - 1.691
+     - 1.614
+   * - 6
+     - 4.616
+     - 4.534
+     - 1.691
+     - 1.670
+   * - 7
+     - 4.541
+     - 4.563
+     - 1.673
+     - 1.671
+
+.. list-table:: Differences of the group means of ``clk`` in ns
+   :header-rows: 1
+
+   * - Difference
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - partition registers - top registers
+     - +0.598
+     - +0.226
+   * - SRAM clock pins - top registers
+     - -0.081
+     - -0.018
+   * - largest pair of partition register means
+     - 0.352 (``u_column1 - u_column2``)
+     - 0.106 (``u_column0 - u_column2``)
+   * - ``u_column0`` insertion
+     - 2.216
+     - 0.802
+   * - ``u_column1`` insertion
+     - 2.215
+     - 0.801
+   * - ``u_column2`` insertion
+     - 2.165
+     - 0.790
+   * - ``u_column3`` insertion
+     - 2.180
+     - 0.794
+
+Partition alone
+---------------
+
+.. list-table:: ``column_readout`` alone, ``clk`` arrival in ns
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - ss mean
+     - ss spread
+     - ff mean
+     - ff spread
+   * - clock pin (``clkbuf_0_clk/A``)
+     - 1
+     - 0.138
+     -
+     - 0.052
+     -
+   * - registers
+     - 4656
+     - 2.344
+     - 0.178
+     - 0.852
+     - 0.069
+   * - clock gates
+     - 172
+     - 1.628
+     - 0.424
+     - 0.596
+     - 0.158
+   * - insertion (registers - clock pin)
+     -
+     - 2.205
+     -
+     - 0.800
+     -
+
+Arrivals of ``ring_clk``
+------------------------
+
+.. list-table:: ``ring_clk`` arrival in ns, func mode
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - ss mean
+     - ss spread
+     - ff mean
+     - ff spread
+   * - top registers
+     - 179
+     - 2.950
+     - 0.138
+     - 1.070
+     - 0.039
+   * - all partition registers
+     - 276
+     - 3.305
+     - 0.082
+     - 1.221
+     - 0.037
+   * - partition registers - top registers
+     -
+     - +0.355
+     -
+     - +0.151
+     -
+   * - partition insertion, in place
+     -
+     - 1.073 to 1.086
+     -
+     - 0.403 to 0.406
+     -
+   * - partition insertion, alone
+     -
+     - 1.076
+     -
+     - 0.404
+     -
+
+What the figures show
+---------------------
+
+At ss_100C_1v60 the partitions' registers are clocked 0.598 ns after the
+top's registers on average, and the latest of them (5.463 ns in
+``u_column1``) 1.053 ns after the earliest top register (4.410 ns). At
+ff_n40C_1v95 the mean difference is 0.226 ns. The SRAM clock pins span
+4.382 to 4.636 ns at ss, against 4.410 to 4.739 ns for the top's
+registers, and their mean is 0.081 ns (ss) and 0.018 ns (ff) ahead of
+the top registers' mean.
+
+Each copy of the partition keeps the spread that it has alone (0.178 ns
+at ss, 0.069 ns at ff), and its insertion in place is within 0.04 ns of
+its insertion alone (2.165 to 2.216 against 2.205 ns at ss). The
+largest difference between two copies' register means is 0.352 ns at
+ss, between ``u_column1`` and ``u_column2``. Of that, 0.301 ns is the
+difference of the arrivals at their clock pins (3.161 against
+2.860 ns) and 0.050 ns that of their insertions. At ff the largest
+difference is 0.106 ns.
+
+``ring_clk`` reaches the partitions' registers 0.355 ns (ss) and
+0.151 ns (ff) after the top's, with every copy's insertion within
+0.01 ns of the partition alone.
+
+Not measured here: the early and late arrivals apart, the ``shift``
+mode, and the typical corner. The report sets no limit and passes or
+fails only on whether it could measure. It was seen to fail on a build
+folder without files (``BUILD=/tmp/empty``: missing
+/tmp/empty/periphery/7_final.v) and on a copy of the top's ss SPEF
+without the net that feeds ``u_column0/clk`` (two clock pins on nets
+without parasitics, ``clkbuf_leaf_3_clk/X`` and
+``u_column0/clkbuf_0_clk/A``).
