@@ -1,15 +1,83 @@
 #!/bin/bash
 # usage: scripts/scan_shift.sh [column_readout] [periphery]
-# NETLIST names another netlist of a single level, PARTITION_NETLIST another partition netlist at the top.
+# NETLIST names another netlist of a single level, PARTITION_NETLIST another partition netlist at the top,
+# MODELS another file of sequential cell models; BUILD_LIMIT and RUN_LIMIT are in seconds.
 set -u
 cd "$(dirname "$0")/.."
 
+if [ -z "${PDK_ROOT:-}" ]; then
+  echo "scan shift: FAIL, PDK_ROOT is not set"
+  exit 1
+fi
 cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+models=${MODELS:-tests/cases/sequential_cells.v}
 verilator=${VERILATOR:-verilator}
+build_limit=${BUILD_LIMIT:-1800}
+run_limit=${RUN_LIMIT:-900}
 
 # chain lengths reported by the layout's scan stitching
 lengths_of() {
   sed -nE 's/^scan: chain ([0-9]+) on [a-z_]+, ([0-9]+) registers$/\1 \2/p' "build/$1/4_place.log"
+}
+
+# every flip-flop, latch and clock gate takes the model of the read path bench, and only the rest come from the kit
+census() {
+  local list=$1
+  shift
+  KIT="$cells/sky130_fd_sc_hd.v" MODELS="$models" LIST="$list" python3 - "$@" <<'EOF'
+import os
+import re
+import sys
+
+kinds = {}
+uses = {}
+kit = open(os.environ["KIT"]).read()
+for name, body in re.findall(r"^module\s+(\w+)\s*\((.*?)^endmodule", kit, re.M | re.S):
+    uses.setdefault(name, set()).update(re.findall(r"^\s*(sky130_fd_sc_hd__\w+)", body, re.M))
+    if "udp_dff" in body:
+        kinds[name] = "flip-flop"
+    elif "udp_dlatch" in body:
+        kinds.setdefault(name, "latch")
+changed = True
+while changed:
+    changed = False
+    for name, used in uses.items():
+        for cell in used:
+            if cell in kinds and kinds.get(name) != "flip-flop" and kinds.get(name) != kinds[cell]:
+                kinds[name] = kinds[cell]
+                changed = True
+if len(kinds) < 10:
+    print("only %d sequential cells found in %s" % (len(kinds), os.environ["KIT"]))
+    sys.exit(1)
+
+counts = {}
+for argument in sys.argv[1:]:
+    netlist, copies = argument.rsplit(":", 1)
+    masters = re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+(?:\\\S+|\w+)\s*\(", open(netlist).read(), re.M)
+    if not masters:
+        print("no cells found in %s" % netlist)
+        sys.exit(1)
+    for cell in masters:
+        counts[cell] = counts.get(cell, 0) + int(copies)
+
+modeled = set(re.findall(r"^module\s+(\w+)", open(os.environ["MODELS"]).read(), re.M))
+missing = []
+rows = []
+for cell in sorted(counts):
+    if cell not in kinds:
+        continue
+    rows.append("%s %s %d" % (cell, kinds[cell], counts[cell]))
+    print("  %-28s %-10s %6d  %s" % (cell, kinds[cell], counts[cell], "model" if cell in modeled else "NO MODEL"))
+    if cell not in modeled:
+        missing.append(cell)
+if not rows:
+    print("no sequential cells in the netlists")
+    sys.exit(1)
+if missing:
+    print("no model of %s in %s" % (", ".join(missing), os.environ["MODELS"]))
+    sys.exit(1)
+open(os.environ["LIST"], "w").write("\n".join(rows) + "\n")
+EOF
 }
 
 shift_level() {
@@ -17,21 +85,26 @@ shift_level() {
   local netlist=${NETLIST:-build/$level/7_final.v}
   local partition=${PARTITION_NETLIST:-build/column_readout/7_final.v}
   local out=build/scan_shift/$level
-  local inputs width chains chain count column plusargs total registers scan_cells status
+  local inputs width chains chain count column plusargs total registers copies status
+  local cell kind pattern results line shifts wrong checked unknown failed
   mkdir -p "$out"
 
   inputs="$netlist"
   if [ "$level" = periphery ]; then
     inputs="$netlist $partition tb/sram_model.v"
   fi
-  for file in $inputs "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "build/$level/4_place.log"; do
-    if [ ! -f "$file" ]; then
+  for file in $inputs "$models" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "build/$level/4_place.log"; do
+    if [ ! -s "$file" ]; then
       echo "scan shift $level: FAIL, missing $file"
       return 1
     fi
   done
   if ! command -v "$verilator" >/dev/null; then
     echo "scan shift $level: FAIL, $verilator is not installed"
+    return 1
+  fi
+  if ! grep -q "^module $level\b" "$netlist"; then
+    echo "scan shift $level: FAIL, $netlist holds no module $level"
     return 1
   fi
 
@@ -49,7 +122,7 @@ shift_level() {
     length[$chain]=$count
   done < <(lengths_of "$level")
   if [ "$level" = periphery ]; then
-    if [ ! -f build/column_readout/4_place.log ]; then
+    if [ ! -s build/column_readout/4_place.log ]; then
       echo "scan shift $level: FAIL, missing build/column_readout/4_place.log"
       return 1
     fi
@@ -70,34 +143,105 @@ shift_level() {
     total=$((total + length[$chain]))
   done
 
-  # every scan register of the netlist must be in some chain
-  scan_cells='^\s*sky130_fd_sc_hd__s(df|edf)[a-z]+_[0-9]+\s'
-  registers=$(grep -cE "$scan_cells" "$netlist")
+  # sequential cells of the netlists and their models
+  echo "scan shift $level: sequential cells"
   if [ "$level" = periphery ]; then
-    registers=$((registers + 4 * $(grep -cE "$scan_cells" "$partition")))
+    if ! grep -q "^module column_readout\b" "$partition"; then
+      echo "scan shift $level: FAIL, $partition holds no module column_readout"
+      return 1
+    fi
+    copies=$(grep -cE "^\s*column_readout u_column[0-3] " "$netlist")
+    if [ "$copies" -ne 4 ]; then
+      echo "scan shift $level: FAIL, $netlist places $copies copies of column_readout, not 4"
+      return 1
+    fi
+    census "$out/sequential.txt" "$netlist:1" "$partition:4" || {
+      echo "scan shift $level: FAIL, sequential cells without a model of their own"
+      return 1
+    }
+  else
+    census "$out/sequential.txt" "$netlist:1" || {
+      echo "scan shift $level: FAIL, sequential cells without a model of their own"
+      return 1
+    }
   fi
-  echo "scan shift $level: $chains chains, $total registers in chains, $registers scan registers in the netlist"
+
+  # full scan: every flip-flop is in some chain
+  registers=$(awk '$2 == "flip-flop" { sum += $3 } END { print sum + 0 }' "$out/sequential.txt")
+  echo "scan shift $level: $chains chains, $total registers in chains, $registers flip-flops in the netlist"
 
   # build and shift
   rm -rf "$out/obj"
-  "$verilator" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  timeout "$build_limit" "$verilator" --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL -DUNIT_DELAY= -DLEVEL="$level" -GCHAINS="$chains" \
     --x-initial unique --x-assign unique --top-module scan_shift_tb \
-    "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" $inputs tests/scan_shift_tb.sv \
-    --Mdir "$out/obj" -o bench -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" >"$out/build.log" 2>&1 || {
+    "$cells/primitives.v" "$models" -v "$cells/sky130_fd_sc_hd.v" $inputs tests/scan_shift_tb.sv \
+    --Mdir "$out/obj" -o bench -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" >"$out/build.log" 2>&1
+  status=$?
+  if [ $status -eq 124 ]; then
+    echo "scan shift $level: FAIL, the bench did not build within $build_limit s, see $out/build.log"
+    return 1
+  elif [ $status -ne 0 ] || [ ! -x "$out/obj/bench" ]; then
     echo "scan shift $level: FAIL, the bench does not build, see $out/build.log"
     return 1
-  }
-  timeout 900 "$out/obj/bench" +verilator+rand+reset+2 $plusargs >"$out/run.log" 2>&1
-  grep -E '^chain |^SCAN SHIFT' "$out/run.log"
+  fi
+
+  # the simulator keeps the first declaration, so the kit's must be the one it set aside
+  while read -r cell kind count; do
+    if ! awk -v cell="$cell" -v models="$models:" -v quote="'" '
+      index($0, "sky130_fd_sc_hd.v:") && index($0, "Duplicate declaration of module: " quote cell quote) { window = 6; next }
+      window > 0 { window--; if (index($0, models) && index($0, "Location of original declaration")) found = 1 }
+      END { exit !found }' "$out/build.log"; then
+      echo "scan shift $level: FAIL, the bench may not have taken $cell from $models, see $out/build.log"
+      return 1
+    fi
+  done <"$out/sequential.txt"
+
+  timeout "$run_limit" "$out/obj/bench" +verilator+rand+reset+2 $plusargs >"$out/run.log" 2>&1
+  status=$?
+  if [ $status -eq 124 ]; then
+    echo "scan shift $level: FAIL, the shift did not end within $run_limit s, see $out/run.log"
+    return 1
+  elif [ $status -ne 0 ]; then
+    echo "scan shift $level: FAIL, the bench ended with status $status, see $out/run.log"
+    return 1
+  fi
+
+  # one result line for each chain
+  failed=0
+  for ((chain = 0; chain < chains; chain++)); do
+    pattern="^chain $chain: length [0-9]+, walking one after -?[0-9]+ shifts, [0-9]+ of [0-9]+ bits wrong, [0-9]+ unknown$"
+    results=$(grep -cE "$pattern" "$out/run.log")
+    if [ "$results" -ne 1 ]; then
+      echo "chain $chain: FAIL, $results result lines"
+      failed=$((failed + 1))
+      continue
+    fi
+    line=$(grep -E "$pattern" "$out/run.log")
+    read -r count shifts wrong checked unknown < <(echo "$line" |
+      sed -E 's/.*length ([0-9]+), walking one after (-?[0-9]+) shifts, ([0-9]+) of ([0-9]+) bits wrong, ([0-9]+) unknown$/\1 \2 \3 \4 \5/')
+    if [ "$count" -eq "${length[$chain]}" ] && [ "$shifts" -eq "$count" ] && [ "$wrong" -eq 0 ] &&
+      [ "$unknown" -eq 0 ] && [ "$checked" -gt 0 ]; then
+      echo "$line: pass"
+    else
+      echo "$line: FAIL"
+      grep -E "^chain $chain: first wrong bit" "$out/run.log"
+      failed=$((failed + 1))
+    fi
+  done
+  grep -E '^SCAN SHIFT' "$out/run.log"
 
   status=0
-  if ! grep -q '^SCAN SHIFT PASS' "$out/run.log"; then
-    echo "scan shift $level: FAIL, see $out/run.log"
+  if [ $failed -ne 0 ]; then
+    echo "scan shift $level: FAIL, $failed of $chains chains"
+    status=1
+  fi
+  if ! grep -qE "^SCAN SHIFT PASS: $chains chains$" "$out/run.log"; then
+    echo "scan shift $level: FAIL, the bench gives no pass, see $out/run.log"
     status=1
   fi
   if [ "$registers" -ne "$total" ]; then
-    echo "scan shift $level: FAIL, $((registers - total)) scan registers in no chain"
+    echo "scan shift $level: FAIL, $registers flip-flops in the netlist against $total in chains"
     status=1
   fi
   [ $status -eq 0 ] && echo "scan shift $level: PASS"
