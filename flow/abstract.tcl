@@ -41,8 +41,11 @@ source $platform/setRC.tcl
 set_wire_rc -signal -layers $signal_wire_layers
 set ::clock_tree_built [expr {$abstract_source ne "4_place"}]
 read_sdc $build/abstract_$corner.sdc
+# the extracted wires are timed only once read back from their SPEF
 if {$abstract_source eq "6_route"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+  write_spef $build/abstract_$corner.spef
+  read_spef -corner $corner $build/abstract_$corner.spef
 } else {
   estimate_parasitics -placement
 }
