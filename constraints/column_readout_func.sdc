@@ -13,10 +13,10 @@ set main [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # matrix
-set_input_delay {*}$main -max 6.1 [get_ports {mtx_region_flag[*] mtx_window_data[*]}]
-set_input_delay {*}$main -min 0.0 [get_ports {mtx_region_flag[*] mtx_window_data[*]}]
+set_input_delay {*}$main -max 6.6 [get_ports {mtx_region_flag[*] mtx_window_data[*]}]
+set_input_delay {*}$main -min -0.3 [get_ports {mtx_region_flag[*] mtx_window_data[*]}]
 set_output_delay {*}$main -max 5.5 [get_ports {mtx_window_sel[*]}]
-set_output_delay {*}$main -min 0.0 [get_ports {mtx_window_sel[*]}]
+set_output_delay {*}$main -min -0.8 [get_ports {mtx_window_sel[*]}]
 
 # cluster port
 set_input_delay {*}$main -max 6.0 [get_ports clu_ready]

@@ -18,12 +18,12 @@ sdc = ["constraints/column_readout_shift.sdc"]
 [[timing.port]]
 name = ["mtx_region_flag", "mtx_window_data"]
 modes = ["func"]
-input_ns = [0.0, 6.1]
+input_ns = [-0.3, 6.6]
 
 [[timing.port]]
 name = "mtx_window_sel"
 modes = ["func"]
-output_ns = [0.0, 5.5]
+output_ns = [-0.8, 5.5]
 
 [[timing.port]]
 name = "clu_*"
