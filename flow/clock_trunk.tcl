@@ -1,5 +1,6 @@
 # H-tree trunk of a clock: from the clock port's net through a root buffer,
-# two halves and four taps; each tap takes the sinks of its quarter of the die
+# two halves and four taps; each tap takes the sinks of its quarter of the die,
+# or only those of the masters named, the rest staying on the port's net
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -7,13 +8,13 @@ proc trunk_buffer {name x y input} {
   $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   return $output
 }
 
-proc build_clock_trunk {clock y root halves taps} {
+proc build_clock_trunk {clock y root halves taps {masters {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set source [[$block findBTerm $clock] getNet]
@@ -22,6 +23,9 @@ proc build_clock_trunk {clock y root halves taps} {
   set width [expr {[[$block getDieArea] xMax] / double($dbu)}]
   set quarters {}
   foreach iterm [$source getITerms] {
+    if {[llength $masters] && [[[$iterm getInst] getMaster] getName] ni $masters} {
+      continue
+    }
     set x [expr {[lindex [$iterm getAvgXY] 1] / double($dbu)}]
     set quarter [expr {min(3, max(0, int(4 * $x / $width)))}]
     dict lappend quarters $quarter $iterm

@@ -17,13 +17,23 @@ if {[info exists clock_cluster_size]} {
 if {[info exists clock_trunk]} {
   source flow/clock_trunk.tcl
   set block [ord::get_db_block]
-  set tree_nets [build_clock_trunk {*}$clock_trunk]
+  set trunk_masters {}
+  if {[info exists clock_trunk_masters]} {
+    set trunk_masters $clock_trunk_masters
+  }
+  set tap_nets [build_clock_trunk {*}$clock_trunk $trunk_masters]
+  set tree_nets $tap_nets
   global_connect
   detailed_placement
   foreach inst [$block getInsts] {
     if {[string match [lindex $clock_trunk 0]_t* [$inst getName]]} {
       $inst setPlacementStatus FIRM
     }
+  }
+  if {[info exists clock_trunk_masters]} {
+    # the tree builder balances the trunk's root against the rest of the
+    # port's sinks, with the latency behind it
+    set tree_nets [list [[$block findBTerm [lindex $clock_trunk 0]] getNet]]
   }
   # the trees behind the clock gates first, so that the trees above them
   # are balanced to the latency they add

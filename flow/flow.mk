@@ -30,7 +30,7 @@ define flow_level
 $(call flow_stamp,$(1),2_floorplan,flow/floorplan.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl)
 $(call flow_stamp,$(1),3_pdn,flow/pdn.tcl flow/setup.tcl flow/$(1).tcl)
 $(call flow_stamp,$(1),4_place,flow/place.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
-$(call flow_stamp,$(1),5_cts,flow/cts.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
+$(call flow_stamp,$(1),5_cts,flow/cts.tcl flow/clock_trunk.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),6_route,flow/route.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),7_final,flow/final.tcl flow/stream_gds.py flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 

@@ -112,16 +112,31 @@ set scan_band 40.0
 # scan
 set scan_chains {20 clk 21 clk 22 clk 23 clk 24 ring_clk}
 
+# Repeaters at most 800 um apart: a single repeater at the east return
+# half drove 1,600 um of met2 and met3 to the event builder, 0.83 ns of slew
+# at sign-off.
+set max_wire_length 800
+
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-# The planned H-tree: clk runs from its south pin up the centre gap to a root
-# in the write channel, then in hops of 800 um to halves at x = 1600 and 4800
-# and taps at x = 800, 2400, 4000 and 5600, beside each partition's clock pin.
-# Its gated branches are not yet balanced against the taps, so it is built
-# only on request (CLOCK_TRUNK=1) and the stock tree serves.
-if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) eq "1"} {
+# The H-tree of clk runs from its south pin up the centre gap to a root in the
+# write channel, then in hops of 800 um to halves at x = 1600 and 4800 and taps
+# at x = 800, 2400, 4000 and 5600, each beside a partition's clock pin. The
+# taps drive the partitions alone: their registers lie 2.2 ns (ss) behind the
+# pin, and the tree builder balances the trunk's root, with that latency behind
+# it, against the top's registers, clock gates and SRAM clock pins, which it
+# clocks from the same port. CLOCK_TRUNK=0 builds the stock tree alone, and
+# CLOCK_TRUNK=1 hangs every sink of a quarter on its tap.
+set clock_trunk_mode 2
+if {[info exists ::env(CLOCK_TRUNK)]} {
+  set clock_trunk_mode $::env(CLOCK_TRUNK)
+}
+if {$clock_trunk_mode in {1 2}} {
   set clock_trunk {clk 489.0 3200.0 {1600.0 4800.0} {800.0 2400.0 4000.0 5600.0}}
   set clock_ports {clk ring_clk}
+  if {$clock_trunk_mode == 2} {
+    set clock_trunk_masters {column_readout}
+  }
 }
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3

@@ -27,7 +27,11 @@ set_thread_count 4
 proc repair_limits {{margin 0}} {
   set ports [get_ports $::case_ports]
   unset_case_analysis $ports
-  repair_design -case_ports -slew_margin $margin -cap_margin $margin
+  set length {}
+  if {[info exists ::max_wire_length]} {
+    set length [list -max_wire_length $::max_wire_length]
+  }
+  repair_design -case_ports -slew_margin $margin -cap_margin $margin {*}$length
   set_case_analysis 0 $ports
 }
 
