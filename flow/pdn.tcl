@@ -26,24 +26,33 @@ foreach {name cells pair} $macro_grids {
 }
 pdngen
 
-# supply pins where the straps meet the south edge
+# supply pins where the straps meet the south edge, and nowhere else
 foreach {net layer} $south_supply_pins {
   set supply [$block findNet $net]
   set bterm [$block findBTerm $net]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $supply $net]
   }
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
   $bterm setIoType INOUT
   $bterm setSigType [$supply getSigType]
+  set count 0
   foreach swire [$supply getSWires] {
     foreach box [$swire getWires] {
-      if {[$box yMin] == 0 && [[$box getTechLayer] getName] eq $layer} {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[$box yMin] <= 0 && [[$box getTechLayer] getName] eq $layer} {
+        incr count
         set pin [odb::dbBPin_create $bterm]
         odb::dbBox_create $pin [$box getTechLayer] [$box xMin] 0 [$box xMax] [expr {int(2 * $dbu)}]
         $pin setPlacementStatus FIRM
       }
     }
   }
+  puts "supply pins: $net $count on the south edge"
 }
 
 write_db $build/3_pdn.odb
