@@ -110,6 +110,11 @@ checks: $(CHECKS)
 clock-report:
 	BUILD=$(BUILD) scripts/clock_report.sh
 
+# the top's share of each matrix port against the two levels' budgets
+.PHONY: port-budgets
+port-budgets:
+	BUILD=$(BUILD) scripts/port_budgets.sh
+
 # every level to GDS and through sign-off, the partition first, then the own checks
 signoff: signoff-column_readout signoff-periphery
 	$(MAKE) checks
