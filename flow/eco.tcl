@@ -5,6 +5,9 @@ set_wire_rc -signal -layers $signal_wire_layers
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+if {[info exists routed_max_transition]} {
+  set_max_transition $routed_max_transition [current_design]
+}
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set_placement_padding -masters $tie_cell -left 1 -right 1

@@ -152,6 +152,8 @@ set hold_margin 0.15
 # A 6.9 um gcell holds two met5 tracks, which any adjustment rounds down to one.
 set route_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1 met5 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
+set diode_blocks {column_readout}
+set block_pin_diode_length 100.0
 
 # The flow's extraction reads long wires in the read channel up to a fifth
 # faster than the kit's slow rules at sign-off, and a routed net is only
@@ -162,6 +164,10 @@ set route_slew_margin 30
 set routed_stage 6_eco
 set routed_hold_margin 0.05
 set routed_slew_margin 40
+# The routed repair takes less margin than asked where many pins would fall in
+# it, and a 1,560 um wire from the east return half then read 0.78 ns at
+# sign-off, so the repair aims under a tighter limit than the constraints'.
+set routed_max_transition 0.6
 
 # final
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
