@@ -341,23 +341,29 @@ included. The met5 strap pitch is chosen from that run.
 Clock structure
 ---------------
 
-``clk`` enters at the south centre and is distributed as an H-tree:
-the centre (x = 3200), then x = 1600 and 4800, then x = 800, 2400, 4000
-and 5600, where each partition's clock pin and its bank pair lie. Each
-partition builds its own tree below its pin, and the top's tree is
-balanced to the partitions' insertion delay. ``ring_clk`` has its own
-balanced tree at each level.
+``clk`` enters at the south centre and is distributed as an H-tree to
+the partitions: a root buffer at x = 3200 um in the write channel
+(y = 489 um), hops of 800 um to halves at x = 1600 and 4800, and taps at
+x = 800, 2400, 4000 and 5600, each beside a partition's clock pin
+(flow/clock_trunk.tcl). Each partition builds its own tree below its
+pin; its registers lie about 2.0 ns (ss_100C_1v60) behind the pin, as
+its timing view states. The taps drive the partition pins alone. The
+top's registers, its clock gates and the SRAMs' clock pins take the
+tree builder's tree from the same port, which balances the trunk's
+root, with the trunk and the partitions' insertion behind it, against
+them. ``ring_clk`` has its own balanced tree at each level.
 
-The H-tree is not built yet. Its trunk (flow/clock_trunk.tcl, taps on
-y = 489 um in the write channel, every hop 800 um) reaches the four
-taps within 80 ps of each other at ss_100C_1v60, but the trees below
-the 62 clock gates are not balanced against the taps, and the latency
-ran from 1.20 to 7.05 ns with setup 0.60 ns short after the tree
-(runs/periphery_clock_tree.rst). The layout therefore uses the stock
-tree with leaves of at most 20 registers within 60 um, which runs from
-2.95 to 4.80 ns at ss_100C_1v60 and passes sign-off timing, but clocks
-the partitions' own registers up to 2 ns after the top's. Flat timing
-shows that skew (signoff/pending row flat_timing).
+The banks do not hang on the taps as first planned: an SRAM has no
+insertion of its own, so on a tap it would be clocked about 2 ns ahead
+of the registers that feed and read it, and the latency it needs is the
+top registers', which the tree builder gives it. Two trials showed the
+alternatives. With every sink of a quarter on its tap, the trees behind
+the 62 clock gates were not balanced against the taps (latency 1.35 to
+6.22 ns, flat setup -0.899 ns). With the stock tree alone, the
+partitions' pins were reached late through the top's tree, and with
+the partitions' real insertion in their views every register ran at
+about 7 ns. runs/periphery_clock_tree.rst gives the figures, and
+scripts/clock_report.sh gives the arrivals by group on the final layout.
 
 Timing budgets
 --------------
@@ -366,7 +372,11 @@ Setup is closed at ss_100C_1v60 and hold at ss_100C_1v60 and
 ff_n40C_1v95, with 5% on-chip variation, 0.4 ns setup and 50 ps hold
 uncertainty. The SRAMs have a typical view only and are derated by 10%.
 The partition's port budgets are derived from its four placed contexts
-in constraints/README.rst.
+in constraints/README.rst: the matrix inputs have 6.6 ns with a minimum
+of -0.3 ns and ``mtx_window_sel`` 5.5 ns with a minimum of -0.8 ns, so
+that the top keeps 1.0 ns and 0.5 ns of the cycle, and the hold
+padding that the top's clock skew calls for sits inside the partition.
+scripts/port_budgets.sh measures the top's shares on the routed layout.
 
 .. list-table:: Port budgets of the top in ``func``
    :header-rows: 1
