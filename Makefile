@@ -101,7 +101,7 @@ ci: bench synth early eqcheck floorplan-check
 
 # the project's own checks of what sign-off does not measure
 CHECKS := tests/run_depth1.sh tests/check_event_model.sh
-CHECKS += scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh
+CHECKS += scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh scripts/port_budgets.sh
 checks: $(CHECKS)
 	status=0; for check in $(CHECKS); do $$check || status=1; done; exit $$status
 
