@@ -132,6 +132,43 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - 0 router violations
      - not kept
 
+   * - column_readout_signoff, re-derived matrix budgets
+     - column_readout
+     - SIGNOFF PASS, recorded
+     - +0.218 ns
+     - 0
+     - +0.097 ns
+     - not kept
+     - 0
+     - 250,224 um2
+   * - periphery_clock_tree, H-tree to the partitions
+     - periphery
+     - after the tree, flow timing (trial)
+     - -0.074 ns
+     - not kept
+     - +0.150 ns
+     - not applicable
+     - not applicable
+     - not kept
+   * - periphery_signoff, H-tree and south supply pins
+     - periphery
+     - SIGNOFF PASS, recorded
+     - +0.461 ns
+     - 0
+     - +0.145 ns
+     - not kept
+     - 0
+     - 185,010 um2
+   * - periphery_flat_timing, H-tree and corrected views
+     - periphery with four column_readout
+     - flat timing on the routed top
+     - +0.321 ns
+     - 0
+     - +0.097 ns at ff_n40C_1v95
+     - not applicable
+     - not applicable
+     - not applicable
+
 Records:
 
 - column_readout_signoff.rst
@@ -139,3 +176,6 @@ Records:
 - periphery_clock_tree.rst
 - periphery_signoff.rst
 - periphery_flat_timing.rst
+- periphery_clock_report.rst
+- port_budgets.rst
+- scan_shift.rst

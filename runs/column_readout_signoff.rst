@@ -129,3 +129,34 @@ of that build ran with ``--record`` under build/signoff/column_readout,
 where the top's levels and LVS checks read it, and gave SIGNOFF PASS:
 setup +0.217 ns, hold +0.133 ns, 237,120 um2 of cells, 9.05 mW.
 
+
+Re-derived matrix budgets
+-------------------------
+
+The matrix ports now have 6.6 ns with a minimum of -0.3 ns (inputs) and
+5.5 ns with a minimum of -0.8 ns (``mtx_window_sel``), from the top's
+measured share (constraints/README.rst, "Partition port budgets").
+Synthesis reads the same SDC, so the partition was built again from
+synthesis (``make build/column_readout/7_final.gds abstract``, scripts
+of commit 706ff6f; the later commits to 1926791 leave its DEF unchanged,
+hash 2a1934f7). The views are now timed on the extracted wires read
+back from their SPEF: before, they carried no wire parasitics at all,
+and gave an insertion of 1.55 ns at ss where the partition's own
+sign-off measures 2.35 ns.
+
+``signoff run -j 8 --record signoff/column_readout.toml`` (out
+build/signoff/column_readout, 9 min 47 s): SIGNOFF PASS.
+
+.. code-block:: text
+
+   slack      setup/func/ss_100C_1v60 0.2179 ns, mtx_window_data[4] to g_dcol[0].u_fetch.entry_follow[0]$_DFFE_PN0P_/D
+              hold/func/ff_n40C_1v95 0.09746 ns, mtx_window_data[276] to u_window_mux.g_group[2].bits[4]$_DFF_P_/D
+   clocks     latency 2.02 ns, skew 0.156 ns, port skew 0.098 ns at ss_100C_1v60
+   ir         VDD 0.0113 %, VSS 0.0091 % (at most 1)
+   power      8.98 mW, workload, tt_025C_1v80
+   size       14,510 synthesized cells; placement 250,224 um2 of cells, 65.4 % of the core
+   mutants    29 of 30 (96.7 %); coverage lines 100 %, branches 100 %
+   drc, lvs   pass; routing 0 violations
+
+The cell area is 5% above the last record (237,120 um2): the hold
+padding for the new minimum delays now sits in the partition.

@@ -355,3 +355,26 @@ folder without files (``BUILD=/tmp/empty``: missing
 without the net that feeds ``u_column0/clk`` (two clock pins on nets
 without parasitics, ``clkbuf_leaf_3_clk/X`` and
 ``u_column0/clkbuf_0_clk/A``).
+
+Final layout
+------------
+
+``make clock-report`` on the layout of commit 1926791 (H-tree to the
+partitions' clock pins, views timed on extracted wires), ss_100C_1v60:
+
+.. code-block:: text
+
+   top registers            2265   5.891   6.300   6.475  spread 0.584
+   top clock gates            60   4.933   5.229   5.665  spread 0.732
+   SRAM clock pins            16   5.932   6.100   6.374  spread 0.442
+   u_column0..3 clock pins         4.154 to 4.166
+   partition registers     18624   6.048   6.120   6.220  spread 0.172
+   partition registers - top registers          -0.180
+   SRAM clock pins - top registers              -0.201
+   partition registers, u_column0 - u_column3    0.013
+   partition insertion                           1.960 to 1.961
+   ring_clk: partition registers - top registers -0.082
+
+The partitions' registers now run 0.18 ns ahead of the top's (0.598 ns
+behind before), and the four copies within 13 ps of each other (0.352 ns
+before).

@@ -216,3 +216,67 @@ The trunk itself is balanced within 80 ps, but the trees below the
 gates add 0.7 to 1.0 ns that the taps' trees do not fully take up, and
 the whole trunk costs 2.7 ns of latency before the taps. The stock tree
 stays in the flow until the gated branches are balanced.
+
+H-tree to the partitions
+------------------------
+
+The partition's views had carried no wire parasitics, so their clock
+insertion (1.55 ns at ss) was 0.8 ns short of the partition's own
+sign-off (2.35 ns), and the stock tree clocked the partitions' registers
+about 0.6 ns after the top's (runs/periphery_clock_report.rst). With the
+views corrected (commit 2cbef84), trials on one placed database of the
+top, figures at ss_100C_1v60 from placement parasitics after the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Top clk registers
+     - Partition clock pins
+     - SRAM clock pins
+     - Setup after the tree
+   * - stock
+     - 6.84 to 7.17 ns
+     - 4.64 to 4.73 ns
+     - 6.98 to 7.16 ns
+     - -0.188 ns
+   * - trunk to the partition pins, gated trees built with the rest
+     - 6.01 to 7.76 ns
+     - 3.72 ns
+     - 5.99 to 6.13 ns
+     - -1.026 ns
+   * - trunk to the partition pins, gated trees built first
+     - 5.19 to 5.42 ns
+     - 2.82 ns
+     - 5.24 to 5.45 ns
+     - -0.074 ns
+
+With the stock tree the partitions' pins are reached late through the
+top's tree, and everything else waits for their 2.2 ns of insertion.
+The flow now builds the last: the trunk (root at x = 3200, halves,
+taps at x = 800, 2400, 4000 and 5600 on y = 489 um) drives the four
+partition pins alone, the trees behind the 62 clock gates are built
+first, and the tree builder then clocks the port's other sinks and
+balances the trunk's root, with the latency behind it, against them.
+Trunk nets named like their buffers had no parasitics in the timer; they
+now have names of their own.
+
+On the final layout (commit 1926791), ``make clock-report``, from the
+routed netlists and each corner's SPEF, ss_100C_1v60:
+
+.. code-block:: text
+
+   top registers            2265   5.891   6.300   6.475  spread 0.584
+   top clock gates            60   4.933   5.229   5.665
+   SRAM clock pins            16   5.932   6.100   6.374
+   u_column0..3 clock pins         4.154 to 4.166
+   partition registers     18624   6.048   6.120   6.220  spread 0.172
+   partition registers - top registers   -0.180
+   partition registers, u_column0 - u_column3   0.013
+   partition insertion        1.960 to 1.961
+
+At ff_n40C_1v95 the top's registers average 2.273 ns and the
+partitions' 2.213 to 2.218 ns. The partitions are within 13 ps of each
+other. The trunk's latency (the port to the partitions' pins, 4.16 ns)
+is what sets the whole tree's; a faster trunk would shorten every path's
+unshared clock and its derate, and was not tried.

@@ -77,3 +77,33 @@ tree clocks up to 2 ns after the top's, so every top port's budget moves
 later. It stays open with the clock tree (signoff/pending rows
 flat_timing and clock_tree).
 
+
+H-tree and corrected views
+--------------------------
+
+On the layout of commit 1926791 (periphery_signoff.rst),
+scripts/flat_timing.sh periphery gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, ss_100C_1v60
+     - +0.321 ns
+     - +0.401 ns
+   * - func, ff_n40C_1v95
+     - +3.755 ns
+     - +0.097 ns
+   * - shift, ss_100C_1v60
+     - +8.077 ns
+     - +0.401 ns
+   * - shift, ff_n40C_1v95
+     - +9.445 ns
+     - +0.097 ns
+
+The check passes, with every driver that has a load annotated (334
+outputs drive nothing). The partitions' registers now run 0.18 ns ahead
+of the top's at ss (periphery_clock_tree.rst), where the stock tree and
+the uncorrected views had them 0.6 ns behind.

@@ -125,3 +125,68 @@ the supply pins are not on the south edge alone, and that the clock is
 still the stock tree (doc/design_review.rst rows 29 to 32, and rows of
 signoff/pending). Flat timing across both levels misses setup by
 0.161 ns at ss (periphery_flat_timing.rst).
+
+H-tree, corrected views and re-derived budgets
+----------------------------------------------
+
+On the layout of commit 1926791: the partition closed at its new matrix
+budgets with views timed on extracted wires, the H-tree to the partition
+clock pins (periphery_clock_tree.rst), supply pins on the south edge
+alone, repeaters at most 800 um apart, diodes at 32 partition input pins
+on nets over 100 um and the routed repair under a 0.6 ns slew limit.
+
+A first whole run on the layout before the last two changes (commit
+c06629a) failed two checks:
+
+.. code-block:: text
+
+   electrical  slew/func/ss_100C_1v60: 1 pins over; worst u_event_builder._1347_/B 0.7843 ns (at most 0.75)
+   antenna     net25322 on met2 at u_column1/scan_in[3] (ratio 757.59, at most 400.00)
+
+The slew is a 1,560 um wire from a repeater beside the east return half
+(``load_slew26813``, x = 4930 um) to the event builder; the routed
+repair had taken 8% of slew margin where 40% was asked. The antenna is a
+long met2 wire into a partition pin whose view gives its gate area from
+met3 up, which the router's own check passed.
+
+``signoff run -j 8 --record signoff/periphery.toml`` on commit 1926791
+(out build/signoff/periphery, 15 min 5 s): SIGNOFF PASS.
+
+.. code-block:: text
+
+   slack       setup/func/ss_100C_1v60 0.46095 ns, mtx_window_data[1751] to u_column3/mtx_window_data[215]
+               hold/func/ff_n40C_1v95 0.14539 ns, u_event_builder.input_stamp[0] to u_event_builder.u_queue.g_entry[13].value[0]
+   electrical  0 pins over; worst slew g_bank[2].u_ram.u_sram/addr1[6] 0.4302 ns (at most 0.75); 0 ports unbuffered
+   antenna     0 nets break an antenna rule
+   clocks      latency 6.57 ns, skew 0.422 ns, port skew 0.135 ns at ss_100C_1v60; clock slew 95 ps at tt
+   ir          VDD 0.930 %, VSS 0.925 % (at most 2), fed from 237 met4 pin shapes each on the south edge
+   power       128.6 mW (119.5 mW in the SRAMs), workload, tt_025C_1v80
+   placement   185,010 um2 of cells, 80.4 % (sign-off's figure, macros included)
+   mutants     26 of 30 (86.7 %), control 19 of 20; coverage lines 100 %, branches 99.7 %
+   drc, lvs, routing, levels, crossings, gatesim: pass
+
+The IR figure is now that of the planned south feed (0.93% against 1.45%
+from the side pins before).
+
+Mutants left
+------------
+
+The recorded run's mutants check caught 26 of 30 on the default draw
+(86.7%, bar 85%) and 19 of 20 on the control draw. Those left, from
+build/signoff/periphery/mutants/mutants.csv, with the reason each was
+not caught; none has a test that shows it at the top's ports yet:
+
+- 10, ``g_bank[3].u_read.loaded`` stuck at 1 in the word gate's enable:
+  the bank's word register then loads while idle, from a read port that
+  holds its last word, and nothing reads the register until a read loads
+  it again;
+- 11, ``u_column0.u_cluster_encoder.needs_next`` stuck at 0: the
+  encoder's wait for the next window, which only a stalled ``clu_ready``
+  inside the partition reaches; the partition's own bench catches it;
+- 28, ``u_column2.g_dcol[10].u_fetch.flags`` never reset: the flags are
+  loaded from the matrix before they are used in every frame;
+- 30, a clock gate's ``test_enable`` stuck at 0 at one gate of
+  ``u_column0``: only test mode shows it, and the top bench's test-mode
+  case drives the gates that mutant 5 hit but not this one;
+- 97 (control draw), ``u_column1.g_dcol[2].u_fetch.buffer_empty`` stuck
+  at 0 in the fetch's direct path: not yet traced.

@@ -271,3 +271,19 @@ other ports (``clu_``, ``frm_``, ``ring_``, ``scan_``) are not covered. The
 slew at a partition pin is not compared with the ``buf_4`` driver that the
 partition's own sign-off assumes, nor the load that an output sees with
 the 10 fF of its model.
+
+Final layout
+------------
+
+``make port-budgets`` on the layout of commit 1926791 (build/), the
+partition closed at the same budgets: every one of the 4,864 ports
+passes.
+
+.. code-block:: text
+
+   ss  input  max  mtx_region_flag[217]  share +0.704  limit <= +1.000  margin +0.296
+   ss  input  min  mtx_window_data[324]  share +0.345  limit >= -0.300  margin +0.645
+   ss  output max  mtx_window_sel[496]   share +0.187  limit <= +0.500  margin +0.313
+   ss  output min  mtx_window_sel[767]   share +0.051  limit >= -0.800  margin +0.851
+   ff  input  min  mtx_window_data[324]  share +0.115  limit >= -0.300  margin +0.415
+   ff  output min  mtx_window_sel[693]   share +0.019  limit >= -0.800  margin +0.819

@@ -2,30 +2,30 @@ name,figure,value
 column_readout,bench_drain_end_ns,27428.5
 column_readout,bench_drain_start_ns,1890.11
 column_readout,bench_drain_words_per_kcycle,1000
-column_readout,cell_area_um2,237124
+column_readout,cell_area_um2,250224
 column_readout,core_area_um2,392987
 column_readout,die_area_um2,412570
 column_readout,excepted_endpoints,148
 column_readout,exceptions,10
-column_readout,hold_slack_ns,0.133483
+column_readout,hold_slack_ns,0.09746
 column_readout,max_delays_ns,10
 column_readout,period_ns,12.475
-column_readout,power_mw,9.04915
-column_readout,setup_slack_ns,0.217098
-column_readout,synth_cells,14183
+column_readout,power_mw,8.98032
+column_readout,setup_slack_ns,0.217905
+column_readout,synth_cells,14510
 column_readout,timed_endpoints,21243
-column_readout,wire_length_um,878409
+column_readout,wire_length_um,902235
 periphery,bench_link_halfwords_per_kcycle,998.5
-periphery,cell_area_um2,192875
+periphery,cell_area_um2,185010
 periphery,core_area_um2,5.13534e+06
 periphery,die_area_um2,5.16275e+06
-periphery,excepted_endpoints,388
+periphery,excepted_endpoints,400
 periphery,exceptions,14
-periphery,hold_slack_ns,0.101335
+periphery,hold_slack_ns,0.145393
 periphery,max_delays_ns,10
 periphery,period_ns,12.475
-periphery,power_mw,128.479
-periphery,setup_slack_ns,0.328196
+periphery,power_mw,128.586
+periphery,setup_slack_ns,0.460952
 periphery,synth_cells,6771
-periphery,timed_endpoints,22400
-periphery,wire_length_um,2.03187e+06
+periphery,timed_endpoints,22406
+periphery,wire_length_um,1.96527e+06
