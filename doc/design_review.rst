@@ -230,38 +230,46 @@ says so.
        a ``clkdlybuf4s50_1`` of 0.78 ns). The top passes only on the
        partition's slack beyond its budget.
      - serious
-     - Open. Re-derive the top's share with the north-row cells and the
-       measured clock offset, close the partition at the new budget, or
-       move the hold padding into the partition.
-     - open: a per-port budget check on the top's final database, and
-       the partition's sign-off at the revised budget
+     - The partition's matrix input budget is now 6.6 ns with a minimum
+       of -0.3 ns (the top keeps 1.0 ns), and the partition is closed at
+       it (constraints/README.rst).
+     - scripts/port_budgets.sh on the final layout: worst input share
+       0.704 ns against 1.0 ns; the partition's sign-off at the new
+       budget passes (runs/column_readout_signoff.rst)
    * - 30
      - Hold cells on ``mtx_window_sel`` take 0.75 to 1.75 ns at ss between
        the partition pin and the port, against a 0.5 ns share. A
        partition that used its whole 5.5 ns output budget would miss the
        top's output budget by 1.39 ns.
      - serious
-     - Open. A minimum output delay above 0 on the partition's
-       ``mtx_window_sel``, so the padding sits inside it.
-     - open: as row 29, for the outputs
+     - The partition holds ``mtx_window_sel`` for 0.8 ns after its
+       clock (minimum output delay -0.8 ns), so the padding sits inside
+       it.
+     - scripts/port_budgets.sh: worst output share 0.187 ns against
+       0.5 ns, minimum share +0.019 ns against -0.8 ns
    * - 31
      - The top's clock is the stock tree, not the planned H-tree; the
        partitions' registers run 0.02 to 0.26 ns early of the top's mean
        at ss, and their own against the top's registers up to 2 ns apart
        in flat timing.
      - serious
-     - Open. The trunk exists as a trial (CLOCK_TRUNK=1); its gated
-       branches must be balanced before it becomes the default.
-     - open: flat timing (scripts/flat_timing.sh), signoff/pending row
-       flat_timing
+     - The trunk drives the partitions' clock pins alone, and the tree
+       builder balances its root, with the partitions' insertion behind
+       it, against the top's registers, gates and banks (plan, Clock
+       structure). The partitions' views had no wire parasitics and
+       understated their insertion by 0.8 ns; they are now timed on
+       extracted wires.
+     - flat timing passes (+0.321 ns setup, +0.097 ns hold);
+       ``make clock-report``: partitions 0.18 ns ahead of the top's
+       registers, within 13 ps of each other
    * - 32
      - The supply pins are not on the south edge alone: the grid leaves
        met4 pins on the north edge and met5 pins on the east and west
        edges, and the IR check feeds VDD from the side pins, so its
        1.45% does not describe a south feed.
      - serious
-     - Open. Supply pins on the south edge only, then IR again.
-     - open: the top's IR check with south pins only
+     - Supply pins on the south edge only (237 met4 pin shapes each).
+     - the top's sign-off IR check: 0.93% (VDD), 0.92% (VSS)
    * - 33
      - The outline misses the 45% utilization and the 10:1 aspect: the
        two rows of hard blocks are 677.66 um high, above a 10:1 strip.
