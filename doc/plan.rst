@@ -111,7 +111,8 @@ Latency
      - centre
    * - 1
      - address repeater in ``read_return``
-     - halfway to the outer banks
+     - west half at the centre gap's west edge, east half in the outer
+       gap between banks 5 and 6
    * - 2
      - SRAM address capture, and the bank's select flag in ``bank_read``
      - bank
@@ -120,33 +121,75 @@ Latency
      - read channel, beside the bank's read pins
    * - 4
      - return repeater in ``read_return`` (OR of its four banks)
-     - halfway back
+     - beside the address repeater
    * - 5
      - event builder data register
      - centre
 
 Every bank's read passes the same registers, so the latency does not
-depend on distance. The farthest bank lies about 2.9 mm from the event
-builder, so each repeater stage spans about 1.5 mm. The banks return
-read data after the falling edge, which leaves the data register at the
-macro about half a cycle for the access and the local wire.
+depend on distance. The farthest bank, bank 0, lies 2.9 mm from the
+event builder (2,858 um from the request register to its port 1 address
+pins). The repeaters are not halfway. In the west half both pairs' data
+head east, so its repeaters sit at the centre gap's west edge
+(x = 2946 um). In the east half they sit in the outer gap between banks
+5 and 6 (x = 4915 um), since at the centre three buses would run under
+bank 4. The stages are therefore unequal, as measured on the final
+layout (distance along x and y between the centres of the register
+groups, and to the banks' port 1 address pins on the pair gap side):
+
+.. list-table:: Read path stage lengths on the final layout
+   :header-rows: 1
+
+   * - Stage
+     - West half (banks 0 to 3)
+     - East half (banks 4 to 7)
+   * - request register to address repeater (edges 0 to 1)
+     - 0.48 mm
+     - 1.58 mm
+   * - address repeater to the bank's address pins (1 to 2)
+     - 0.87 to 2.40 mm
+     - 0.94 to 1.01 mm
+   * - ``bank_read`` data register to return repeater (3 to 4)
+     - 0.46 to 2.60 mm
+     - 0.44 to 1.13 mm
+   * - return repeater to event builder data register (4 to 5)
+     - 0.42 mm
+     - 1.67 mm
+
+The longest stages, from the west repeater to banks 0 and 1 and from
+bank 0's data register back, are driven through buffers at most 800 um
+apart (flow/periphery.tcl), ten buffers and inverters on the address to
+banks 0 and 1. The banks return read data after the falling edge, which
+leaves the data register at the macro about half a cycle for the access
+and the local wire.
 
 Floorplan
 ---------
 
 The width is set by the matrix: 128 double-columns at 50 um make
-6400 um. The partitions are 1580 um wide, placed at x = 1600j + 10 in
-R0, which leaves 10 um at each die edge and 20 um channels between
+6400 um. The partitions are 1580 um wide and placed in R0 at
+y = 521.56 um and x = 1599.88j + 10.12 um (10.12, 1610.00, 3209.88 and
+4809.76 um). Each origin is the nominal 1600j + 10 moved onto the top's
+met2, met3 and met4 tracks (a 0.92 um grid), so that the partitions'
+pins and straps line up with the top's. This leaves 10.12 um at the west
+edge, 10.24 um at the east edge and 19.88 um channels between
 partitions.
 
 The north edge carries 38 matrix signals per double-column (16 flags,
-16 window bits and 6 select bits): 4864 pins over 6.4 mm, 1.32 um a pin,
-or 2.9 met2 tracks at the 0.46 um pitch. Each partition's 1216 pins lie
+16 window bits and 6 select bits), 4864 pins over 6.4 mm, or 1.32 um a
+pin on average. The pins are not spread evenly. Each double-column's 38
+pins sit on 38 consecutive met2 tracks at the 0.46 um pitch, 17.02 um
+from first to last, and the groups repeat at the matrix's 50 um pitch
+with 32.66 to 33.12 um free between them. In the partition a group is
+centred 14.78 to 15.22 um east of the double-column's west edge
+(50d + 15 um, rounded to the track grid). Each partition's 1216 pins lie
 on met2 along its north edge, in column order, at the same offsets in
-every instance, and the top's north pins lie directly above them.
-Within a double-column the order is select, flags, window data, each
-with its bits ascending from west to east. ``mtx_strobe`` leaves from
-the centre channel.
+every instance, and the top's 4864 north pins lie directly above them,
+at the same x to the nanometre, which puts each group 24.54 to 25.34 um
+east of the double-column's edge on the die. Within a double-column the
+order is select, flags, window data, each with its bits ascending from
+west to east. ``mtx_strobe`` leaves from the centre channel
+(x = 3200 um).
 
 .. list-table:: Outline, north to south
    :header-rows: 1
@@ -158,29 +201,31 @@ the centre channel.
    * - partition row
      - 261.12 um
    * - write channel
-     - 70 um
+     - 70.02 um
    * - bank row
      - 416.54 um
    * - read channel
      - 35 um
    * - die
-     - 806.66 um, 806.68 um on the row grid
+     - 806.68 um
 
-The die is 6400 x 806.68 um, a strip of 7.9:1. Five rows north of the
-partitions' halo (y = 788.8 to 802.4 um) hold a buffer for each matrix
-port and the delay cells that hold at the partitions' matrix inputs
-needs, so that no port meets a partition pin unbuffered. The 4864 port
-buffers (buf_1, 1.38 um) take 6,712 um of the 31,000 um of row. On the
-routed top the rows hold 7,306 cells: the port buffers, some resized to
-delay buffers, and the buffers and delay cells of hold repair. The channels are wider
+The die is 6400 x 806.68 um, a strip of 7.9:1. The banks stand at
+y = 35 um and the partitions at y = 521.56 um, the first point on the
+0.68 um met3 grid 70 um above the banks, which makes the write channel
+70.02 um. Five rows north of the partitions' halo (y = 788.8 to
+802.4 um) hold a buffer for each matrix port, so that no port meets a
+partition pin unbuffered. On the final layout they hold 4,878 cells on
+6,738 um of the 32,000 um of row: the 4864 matrix port buffers (buf_1,
+some resized to clkbuf_1 or buf_2), the buffers of ``ring_in`` and
+``ring_load`` and a few repair buffers. The hold padding at the
+partitions' matrix inputs sits inside the partition (see `Timing
+budgets`_), so these rows hold no delay cells. The channels are wider
 than first planned (40 and 25 um) because the lane buses cannot use
 met5 over the macros (see `Track budget`_). The partition height
-follows from 50% utilization of its cells after the scan flip-flops are
-swapped in: the synthesized netlist (14,530 cells at a prefetch depth
-of 4) takes 194,946 um2 with scan, which at 50% needs a core of
-1570.8 x 250.24 um, or 261.12 um of partition with its margins. The
-first estimate was 14,000 cells at 12.5 um2, or 225 um. The outline is
-derived again at RTL freeze from the synthesized cell area.
+follows from 50% utilization of its cells with their scan twins (see
+`Outline at RTL freeze`_): a core of 1570.8 x 250.24 um, or 261.12 um
+of partition with its margins. The first estimate was 14,000 cells at
+12.5 um2, or 225 um.
 
 .. list-table:: Bank row, west to east (x in um)
    :header-rows: 1
@@ -188,23 +233,28 @@ derived again at RTL freeze from the synthesized cell area.
    * - Item
      - Width
    * - edge gap
-     - 30
-   * - banks 0 and 1, 50 um apart
-     - 1416.2
+     - 29.9
+   * - banks 0 and 1, 50.14 um apart
+     - 1416.34
    * - outer gap
-     - 60
-   * - banks 2 and 3, 50 um apart
-     - 1416.2
-   * - centre gap (x = 2922.4 to 3477.6)
-     - 555.2
-   * - banks 4 and 5
-     - 1416.2
+     - 59.8
+   * - banks 2 and 3, 50.14 um apart
+     - 1416.34
+   * - centre gap (x = 2922.38 to 3477.6)
+     - 555.22
+   * - banks 4 and 5, 50.14 um apart
+     - 1416.34
    * - outer gap
-     - 60
-   * - banks 6 and 7
-     - 1416.2
+     - 59.8
+   * - banks 6 and 7, 50.14 um apart
+     - 1416.34
    * - edge gap
-     - 30
+     - 29.92
+
+The floorplan script asks for gaps of 30, 50, 60, 50 and 555.2 um and
+puts each bank's west edge on the 0.46 um site grid, which gives the
+figures above (banks at x = 29.9, 763.14, 1506.04, 2239.28, 3477.6,
+4210.84, 4953.74 and 5686.98 um).
 
 Bank 2j is placed in MX, so that its write data faces north and its
 read data south, and bank 2j+1 in R180, its mirror.
@@ -226,33 +276,45 @@ read data south, and bank 2j+1 in R180, its mirror.
 Port 0's address and control face the outer gap, which is the 30 um die
 edge gap for banks 0 and 7 and the centre gap for banks 3 and 4. The
 slot bits of port 1's address (``addr1[8:7]``) face north and reach the
-pair gap on met4. ``bank_write`` sits in the write channel and the outer gap,
-``bank_read`` in the read channel and the pair gap. The frame control,
+pair gap on met4. ``bank_write`` sits in the write channel and the outer
+gap (75% of its cell area in the write channel on the final layout).
+``bank_read`` sits in the read channel under its bank's data pins, since
+the load limit of those pins leaves it no room in the pair gap. The odd
+bank's unit ORs in its partner's data. The frame control,
 event builder and top configuration sit in the centre gap and the read
 channel below it, next to the south-centre pins. Each lane sits under
 its partition's south edge.
 
-The centre gap holds 555 x 417 um, about 231,000 um2. At 45%
+The centre gap holds 555.22 x 416.54 um, about 231,000 um2. At 45%
 utilization that takes about 104,000 um2 of cells, or some 8,300 cells
-at the average size. All the top's standing area (centre gap, write and
-read channels, pair and outer gaps) comes to about 800,000 um2, which
-holds about 29,000 cells at 45%. The cells of each unit are counted at
+at the average size. The rows of the final layout outside the macros,
+the partition row and their halos cover 913,000 um2, of which 826,000
+um2 lie in the centre gap, the channels and the pair and outer gaps and
+87,000 um2 in the north rows. The 826,000 um2 hold about 30,000 cells
+at 45%. The cells of each unit are counted at
 the first synthesis (runs/) and the placed utilization of the centre
 region is measured by scripts/check_floorplan.
 
 The top's 45% is read as standard-cell area over the core less the
 macros, the partitions and their halos, since the macros alone fill
-about 73% of the die. Halos are 10 um around each bank and 5 um around
-each partition.
+76% of the die. Halos are 10 um around each bank. Placement is blocked
+across the whole width from 5 um below the partitions to 5 um above
+them (y = 516.56 to 787.68 um), so the channels between partitions hold
+no cells.
 
 Track budget
 ------------
 
 Over the partitions and the banks only met5 is free for the top's
-signals. In the channels met3 runs east-west. Every vertical cut that
-passes through a bank has the same tracks; the cut through bank 1 at
-x = 1400 um carries the most wires, because both buses of a lane cross
-it. Two choices keep it in budget. The allocation is not broadcast as
+signals. In the channels met1 and met3 run east-west. Every vertical
+cut that passes through a bank has the same tracks. The plan took the
+cut through bank 1 at x = 1400 um as the fullest, because both buses of
+a lane cross it. On the routed layout the cuts through banks 3 to 5
+carry more (241 to 271 nets against 197 to 227 through bank 1), because
+the west half's return repeater sits at the centre gap, so the data of
+the pair of banks 0 and 1 and of bank 2 cross bank 3, and lane 1's and
+partition 1's own wires meet there. Two choices keep the cuts in
+budget. The allocation is not broadcast as
 a bank and address for each lane; instead the frame control sends the
 lane valids, the frame's word base and its slot (17 wires), and each
 ``bank_write`` works out which lane's word is its own. The read data
@@ -282,38 +344,76 @@ lie on the south edge below it.
    * - total
      - 200
 
+The routed layout has 205 nets across the cut at x = 1400 um below the
+partition row, counted from build/periphery/7_final.def and traced
+through the repeaters to the register that drives each: 119 of lane
+data (30 wires a lane, since the partition index is a constant), 16 of
+allocation, 12 of read request, 32 of the pair's read return, 10 of
+frame, reset and test controls, 7 of clock tree and 9 of bank 1's own write
+unit. The busiest cut through a bank, at x = 2350 um under bank 3, has
+271: 125 of lane data, 17 of allocation, 12 of read request, 66 of read
+data (the return of banks 0 and 1 and bank 2's data on its way to bank
+3's unit), 30 of partition 1's cluster port and scan, 13 of controls and
+8 of clock tree.
+
 .. list-table:: Tracks across the same cut
    :header-rows: 1
 
    * - Layer and band
      - Tracks
-   * - met1 and met3, write channel (70 um at 0.34 and 0.68 um, less rails)
-     - about 250
-   * - met3, read channel (35 um)
+   * - met1, write channel (70.02 um at 0.34 um, less rails)
+     - 166
+   * - met3, write channel (at 0.68 um)
+     - 103
+   * - met5, write channel (at 3.4 um, less straps)
+     - 17
+   * - met1, read channel (35 um, less rails)
+     - 84
+   * - met3, read channel
      - 51
+   * - met5, read channel (less straps)
+     - 8
    * - total in the channels
-     - about 300
+     - 429
 
 The first floorplan counted met5 over the bank row and the partition
 row as well, but a wire reaches met5 over a macro only through met4,
 which the banks and the partitions block. Those tracks are usable only
 from the gaps between the banks, which every bank's write unit would
-need for all its wires, so the buses stay in the channels. With the
+need for all its wires, so the lane buses and the read return stay in
+the channels. The router does take some allocation and read request
+wires up to met5 over the banks through met4 in the gaps (5 to 40 nets
+over the middle of each bank, 13 over bank 1 at x = 1400 um). With the
 first channels of 40 and 25 um the global route ran 8,263 tracks over
-capacity (runs/periphery_global_route.rst). With 70 and 35 um the cut is
-used to about 67%, and the route ends 52 tracks over the adjusted
-capacity, all within free tracks. The met5 power straps are limited to
-the pairs that the IR budget needs and are placed on the met5 track
-grid.
+capacity (runs/periphery_global_route.rst). With 70.02 and 35 um the
+channels' tracks at x = 1400 um are used to 45% (192 nets on 429
+tracks). The route stage's last global route ends 81 tracks over the
+adjusted capacity on 76 gcell edges, all within free tracks, and the
+detailed route ends with no violations (build/periphery/6_route.log).
+The met5 power straps are limited to the pairs that the IR budget needs
+and are placed on the met5 track grid.
 
 Power
 -----
 
-The partition has met1 rails and met4 straps, with its supply pins on
-met4. The top adds met4 straps in its gaps and channels and met5 straps
-across the whole die, which drop onto the partitions' met4 straps and
-the SRAMs' met4 rings. The supply enters on the south edge from the
-pads, and the IR analysis feeds it there.
+The partition has met1 rails and met4 straps 1.6 um wide at a
+49.68 um pitch (31 for VDD, 32 for VSS, over its whole height), and
+each strap is also its supply pin. The top adds met4 straps in its gaps
+and channels and met5 straps across the whole die, which drop onto the
+partitions' met4 straps and the SRAMs' met4 rings. On the final layout
+the top's met4 has 232 pairs of 3 um straps at a 27.6 um pitch, cut
+around the banks and the partitions, a 6 um pair at each channel
+between partitions (x = 1600, 3200 and 4800 um) and a 2.6 um pair at
+each die edge. Met5 has 27 straps 1.6 um wide, VDD and VSS alternating
+34 um apart: six pairs over the bank row, four over the partition row,
+three straps in the write channel and two each in the read channel and
+the north rows.
+
+The supply enters on the south edge from the pads, and the top's supply
+pins are on the south edge alone. flow/pdn.tcl removes the grid's own
+pins and writes a met4 pin 2 um deep wherever a met4 strap meets the
+south edge: 237 pin shapes each for VDD and VSS (232 of 3 um, three of
+6 um and two of 2.6 um). The IR analysis feeds the supply there.
 
 .. list-table:: Static IR drop budget
    :header-rows: 1
@@ -337,6 +437,8 @@ at 6 mW and each partition at the power measured in its own sign-off
 run under the sustained workload, drawn at its met4 supply pins, so the
 current that reaches the north row through the bank row's met4 gaps is
 included. The met5 strap pitch is chosen from that run.
+
+IR: see runs/periphery_signoff.rst
 
 Clock structure
 ---------------
