@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work
 began, by working concrete cases through it, and the changed top
 floorplan (wider channels, rows for the matrix ports' buffers, the
-stock clock tree) again (rows 29 to 34). Each row gives the failing
+stock clock tree) again (rows 29 to 34), and the changed clock
+distribution and partition budgets again (rows 35 to 39). Each row gives the failing
 case, its severity, the fix now in the plan and the specification, and
 the test or run that covers it. A row whose cover has not passed yet
 says so.
@@ -285,3 +286,70 @@ says so.
      - Open. Correct the plan and constraints/README.rst.
      - open
 
+   * - 35
+     - The SRAM inputs are left out of the antenna rule. 82 SRAM input
+       pins sit on nets of more than 100 um of routed wire (up to
+       760 um, ``addr1[6]`` shared by banks 4 and 5), none with a diode,
+       since the rule takes the partitions alone, and sign-off's
+       antenna check skips them because the SRAM's LEF has no gate
+       area. Five partition inputs (``scan_en`` of ``u_column2``,
+       139.6 um) also lack a diode, because the rule measures the
+       pins' bounding box and not the wire, but sign-off checks those
+       and passes.
+     - serious
+     - Open. Give the SRAM inputs the same diodes, measured by routed
+       length, and check their ratio against a gate area stated in the
+       plan.
+     - open
+   * - 36
+     - The port budgets count from the top's mean register clock, which
+       the trunk moved from 4.625 to 6.300 ns at ss
+       (``make clock-report``). Sign-off's port registers read 6.568 ns
+       at ss and 2.419 ns at ff, and neither the specification nor the
+       plan states it. A matrix clocked at the ``clk`` pin would see
+       ``mtx_window_sel`` settle up to 14.04 ns after the pin's edge
+       (12.475 - 5.0 + 6.568), after its next edge.
+     - serious
+     - Open. State the insertion by corner that the budgets count from,
+       and that the matrix and the serializer must be clocked to match
+       it, in the specification and the hand-off.
+     - open
+   * - 37
+     - The tree builder matches the trunk with a chain of buffers. The
+       top's reference register gets ``clk`` through 19 clock cells
+       (6.897 ns late at ss), nine of them single-fanout buffers, and
+       leaves the partitions' path after ``clkbuf_2_1_0_clk`` at
+       1.57 ns. The 5% derates on the 5.3 ns and 3.0 ns that follow
+       cost about 0.8 ns at ss on every path between top and
+       partition registers, twice the setup uncertainty. Sign-off
+       passes with +0.461 ns on such a path.
+     - minor
+     - Open. Branch the top's tree from the trunk's root or halves, so
+       that both share most of the latency and the chain goes; give the
+       pessimism in the clock report.
+     - open
+   * - 38
+     - The 800 um repeater rule does not hold on the final top. 20
+       signal nets drive a cell more than 800 um away, nine of them
+       1,444 to 1,571 um (``load_slew26841``, a ``clkbuf_16``, to
+       ``u_event_builder._1363_``), eight between the east half
+       (x = 4,920 um) and the centre and one from the centre to bank 2.
+       The routed repair takes no wire length, and its 0.6 ns
+       aim sizes the drivers up until the slew passes at sign-off, so
+       the long wires stay hidden.
+     - minor
+     - Open. Give the routed repair the same wire length bound, and
+       have the floorplan check fail on a driver more than 800 um from
+       a load.
+     - open
+   * - 39
+     - The clock figures in the plan and the flow no longer match the
+       layout. The flow's comment puts the partitions' registers 2.2 ns
+       behind their pin and the plan about 2.0 ns, against 1.960 ns
+       measured, and the plan calls the top's tree balanced while its
+       registers spread 0.584 ns and its clock gates 0.732 ns at ss,
+       against a 0.3 ns skew bound.
+     - minor
+     - Open. Give the measured insertion and spread in the plan's Clock
+       structure, and correct the flow's comment.
+     - open
