@@ -43,6 +43,18 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 	! grep -q 'max_transition *: *0.04' $@.new
 	mv $@.new $@
 
+# The SRAM's LEF gives its inputs no gate area, so nets into them would pass
+# the router's antenna check and sign-off's unseen; the copy gives each the
+# gate area of 0.06 um2, below that of any input of the kit's cells
+SRAM_LEF := $(BUILD)/kit/$(SRAM).lef
+
+$(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed -E 's/^( *)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@.new
+	test "$$(grep -c 'ANTENNAGATEAREA 0.06 ;' $@.new)" -eq "$$(grep -c 'DIRECTION INPUT ;' $<)"
+	test "$$(grep -c 'DIRECTION INPUT ;' $<)" -gt 0
+	mv $@.new $@
+
 # layout stages, which build on the stamps and kit copies above
 -include flow/flow.mk
 
@@ -80,7 +92,8 @@ early: $(foreach level,$(LEVELS),early-$(level))
 early-%:
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$*.toml --early $(EARLY_$*) --out $(BUILD)/signoff_early/$*
 early-column_readout: $(EARLY_column_readout)
-early-periphery: $(EARLY_periphery)
+early-periphery: $(EARLY_periphery) $(SRAM_LEF)
+bench-periphery: $(SRAM_LEF)
 
 # the partition's placed netlist against its RTL, scan held off
 EQCHECK_INPUTS := $(BUILD)/column_readout/4_place.odb $(BUILD)/column_readout/1_synth.v $(FILES_column_readout) tools/eqcheck/job.yaml tools/eqcheck/prove.sh tools/eqcheck/netlist.tcl

@@ -16,6 +16,14 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # at the partitions' inputs, and the antenna repeaters leave slow edges, so
 # hold and the limits are repaired once more on the routed layout.
 source $::env(ROUTED_REPAIR)
+
+# the repair's last round can leave a new long net, such as one on met5 into
+# an SRAM pin, that breaks an antenna rule; diodes, then routing again
+if {[info exists block_pin_diode_length]} {
+  block_pin_diodes
+}
+repair_antennas $antenna_diode -ratio_margin 30
+detailed_route -output_drc $build/6_eco_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 check_antennas -report_file $build/6_eco_antenna.rpt
 
 # report

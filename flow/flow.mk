@@ -1,7 +1,7 @@
 # layout stages of both levels, run by the place and route tool (PNR, tools/tools.mk)
 FLOW_LEVELS := column_readout periphery
 FLOW_SRAM_LIB := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-FLOW_SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_SRAM_LEF := build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 FLOW_PARTITION_VIEWS := build/column_readout/column_readout.lef build/column_readout/column_readout_ss.lib build/column_readout/column_readout_ff.lib
 FLOW_KIT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 FLOW_LEFS_column_readout := $(FLOW_KIT_LEFS)
@@ -92,7 +92,7 @@ eco-periphery: build/periphery/6_eco.def
 
 # the top reads the partition's views and the SRAM's run-time view, and its
 # sign-off the typical view too
-build/periphery/2_floorplan.odb: $(FLOW_PARTITION_VIEWS) $(FLOW_SRAM_LIB)
+build/periphery/2_floorplan.odb: $(FLOW_PARTITION_VIEWS) $(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF)
 build/periphery/7_final.gds: build/column_readout/column_readout_tt.lib
 
 # the partition's abstract and timing views, one corner a session

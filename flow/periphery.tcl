@@ -6,7 +6,11 @@ set sram_liberty $sram_dir/lib/${sram}_TT_1p8V_25C.lib
 if {[file exists build/kit/${sram}_TT_1p8V_25C.lib]} {
   set sram_liberty build/kit/${sram}_TT_1p8V_25C.lib
 }
-set macro_lefs [list $sram_dir/lef/$sram.lef $partition_build/column_readout.lef]
+set sram_lef $sram_dir/lef/$sram.lef
+if {[file exists build/kit/$sram.lef]} {
+  set sram_lef build/kit/$sram.lef
+}
+set macro_lefs [list $sram_lef $partition_build/column_readout.lef]
 set macro_libs [dict create \
   ss [list $sram_liberty $partition_build/column_readout_ss.lib] \
   ff [list $sram_liberty $partition_build/column_readout_ff.lib]]
@@ -83,7 +87,7 @@ set east_pins {ring_out}
 set rail_width 0.48
 # The met4 pairs at 27.6 um stay clear of the channels between partitions, which
 # get a wide pair each, and of the die edges beside the outer partitions, which get
-# a narrow pair each. Met5 lies on its tracks, three pairs over the partition row and
+# a narrow pair each. Met5 lies on its tracks, four pairs over the partition row and
 # six over the bank row as the track budget allows, with one pair more in the write
 # channel for the met4 pieces there.
 set straps {
@@ -122,7 +126,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # The H-tree of clk runs from its south pin up the centre gap to a root in the
 # write channel, then in hops of 800 um to halves at x = 1600 and 4800 and taps
 # at x = 800, 2400, 4000 and 5600, each beside a partition's clock pin. The
-# taps drive the partitions alone: their registers lie 2.2 ns (ss) behind the
+# taps drive the partitions alone: their registers lie 2.0 ns (ss) behind the
 # pin, and the tree builder balances the trunk's root, with that latency behind
 # it, against the top's registers, clock gates and SRAM clock pins, which it
 # clocks from the same port. CLOCK_TRUNK=0 builds the stock tree alone, and
@@ -152,7 +156,7 @@ set hold_margin 0.15
 # A 6.9 um gcell holds two met5 tracks, which any adjustment rounds down to one.
 set route_adjustments {met1 0.3 met2 0.3 met3 0.1 met4 0.1 met5 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
-set diode_blocks {column_readout}
+set diode_blocks [list column_readout $sram]
 set block_pin_diode_length 100.0
 
 # The flow's extraction reads long wires in the read channel up to a fifth

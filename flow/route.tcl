@@ -8,39 +8,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 
-# A block's input pin counts its gates only from the layer that its view
-# names, so a long wire on a lower metal into it breaks the side-area ratio at
-# sign-off while the router's own check passes: such pins get a diode beside
-# them.
+# diodes beside block input pins on long nets (setup.tcl)
 if {[info exists block_pin_diode_length]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set diode_master [[ord::get_db] findMaster $antenna_diode]
-  set diodes 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] ni $diode_blocks} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set box [$net getTermBBox]
-      if {max([$box dx], [$box dy]) < $block_pin_diode_length * $dbu} {
-        continue
-      }
-      set pin [$iterm getBBox]
-      set diode [odb::dbInst_create $block $diode_master [$inst getName]_diode_[incr diodes]]
-      $diode setLocation [$pin xMin] [expr {[$pin yMin] - int(6 * $dbu)}]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect $net
-    }
-  }
-  puts "antenna: $diodes diodes at block input pins"
-  global_connect
-  detailed_placement
-  check_placement
+  block_pin_diodes
 }
 
 # global route

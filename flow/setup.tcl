@@ -35,6 +35,51 @@ proc repair_limits {{margin 0}} {
   set_case_analysis 0 $ports
 }
 
+# A block's input pin counts its gates only from the layer that its view
+# names, and an SRAM's only from the gate area given in its run-time LEF, so a
+# long wire into one can break an antenna rule at sign-off while the router's
+# own repair leaves it: such pins get a diode beside them, once.
+proc block_pin_diodes {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set diode_master [[ord::get_db] findMaster $::antenna_diode]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK" || [[$inst getMaster] getName] ni $::diode_blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$net getTermBBox]
+      if {max([$box dx], [$box dy]) < $::block_pin_diode_length * $dbu} {
+        continue
+      }
+      set guarded 0
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] eq $::antenna_diode} {
+          set guarded 1
+        }
+      }
+      if {$guarded} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set diode [odb::dbInst_create $block $diode_master [$inst getName]_diode_[$iterm getId]]
+      $diode setLocation [$pin xMin] [$pin yMin]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      incr diodes
+    }
+  }
+  puts "antenna: $diodes diodes at block input pins"
+  global_connect
+  detailed_placement
+  check_placement
+}
+
 # libraries
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef

@@ -16,6 +16,7 @@ sdc = ["constraints/periphery_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sram_model.v"]
 
 [[macro]]
