@@ -1,11 +1,13 @@
 # klayout -zz -rd in_def=DEF -rd out=GDS -rd tech=LYT -rd lefs="LEFS" -rd gds="GDS FILES" -rd blocks="NAMES" -r flow/stream_gds.py
+import os
 import sys
 import pya
 
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# the reader takes relative LEF paths from the DEF's folder
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
