@@ -297,10 +297,15 @@ says so.
        pins' bounding box and not the wire, but sign-off checks those
        and passes.
      - serious
-     - Open. Give the SRAM inputs the same diodes, measured by routed
-       length, and check their ratio against a gate area stated in the
-       plan.
-     - open
+     - The SRAM inputs get 0.06 um2 of gate area in a run-time copy of
+       the SRAM's LEF, which the flow, the GDS and sign-off read, and
+       every block input on a net over 100 um gets a diode, at routing
+       and again after the routed repair. The rule still measures the
+       pins' bounding box, not the routed wire.
+     - the top's sign-off antenna check with the SRAM inputs counted: 0
+       nets (runs/periphery_signoff.rst, SRAM inputs under the antenna
+       rule); it failed once, on net29499 into bank 1's csb1, before
+       the diodes after the routed repair
    * - 36
      - The port budgets count from the top's mean register clock, which
        the trunk moved from 4.625 to 6.300 ns at ss

@@ -159,6 +159,15 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not kept
      - 0
      - 185,010 um2
+   * - periphery_signoff, SRAM inputs under the antenna rule
+     - periphery
+     - SIGNOFF PASS, recorded
+     - +0.445 ns
+     - 0
+     - +0.104 ns
+     - not kept
+     - 0
+     - 186,022 um2
    * - periphery_flat_timing, H-tree and corrected views
      - periphery with four column_readout
      - flat timing on the routed top

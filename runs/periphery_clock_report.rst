@@ -378,3 +378,7 @@ partitions' clock pins, views timed on extracted wires), ss_100C_1v60:
 The partitions' registers now run 0.18 ns ahead of the top's (0.598 ns
 behind before), and the four copies within 13 ps of each other (0.352 ns
 before).
+
+On the layout of commit 174a03d: top registers 6.301 ns (spread 0.627),
+partition registers 6.096 ns (spread 0.166), partitions - top -0.205 ns,
+SRAM clock pins - top -0.210 ns, copies within 6 ps at ss_100C_1v60.

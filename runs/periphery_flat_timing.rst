@@ -107,3 +107,8 @@ The check passes, with every driver that has a load annotated (334
 outputs drive nothing). The partitions' registers now run 0.18 ns ahead
 of the top's at ss (periphery_clock_tree.rst), where the stock tree and
 the uncorrected views had them 0.6 ns behind.
+
+On the layout of commit 174a03d (SRAM inputs under the antenna rule),
+scripts/flat_timing.sh periphery passes: func setup +0.360 ns at
+ss_100C_1v60, hold +0.047 ns at ff_n40C_1v95 (shift +8.103 and
++0.047 ns), 340 outputs that drive nothing.

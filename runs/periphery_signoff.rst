@@ -190,3 +190,40 @@ not caught; none has a test that shows it at the top's ports yet:
   case drives the gates that mutant 5 hit but not this one;
 - 97 (control draw), ``u_column1.g_dcol[2].u_fetch.buffer_empty`` stuck
   at 0 in the fetch's direct path: not yet traced.
+
+SRAM inputs under the antenna rule
+----------------------------------
+
+The design review found the SRAM's 59 inputs outside every antenna
+check, since the kit's LEF gives them no gate area (row 35). The flow
+and sign-off now read a run-time copy with 0.06 um2 on each input
+(build/kit). On the first trial with it, sign-off's antenna check failed
+on the one net the router's repair had left:
+
+.. code-block:: text
+
+   antenna  net29499 on via4 at g_bank[1].u_ram.u_sram/csb1 (ratio 10.67, at most 6.00)
+
+That net came from the routed repair's rebuffering and crossed bank 1 on
+met5. Every block input on a net over 100 um now gets a diode, at
+routing and again after the routed repair (82 at routing). A whole run
+on the layout of commit ee86bcb then failed LVS only: the GDS had been
+streamed with the relative path of the LEF copy, which the DEF reader
+took from the DEF's folder, so the SRAMs became dummy macros (16 cells
+off their places). With absolute paths (commit 174a03d, the same DEF):
+
+``signoff run -j 8 --record signoff/periphery.toml`` (out
+build/signoff/periphery, 15 min): SIGNOFF PASS.
+
+.. code-block:: text
+
+   slack       setup/func/ss_100C_1v60 0.44494 ns, mtx_window_data[1751] to u_column3/mtx_window_data[215]
+               hold/func/ff_n40C_1v95 0.10363 ns, scan_in[23] to u_event_builder.u_formatter.g_word[3].value[15]/SCD
+   antenna     0 nets break an antenna rule, SRAM inputs included
+   electrical  0 pins over; worst slew g_bank[4].u_ram.u_sram/addr1[0] 0.4623 ns; 0 ports unbuffered
+   clocks      latency 6.54 ns, skew 0.437 ns, port skew 0.142 ns at ss_100C_1v60
+   ir          VDD 0.931 %, VSS 0.925 % (at most 2), south edge only
+   power       128.6 mW (119.5 mW in the SRAMs)
+   placement   186,022 um2 of cells, 80.4 %
+   mutants     26 of 30 (86.7 %), control 19 of 20; coverage lines 100 %, branches 99.7 %
+   drc, lvs, routing, levels, crossings, gatesim: pass

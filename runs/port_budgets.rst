@@ -287,3 +287,7 @@ passes.
    ss  output min  mtx_window_sel[767]   share +0.051  limit >= -0.800  margin +0.851
    ff  input  min  mtx_window_data[324]  share +0.115  limit >= -0.300  margin +0.415
    ff  output min  mtx_window_sel[693]   share +0.019  limit >= -0.800  margin +0.819
+
+On the layout of commit 174a03d every port passes again: input max share
++0.759 ns (margin +0.241), output max +0.168 ns (margin +0.332), input
+min +0.125 ns at ff, output min +0.011 ns at ff.

@@ -16,16 +16,16 @@ column_readout,synth_cells,14510
 column_readout,timed_endpoints,21243
 column_readout,wire_length_um,902235
 periphery,bench_link_halfwords_per_kcycle,998.5
-periphery,cell_area_um2,185010
+periphery,cell_area_um2,186022
 periphery,core_area_um2,5.13534e+06
 periphery,die_area_um2,5.16275e+06
 periphery,excepted_endpoints,400
 periphery,exceptions,14
-periphery,hold_slack_ns,0.145393
+periphery,hold_slack_ns,0.103628
 periphery,max_delays_ns,10
 periphery,period_ns,12.475
-periphery,power_mw,128.586
-periphery,setup_slack_ns,0.460952
+periphery,power_mw,128.582
+periphery,setup_slack_ns,0.444943
 periphery,synth_cells,6771
 periphery,timed_endpoints,22406
-periphery,wire_length_um,1.96527e+06
+periphery,wire_length_um,1.96585e+06
