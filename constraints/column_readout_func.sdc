@@ -25,12 +25,12 @@ set_output_delay {*}$main -max 6.0 [get_ports {clu_valid clu_data[*]}]
 set_output_delay {*}$main -min 0.0 [get_ports {clu_valid clu_data[*]}]
 
 # frame handshake
-# The frame start crosses up to 2.9 mm of the top to the outer partitions and
-# reached their pins 7.54 ns after the top's mean register at ss.
-set_input_delay {*}$main -max 8.5 [get_ports frm_start]
-set_input_delay {*}$main -min 0.0 [get_ports frm_start]
-set_output_delay {*}$main -max 5.0 [get_ports frm_done]
-set_output_delay {*}$main -min 0.0 [get_ports frm_done]
+# The top's registers sit beside these pins, so, as on the matrix ports, the
+# hold padding for the clock skew between the levels goes inside the partition.
+set_input_delay {*}$main -max 6.0 [get_ports frm_start]
+set_input_delay {*}$main -min -0.3 [get_ports frm_start]
+set_output_delay {*}$main -max 6.0 [get_ports frm_done]
+set_output_delay {*}$main -min -0.3 [get_ports frm_done]
 
 # configuration ring
 # The top's ring load and the ring's first and last hops cross the die through

@@ -237,11 +237,12 @@ The partition registers ``frm_start`` before it reaches the 32
 double-columns, so the flags and the enable mask are taken at the edge
 after the one that samples it, while they are still valid.
 
-``frm_done`` is low in reset and high once reset ends. The edge that
-samples ``frm_start`` drives it low, and it rises at the edge where the
-frame's last word is taken, or, for a frame without words, once every
-double-column has found nothing to read. ``frm_start`` is only pulsed
-while ``frm_done`` is high. ``clu_valid`` and ``clu_data`` hold until
+``frm_done`` comes from a register. It is low in reset and rises at the
+first edge after the reset ends. The edge that samples ``frm_start``
+drives it low, and it rises at the edge where the frame's last word is
+taken, or, for a frame without words, once every double-column has
+found nothing to read. ``frm_start`` is only pulsed while ``frm_done``
+is high, or in the first cycle after the reset ends. ``clu_valid`` and ``clu_data`` hold until
 the word is taken. At most one word leaves in a cycle.
 
 Throughput. With ``clu_ready`` high and every pixel hit, a partition

@@ -86,7 +86,7 @@ module cluster_port (
       frame_load <= 1'b0;
       all_idle <= 1'b0;
       busy <= 1'b0;
-      idle <= 1'b1;
+      idle <= 1'b0;
     end else begin
       configured <= configured | config_loaded;
       start_waiting <= start_asked & ~configured;
@@ -97,8 +97,7 @@ module cluster_port (
     end
   end
 
-  // frm_done is high from the edge that releases the reset, so that a frm_start in the first
-  // cycle after the reset is legal
-  assign frm_done = idle & rst_n;
+  // frm_done comes straight from a register, so it rises at the first edge after the reset ends
+  assign frm_done = idle;
 
 endmodule

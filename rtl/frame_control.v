@@ -7,7 +7,7 @@ module frame_control (
   input [10:0] cfg_trigger_latency,
   input cfg_loaded,
   output reg mtx_strobe,
-  output reg frm_start,
+  output reg [3:0] frm_start,
   input [3:0] frm_done,
   input [3:0] lane_valid,
   output [3:0] alloc_valid,
@@ -86,14 +86,14 @@ module frame_control (
     if (!rst_n) begin
       frame_phase <= IDLE;
       mtx_strobe <= 1'b0;
-      frm_start <= 1'b0;
+      frm_start <= 4'b0000;
       frame_slot <= 2'd0;
       strobe_left <= 8'd0;
       spacing_left <= 16'd0;
       wait_left <= 2'd0;
       strobe_new <= 1'b0;
     end else begin
-      frm_start <= 1'b0;
+      frm_start <= 4'b0000;
       strobe_new <= frame_open;
       if (crossing_start & (spacing_left != 16'd0))
         spacing_left <= spacing_left - 16'd1;
@@ -121,7 +121,7 @@ module frame_control (
         SETTLE: begin
           if (wait_left == 2'd0) begin
             frame_phase <= READOUT;
-            frm_start <= 1'b1;
+            frm_start <= 4'b1111;
           end
         end
         READOUT: begin

@@ -25,7 +25,8 @@ module periphery (
   wire reset_n;
   wire ring_reset_n;
 
-  wire frm_start;
+  // one start register for each partition, placed beside its frame pins
+  wire [3:0] frm_start;
   wire [3:0] frm_done;
   wire [3:0] clu_valid;
   wire [3:0] clu_ready;
@@ -102,7 +103,7 @@ module periphery (
     .mtx_region_flag(mtx_region_flag[511:0]),
     .mtx_window_data(mtx_window_data[511:0]),
     .mtx_window_sel(mtx_window_sel[191:0]),
-    .frm_start(frm_start),
+    .frm_start(frm_start[0]),
     .frm_done(frm_done[0]),
     .clu_valid(clu_valid[0]),
     .clu_ready(clu_ready[0]),
@@ -124,7 +125,7 @@ module periphery (
     .mtx_region_flag(mtx_region_flag[1023:512]),
     .mtx_window_data(mtx_window_data[1023:512]),
     .mtx_window_sel(mtx_window_sel[383:192]),
-    .frm_start(frm_start),
+    .frm_start(frm_start[1]),
     .frm_done(frm_done[1]),
     .clu_valid(clu_valid[1]),
     .clu_ready(clu_ready[1]),
@@ -146,7 +147,7 @@ module periphery (
     .mtx_region_flag(mtx_region_flag[1535:1024]),
     .mtx_window_data(mtx_window_data[1535:1024]),
     .mtx_window_sel(mtx_window_sel[575:384]),
-    .frm_start(frm_start),
+    .frm_start(frm_start[2]),
     .frm_done(frm_done[2]),
     .clu_valid(clu_valid[2]),
     .clu_ready(clu_ready[2]),
@@ -168,7 +169,7 @@ module periphery (
     .mtx_region_flag(mtx_region_flag[2047:1536]),
     .mtx_window_data(mtx_window_data[2047:1536]),
     .mtx_window_sel(mtx_window_sel[767:576]),
-    .frm_start(frm_start),
+    .frm_start(frm_start[3]),
     .frm_done(frm_done[3]),
     .clu_valid(clu_valid[3]),
     .clu_ready(clu_ready[3]),

@@ -34,8 +34,8 @@ output_ns = [0.0, 6.0]
 [[timing.port]]
 name = "frm_*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [-0.3, 6.0]
+output_ns = [-0.3, 6.0]
 
 [[timing.port]]
 name = ["ring_in", "ring_load", "ring_out"]

@@ -463,8 +463,11 @@ module column_readout_tb;
         fail("clu_data is unknown while clu_valid is high");
       if ($isunknown(mtx_window_sel))
         fail("mtx_window_sel is unknown out of reset");
-      if (clk_normal_edges == 1 && frm_done !== 1'b1)
-        fail($sformatf("frm_done is low after the second clk edge since rst_n rose at %.3f ns; it must be high once reset ends",
+      if (clk_normal_edges == 1 && frm_done !== 1'b0)
+        fail($sformatf("frm_done is high before the first clk edge after the reset ended (rst_n rose at %.3f ns)",
+                       release_time));
+      if (clk_normal_edges == 2 && !frame_active && frm_done !== 1'b1)
+        fail($sformatf("frm_done is low after the first clk edge since the reset ended (rst_n rose at %.3f ns)",
                        release_time));
 
       if (hold_due && (clu_valid !== 1'b1 || clu_data !== held_word))
