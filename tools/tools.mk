@@ -13,6 +13,9 @@ synth_summary = grep -E '^Note: \[FLOW-040\]' $(1)
 # $(call prove,TOP,DATABASE,STAGES,OUT,FILES): the placed netlist against the RTL, scan held off
 prove = tools/eqcheck/prove.sh $(1) $(2) $(3) $(4) $(5)
 
+# the layout tool's own options on OpenROAD's commands, sourced by flow/setup.tcl
+export LAYOUT_OPTIONS := tools/layout_options.tcl
+
 # the router's own repair on routed layouts, sourced by flow/eco.tcl
 export ROUTED_REPAIR := tools/routed_repair.tcl
 
