@@ -66,4 +66,4 @@ if {$abstract_source ni {4_place 5_cts}} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -corner $corner -library_name ${level}_$corner $views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -37,7 +37,7 @@ if {[info exists clock_trunk]} {
       lappend gated [[[$inst findITerm GCLK] getNet] getName]
     }
   }
-  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options -clk_nets $gated
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options {*}$tree_options -clk_nets $gated
   foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $clock_ports && [$bterm getName] ne [lindex $clock_trunk 0]} {
       lappend tree_nets [$bterm getNet]
@@ -45,7 +45,7 @@ if {[info exists clock_trunk]} {
   }
   lappend tree_options -clk_nets [lmap net $tree_nets {$net getName}]
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$tree_options
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -65,9 +65,8 @@ check_placement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
-report_checks -path_delay max -corner ss -group_path_count 5 -format end
-report_checks -path_delay min -corner ff -group_path_count 5 -format end
-report_checks -path_delay min -corner ss -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

@@ -39,8 +39,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 write_sdc $build/7_final.sdc
-report_checks -path_delay max -corner ss -group_path_count 5 -format end
-report_checks -path_delay min -corner ff -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

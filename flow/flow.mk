@@ -18,7 +18,7 @@ FLOW_CONSTRAINTS = constraints/$(1)_func.sdc constraints/common.sdc
 define flow_stamp
 build/$(1)/$(2).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(3) > $$@.new
+	@sha256sum $(3) $(LAYOUT_OPTIONS) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

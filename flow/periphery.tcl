@@ -108,6 +108,7 @@ set south_supply_pins {VDD met4 VSS met4}
 
 # placement
 set case_ports {scan_en test_mode}
+set partition_register_pins {frm_start frm_done}
 set direct_nets {}
 set signal_wire_layers {met4 met5}
 # The top's cells fill about a sixth of their room; a low density spreads the

@@ -11,6 +11,10 @@ foreach pattern $direct_nets {
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set block [ord::get_db_block]
 
+if {[info exists partition_register_pins]} {
+  place_partition_registers
+}
+
 # first placement, for the scan order
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -density $place_density -skip_io
@@ -38,7 +42,7 @@ if {[info exists port_buffer_edge]} {
 }
 estimate_parasitics -placement
 repair_limits
-repair_timing -setup -setup_margin $placement_setup_margin -skip_remap
+repair_timing -setup -setup_margin $placement_setup_margin {*}$repair_timing_options
 detailed_placement
 
 # Repair puts some buffers over macros, from where legalization takes them far
@@ -51,8 +55,8 @@ check_placement
 # timing at the slow corner
 estimate_parasitics -placement
 report_design_area
-report_checks -path_delay max -corner ss -group_path_count 5 -format end
-report_checks -path_delay max -corner ss -fields {slew cap fanout}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -22,6 +22,14 @@ set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 source flow/$level.tcl
 set_thread_count 4
 
+# options that the layout tool adds to OpenROAD's commands, empty without it
+set repair_design_options {}
+set repair_timing_options {}
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
 # Nets held constant by case analysis get no repair, yet sign-off holds their
 # slew to the limit too, so repair runs with the test ports free.
 proc repair_limits {{margin 0}} {
@@ -31,7 +39,7 @@ proc repair_limits {{margin 0}} {
   if {[info exists ::repair_wire_length]} {
     set length [list -max_wire_length $::repair_wire_length]
   }
-  repair_design -case_ports -slew_margin $margin -cap_margin $margin {*}$length
+  repair_design {*}$::repair_design_options -slew_margin $margin -cap_margin $margin {*}$length
   set_case_analysis 0 $ports
 }
 
@@ -329,4 +337,83 @@ proc balance_partition_clocks {} {
     }
     puts [format "clock balance: %s %d delay cells, registers at %.3f ns against the top's mean %.3f ns before them" $name $cells $arrival $target]
   }
+}
+
+# The top's registers on a partition's frame pins sit in the row nearest
+# under those pins, so that the wire across the die lies between two of the
+# top's own registers and not in the partition's port budget.
+proc place_partition_registers {} {
+  set block [ord::get_db_block]
+  set site [expr {int($::site_width * [$block getDbUnitsPerMicron])}]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::clock_trunk_masters} {
+      continue
+    }
+    set floor [[$inst getBBox] yMin]
+    foreach pin_name $::partition_register_pins {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set registers {}
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell ne $inst && [[$cell getMaster] isSequential]} {
+          lappend registers $cell
+        }
+      }
+      if {[llength $registers] != 1} {
+        error "[$inst getName]/$pin_name meets [llength $registers] registers at the top, not one"
+      }
+      set register [lindex $registers 0]
+
+      # the highest row under the partition that reaches the pin
+      set best {}
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $floor && [$box xMin] <= $x && [$box xMax] >= $x
+            && ($best eq "" || [$box yMin] > [[$best getBBox] yMin])} {
+          set best $row
+        }
+      }
+      if {$best eq ""} {
+        error "no row under [$inst getName]/$pin_name"
+      }
+      set row_box [$best getBBox]
+      set y [$row_box yMin]
+
+      # the first free sites at or east of the pin
+      set spans {}
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other isFixed] && [$other_box yMin] < [$row_box yMax] && [$other_box yMax] > $y} {
+          lappend spans [list [$other_box xMin] [$other_box xMax]]
+        }
+      }
+      set width [[$register getMaster] getWidth]
+      set origin [$row_box xMin]
+      set left [expr {$origin + ($x - $origin) / $site * $site}]
+      set clear 0
+      while {!$clear} {
+        set clear 1
+        foreach span $spans {
+          lassign $span low high
+          if {$left < $high && $left + $width > $low} {
+            set left [expr {$origin + ($high - $origin + $site - 1) / $site * $site}]
+            set clear 0
+          }
+        }
+      }
+      set group [$register getGroup]
+      if {$group ne "NULL"} {
+        $group removeInst $register
+      }
+      $register setOrient [$best getOrient]
+      $register setLocation $left $y
+      $register setPlacementStatus FIRM
+      incr placed
+    }
+  }
+  puts "frame registers: $placed placed under the partitions' pins"
 }
