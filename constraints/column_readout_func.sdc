@@ -18,15 +18,13 @@ set_input_delay {*}$main -min -0.3 [get_ports {mtx_region_flag[*] mtx_window_dat
 set_output_delay {*}$main -max 5.5 [get_ports {mtx_window_sel[*]}]
 set_output_delay {*}$main -min -0.8 [get_ports {mtx_window_sel[*]}]
 
-# cluster port
-set_input_delay {*}$main -max 6.0 [get_ports clu_ready]
-set_input_delay {*}$main -min 0.0 [get_ports clu_ready]
-set_output_delay {*}$main -max 6.0 [get_ports {clu_valid clu_data[*]}]
-set_output_delay {*}$main -min 0.0 [get_ports {clu_valid clu_data[*]}]
-
-# frame handshake
+# cluster port and frame handshake
 # The top's registers sit beside these pins, so, as on the matrix ports, the
 # hold padding for the clock skew between the levels goes inside the partition.
+set_input_delay {*}$main -max 6.0 [get_ports clu_ready]
+set_input_delay {*}$main -min -0.3 [get_ports clu_ready]
+set_output_delay {*}$main -max 6.0 [get_ports {clu_valid clu_data[*]}]
+set_output_delay {*}$main -min -0.3 [get_ports {clu_valid clu_data[*]}]
 set_input_delay {*}$main -max 6.0 [get_ports frm_start]
 set_input_delay {*}$main -min -0.3 [get_ports frm_start]
 set_output_delay {*}$main -max 6.0 [get_ports frm_done]

@@ -27,13 +27,13 @@ set_input_delay {*}$main -min -0.3 [get_ports {mtx_region_flag[*] mtx_window_dat
 set_output_delay {*}$main -max 10.5 [get_ports {mtx_window_sel[*]}]
 set_output_delay {*}$main -min -0.8 [get_ports {mtx_window_sel[*]}]
 
-# other ports on clk
+# cluster and frame ports, with the same hold padding as in the functional mode
 set inputs [get_ports {clu_ready frm_start}]
 set outputs [get_ports {clu_valid clu_data[*] frm_done}]
 set_input_delay {*}$main -max 10.0 $inputs
-set_input_delay {*}$main -min 0.0 $inputs
+set_input_delay {*}$main -min -0.3 $inputs
 set_output_delay {*}$main -max 10.0 $outputs
-set_output_delay {*}$main -min 0.0 $outputs
+set_output_delay {*}$main -min -0.3 $outputs
 
 # scan on clk
 set inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

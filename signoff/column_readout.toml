@@ -28,8 +28,8 @@ output_ns = [-0.8, 5.5]
 [[timing.port]]
 name = "clu_*"
 modes = ["func"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+input_ns = [-0.3, 6.0]
+output_ns = [-0.3, 6.0]
 
 [[timing.port]]
 name = "frm_*"
