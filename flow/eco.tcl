@@ -12,6 +12,44 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# The router can stop a violation short among the wires over the banks, and
+# leave an antenna on a long met5 wire into an SRAM pin, so rounds of antenna
+# repair and routing go on from the wires left. Extraction refuses nets that
+# touch, so the route must be clean before each extraction, and a route that
+# the last round leaves unclean stops the ECO. Round 0 checks the layout as it
+# stands, and a step whose new cells have no wires yet starts at round 1.
+set route_rounds 3
+if {[info exists ::env(ROUTE_ROUNDS)]} {
+  set route_rounds $::env(ROUTE_ROUNDS)
+}
+proc finish_route {step first} {
+  global build route_rounds antenna_diode min_routing_layer max_routing_layer
+  set drc_report $build/6_eco_${step}_drc.rpt
+  set antenna_report $build/6_eco_${step}_antenna.rpt
+  for {set round $first} {1} {incr round} {
+    if {$round == 0} {
+      drt::check_drc -output_file $drc_report
+    } else {
+      repair_antennas $antenna_diode -ratio_margin 30
+      detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    }
+    set report [open $drc_report]
+    set violations [regexp -all {violation type} [read $report]]
+    close $report
+    set antennas [check_antennas -report_file $antenna_report]
+    puts "routing $step round $round: $violations violations, $antennas antenna nets"
+    if {$violations == 0 && $antennas == 0} {
+      return
+    }
+    if {$round >= $route_rounds} {
+      error "routing $step: $violations violations and $antennas antenna nets left after round $round of $route_rounds ($drc_report, $antenna_report)"
+    }
+  }
+}
+
+# route as the route stage left it
+finish_route route 0
+
 # partitions' clocks against the top's registers, on the extracted wires
 if {[info exists partition_clock_insertion]} {
   extract_parasitics -ext_model_file [dict get $corner_rules ss]
@@ -31,21 +69,7 @@ source $::env(ROUTED_REPAIR)
 if {[info exists block_pin_diode_length]} {
   block_pin_diodes
 }
-# The router can stop a violation short among the wires over the banks, and
-# leave an antenna on a long met5 wire into an SRAM pin; a further round goes
-# on from the wires it left.
-for {set round 1} {$round <= 3} {incr round} {
-  repair_antennas $antenna_diode -ratio_margin 30
-  detailed_route -output_drc $build/6_eco_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-  set antennas [check_antennas -report_file $build/6_eco_antenna.rpt]
-  set report [open $build/6_eco_drc.rpt]
-  set violations [regexp -all {violation type} [read $report]]
-  close $report
-  puts "routing round $round: $violations violations, $antennas antenna nets"
-  if {$violations == 0 && $antennas == 0} {
-    break
-  }
-}
+finish_route repair 1
 
 # report
 foreach corner $corners {

@@ -85,10 +85,27 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(eval $(call flow_stamp,periphery,6_eco,flow/eco.tcl $(ROUTED_REPAIR) flow/setup.tcl flow/periphery.tcl $(call FLOW_CONSTRAINTS,periphery)))
 build/periphery/6_eco.odb build/periphery/6_eco.def &: build/periphery/6_route.odb build/periphery/6_eco.sha256
 	$(call flow_run,periphery,flow/eco.tcl,6_eco)
-	grep -E '^(worst slack|tns)|Number of violations' build/periphery/6_eco.log | tail -n 5
+	grep -E '^(routing |worst slack|tns)' build/periphery/6_eco.log
 build/periphery/7_final.odb build/periphery/7_final.def build/periphery/7_final.v build/periphery/7_final_ss_100C_1v60.spef build/periphery/7_final_ff_n40C_1v95.spef build/periphery/7_final.sdc: build/periphery/6_eco.odb
 eco-periphery: build/periphery/6_eco.def
-.PHONY: eco-periphery
+
+# the ECO must stop on each spoiled copy of the routed top when no round may mend it
+ECO_CASES := $(wildcard tests/cases/eco/*.tcl)
+check-eco-cases: build/periphery/6_route.odb flow/eco.tcl $(ECO_CASES)
+	@for case in $(ECO_CASES); do \
+		name=$$(basename $$case .tcl); \
+		folder=build/periphery/eco_case_$$name; \
+		rm -rf $$folder; \
+		mkdir -p $$folder; \
+		LEVEL=periphery BUILD=$$folder $(PNR) -exit $$case > $$folder/case.out 2>&1 || \
+			{ echo "eco case $$name: the case did not apply"; tail -n 20 $$folder/case.out; exit 1; }; \
+		LEVEL=periphery BUILD=$$folder ROUTE_ROUNDS=0 $(PNR) -exit flow/eco.tcl > $$folder/eco.out 2>&1 && \
+			{ echo "eco case $$name: the ECO passed a spoiled route"; exit 1; }; \
+		grep -E "^routing route round 0: " $$folder/eco.out; \
+		grep -E "routing route: [0-9]+ violations and [0-9]+ antenna nets left after round 0" $$folder/eco.out || \
+			{ echo "eco case $$name: no routing error"; tail -n 20 $$folder/eco.out; exit 1; }; \
+	done
+.PHONY: eco-periphery check-eco-cases
 
 # the top reads the partition's views and the SRAM's run-time view, and its
 # sign-off the typical view too
