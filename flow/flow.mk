@@ -122,16 +122,23 @@ build/column_readout/column_readout_tt.lib: build/column_readout/6_route.odb bui
 	$(call flow_run,column_readout,flow/abstract.tcl,abstract_tt,CORNER=tt)
 abstract: $(FLOW_PARTITION_VIEWS) build/column_readout/column_readout_tt.lib
 
-# the floorplan check must fail on each spoiled copy of the placed partition
+# $(call floor_cases,LEVEL,CASES): the floorplan check must fail on each spoiled copy of the placed level
+floor_cases = for case in $(2); do \
+		name=$$(basename $$case .tcl); \
+		LEVEL=$(1) CASE=$$case $(PNR) -exit scripts/check_floorplan.tcl > build/$(1)/case_$$name.out 2>&1 && \
+			{ echo "floorplan case $$name: the check passed a spoiled layout"; exit 1; }; \
+		grep -E "^floorplan $$name +FAIL" build/$(1)/case_$$name.out || \
+			{ echo "floorplan case $$name: no failure of $$name"; tail -n 20 build/$(1)/case_$$name.out; exit 1; }; \
+	done
+
 FLOOR_CASES := $(wildcard tests/cases/floorplan/*.tcl)
 check-floorplan-cases: build/column_readout/4_place.def scripts/check_floorplan.tcl $(FLOOR_CASES)
-	@for case in $(FLOOR_CASES); do \
-		name=$$(basename $$case .tcl); \
-		LEVEL=column_readout CASE=$$case $(PNR) -exit scripts/check_floorplan.tcl > build/column_readout/case_$$name.out 2>&1 && \
-			{ echo "floorplan case $$name: the check passed a spoiled layout"; exit 1; }; \
-		grep -E "^floorplan $$name +FAIL" build/column_readout/case_$$name.out || \
-			{ echo "floorplan case $$name: no failure of $$name"; tail -n 20 build/column_readout/case_$$name.out; exit 1; }; \
-	done
+	@$(call floor_cases,column_readout,$(FLOOR_CASES))
+
+# the port buffer band's cases, on the placed top
+FLOOR_CASES_periphery := $(wildcard tests/cases/floorplan/periphery/*.tcl)
+check-floorplan-cases-periphery: build/periphery/4_place.def scripts/check_floorplan.tcl $(FLOOR_CASES_periphery)
+	@$(call floor_cases,periphery,$(FLOOR_CASES_periphery))
 
 # where the top's global route crowds its gcells, on the tracks the detailed router has
 doc/images/periphery_congestion.png: build/periphery/5_cts.odb build/periphery/2_floorplan.odb scripts/global_route_map.tcl $(TRACK_ROUTE) scripts/congestion_image.py
@@ -144,7 +151,7 @@ doc/images/periphery_congestion.png: build/periphery/5_cts.odb build/periphery/2
 
 images: doc/images/column_readout_place.png doc/images/periphery_place.png doc/images/periphery_congestion.png
 
-.PHONY: abstract check-floorplan-cases images
+.PHONY: abstract check-floorplan-cases check-floorplan-cases-periphery images
 
 # hand-off views of both levels, from their final layouts, under build/views
 VIEW_CORNERS := ss tt ff

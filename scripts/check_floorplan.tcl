@@ -667,6 +667,125 @@ check wire_length {
   }
 }
 
+# north port band
+# A port buffer stands under its pin, or east of it where a tap or the buffer
+# before it in the row holds the sites under the pin.
+set port_buffer_reach 1.38
+check port_band {
+  if {![info exists port_buffer_edge]} {
+    puts [format "floorplan %-14s n/a   $level has no port buffer band" port_band]
+  } else {
+    set floor 0
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne $sram} {
+        set floor [expr {max($floor, [[$inst getBBox] yMax] + int($partition_north_gap * $dbu))}]
+      }
+    }
+    set band_bottom [$die yMax]
+    set band_top 0
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] x y
+      set height [[$row getSite] getHeight]
+      if {$y >= $floor && $y + $height <= [$die yMax]} {
+        set band_bottom [expr {min($band_bottom, $y)}]
+        set band_top [expr {max($band_top, $y + $height)}]
+      }
+    }
+
+    # nets from each matrix port through repeaters
+    set chain_nets {}
+    set port_buffers {}
+    set unbuffered {}
+    foreach bterm [$block getBTerms] {
+      set port [$bterm getName]
+      if {![regexp $port_buffer_edge $port] || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set buffered 0
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && [repeater_output $inst] ne ""} {
+          dict set port_buffers $inst $bterm
+          set buffered 1
+        }
+      }
+      if {!$buffered} {
+        lappend unbuffered $port
+      }
+      set pending [list [$bterm getNet]]
+      while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $chain_nets $net]} {
+          continue
+        }
+        dict set chain_nets $net $port
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[repeater_output $inst] eq ""} {
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[[$other getMTerm] getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL"} {
+              lappend pending [$other getNet]
+            }
+          }
+        }
+      }
+    }
+
+    # the band's cells by kind
+    set kinds [dict create port_buffer 0 tap 0 repair_buffer 0 repair_inverter 0 diode 0 fill 0 other 0]
+    set others {}
+    set placed 0
+    set far {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] || [$box yMax] <= $band_bottom || [$box yMin] >= $band_top} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      set on_chain [expr {[llength $nets] > 0}]
+      foreach net $nets {
+        set on_chain [expr {$on_chain && [dict exists $chain_nets $net]}]
+      }
+      if {[dict exists $port_buffers $inst]} {
+        set kind port_buffer
+        set pin [pin_box [dict get $port_buffers $inst]]
+        set offset [expr {[lindex [centre $box] 0] - [lindex [centre $pin] 0]}]
+        if {$offset < -0.005 || $offset > $port_buffer_reach + 0.005} {
+          lappend far [format "%s %.2f um" [$inst getName] $offset]
+        }
+        incr placed
+      } elseif {[is_tap $inst]} {
+        set kind tap
+      } elseif {[info exists fill_cells] && $master in $fill_cells} {
+        set kind fill
+      } elseif {$on_chain && [regexp {__buf_[0-9]+$} $master]} {
+        set kind repair_buffer
+      } elseif {$on_chain && [regexp {__inv_[0-9]+$} $master]} {
+        set kind repair_inverter
+      } elseif {$on_chain && $master eq $antenna_diode} {
+        set kind diode
+      } else {
+        set kind other
+        lappend others "[$inst getName] ($master)"
+      }
+      dict incr kinds $kind
+    }
+    set counts [lmap {kind count} $kinds {format "%d %s" $count [string map {_ " "} $kind]}]
+    result port_band [expr {$band_top > $band_bottom && [dict get $kinds other] == 0}] \
+      [format "rows y = %.2f to %.2f um hold %s [lrange $others 0 3]" [um $band_bottom] [um $band_top] [join $counts ", "]]
+    result port_buffers [expr {$placed > 0 && $placed == [dict size $port_buffers] && [llength $unbuffered] == 0 && [llength $far] == 0}] \
+      "$placed of [dict size $port_buffers] matrix port buffers in the band, [llength $far] west of their pin or more than $port_buffer_reach um east of it [lrange $far 0 3], [llength $unbuffered] ports without a buffer [lrange $unbuffered 0 3]"
+  }
+}
+
 # routing layers
 check layers {
   set limits [open signoff/$level.limits.toml]
