@@ -496,13 +496,18 @@ says so.
        0.46 to 1.38 um east of it, behind one of the 464 taps that fall
        inside the buffer groups. The route has no violation in the band.
      - minor
-     - Open. Either allow repair buffers and tap offsets in the band in
-       the plan, or keep the taps between the groups and repair out of
-       the fence, and have the floorplan check count the band's cells.
-       The released layout's band holds, besides the 4,865 port buffers
-       and 464 taps, three slew buffers, six inverters of rebuffering
-       and two diodes.
-     - none yet
+     - The plan's Floorplan admits to the band the port buffers, each
+       centred on its pin or at most 1.38 um east of it, the taps of its
+       rows, the repair buffers, inverters and antenna diodes on the nets
+       from a matrix port through repeaters, and fill, and no other
+       cell. The floorplan check counts the band's cells by kind and
+       fails on any other cell and on a port buffer outside that reach.
+     - scripts/check_floorplan on the released layout: ``port_band`` and
+       ``port_buffers`` pass on its placed, ECO and final DEFs (4,865
+       port buffers, 464 taps, five slew buffers after the ECO, no
+       inverter or diode, 2,428 buffers 0.46 to 1.38 um east of their
+       pin); ``make check-floorplan-cases-periphery`` fails each item on
+       its spoiled case (runs: Top ECO route order and port band)
    * - 45
      - The ECO cannot finish a route that ends with shorts. Its clock
        step extracts the routed layout before the routing rounds, and
@@ -515,11 +520,13 @@ says so.
        and 5, ``addr0[1]`` of bank 3 and ``addr1[8]`` of bank 6), would
        reach the final stage without an error from the flow.
      - minor
-     - Open. Let the ECO finish the route before it extracts, and stop
-       it with an error when the last round leaves a violation or an
-       antenna net. The ECO now runs up to three routing rounds while
-       violations or antenna nets remain, but its clock step still
-       extracts before them and the rounds still end without an error.
-       The released layout's route stage left no short, so its ECO
-       extracted and closed in one round.
-     - none yet
+     - The ECO checks the route as the route stage left it and runs up
+       to three rounds of antenna repair and detailed routing before its
+       first extraction, and again after the routed repair. It stops
+       with an error when the last round leaves a violation or an
+       antenna net.
+     - ECO on the released layout's route: round 0 and the repair's
+       round 1 clean, setup +0.510 ns and hold +0.132 ns, the same DEF
+       as before; ``make check-eco-cases``: with no rounds allowed the
+       spoiled route stops with 198 violations and 19 antenna nets
+       (runs: Top ECO route order and port band)

@@ -228,14 +228,35 @@ partition pin unbuffered. The 4865 buffers (buf_1, 1.38 um), one for
 each matrix port and one for ``mtx_strobe``, take 6,714 um of the
 12,800 um of row, or 52%. The flow places each buffer under its own
 pin, the two rows taken in turn, holds it there and fences the two rows
-as an exclusive region, so that placement and repair put no other cell
-there. The rows start 3.4 um above the partitions, because with a row
+as an exclusive region. Where a tap or the buffer before it in the row
+takes the sites under a pin, the buffer stands on the next free sites to
+the east. The rows start 3.4 um above the partitions, because with a row
 rail 0.68 um above the partition pins the router could not reach the
-pins, and the core ends 1.36 um below the north edge. The hold padding
-at the partitions' matrix inputs sits inside the partition (see `Timing
-budgets`_), so these rows hold no delay cells. The write channel is
-50.54 um and the read channel 30 um, sized on the track budget, because
-the lane buses cannot use met5 over the macros (see `Track budget`_). The
+pins, and the core ends 1.36 um below the north edge.
+
+The north band admits these cells and no others:
+
+* the port buffers, each centred on its pin or at most 1.38 um (three
+  sites) east of it, and never west of it;
+* the taps of the two rows;
+* slew and load buffers, rebuffering inverters and antenna diodes that
+  repair adds on the nets leading from a matrix port through buffers
+  and inverters;
+* fill cells of the final stage.
+
+Repair cells are admitted because they stand beside the port buffer
+whose net they repair, and moving them out of the band would lengthen
+that net. The hold padding at the partitions' matrix inputs sits inside
+the partition (see `Timing budgets`_), so the band holds no delay
+cells. scripts/check_floorplan counts the band's cells by kind and
+fails on any other cell, on a matrix port without a buffer in the band
+and on a buffer outside its reach. On the released layout the band
+holds 4,865 port buffers, 464 taps and, after the ECO, five slew
+buffers, and 2,428 of the port buffers stand east of their pin.
+
+The write channel is 50.54 um and the read channel 30 um, sized on the
+track budget, because the lane buses cannot use met5 over the macros
+(see `Track budget`_). The
 partition height follows from 50% utilization of its cells with their
 scan twins (see `Outline at RTL freeze`_): a core of 1570.8 x 250.24 um,
 or 261.12 um of partition with its margins. The first estimate was

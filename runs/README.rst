@@ -285,6 +285,15 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - 613 at the route stage
      - 0
      - 199,807 um2
+   * - periphery_eco_route, route finished before the clock balance
+     - periphery
+     - ECO, identical DEF to the released layout's
+     - +0.510 ns (flow)
+     - 0
+     - +0.132 ns (flow)
+     - not rerun
+     - 0 router violations, 0 antenna nets
+     - 190,664 um2
 
 Records:
 
@@ -300,3 +309,4 @@ Records:
 - bench_mutants.rst
 - handoff_views.rst
 - repeater_spacing.rst
+- periphery_eco_route.rst
