@@ -85,10 +85,27 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(eval $(call flow_stamp,periphery,6_eco,flow/eco.tcl $(ROUTED_REPAIR) flow/setup.tcl flow/periphery.tcl $(call FLOW_CONSTRAINTS,periphery)))
 build/periphery/6_eco.odb build/periphery/6_eco.def &: build/periphery/6_route.odb build/periphery/6_eco.sha256
 	$(call flow_run,periphery,flow/eco.tcl,6_eco)
-	grep -E '^(worst slack|tns)|Number of violations' build/periphery/6_eco.log | tail -n 5
+	grep -E '^(routing |worst slack|tns)' build/periphery/6_eco.log
 build/periphery/7_final.odb build/periphery/7_final.def build/periphery/7_final.v build/periphery/7_final_ss_100C_1v60.spef build/periphery/7_final_ff_n40C_1v95.spef build/periphery/7_final.sdc: build/periphery/6_eco.odb
 eco-periphery: build/periphery/6_eco.def
-.PHONY: eco-periphery
+
+# the ECO must stop on each spoiled copy of the routed top when no round may mend it
+ECO_CASES := $(wildcard tests/cases/eco/*.tcl)
+check-eco-cases: build/periphery/6_route.odb flow/eco.tcl $(ECO_CASES)
+	@for case in $(ECO_CASES); do \
+		name=$$(basename $$case .tcl); \
+		folder=build/periphery/eco_case_$$name; \
+		rm -rf $$folder; \
+		mkdir -p $$folder; \
+		LEVEL=periphery BUILD=$$folder $(PNR) -exit $$case > $$folder/case.out 2>&1 || \
+			{ echo "eco case $$name: the case did not apply"; tail -n 20 $$folder/case.out; exit 1; }; \
+		LEVEL=periphery BUILD=$$folder ROUTE_ROUNDS=0 $(PNR) -exit flow/eco.tcl > $$folder/eco.out 2>&1 && \
+			{ echo "eco case $$name: the ECO passed a spoiled route"; exit 1; }; \
+		grep -E "^routing route round 0: " $$folder/eco.out; \
+		grep -E "routing route: [0-9]+ violations and [0-9]+ antenna nets left after round 0" $$folder/eco.out || \
+			{ echo "eco case $$name: no routing error"; tail -n 20 $$folder/eco.out; exit 1; }; \
+	done
+.PHONY: eco-periphery check-eco-cases
 
 # the top reads the partition's views and the SRAM's run-time view, and its
 # sign-off the typical view too
@@ -105,16 +122,23 @@ build/column_readout/column_readout_tt.lib: build/column_readout/6_route.odb bui
 	$(call flow_run,column_readout,flow/abstract.tcl,abstract_tt,CORNER=tt)
 abstract: $(FLOW_PARTITION_VIEWS) build/column_readout/column_readout_tt.lib
 
-# the floorplan check must fail on each spoiled copy of the placed partition
+# $(call floor_cases,LEVEL,CASES): the floorplan check must fail on each spoiled copy of the placed level
+floor_cases = for case in $(2); do \
+		name=$$(basename $$case .tcl); \
+		LEVEL=$(1) CASE=$$case $(PNR) -exit scripts/check_floorplan.tcl > build/$(1)/case_$$name.out 2>&1 && \
+			{ echo "floorplan case $$name: the check passed a spoiled layout"; exit 1; }; \
+		grep -E "^floorplan $$name +FAIL" build/$(1)/case_$$name.out || \
+			{ echo "floorplan case $$name: no failure of $$name"; tail -n 20 build/$(1)/case_$$name.out; exit 1; }; \
+	done
+
 FLOOR_CASES := $(wildcard tests/cases/floorplan/*.tcl)
 check-floorplan-cases: build/column_readout/4_place.def scripts/check_floorplan.tcl $(FLOOR_CASES)
-	@for case in $(FLOOR_CASES); do \
-		name=$$(basename $$case .tcl); \
-		LEVEL=column_readout CASE=$$case $(PNR) -exit scripts/check_floorplan.tcl > build/column_readout/case_$$name.out 2>&1 && \
-			{ echo "floorplan case $$name: the check passed a spoiled layout"; exit 1; }; \
-		grep -E "^floorplan $$name +FAIL" build/column_readout/case_$$name.out || \
-			{ echo "floorplan case $$name: no failure of $$name"; tail -n 20 build/column_readout/case_$$name.out; exit 1; }; \
-	done
+	@$(call floor_cases,column_readout,$(FLOOR_CASES))
+
+# the port buffer band's cases, on the placed top
+FLOOR_CASES_periphery := $(wildcard tests/cases/floorplan/periphery/*.tcl)
+check-floorplan-cases-periphery: build/periphery/4_place.def scripts/check_floorplan.tcl $(FLOOR_CASES_periphery)
+	@$(call floor_cases,periphery,$(FLOOR_CASES_periphery))
 
 # where the top's global route crowds its gcells, on the tracks the detailed router has
 doc/images/periphery_congestion.png: build/periphery/5_cts.odb build/periphery/2_floorplan.odb scripts/global_route_map.tcl $(TRACK_ROUTE) scripts/congestion_image.py
@@ -127,7 +151,7 @@ doc/images/periphery_congestion.png: build/periphery/5_cts.odb build/periphery/2
 
 images: doc/images/column_readout_place.png doc/images/periphery_place.png doc/images/periphery_congestion.png
 
-.PHONY: abstract check-floorplan-cases images
+.PHONY: abstract check-floorplan-cases check-floorplan-cases-periphery images
 
 # hand-off views of both levels, from their final layouts, under build/views
 VIEW_CORNERS := ss tt ff
