@@ -145,5 +145,29 @@ signoff-periphery: signoff-column_readout $(BUILD)/periphery/7_final.gds
 views: $(foreach level,$(LEVELS),views-$(level))
 	$(VIEW_PYTHON) scripts/check_views.py build/views $(LEVELS)
 
+# each level's models timed against its netlists and SPEF at ss and ff, and the comparison's own spoiled cases,
+# which reuse the layout side of the partition's ss run
+.PHONY: views-timing views-timing-cases
+views-timing: $(foreach level,$(LEVELS),views-$(level))
+	PYTHON=$(VIEW_PYTHON) scripts/compare_views.sh
+
+TIMING_CASES := $(wildcard tests/cases/views/timing/*.sh)
+views-timing-cases: scripts/compare_views.sh scripts/compare_views.tcl scripts/compare_views.py $(TIMING_CASES)
+	@layout=build/views/timing/column_readout_ss; \
+	test -f $$layout/layout.ports || { echo "views timing cases: no $$layout/layout.ports (make views-timing)"; exit 1; }; \
+	for case in $(TIMING_CASES); do \
+		name=$$(basename $$case .sh); \
+		folder=build/views/timing/cases/$$name; \
+		rm -rf $$folder; \
+		mkdir -p $$folder/layout; \
+		cp build/views/column_readout/column_readout_ss.lib $$folder/model.lib; \
+		cp $$layout/layout.sdc $$layout/references.txt $$layout/layout.ports $$folder/layout/; \
+		expected=$$(PYTHON=$(VIEW_PYTHON) bash -eu $$case $$folder) || { echo "views timing case $$name: the case did not apply"; exit 1; }; \
+		PYTHON=$(VIEW_PYTHON) scripts/compare_views.sh --only column_readout_ss --model $$folder/model.lib --layout-from $$folder/layout \
+			--out $$folder/out > $$folder.out 2>&1 && { echo "views timing case $$name: the comparison passed a spoiled input"; exit 1; }; \
+		grep -E "$$expected" $$folder.out | head -n 1 | grep . || \
+			{ echo "views timing case $$name: no failure matching '$$expected'"; tail -n 20 $$folder.out; exit 1; }; \
+	done
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/kit $(BUILD)/signoff $(BUILD)/signoff_bench $(BUILD)/signoff_early
