@@ -311,8 +311,11 @@ def compare(level, corner, layout_path, model_path, layout_sdc, model_lib, toler
         failed |= verdict == "FAIL"
         summary = "compare views %s %s: %d arcs" % (name, label, len(differences))
         if differences:
-            for title, item in (("optimism", differences[0]), ("pessimism", differences[-1])):
-                summary += ", largest %s %+.3f ns at %s" % (title, item[0], item[1])
+            summary += ", largest optimism %+.3f ns at %s" % differences[0][:2]
+            free = [item for item in differences if item[1].split()[0] not in noted]
+            if free and free[0] != differences[0]:
+                summary += " (%+.3f ns at %s outside the exceptions)" % free[0][:2]
+            summary += ", largest pessimism %+.3f ns at %s" % differences[-1][:2]
         summary += ", %d optimistic beyond the tolerance, %d only in the layout, %d only in the model: %s" % (
             len(outside), len(missing), len(extra), verdict)
         lines.append(summary)
