@@ -126,8 +126,8 @@ ss and ff the views' SPEF differ from the layout's own 7_final SPEF of the
 same corner only in the last digit of some values (1,524 of 1,203,315
 lines of the top's ss file), and their totals agree to 0.1 fF.
 
-Check on the current build
---------------------------
+Check on the release layouts
+----------------------------
 
 scripts/check_views.py compares the pins of each LEF and Liberty, and the
 ports of each SPEF, with the netlist's ports (names and directions, bus
@@ -138,48 +138,63 @@ holds one cell of the level in a library named LEVEL_CORNER with the
 corner's nominal voltage and temperature, that each SPEF has every net
 closed, and that each SDC sets ``current_design``, creates a clock and
 names no port outside the netlist. A missing or unreadable file, an
-unparsed Liberty statement or a crash fails its view. On the final layouts
-of this build (the top's 7_final.odb with sha256 79c6dd90…, the
-partition's d51c202d…), a clean ``make -j3 views`` took 21.6 s (44.5 s of
-CPU), the check alone 7.4 s, and the views take 378 MB:
+unparsed Liberty statement or a crash fails its view.
+
+The run of 2026-12-24 took the release 1.0 layouts of commit 49482c0 (the
+top's 7_final.odb with sha256 e6ff7e3e…, the partition's 2a058a03…) on a
+checkout at commit 196f3af, whose view scripts are those of 49482c0. A
+clean ``make -j2 views`` took 36.2 s (60.1 s of CPU), the check alone
+9.6 s, and the views take 388 MB. No view failed, so nothing had to be
+mended:
 
 .. code-block:: text
 
-   views column_readout  netlist      PASS  1269 ports, 22121 instances
-   views column_readout  gds          PASS  top cell column_readout, 190 cell types, 22121 instances as in the netlist
+   views column_readout  netlist      PASS  1269 ports, 22622 instances
+   views column_readout  gds          PASS  top cell column_readout, 175 cell types, 22622 instances as in the netlist
    views column_readout  lef          PASS  1269 pins match the netlist
    views column_readout  liberty_ss   PASS  1269 pins match the netlist
    views column_readout  liberty_tt   PASS  1269 pins match the netlist
    views column_readout  liberty_ff   PASS  1269 pins match the netlist
-   views column_readout  spef_ss      PASS  23180 nets, 1269 pins match the netlist
-   views column_readout  spef_tt      PASS  23180 nets, 1269 pins match the netlist
-   views column_readout  spef_ff      PASS  23180 nets, 1269 pins match the netlist
+   views column_readout  spef_ss      PASS  23662 nets, 1269 pins match the netlist
+   views column_readout  spef_tt      PASS  23662 nets, 1269 pins match the netlist
+   views column_readout  spef_ff      PASS  23662 nets, 1269 pins match the netlist
    views column_readout  sdc_func     PASS  clocks clk ring_clk
    views column_readout  sdc_shift    PASS  clocks clk ring_clk
-   views periphery       netlist      PASS  4956 ports, 18037 instances
-   views periphery       gds          PASS  top cell periphery, 169 cell types, 18037 instances as in the netlist
+   views periphery       netlist      PASS  4956 ports, 19262 instances
+   views periphery       gds          PASS  top cell periphery, 170 cell types, 19262 instances as in the netlist
    views periphery       lef          PASS  4956 pins match the netlist
    views periphery       liberty_ss   PASS  4956 pins match the netlist
    views periphery       liberty_tt   PASS  4956 pins match the netlist
    views periphery       liberty_ff   PASS  4956 pins match the netlist
-   views periphery       spef_ss      PASS  23339 nets, 4956 pins match the netlist
-   views periphery       spef_tt      PASS  23339 nets, 4956 pins match the netlist
-   views periphery       spef_ff      PASS  23339 nets, 4956 pins match the netlist
+   views periphery       spef_ss      PASS  24480 nets, 4956 pins match the netlist
+   views periphery       spef_tt      PASS  24480 nets, 4956 pins match the netlist
+   views periphery       spef_ff      PASS  24480 nets, 4956 pins match the netlist
    views periphery       sdc_func     PASS  clocks clk ring_clk
    views periphery       sdc_shift    PASS  clocks clk ring_clk
    views PASS
 
-All 22 views passed. The top's model gives ``evt_valid`` a clock-to-output
-of 7.41 ns at ss, 3.97 ns at tt and 2.60 ns at ff at the first entry of
-its table, so each corner's model has its own delays and the clock
-insertion.
+The top's model gives ``evt_valid`` a clock-to-output of 5.86 ns at ss,
+3.15 ns at tt and 2.06 ns at ff at the first entry of its table, so each
+corner's model has its own delays and the clock insertion. The top's ss
+and ff SPEF differ from the layout's own 7_final SPEF in 1,310 of
+1,349,052 lines at ss and 15 of 1,214,654 at ff, all in the last digit,
+and their total net capacitance is the same (397.879 pF and 320.386 pF).
+
+Both timing-view rules hold on these scripts. Every Liberty model is
+written in a session that loads one corner (``CORNER`` in
+flow/abstract.tcl), from the constraints without their
+``set_driving_cell`` lines. flow/views.tcl writes no model. Its SDC
+session loads both corners, which only decides the register that
+``at_mean_arrival`` takes as reference, and the SDC view keeps the
+drivers and loads, since it is the level's own constraints.
 
 Spoiled views
 -------------
 
 ``make check-views-cases`` copies the views as links, lets each case
 replace one file, and requires the check to exit nonzero with a FAIL on
-the case's view. All eleven cases failed as required (82 s):
+the case's view. On the release views all eleven cases failed as required
+(97.6 s):
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +214,7 @@ the case's view. All eleven cases failed as required (82 s):
    * - liberty_corner_swapped
      - ``column_readout liberty_ss FAIL nominal 1.95 V -40 C, not the ss corner's 1.60 V 100 C``
    * - liberty_truncated
-     - ``column_readout liberty_tt FAIL unparsed Liberty near line 22467``
+     - ``column_readout liberty_tt FAIL unparsed Liberty near line 22503``
    * - spef_corner_missing
      - ``column_readout spef_ff FAIL cannot read …/column_readout_ff.spef: No such file or directory``
    * - sdc_empty
@@ -209,21 +224,252 @@ the case's view. All eleven cases failed as required (82 s):
    * - gds_cell_missing
      - ``column_readout gds FAIL no cell sky130_fd_sc_hd__sdfxtp_1``
 
+Models against the layout
+-------------------------
+
+Each level's Liberty model is timed against the same extracted layout at
+ss and ff in the functional mode:
+
+.. code-block:: sh
+
+   make views-timing          # scripts/compare_views.sh, results in build/views/timing/LEVEL_CORNER/
+   make views-timing-cases    # the spoiled inputs in tests/cases/views/timing, after views-timing
+
+The layout side links the level's netlist with its SPEF, and at the top
+the partition's netlist with its SPEF once for every copy, as flat timing
+does. It reads constraints/LEVEL_func.sdc with the clock tree taken as
+built, writes the constraints as it resolved them, and records the clock
+arrival at each reference register that ``at_mean_arrival`` chose. The
+model side instantiates the model in a wrapper netlist with the level's
+ports and ideal wires, and reads those same constraints with one change:
+the model's arcs start at its clock port, so each port delay that refers
+to a register takes that register's arrival into its value (added for an
+input, subtracted for an output, late for ``-max`` and early for
+``-min``). Drivers, loads, clocks, uncertainty, derates and exceptions are
+the same on both sides. Both sides run in ``sta`` on four threads, and
+two sessions run side by side.
+
+The timer's worst slack at each port, split by the port's own transition,
+is compared, so that every input gives its setup and hold arcs and every
+output its maximum and minimum clock-to-output arcs. A difference is the
+model's slack less the layout's. The clock ports and the ports held
+constant by case analysis (``scan_en``, ``test_mode``) are left out. A
+class fails when the model is optimistic beyond the tolerance at any
+port, or when a port is timed in the layout and not in the model.
+Pessimism is reported. The script fails on a missing input, an unparsed
+line of the constraints or of a slack list, a missing port or clock, a
+class with no arcs and a timer session that ends without its results.
+
+Tolerance
+~~~~~~~~~
+
+The tolerance is 25 ps at ss and 15 ps at ff. It covers two effects that
+a correct model still shows:
+
+- Interpolation of the model's tables. The comparison bounds it from the
+  curvature of every table (h²·f''/8 on each interval, loads up to
+  0.1 pF) and prints the bound. The check tables give at most 13 ps at ss
+  and 10 ps at ff on both levels. Some delay tables of the partition give
+  51 ps at ss, because the 10 fF port load falls in their interval from
+  4 fF to 96 fF, yet its outputs matched the layout within 12 ps.
+- The wrapper's ideal wires. The port's driving cell charges the model's
+  lumped pin capacitance instead of the routed net, and an output drives
+  its load without the wire. Both are short port nets, worth a few
+  picoseconds. The tolerance keeps 10 ps at ss and 5 ps at ff for them.
+
+A table made 0.1 ns optimistic is therefore found at either corner, as
+the spoiled cases show at ss, while a model that only interpolates
+passes.
+
+Result
+~~~~~~
+
+Run of 2026-12-24 on the release 1.0 layouts of commit 49482c0 and their
+views from the run above, with the scripts of commit 196f3af
+(``make views-timing``, 69.2 s, 182 s of CPU, sessions of 57 s and 56 s
+for the top, 11 s and 12 s for the partition). The largest optimism of
+each class, in ns, is given outside the reset ports (which the next
+section explains), with the largest pessimism beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and corner
+     - Input setup
+     - Input hold
+     - Output max
+     - Output min
+     - Result
+   * - column_readout ss
+     - +0.012 / -0.001
+     - -0.001 / -0.036
+     - +0.006 / -0.012
+     - +0.002 / -0.006
+     - FAIL (reset ports)
+   * - column_readout ff
+     - +0.002 / -0.001
+     - -0.000 / -0.010
+     - +0.007 / -0.004
+     - +0.001 / -0.002
+     - FAIL (reset ports)
+   * - periphery ss
+     - +0.025 / -0.055
+     - +0.047 / -0.051
+     - -0.006 / -0.068
+     - +0.045 / -0.005
+     - FAIL
+   * - periphery ff
+     - +0.007 / -0.018
+     - +0.015 / -0.016
+     - +0.001 / -0.023
+     - +0.018 / -0.001
+     - FAIL
+
+The partition's model matches its layout within 12 ps of optimism and
+36 ps of pessimism (``ring_load`` hold at ss) at every port but the two
+reset ports. The top's model is optimistic beyond the tolerance at ss in
+one setup arc, 70 hold arcs and 69 minimum clock-to-output arcs, and at ff
+in 18 minimum clock-to-output arcs:
+
+.. code-block:: text
+
+   compare views periphery ss input setup: mtx_window_data[506] fall optimistic by 0.025 ns (layout 1.172, model 1.197 ns)
+   compare views periphery ss input hold: mtx_window_data[1731] rise optimistic by 0.047 ns (layout 1.470, model 1.517 ns)
+   compare views periphery ss output min: mtx_window_sel[4] rise optimistic by 0.045 ns (layout 4.779, model 4.823 ns)
+   compare views periphery ff output min: mtx_window_sel[196] rise optimistic by 0.018 ns (layout 1.573, model 1.590 ns)
+
+All of them are matrix ports, which pass through the partitions. At the
+same ports the top's model is pessimistic in the other check by about as
+much (``mtx_window_data[1731]`` setup -0.055 ns, ``mtx_window_sel[4]``
+maximum -0.068 ns), so its delays from and to the matrix pins are about
+50 ps too long at ss. The top's model reads the partitions through their
+own Liberty views, and the error comes with them. One session of ``sta``
+on the top's netlist with the partition's ss view in place of its netlist,
+under the same constraints, gave the same port 52 ps more hold slack than
+the flat netlists (1.254 ns against 1.202 ns). In its own context, with
+the constraints' strong port drivers, the partition's view matched its
+layout within 12 ps at every matrix pin. At the top the partition pins
+are driven by small buffers over long wires, so the view's lumped pin
+capacitance and its slew tables are the likely source. The miss is
+listed and not mended here.
+
+Exceptions
+~~~~~~~~~~
+
+The functional constraints of both levels hold these exceptions, with no
+``set_multicycle_path`` and no ``-through``. Each names only ports and
+clocks, so the wrapper reads it as the layout does, but the bounds with
+``-ignore_clock_latency`` cannot act on the model as they act on the
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Levels
+     - In the comparison
+   * - ``set_max_delay 10 -ignore_clock_latency -from {rst_n ring_rst_n}``
+     - both
+     - not carried, model optimistic
+   * - ``set_false_path -hold -from {rst_n ring_rst_n}``
+     - both
+     - held, no hold arc on either side
+   * - ``set_max_delay 10 -ignore_clock_latency`` from ``ring_clk`` to ``clk``
+     - both
+     - not carried, no difference beyond the matrix ports above
+   * - ``set_max_delay 10 -ignore_clock_latency`` from ``clk`` to ``ring_clk``
+     - periphery
+     - not carried, no difference beyond the matrix ports above
+   * - ``set_false_path -hold`` between the two clocks
+     - both directions at the top, ``ring_clk`` to ``clk`` in the partition
+     - held
+
+The model writer folds the clock insertion into every check arc, so no
+exception given with ``-ignore_clock_latency`` can take it out again at
+the next level. The reset ports show both ways in which a missing
+exception appears. A path report of the partition at ss shows the worst
+path from ``rst_n``, for either edge, ending at the test-mode input of
+the reset synchronizer's bypass multiplexer (``u_reset_sync._02_/A1``),
+which the functional mode holds deselected, so only the 10 ns bound times
+it. The model has no arc for it, and the assertion (fall) has no other.
+The deassertion (rise) also reaches the synchronizer's recovery checks,
+where the model's arc keeps the clock insertion under the same bound and
+gains it as slack (11.282 ns against 9.235 ns on the recovery path and
+8.884 ns on the worst one). The top's reset paths were not traced one by
+one, and show the same two signs:
+
+.. code-block:: text
+
+   compare views periphery ss input setup: rst_n rise optimistic by 5.513 ns (layout 2.864, model 8.376 ns), under set_max_delay -ignore_clock_latency -from [list [get_ports {ring_rst_n}] [get_ports {rst_n}]] 10.000000
+   compare views periphery ss input setup: rst_n fall timed in the layout (slack 3.065 ns), not in the model, under set_max_delay -ignore_clock_latency -from [list [get_ports {ring_rst_n}] [get_ports {rst_n}]] 10.000000
+
+.. list-table:: Reset ports, model slack less layout slack (ns)
+   :header-rows: 1
+
+   * - Level and corner
+     - ``rst_n`` rise
+     - ``ring_rst_n`` rise
+     - Falls
+   * - column_readout ss
+     - +2.398
+     - +1.344
+     - only in the layout
+   * - column_readout ff
+     - +0.857
+     - +0.475
+     - only in the layout
+   * - periphery ss
+     - +5.513
+     - +5.068
+     - only in the layout
+   * - periphery ff
+     - +1.919
+     - +1.781
+     - only in the layout
+
+Whoever times either level from its model must therefore time both reset
+inputs against the 10 ns bound by other means, such as flat timing.
+
+Spoiled inputs
+~~~~~~~~~~~~~~
+
+``make views-timing-cases`` copies the partition's ss model and the
+layout side of its ss run, lets each case spoil one of them, and requires
+the comparison to exit nonzero with the case's own failure. All six
+failed as required (9.6 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Line of the comparison
+   * - setup_optimistic
+     - ``input setup: clu_ready rise optimistic by 0.102 ns (layout 3.221, model 3.323 ns)``
+   * - clock_to_output_optimistic
+     - ``output max: clu_valid fall optimistic by 0.102 ns (layout 4.994, model 5.096 ns)``
+   * - hold_arc_removed
+     - ``input hold: clu_ready rise timed in the layout (slack 1.140 ns), not in the model``
+   * - model_truncated
+     - ``FAIL, model session: … model.lib line 35535, unterminated string constant``
+   * - constraint_unparsed
+     - ``FAIL, …/layout.sdc line 3839: unparsed set_disable_timing [get_cells {u_cluster_port._101_}]``
+   * - reference_missing
+     - ``FAIL, no …/references.txt``
+
 Not checked
 -----------
 
 - The top's Liberty is a model whose SRAM delays rest on the SRAM's
-  typical-only view with the constraints' 10% derate, and whose partition
-  delays rest on the partition's own models, so its ss and ff arcs through
-  the banks are estimates. The model writer also leaves out path
-  exceptions given with ``-through`` or ``-to``, so the model can be
-  tighter than the top's own timing.
-- The models were not timed against flat timing of the layout, and no
-  sign-off run read the views.
+  typical-only view with the constraints' 10% derate, so its ss and ff
+  arcs through the banks are estimates, on both sides of the comparison.
+- The models were compared in the functional mode only, at ss and ff,
+  and no sign-off run read the views.
+- The comparison takes each port's worst slack. A model arc that is
+  optimistic on a path that is not the worst one at its port is not seen.
 - The partition's LEF and Liberty come from its routed database before
   fill, as the top's layout reads them, while its SPEF, netlist and GDS
   come from the final one.
 - The check compares names, directions and counts only. It does not
-  compare pin shapes or positions between LEF and GDS, timing values
-  between corners, or the GDS with the netlist (sign-off's LVS does), and
-  an SDC is not checked to constrain every port.
+  compare pin shapes or positions between LEF and GDS, or the GDS with
+  the netlist (sign-off's LVS does), and an SDC is not checked to
+  constrain every port.
