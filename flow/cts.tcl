@@ -29,6 +29,19 @@ if {[info exists clock_trunk]} {
     }
   }
 
+  # The tree builder hung a partition's clock pin anywhere from the top of
+  # its tap's tree to a leaf, up to 0.63 ns behind the top's mean register, so
+  # the pins stay off the trees and take the tap itself, with delay cells
+  # after the tree until they meet the top's registers.
+  set partition_clocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $clock_trunk_masters} {
+      set iterm [$inst findITerm [lindex $clock_trunk 0]]
+      lappend partition_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+
   # the trees behind the clock gates first, so that the trees above them
   # are balanced to the latency they add
   set gated {}
@@ -47,6 +60,15 @@ if {[info exists clock_trunk]} {
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options {*}$tree_options
 set_propagated_clock [all_clocks]
+if {[info exists partition_clocks]} {
+  foreach item $partition_clocks {
+    lassign $item iterm net
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  balance_partition_clocks
+  detailed_placement
+}
 estimate_parasitics -placement
 
 # port delays count from the mean clock arrival of the tree, so the constraints are read again

@@ -148,9 +148,9 @@ set clock_trunk_buffer sky130_fd_sc_hd__buf_16
 set clock_trunk_spacing {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6}
 set clock_ports {clk ring_clk}
 set clock_trunk_masters {column_readout}
-# the partition's registers lie 2.11 ns behind its clock pin at ss in its own
-# extracted timing (its sign-off's clock report)
-set partition_clock_insertion 2.11
+# the partition's registers lie 1.97 ns behind its clock pin at ss in flat
+# timing of the extracted layout (register mean against the pin's arrival)
+set partition_clock_insertion 1.97
 set partition_clock_delay sky130_fd_sc_hd__clkbuf_2
 # a clkbuf_2 before a partition pin takes 0.20 ns at ss on the routed layout
 set partition_clock_step 0.2

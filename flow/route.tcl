@@ -22,6 +22,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The top's tree reads slower on the global routes than on the placement's
+# estimate, and the hold repair below would pad every path out of a
+# partition that now lies early, so the partitions' clocks are balanced first.
+if {[info exists partition_clock_insertion]} {
+  balance_partition_clocks
+  estimate_parasitics -global_routing
+}
+
 # repair on the global routes, then route again around the moved cells
 set margin 0
 if {[info exists route_slew_margin]} {

@@ -300,12 +300,10 @@ proc split_long_nets {} {
   }
 }
 
-# The tree builder counts a partition's clock pin at the insertion of its
-# timing view, and the top's deeper tree gains more on its routed wires, so
-# on the routed layout the partitions' registers stood up to 0.66 ns ahead
-# of the top's mean register at ss. Each partition clock pin gets delay cells
-# until the pin's arrival plus the partition's own insertion comes within
-# half a cell of that mean, on the extracted wires loaded beforehand.
+# Each partition clock pin takes its tap, and gets delay cells until the
+# pin's arrival plus the partition's own insertion comes within half a cell
+# of the top's mean register, on the wires loaded beforehand: after the tree
+# on estimated wires, and again on the routed layout's extracted wires.
 proc balance_partition_clocks {} {
   set sum 0.0
   set count 0
