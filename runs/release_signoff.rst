@@ -1,8 +1,8 @@
 Release sign-off from a clean checkout
 ======================================
 
-``make signoff`` ran once on a fresh clone of commit 8a7ae9a (tag
-``v1.0``) with an empty build/, outside CI. It rebuilt both levels from
+``make signoff`` ran once on a fresh clone of commit 8a7ae9a (release
+1.0) with an empty build/, outside CI. It rebuilt both levels from
 the RTL to GDS, ran the sign-off command on each and then the project's
 own checks (``make checks``). It took 2,037 s (34 min) on this machine,
 with a CI run of the same commit beside it for part of the time.
