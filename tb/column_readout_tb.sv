@@ -669,7 +669,7 @@ module column_readout_tb;
 
   // start a frame with the next hit map; gap cycles of noise on the matrix come first
 
-  task automatic start_frame(int gap = 0, bit at_once = 0);
+  task automatic start_frame(int gap = 0, bit at_once = 0, bit open_gates = 0);
     wait_ready_for_frame(at_once);
     if (gap > 0) begin
       matrix_gap = 1;
@@ -680,8 +680,12 @@ module column_readout_tb;
     frame_flag = next_flag;
     matrix_gap = 0;
     frm_start = 1;
+    if (open_gates)
+      test_mode = 1;
     @(negedge clk);
     frm_start = 0;
+    if (open_gates)
+      test_mode = 0;
   endtask
 
   task automatic run_frame(int gap = 0);
@@ -1263,6 +1267,45 @@ module column_readout_tb;
     end
   endtask
 
+  // test_mode high at the edge that samples frm_start opens the flag gates one edge early. Each
+  // double-column then sees the new flags while its select still holds the last window of its previous
+  // frame, and fetches the first window of the flagged region above it. The frame must still be read
+  // from its lowest flagged region. That early window is kept empty, because its word would otherwise
+  // leave ahead of its turn, and test mode gives no order for it.
+  task automatic test_early_flags(int rounds);
+    int last_region [COLUMNS];
+    int low;
+    int above;
+    consumer_always_ready();
+    if (ring_held !== '1)
+      ring_write('1);
+    wait_stable();
+    for (int round = 0; round < rounds; round++) begin
+      clear_frame();
+      for (int column = 0; column < COLUMNS; column++) begin
+        last_region[column] = $urandom_range(14, 1);
+        hit(column, 64 * last_region[column] + $urandom_range(63));
+      end
+      flag_hits();
+      run_frame();
+
+      clear_frame();
+      for (int column = 0; column < COLUMNS; column++) begin
+        low = $urandom_range(last_region[column]);
+        above = $urandom_range(15, last_region[column] + 1);
+        for (int window = 4 * low; window < 4 * low + 4; window++)
+          next_window[WINDOWS * column + window] = random_bits($urandom_range(3));
+        for (int window = 4 * above + 1; window < 4 * above + 4; window++)
+          next_window[WINDOWS * column + window] = random_bits($urandom_range(3));
+        next_flag[column][low] = 1;
+        next_flag[column][above] = 1;
+      end
+      wait_cycles($urandom_range(8));
+      start_frame(0, 0, 1);
+      wait_frame_end();
+    end
+  endtask
+
   int watchdog_us = 5000;
 
   initial begin
@@ -1288,7 +1331,10 @@ module column_readout_tb;
       "reset_both": test_reset_both(9);
       "reset_transfer": test_reset_transfer();
       "boundary": test_boundary(40);
-      "test_mode": test_test_mode(6);
+      "test_mode": begin
+        test_test_mode(6);
+        test_early_flags(4);
+      end
       default: fail($sformatf("no test %s", test_name));
     endcase
     wait_frame_end();
