@@ -6,7 +6,9 @@ on the control draw. Each was traced in the RTL. One is now caught by a
 new test-mode case of the bench. No check written from the specification
 can catch the other four, and the reason for each is given below. The per-bank read
 latency of the sustained workload run is measured by the read path bench,
-because sign-off's bench may not reach inside the design.
+because sign-off's bench may not reach inside the design. The partition's
+check left one survivor, mutant 19, which a new test-mode case of the
+partition's bench now catches.
 
 Both mutants runs used sign-off's own draw, without ``--seed``:
 
@@ -340,14 +342,125 @@ FAIL``. With ``PLUSARGS=+unread_bank=5`` it leaves bank 5's reads out, and
 it printed ``read latency bank 5: not measured, no read`` and ``READ PATH
 FAIL``. The script exited with 1 in both.
 
+Partition mutant 19, the fetch's restart at a frame load
+--------------------------------------------------------
+
+The partition's mutants check on commit 433e3fe caught 29 of 30 on the
+default draw and 20 of 20 on the control draw. The one survivor was
+mutant 19:
+
+.. code-block:: text
+
+   note: survivor 19 (all): rtl/dcol_fetch.v:45: '~fresh' stuck at 1, in the logic of g_dcol[5].u_fetch.in_region
+
+``fresh`` is set at the edge where ``frame_load`` is high and cleared at
+the next window selection. While it is set, ``in_region`` is 0 and the
+select goes to the first window of the lowest flagged region of the new
+flags. With the mutant, ``in_region`` is 1 whenever the select is not on
+the last window of a region, so a frame load that finds the select inside
+a region steps on to the next window there and then searches upward only.
+The flagged regions below that point are never read, and their words are
+missing from the frame.
+
+In functional use this cannot happen, because the select is always on the
+last window of a region while ``fresh`` is set. After a reset ``fresh`` is
+0 and ``window_sel`` is 63. ``frm_start`` is only pulsed while
+``frm_done`` is high or in the first cycle after a reset ends (Interface,
+Partition port). ``frm_done`` is high only after a frame completed, which
+needs ``all_idle``, so every double-column was idle one cycle before and
+no frame load was pending. An idle double-column has ``remaining`` at 0.
+With ``fresh`` at 0 that means ``in_region`` is 0, so the select is on a
+region's last window. With ``fresh`` at 1 it means the flags are 0. With
+``scan_en`` and ``test_mode`` low the flag gate opens only at a frame
+load, so the flags, ``fresh`` and the select all keep their values until
+the next one. The edge that sets ``fresh`` therefore finds the select on a
+region's last window and moves it nowhere, since nothing is issued while
+the double-column is idle. ``fresh`` falls at the first issue after it, and
+a second frame load before then would need a ``frm_start`` while
+``frm_done`` is low. In the first cycle after a reset the double-columns
+are in their reset state, and a start that waits for the configuration
+load keeps ``frm_done`` low until its frame load. So ``fresh`` and a select
+inside a region never meet, and the design and the mutant select the same
+windows in every cycle.
+
+``test_mode`` opens every clock gate (Interface, Test ports), the flag
+gate included, and this gives the one way in. The test_mode run now ends
+with four rounds. In each, every double-column first reads a frame with
+one hit in a region from 1 to 14, so that its select stops on that
+region's last window. The next frame flags a region at or below it, with
+random windows, and one region above it whose first window is empty and
+whose other windows are random. That frame is started with ``test_mode``
+high in the cycle in which ``frm_start`` is high, and low from the next
+one. The open gate takes the new flags at the edge that samples
+``frm_start``, so each double-column selects the first window of the
+region above before its frame load arrives. The frame load must then send
+the select back to the lower region, and the bench checks the frame's
+words, their order and ``frm_done`` as in every other frame. The early
+window is kept empty because its word would otherwise leave ahead of the
+lower region's words, and then again in its turn. Test mode gives no
+order for that, so a non-empty early window would leave the frame with no
+defined outcome.
+
+The mutants check on the new bench caught the mutant in the test_mode
+run, in each of the first three rounds before the error limit ended it:
+
+.. code-block:: text
+
+   268876.514 ns error: frame 20: double-column 5 word 0 is 0ad4a000 (column 10, row 425, bitmap 2000), expected 0b550000 (column 11, row 170, bitmap 0000)
+   270174.018 ns error: frame 20: frm_done rose with double-column 5 at word 3 of 5, next expected 0ad90800 (column 10, row 434, bitmap 0800)
+
+A bench built outside the repository from a copy of the RTL with
+``in_region`` tied to ``window_sel[1:0] != 2'd3`` in every double-column
+failed the same run in frame 20 as well, with ten errors across
+double-columns 22 to 25 before the error limit. The unchanged RTL passes it.
+
+Both runs used sign-off's own draw, without ``--seed``:
+
+.. code-block:: sh
+
+   signoff run signoff/column_readout.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants_before
+   signoff run signoff/column_readout.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mutants_after
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit 433e3fe)
+     - After (commit e6ad825)
+   * - default draw caught
+     - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
+   * - control draw caught
+     - 20 of 20
+     - 20 of 20
+   * - lines and branches covered
+     - 100% and 100%
+     - 100% and 100%
+   * - simulated time of ``test=test_mode,seed=9``
+     - 263 us
+     - 280 us
+   * - words checked in ``test=test_mode,seed=9``
+     - 7,729 in 18 frames
+     - 8,580 in 26 frames
+   * - wall time of the check
+     - 7 min 11 s
+     - 5 min 54 s
+
+The bench's twelve runs took 5.75 s together before and 5.66 s after, and
+the test_mode run 0.25 s and 0.27 s. The wall time of the check depends on
+the other load of the machine, which differed between the two runs. The
+bench alone on commit e6ad825 (``--only lock,design,bench``, out
+build/bench_after) passed all twelve runs, in 5.06 s of simulation.
+
 Not run or still open
 ---------------------
 
-Mutants 10, 11, 28 and 97 stay survivors, and the default draw's 90% and
-the control draw's 95% count them as missed. The new case covers the fetch
-buffer's gates only. Clock gates elsewhere are reached in test mode only
+The top's mutants 10, 11, 28 and 97 stay survivors, and the default draw's
+90% and the control draw's 95% count them as missed. The top's new case
+covers the fetch buffer's gates only. Clock gates elsewhere are reached in test mode only
 where a register's value outlives the gate's opening, and no other case
 looks for that. The per-bank read latency is not part of sign-off's bench
 check, for the reason above, and the read path script is not in CI.
 Coverage and mutants were not run on the netlists, which sign-off does
-not ask for.
+not ask for. The partition's new case was not run on its netlists, since
+no partition netlist was built for this change.

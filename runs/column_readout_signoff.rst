@@ -249,4 +249,10 @@ margin alone left it at 0.7875 ns.
    figures: ... cell_area_um2=2.5527e+05 power_mw=9.2732 setup_slack_ns=0.228 hold_slack_ns=0.094115
 
 IR is 0.009% against 1%, lines and branches are covered 100%, and the
-mutants check caught 29 of 30 and 20 of 20.
+mutants check caught 29 of 30 and 20 of 20. The survivor, mutant 19, is
+caught since commit e6ad825 by a test-mode case of the bench. The mutants
+check on that commit (``--only lock,design,bench,coverage,mutants``, out
+build/mutants_after) caught 30 of 30 and 20 of 20, with lines and
+branches still covered 100% (record Top bench: mutant survivors and bank
+read latency, section Partition mutant 19). The layout was not built
+again for it.
