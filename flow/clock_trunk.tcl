@@ -117,3 +117,145 @@ proc build_clock_trunk {clock block_master} {
     $clock $y $root {*}$halves [join [lmap tap $taps {format %.2f $tap}] {, }]]
   return [list $trunk_nets $tap_nets]
 }
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Register and SRAM clock pins below a clock net, each with the place where a
+# delay cell moves it: the clock pin of its clock gate, or else the input of
+# the cell that drives it.
+proc clock_sinks {net {gate ""}} {
+  set sinks {}
+  set driver [[$net getFirstOutput] getInst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match *sdlclkp* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set sinks [concat $sinks [clock_sinks [[$inst findITerm GCLK] getNet] [list [$inst getName] CLK]]]
+      }
+    } elseif {[regexp {__(clk)?buf_} [$master getName]]} {
+      set sinks [concat $sinks [clock_sinks [[$inst findITerm X] getNet] $gate]]
+    } elseif {[$master getName] eq $::sram || (![$inst isBlock] && [$master isSequential])} {
+      set place [expr {$gate eq "" ? [list [$driver getName] A] : $gate}]
+      lappend sinks [list [$inst getName]/[[$iterm getMTerm] getName] {*}$place]
+    }
+  }
+  return $sinks
+}
+
+# kept from the repairs after it, which would size it away
+proc delay_cell {cell pin name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [[$block findInst [get_full_name [get_cells -of_objects [lindex $pin 0]]]] getBBox]
+  insert_buffer -buffer_cell $cell -load_pins $pin -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name $name -net_name $name
+  set net [get_nets -of_objects [lindex $pin 0]]
+  set inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set_dont_touch $inst
+  return [get_full_name $inst]
+}
+
+# The tree builder holds each tap's tree to the skew bound alone, and the four
+# trees come out up to 0.35 ns apart, so the early taps get delay cells before
+# their trees until their registers come within half a cell of the latest tap's.
+proc balance_clock_taps {clock cell} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${clock}_tap_(\[0-9\])\$" [$inst getName] -> tap]} {
+      set pins($tap) [lmap sink [clock_sinks [[$inst findITerm X] getNet]] {lindex $sink 0}]
+      set mean($tap) [mean_arrival $pins($tap)]
+      lappend taps $tap
+    }
+  }
+  set target [tcl::mathfunc::max {*}[lmap tap $taps {set mean($tap)}]]
+  foreach tap [lsort $taps] {
+    set before $mean($tap)
+    set cells 0
+    set step 0.0
+    set driver ${clock}_tap_$tap
+    while {$target - $mean($tap) > $step / 2 && $cells < 4} {
+      set tree [get_pins -of_objects [get_nets -of_objects [get_pins $driver/X]] -filter "direction == input"]
+      incr cells
+      set driver [delay_cell $cell $tree ${clock}_tap_${tap}_delay]
+      estimate_parasitics -placement
+      set last $mean($tap)
+      set mean($tap) [mean_arrival $pins($tap)]
+      set step [expr {$mean($tap) - $last}]
+    }
+    puts [format "clock balance: %s_tap_%s %d delay cells, registers at %.3f ns, %.3f ns after, latest tap %.3f ns" \
+      $clock $tap $cells $before $mean($tap) $target]
+  }
+}
+
+# The trees behind the clock gates are built first and matched to the rest only
+# coarsely, which leaves up to 0.3 ns between the groups below one tap. Each
+# gate's registers, and each group of ungated sinks on one driver, that lie
+# early against the given quantile of all groups get delay cells before their
+# gate or driver, in rounds that measure each cell's delay on estimated wires.
+# On a routed layout a step is given instead, and the cells go in at once,
+# since their new wires have no parasitics until they are routed.
+proc balance_clock_groups {clock cell quantile rounds {fixed_step 0}} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp "^${clock}_tap_\[0-9\]\$" [$inst getName]]} {
+      foreach sink [clock_sinks [[$inst findITerm X] getNet]] {
+        dict lappend groups [lrange $sink 1 2] [lindex $sink 0]
+      }
+    }
+  }
+  set means [dict map {place pins} $groups {mean_arrival $pins}]
+  set sorted [lsort -real [dict values $means]]
+  set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+  set count 0
+  if {$fixed_step > 0} {
+    dict for {place mean} $means {
+      lassign $place name pin
+      for {set cells [expr {int(round(($target - $mean) / $fixed_step))}]} {$cells > 0} {incr cells -1} {
+        incr count
+        delay_cell $cell [get_pins $name/$pin] ${clock}_routed_balance
+      }
+    }
+    puts [format "clock balance: %d delay cells of %.3f ns against %.3f ns, group means %.3f to %.3f ns before" \
+      $count $fixed_step $target [lindex $sorted 0] [lindex $sorted end]]
+    return
+  }
+  set step 0.0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set moved {}
+    dict for {place mean} $means {
+      if {$target - $mean > max($step / 2, 0.03)} {
+        lassign $place name pin
+        incr count
+        delay_cell $cell [get_pins $name/$pin] ${clock}_balance
+        lappend moved $place
+      }
+    }
+    if {[llength $moved] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set before $means
+    set means [dict map {place pins} $groups {mean_arrival $pins}]
+    set gain 0.0
+    foreach place $moved {
+      set gain [expr {$gain + [dict get $means $place] - [dict get $before $place]}]
+    }
+    set step [expr {$gain / [llength $moved]}]
+    puts [format "clock balance: round %d, %d of %d groups delayed by %.3f ns on average, against %.3f ns" \
+      $round [llength $moved] [dict size $groups] $step $target]
+  }
+  set sorted [lsort -real [dict values $means]]
+  puts [format "clock balance: %d delay cells, group means %.3f to %.3f ns" $count [lindex $sorted 0] [lindex $sorted end]]
+}

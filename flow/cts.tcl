@@ -49,6 +49,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# taps, then gated and ungated groups, against each other
+if {[info exists clock_balance_cell]} {
+  balance_clock_taps [lindex $clock_trunk 0] $clock_tap_delay_cell
+  balance_clock_groups [lindex $clock_trunk 0] $clock_balance_cell $clock_balance_quantile 3
+}
+
 # port delays count from the mean clock arrival of the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -17,6 +17,10 @@ if {[info exists partition_clock_insertion]} {
   extract_parasitics -ext_model_file [dict get $corner_rules ss]
   write_spef $build/6_eco_balance.spef
   read_spef -corner ss $build/6_eco_balance.spef
+  if {[info exists clock_balance_cell]} {
+    source flow/clock_trunk.tcl
+    balance_clock_groups [lindex $clock_trunk 0] $clock_balance_cell $clock_balance_quantile 1 $clock_balance_step
+  }
   balance_partition_clocks
   detailed_placement
 }

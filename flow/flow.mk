@@ -82,7 +82,7 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # the top's repair on its routed layout
-$(eval $(call flow_stamp,periphery,6_eco,flow/eco.tcl $(ROUTED_REPAIR) flow/setup.tcl flow/periphery.tcl $(call FLOW_CONSTRAINTS,periphery)))
+$(eval $(call flow_stamp,periphery,6_eco,flow/eco.tcl flow/clock_trunk.tcl $(ROUTED_REPAIR) flow/setup.tcl flow/periphery.tcl $(call FLOW_CONSTRAINTS,periphery)))
 build/periphery/6_eco.odb build/periphery/6_eco.def &: build/periphery/6_route.odb build/periphery/6_eco.sha256
 	$(call flow_run,periphery,flow/eco.tcl,6_eco)
 	grep -E '^(worst slack|tns)|Number of violations' build/periphery/6_eco.log | tail -n 5

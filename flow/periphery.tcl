@@ -155,6 +155,19 @@ set partition_clock_delay sky130_fd_sc_hd__clkbuf_2
 set partition_clock_step 0.2
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
+# The tree builder holds each tap's tree to the skew bound alone, and builds
+# the trees behind the clock gates before the rest, so the four trees and the
+# groups below them are evened out after it with delay cells. At ss with
+# placement parasitics a clkbuf_2 after a tap adds 0.23 to 0.42 ns and a clkbuf_1
+# before a gate or leaf driver about 0.14 ns. The groups are raised to the 90th
+# percentile of their means, and those above it are left. Routing moves the
+# groups by different amounts, so the ECO evens them out once more on the
+# extracted wires, where a clkbuf_1 takes 0.18 ns (median of 177 on the routed
+# layout).
+set clock_tap_delay_cell sky130_fd_sc_hd__clkbuf_2
+set clock_balance_cell sky130_fd_sc_hd__clkbuf_1
+set clock_balance_quantile 0.9
+set clock_balance_step 0.18
 # Leaves of at most 20 registers within 60 um: with the default clusters the
 # tree ran 5.0 to 6.8 ns at the slow corner and hold missed by 0.13 ns after
 # it, with these 2.9 to 4.6 ns and 0.04 ns. The tree moves far with small
