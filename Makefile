@@ -118,10 +118,17 @@ CHECKS += scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh scr
 checks: $(CHECKS)
 	status=0; for check in $(CHECKS); do $$check || status=1; done; tests/run_read_path.sh netlist || status=1; exit $$status
 
-# clock arrivals and skew by level and group, a report with no limit
+# clock arrivals and skew by level and group, and the top's clk sinks by tap,
+# gate and unit, a report with no limit
 .PHONY: clock-report
 clock-report:
 	BUILD=$(BUILD) scripts/clock_report.sh
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		log=$(BUILD)/periphery/clock_report/groups_$$corner.log; \
+		BUILD=$(BUILD) CLOCK_CORNER=$$corner sta -no_splash -exit scripts/clock_groups.tcl > $$log 2>&1 || true; \
+		grep -q '^clock groups .*: written' $$log || { grep 'clock groups' $$log || tail -n 5 $$log; exit 1; }; \
+		sed -n '/^clk, /,/^clock groups /p' $$log; \
+	done
 
 # every partition port in each placed copy and mode against the partition's budgets, into $(BUILD)/periphery/port_budgets;
 # port-budgets-commit also refreshes constraints/contexts/ and doc/generated/, port-budgets-cases runs the spoiled cases
