@@ -478,13 +478,24 @@ says so.
        ``g_bank[5].u_read`` to the east return half (5.38 ns) loses
        0.39 ns of its cycle to skew.
      - minor
-     - The plan's Clock structure gives the spread by group and leaves
-       it to the timing of the routed layout. On the released layout the
-       top's registers spread 0.82 ns at ss (5.01 to 5.83 ns), more than
-       on the 762.96 um layout.
-     - flat timing of both levels on the released layout in
-       ``make checks``: PASS, ``func`` setup +0.283 ns at ss and hold
-       +0.142 ns at ff; sign-off's slack check passes
+     - The tree builder holds the bound within each tap's tree alone,
+       and balances the trees behind the clock gates coarsely. On the
+       build of commit faa7d2b the tap trees' register means lay between
+       5.24 and 5.61 ns and the gated groups below the centre's tap
+       between 5.12 and 5.47 ns, for a spread of 0.665 ns (0.824 ns on
+       the released DEF).
+       The SRAM pins, the trunk (taps within 56 ps) and the partitions'
+       delay cells are not the cause. The tree stage and the ECO now
+       even out the taps and the groups with delay cells, as the plan's
+       Clock structure states.
+     - commit 6996922 on the same placement, ``make clock-report``:
+       top registers 5.688 to 5.985 ns at ss (spread 0.297 ns, 0.130 ns
+       at ff); final stage setup +0.267 ns and hold +0.077 ns;
+       ``scripts/flat_timing.sh``: PASS, ``func`` setup +0.104 ns at
+       ss and hold +0.082 ns at ff; sign-off's slack, electrical and
+       clocks checks pass, setup +0.326 ns, hold +0.077 ns, port skew
+       0.177 ns at ss (runs: Top clock tree, "Tap and group balance").
+       The rest of the sign-off has not been run on it.
    * - 44
      - The fenced north band holds more than the port buffers. Five
        repair buffers sit in it (``load_slew35088`` to

@@ -526,6 +526,22 @@ derates then cost 0.24 to 0.28 ns at ss on the worst hold paths between
 the levels on the released layout, against 0.43 to 0.52 ns with the
 trunk behind the tree builder's tree.
 
+The tree builder holds its skew bound within each tap's tree alone, and
+matches the trees behind the clock gates to the rest only at a few
+depths. Without further steps the four trees end up to 0.37 ns apart at
+ss, and the gated groups below one tap 0.36 ns apart, so the top's
+registers spread about twice the 0.3 ns bound. The tree stage therefore
+evens them out after the tree (flow/clock_trunk.tcl). Each early tap
+gets ``sky130_fd_sc_hd__clkbuf_2`` cells between the tap and its tree
+until its registers' mean is within half a cell of the latest tap's.
+Then each group that one cell can move (the registers behind one clock
+gate, or the ungated sinks of one driver) is raised towards the 90th
+percentile of the group means with ``sky130_fd_sc_hd__clkbuf_1`` cells
+before its gate or driver. Routing moves the groups by different
+amounts, so the ECO stage raises them once more on its extraction,
+before the partition balance below, with one cell for each 0.18 ns of
+shortfall. The cells are kept don't-touch through the later repairs.
+
 The view's insertion falls short of the partition's own extracted
 timing, and the top's deeper tree gains more delay on its routed wires
 than the tree builder estimates. On the routed layout before balancing,
@@ -540,7 +556,7 @@ each partition clock pin it then inserts delay cells
 layout) until that sum comes within half a cell of the target. The
 cells are legalized and then wired by the ECO's routing rounds.
 
-.. list-table:: Partition clock balance in the ECO of the released layout, ss_100C_1v60
+.. list-table:: Partition clock balance in the ECO, layout of commit 6996922, ss_100C_1v60
    :header-rows: 1
 
    * - Partition
@@ -548,60 +564,60 @@ cells are legalized and then wired by the ECO's routing rounds.
      - Target (top registers' mean)
      - Delay cells
    * - ``u_column0``
-     - 5.355 ns
-     - 5.716 ns
-     - 2
+     - 5.397 ns
+     - 6.034 ns
+     - 3
    * - ``u_column1``
-     - 5.054 ns
-     - 5.716 ns
+     - 5.423 ns
+     - 6.034 ns
      - 3
    * - ``u_column2``
-     - 5.867 ns
-     - 5.716 ns
-     - 0
+     - 5.688 ns
+     - 6.034 ns
+     - 2
    * - ``u_column3``
-     - 5.309 ns
-     - 5.716 ns
+     - 5.577 ns
+     - 6.034 ns
      - 2
 
-A partition that already lags the target, such as ``u_column2``, gets
-no cell, because the step only adds delay.
+A partition that already lags the target gets no cell, because the step
+only adds delay.
 
-.. list-table:: ``clk`` arrival by group on the released layout, means and spread (``make clock-report``)
+.. list-table:: ``clk`` arrival by group, layout of commit 6996922, means and spread (``make clock-report``)
    :header-rows: 1
 
    * - Group
      - ss_100C_1v60
      - ff_n40C_1v95
    * - top registers
-     - 5.57 ns (0.82 ns)
-     - 1.95 ns (0.28 ns)
+     - 5.83 ns (0.30 ns)
+     - 2.06 ns (0.13 ns)
    * - top clock gates
-     - 4.52 ns (0.80 ns)
-     - 1.59 ns (0.28 ns)
+     - 4.79 ns (0.70 ns)
+     - 1.70 ns (0.25 ns)
    * - SRAM clock pins
-     - 5.33 ns (0.70 ns)
-     - 1.88 ns (0.23 ns)
+     - 5.83 ns (0.20 ns)
+     - 2.05 ns (0.10 ns)
    * - partition registers, means of the four copies
-     - 5.75 to 5.91 ns
-     - 2.05 to 2.09 ns
+     - 6.03 to 6.16 ns
+     - 2.13 to 2.19 ns
    * - partition registers, spread within a copy
-     - 0.16 ns
+     - 0.21 ns
      - 0.07 ns
 
-The clock gates lead their registers by design. The tree builder holds
-each tree below a tap to a 0.3 ns skew bound, but across the four taps
-and after routing the top's registers spread 0.82 ns at ss (5.01 to
-5.83 ns). That spread is not balanced further and is left to the
-timing of the routed layout, which sign-off and flat timing check. The
-balance step counts the top's mean at 5.716 ns on the extraction of the
-route stage's layout. The clock report on the final layout, midway
-between early and late arrivals, puts it at 5.571 ns and the
-partitions' registers 0.18 to 0.34 ns after it (0.25 ns on average),
-with the four copies within 0.16 ns of each other. The port budgets
-count from the top registers' mean (Interface, "Clock insertion").
-``ring_clk`` has its own balanced tree at each level, with its
-partition registers 0.29 ns ahead of the top's at ss.
+The clock gates lead their registers by design. With the balance the
+top's registers spread 0.30 ns at ss (5.69 to 5.99 ns) and 0.13 ns at
+ff, against 0.67 and 0.21 ns without it on the same placement. The
+price is 0.51 ns more latency at ss and 0.02 to 0.05 ns more derate
+cost on the worst paths between the levels (runs: Top clock tree, "Tap
+and group balance"). The partition balance counts the top's mean at
+6.034 ns on the extraction of the route stage's layout. The clock
+report on the final layout, midway between early and late arrivals,
+puts it at 5.827 ns and the partitions' registers 0.21 to 0.33 ns after
+it (0.26 ns on average), with the four copies within 0.13 ns of each
+other. The port budgets count from the top registers' mean (Interface,
+"Clock insertion"). ``ring_clk`` has its own balanced tree at each
+level, with its partition registers 0.14 ns ahead of the top's at ss.
 
 The banks are not clocked at the taps directly: an SRAM has no
 insertion of its own, so on a bare tap it would be clocked about 2 ns

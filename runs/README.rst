@@ -285,6 +285,15 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - 613 at the route stage
      - 0
      - 199,807 um2
+   * - periphery_clock_tree, tap and group balance (commit 6996922)
+     - periphery
+     - final, sign-off slack, electrical and clocks
+     - +0.326 ns at sign-off
+     - 0
+     - +0.077 ns
+     - not kept
+     - 0 router violations
+     - not kept
 
 Records:
 

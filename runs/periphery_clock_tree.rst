@@ -547,3 +547,233 @@ antenna,electrical,slack``) on three builds of the 768.40 um outline:
 
 The step only adds delay, so ``u_column2``, whose registers already lag
 the top's mean by 0.15 ns, gets no cell.
+
+Tap and group balance
+---------------------
+
+On the build of commit faa7d2b (build/, the same flow as the released
+layout but not its DEF), ``make clock-report`` put the top's ``clk``
+registers at 5.087 to 5.753 ns at ss_100C_1v60, a spread of 0.665 ns
+against the tree's 0.3 ns bound. The released DEF spreads 0.824 ns. To
+find where the spread comes from, scripts/clock_groups.tcl (now part of
+``make clock-report``) walks the clock network of the final netlist
+from each tap's output in OpenSTA, with the final SPEF and propagated
+clocks, and gives every sink its tap, its clock gate and its unit.
+Arrivals are midway between the early and the late arrival, as in the
+clock report. The walk was seen to fail on a build folder without files
+(``missing .../periphery/7_final.v``) and, while the timing was not yet
+updated in it, on the first tap (``clk does not reach clk_tap_0/X``).
+The figures before come from a copy of the final netlist and SPEF of
+commit faa7d2b kept in the build folder (``BUILD=build/before_build``).
+
+.. list-table:: ``clk`` arrival by group, final layout, ss_100C_1v60, ns
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Before: min, mean, max (spread)
+     - After: min, mean, max (spread)
+   * - top registers
+     - 2265
+     - 5.087, 5.314, 5.753 (0.665)
+     - 5.688, 5.827, 5.985 (0.297)
+   * - SRAM ``clk0`` and ``clk1``
+     - 16
+     - 5.062, 5.314, 5.568 (0.506)
+     - 5.693, 5.827, 5.890 (0.197)
+   * - registers behind clock gates
+     - 1819
+     - 5.105, 5.341, 5.753 (0.648)
+     - 5.688, 5.825, 5.985 (0.297)
+   * - ungated registers
+     - 446
+     - 5.087, 5.206, 5.568 (0.481)
+     - 5.710, 5.834, 5.973 (0.263)
+   * - centre
+     - 1313
+     - 5.105, 5.242, 5.471 (0.367)
+     - 5.704, 5.825, 5.958 (0.254)
+   * - lanes
+     - 248
+     - 5.210, 5.491, 5.753 (0.543)
+     - 5.688, 5.864, 5.982 (0.294)
+   * - bank write units
+     - 336
+     - 5.087, 5.374, 5.573 (0.486)
+     - 5.717, 5.794, 5.932 (0.215)
+   * - bank read units
+     - 272
+     - 5.124, 5.422, 5.667 (0.543)
+     - 5.715, 5.836, 5.985 (0.271)
+   * - return halves
+     - 96
+     - 5.181, 5.336, 5.498 (0.317)
+     - 5.716, 5.846, 5.896 (0.180)
+   * - registers below tap 0
+     - 256
+     - 5.478, 5.619, 5.753 (0.274)
+     - 5.716, 5.808, 5.982 (0.267)
+   * - registers below tap 1
+     - 220
+     - 5.391, 5.482, 5.533 (0.142)
+     - 5.716, 5.864, 5.932 (0.216)
+   * - registers below tap 2 (the centre)
+     - 1485
+     - 5.105, 5.252, 5.504 (0.400)
+     - 5.704, 5.825, 5.973 (0.269)
+   * - registers below tap 3
+     - 304
+     - 5.087, 5.243, 5.381 (0.293)
+     - 5.688, 5.828, 5.985 (0.297)
+   * - tap outputs
+     - 4
+     - 2.249, 2.284, 2.305 (0.056)
+     - 2.204, 2.236, 2.292 (0.088)
+
+The trunk is not the cause, since its four taps are reached within
+56 ps. Nor are the SRAMs, whose clock pins lie within the registers of their own
+tap, or the ECO's delay cells, which sit before the partitions' clock
+pins and on no path to a top register. Two causes remain, both from how
+the tree builder is asked to build:
+
+- The four tap trees are built as separate nets, and the bound holds
+  within each alone. Their register means lie 0.37 ns apart (5.235 ns
+  below tap 3 to 5.609 ns below tap 0). The tree builder's own report
+  at the tree stage gives each tap tree 198 to 334 ps of skew and counts
+  about 1.27 ns over all ``clk`` registers, derates included, as within
+  the bound. On the tree stage's placement parasitics the tap means
+  were already 5.004 to 5.352 ns.
+- The trees behind the 60 clock gates are built first and the trees
+  above them balanced to them coarsely. Below tap 2 the groups of its
+  37 gates lie at 5.117 to 5.473 ns, while its 407 ungated registers
+  sit at 5.19 ns (standard deviation 0.03 ns). Each gate's own tree
+  takes 0.76 to 1.34 ns, and the gate clock pins above them are matched
+  at only a few depths.
+
+On the tree stage's estimate the registers spread 0.545 ns (4.875 to
+5.420 ns). Routing and the repairs after the tree added 0.12 ns, which
+was not split further. The tree stage's figures in this section come
+from the same walk, run once by hand in a session of the layout tool on
+5_cts.odb with placement parasitics, and that session is not kept.
+
+The tree stage now evens out both (flow/clock_trunk.tcl, called from
+flow/cts.tcl after the tree). First each tap whose registers lie early
+against the latest tap gets ``sky130_fd_sc_hd__clkbuf_2`` cells between
+the tap and its tree, one at a time, until it is within half a cell.
+Then every group of sinks that a delay cell can move alone (the
+registers behind one clock gate, or the ungated sinks of one driver, 221
+groups) is raised towards the 90th percentile of the group means with
+``sky130_fd_sc_hd__clkbuf_1`` cells before the gate or driver, in rounds
+on placement parasitics. The groups above the percentile are left. With
+the tree stage's balance alone (run 1 below) the spread fell only to
+0.518 ns, because routing then moved the tap means by different amounts
+(about 0.03 to 0.39 ns) against the estimate. The ECO therefore evens
+out the groups once more on its extraction, before the partition
+balance, inserting at once one cell for each 0.18 ns of shortfall, the
+median delay of such a cell on the routed layout. Every cell is set
+don't-touch, so the repairs after it keep it.
+
+.. code-block:: text
+
+   clock balance: clk_tap_1 1 delay cells, registers at 5.379 ns, 5.586 ns after, latest tap 5.640 ns
+   clock balance: clk_tap_2 2 delay cells, registers at 5.259 ns, 5.628 ns after, latest tap 5.640 ns
+   clock balance: clk_tap_3 2 delay cells, registers at 5.316 ns, 5.683 ns after, latest tap 5.640 ns
+   clock balance: 186 delay cells, group means 5.616 to 5.835 ns
+   clock balance: 156 delay cells of 0.180 ns against 6.079 ns, group means 5.730 to 6.257 ns before
+   clock balance: u_column0 3 delay cells, registers at 5.397 ns against the top's mean 6.034 ns before them
+
+Each run below was ``make build/periphery/7_final.gds`` in build/, from
+the same placement (4_place.def md5 3d2e0392…, unchanged by each run),
+followed by ``make clock-report`` and ``scripts/flat_timing.sh``.
+
+.. list-table:: Runs of the balance, ``clk`` top registers and the final stage's own timing
+   :header-rows: 1
+
+   * - Run
+     - Spread ss
+     - Spread ff
+     - Final setup, hold
+   * - before (commit faa7d2b)
+     - 0.665 ns
+     - 0.208 ns
+     - +0.403, +0.132 ns
+   * - 1: tree stage only
+     - 0.518 ns
+     - 0.173 ns
+     - +0.197, +0.118 ns
+   * - 2: and the ECO at 0.15 ns a cell
+     - 0.334 ns
+     - 0.137 ns
+     - +0.301, +0.087 ns
+   * - 3: and the ECO at 0.18 ns a cell (commit 6996922)
+     - 0.297 ns
+     - 0.130 ns
+     - +0.267, +0.077 ns
+
+.. list-table:: Before and after, run 3
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - top registers, spread ss (ff)
+     - 0.665 ns (0.208 ns)
+     - 0.297 ns (0.130 ns)
+   * - top registers, mean ss (ff)
+     - 5.314 ns (1.886 ns)
+     - 5.827 ns (2.060 ns)
+   * - SRAM clock pins, spread ss (ff)
+     - 0.506 ns (0.166 ns)
+     - 0.197 ns (0.101 ns)
+   * - partition registers - top registers, ss
+     - +0.309 ns
+     - +0.259 ns
+   * - partition copies apart, ss
+     - 0.193 ns
+     - 0.126 ns
+   * - derate cost on the worst setup path between the levels, ss
+     - 0.488 ns
+     - 0.535 ns
+   * - derate cost on the worst hold paths between the levels, ss
+     - 0.272 and 0.275 ns
+     - 0.304 and 0.291 ns
+   * - final stage setup, hold
+     - +0.403, +0.132 ns
+     - +0.267, +0.077 ns
+   * - flat timing ``func``: setup ss, hold ss, hold ff
+     - +0.119, +0.454, +0.132 ns
+     - +0.104, +0.356, +0.082 ns
+   * - delay cells on ``clk`` (partition delay cells)
+     - none (4)
+     - 5 clkbuf_2 and 342 clkbuf_1 (10)
+   * - design area in the final log
+     - 4,129,729 um2
+     - 4,135,141 um2
+
+The price is latency and hold. Every top register is now clocked
+0.51 ns later at ss, and the added cells carry the 5% derates on paths
+between groups, which costs 0.02 to 0.05 ns more on the worst paths
+between the levels. The worst flat setup path is the same before and
+after (``trg_bunch_reset`` into the enable of a slot's entry gate in
+``u_frame_control``) and lost 0.015 ns. The flow's hold margin fell by
+0.055 ns and flat hold at ff by 0.050 ns, both still met.
+
+``signoff run -j 4 signoff/periphery.toml --only slack,electrical,clocks``
+on the layout of commit 6996922 (10 min, a rebuild at that commit gave
+the same DEF, md5 e3ba8f82…):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   setup/func/ss_100C_1v60   0.32551 ns, trg_bunch_reset to u_frame_control.g_slot[0].u_slot.u_entry_gate.u_cell/GATE
+   hold/func/ff_n40C_1v95    0.076995 ns, g_lane[0].u_lane.word[4]$_DFF_P_/Q to g_lane[0].u_lane.held[4]$_DFF_P_/SCD
+   port_skew/func/ss_100C_1v60/clk   0.17676 ns (at most 0.5), 0 of 405 port registers over
+
+The released DEF had setup +0.141 ns, hold +0.135 ns and a port skew of
+0.278 ns at the same checks. The layout before the change in build/ was
+not signed off, so the hold margin that sign-off saw lost to the
+balance is known from the flow and flat timing only. Not run on the new
+layout: the rest of the sign-off (routing, DRC, LVS, antenna, IR and
+power) and the port budgets.
