@@ -60,6 +60,13 @@ if {[info exists clock_trunk]} {
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options {*}$tree_options
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# taps, then gated and ungated groups, against each other, then the partitions against them all
+if {[info exists clock_balance_cell]} {
+  balance_clock_taps [lindex $clock_trunk 0] $clock_tap_delay_cell
+  balance_clock_groups [lindex $clock_trunk 0] $clock_balance_cell $clock_balance_quantile 3
+}
 if {[info exists partition_clocks]} {
   foreach item $partition_clocks {
     lassign $item iterm net
@@ -69,7 +76,6 @@ if {[info exists partition_clocks]} {
   balance_partition_clocks
   detailed_placement
 }
-estimate_parasitics -placement
 
 # port delays count from the mean clock arrival of the tree, so the constraints are read again
 set ::clock_tree_built 1

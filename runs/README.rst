@@ -294,6 +294,15 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not rerun
      - 0 router violations, 0 antenna nets
      - 190,664 um2
+   * - periphery_clock_tree, tap and group balance (commit 6996922)
+     - periphery
+     - final, sign-off slack, electrical and clocks
+     - +0.326 ns at sign-off
+     - 0
+     - +0.077 ns
+     - not kept
+     - 0 router violations
+     - not kept
 
 Records:
 
