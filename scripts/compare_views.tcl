@@ -71,13 +71,17 @@ if {[catch {
       read_verilog $top_netlist
     }
     link_design $level
+
+    # Coupling is kept as read, because grounding it on reading dropped the
+    # coupling at each partition port's node where the net joins the top's
+    # (3.65 fF of 11.35 fF on mtx_window_data[195]).
     if {$level eq "periphery"} {
-      read_spef $top_spef
+      read_spef -keep_capacitive_coupling $top_spef
       foreach column {0 1 2 3} {
-        read_spef -path u_column$column $partition_spef
+        read_spef -keep_capacitive_coupling -path u_column$column $partition_spef
       }
     } else {
-      read_spef $partition_spef
+      read_spef -keep_capacitive_coupling $partition_spef
     }
 
     # every driver with a load must have its wires, but for tie cells that abut their loads
