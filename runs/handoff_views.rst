@@ -237,7 +237,7 @@ ss and ff in the functional mode:
 
 The layout side links the level's netlist with its SPEF, and at the top
 the partition's netlist with its SPEF once for every copy, as flat timing
-does. It reads constraints/LEVEL_func.sdc with the clock tree taken as
+does. Coupling capacitors are kept as read. It reads constraints/LEVEL_func.sdc with the clock tree taken as
 built, writes the constraints as it resolved them, and records the clock
 arrival at each reference register that ``at_mean_arrival`` chose. The
 model side instantiates the model in a wrapper netlist with the level's
@@ -341,17 +341,152 @@ in 18 minimum clock-to-output arcs:
 All of them are matrix ports, which pass through the partitions. At the
 same ports the top's model is pessimistic in the other check by about as
 much (``mtx_window_data[1731]`` setup -0.055 ns, ``mtx_window_sel[4]``
-maximum -0.068 ns), so its delays from and to the matrix pins are about
-50 ps too long at ss. The top's model reads the partitions through their
-own Liberty views, and the error comes with them. One session of ``sta``
-on the top's netlist with the partition's ss view in place of its netlist,
-under the same constraints, gave the same port 52 ps more hold slack than
-the flat netlists (1.254 ns against 1.202 ns). In its own context, with
-the constraints' strong port drivers, the partition's view matched its
-layout within 12 ps at every matrix pin. At the top the partition pins
-are driven by small buffers over long wires, so the view's lumped pin
-capacitance and its slew tables are the likely source. The miss is
-listed and not mended here.
+maximum -0.068 ns). The error lay in the layout side of the comparison,
+not in the model, as the next section shows.
+
+Model error at the matrix ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+By default ``sta`` grounds every coupling capacitor while it reads a
+SPEF file. A net that crosses into a partition is annotated first from
+the top's file and then, with ``-path``, from the partition's. On that
+second read the capacitors that couple the partition's port node to other
+nets were lost, while its grounded capacitance and the rest of the net
+were kept. On ``u_column3/mtx_window_data[195]`` the partition's file
+holds 11.35 fF, of which 3.65 fF couple at the port node. The timer saw
+8.59 fF of wire where the two files together give 12.24 fF. Over the
+5,076 partition ports of the four copies, 3,850 nets were short by more
+than 0.5 fF (median 0.8 fF on the matrix inputs, 0.6 fF on
+``mtx_window_sel``, at most 3.65 fF), and each copy's ``clk`` net was
+short by 1.12 fF. Read with ``-keep_capacitive_coupling``, the same files
+gave 12.24 fF, and the partition's own nets were unchanged.
+
+The paths below were timed at ss in ``sta`` with the model's absolute
+port delays (build/views/timing/periphery_ss/model.sdc of the first run)
+on the flat netlists with coupling grounded on reading, on the flat
+netlists with coupling kept, and on the top's netlist with the
+partition's ss view in place of its netlist:
+
+.. list-table:: Hold of ``mtx_window_data[1731]`` (fall) and minimum output of ``mtx_window_sel[4]`` (rise), ss
+   :header-rows: 1
+
+   * - Stage
+     - Coupling grounded
+     - Coupling kept
+     - Partition view
+   * - Load of the top's port buffer ``input23697`` (buf_1)
+     - 10.6 fF
+     - 14.2 fF
+     - 14.2 fF (13.5 fF of pin)
+   * - Slew at the partition pin
+     - 0.131 ns
+     - 0.169 ns
+     - 0.169 ns
+   * - Delay of ``input23697``
+     - 0.202 ns
+     - 0.230 ns
+     - 0.230 ns
+   * - Load of the clock buffer before ``u_column3/clk``
+     - 35.5 fF
+     - 36.7 fF
+     - 36.7 fF
+   * - Clock at that buffer's output
+     - 3.513 ns
+     - 3.520 ns
+     - 3.520 ns
+   * - Hold slack of ``mtx_window_data[1731]``
+     - 1.349 ns
+     - 1.392 ns
+     - 1.383 ns
+   * - Load of the partition's output driver ``output11636``
+     - 8.1 fF
+     - 10.5 fF
+     - 10.5 fF
+   * - Minimum output slack of ``mtx_window_sel[4]``
+     - 4.779 ns
+     - 4.820 ns
+     - 4.819 ns
+
+With the coupling kept, the view agrees with the flat netlists within
+10 ps on both paths, and its arcs need no extrapolation: the data slew
+of 0.169 ns and the clock slew of 0.314 ns at the pins lie inside the
+hold table's index (0 to 0.75 ns). The other suspects were ruled out on
+the same files. The partition's port nets differ by at most 0.19 fF
+between the routed database that writes the views and the final one,
+both extracted with the max rules at ss. The view's pin capacitance
+(13.47 fF) is the port net's 11.35 fF with the 2.12 fF input of its first
+cell, and the net has 36.6 ohm, too little for resistive shielding.
+
+scripts/compare_views.tcl now reads every SPEF of the layout side with
+``-keep_capacitive_coupling``. The views and their scripts are unchanged.
+Run on the release layouts with the views rebuilt from the current
+scripts (the stamps had moved with the constraints since commit 196f3af),
+``make views-timing`` gave the following largest optimism outside the
+reset ports, in ns. The first column is the unchanged script on these
+views and equals the result above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and corner
+     - Class
+     - Coupling grounded
+     - Coupling kept
+   * - periphery ss
+     - input setup
+     - +0.025
+     - +0.016
+   * - periphery ss
+     - input hold
+     - +0.047
+     - -0.003
+   * - periphery ss
+     - output max
+     - -0.006
+     - -0.001
+   * - periphery ss
+     - output min
+     - +0.045
+     - +0.006
+   * - periphery ff
+     - input setup
+     - +0.007
+     - +0.002
+   * - periphery ff
+     - input hold
+     - +0.015
+     - -0.000
+   * - periphery ff
+     - output max
+     - +0.001
+     - +0.007
+   * - periphery ff
+     - output min
+     - +0.018
+     - +0.001
+   * - column_readout ss and ff
+     - all
+     - unchanged
+     - unchanged
+
+.. code-block:: text
+
+   compare views periphery ss input hold: 8276 arcs, largest optimism -0.003 ns at scan_in[24] rise, largest pessimism -0.037 ns at ring_load rise, 0 optimistic beyond the tolerance, 0 only in the layout, 0 only in the model: PASS
+   compare views periphery ss output min: 1624 arcs, largest optimism +0.006 ns at mtx_strobe fall, largest pessimism -0.013 ns at mtx_window_sel[744] fall, 0 optimistic beyond the tolerance, 0 only in the layout, 0 only in the model: PASS
+
+Every class of both levels now passes but input setup, which still fails
+on the reset ports alone (next section). The clock arrival at the
+reference registers moved with the clock nets, so ``at_mean_arrival``
+chose other registers and every port delay moved by about 10 ps, on both
+sides alike. ``make views-timing`` took 1 min 55 s with the view sessions
+it reran, and ``make views-timing-cases`` still failed every spoiled input
+as required.
+
+scripts/flat_timing.tcl reads its SPEF in the same way and was not
+changed. A copy of it with the coupling kept gave the top in the
+functional mode setup +0.110 ns (against +0.119 ns) and hold +0.454 ns
+(unchanged) at ss, and setup +3.558 ns (against +3.563 ns) and hold
++0.132 ns (unchanged) at ff.
 
 Exceptions
 ~~~~~~~~~~
