@@ -46,9 +46,9 @@ if {[catch {
   read_verilog $partition_netlist
   read_verilog $top_netlist
   link_design periphery
-  read_spef $top_spef
+  read_spef -keep_capacitive_coupling $top_spef
   foreach column {0 1 2 3} {
-    read_spef -path u_column$column $partition_spef
+    read_spef -keep_capacitive_coupling -path u_column$column $partition_spef
   }
   set ::clock_tree_built 1
   read_sdc constraints/periphery_func.sdc

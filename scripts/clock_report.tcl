@@ -53,12 +53,12 @@ if {[catch {
   link_design $level
 
   if {$level eq "periphery"} {
-    read_spef $top_spef
+    read_spef -keep_capacitive_coupling $top_spef
     foreach column {0 1 2 3} {
-      read_spef -path u_column$column $partition_spef
+      read_spef -keep_capacitive_coupling -path u_column$column $partition_spef
     }
   } else {
-    read_spef $partition_spef
+    read_spef -keep_capacitive_coupling $partition_spef
   }
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 

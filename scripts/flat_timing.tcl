@@ -60,14 +60,16 @@ if {[catch {
   }
   link_design $level
 
-  # parasitics of each level, the partition's once for every placed copy
+  # Parasitics of each level, the partition's once for every placed copy.
+  # Coupling is kept as read: grounded file by file, the partition's coupling
+  # at its port nodes was lost (up to 3.65 fF a net).
   if {$level eq "periphery"} {
-    read_spef $top_spef
+    read_spef -keep_capacitive_coupling $top_spef
     foreach column {0 1 2 3} {
-      read_spef -path u_column$column $partition_spef
+      read_spef -keep_capacitive_coupling -path u_column$column $partition_spef
     }
   } else {
-    read_spef $partition_spef
+    read_spef -keep_capacitive_coupling $partition_spef
   }
 
   # A copy whose path misses its instance would leave its wires unannotated.

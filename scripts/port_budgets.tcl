@@ -47,13 +47,13 @@ if {[catch {
   read_verilog $top_netlist
   link_design periphery
 
-  read_spef $top_spef
+  read_spef -keep_capacitive_coupling $top_spef
   set instances [lsort [lmap cell [get_cells -quiet -filter "ref_name == column_readout" *] {get_full_name $cell}]]
   if {[llength $instances] == 0} {
     fail "$name: no instance of column_readout at the top"
   }
   foreach instance $instances {
-    read_spef -path $instance $partition_spef
+    read_spef -keep_capacitive_coupling -path $instance $partition_spef
   }
   with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 
