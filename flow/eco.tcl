@@ -59,7 +59,7 @@ if {[info exists partition_clock_insertion]} {
     source flow/clock_trunk.tcl
     balance_clock_groups [lindex $clock_trunk 0] $clock_balance_cell $clock_balance_quantile 1 $clock_balance_step
   }
-  balance_partition_clocks
+  balance_partition_clocks floor
   detailed_placement
 }
 

@@ -303,8 +303,10 @@ proc split_long_nets {} {
 # Each partition clock pin takes its tap, and gets delay cells until the
 # pin's arrival plus the partition's own insertion comes within half a cell
 # of the top's mean register, on the wires loaded beforehand: after the tree
-# on estimated wires, and again on the routed layout's extracted wires.
-proc balance_partition_clocks {} {
+# on estimated wires, and again on the routed layout's extracted wires. There
+# the count is rounded down, since the matrix inputs keep less room for hold
+# (0.10 to 0.15 ns) than for setup (0.2 to 0.4 ns) in their contexts.
+proc balance_partition_clocks {{rounding round}} {
   set sum 0.0
   set count 0
   foreach pin [get_pins */CLK] {
@@ -325,7 +327,8 @@ proc balance_partition_clocks {} {
     }
     set name [$inst getName]
     set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $::partition_clock_insertion}]
-    set cells [expr {max(0, int(round(($target - $arrival) / $::partition_clock_step)))}]
+    set steps [expr {($target - $arrival) / $::partition_clock_step}]
+    set cells [expr {max(0, int([tcl::mathfunc::$rounding $steps]))}]
     set box [[$inst findITerm clk] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {[$box yMin] / double($dbu) - 2.0}]
