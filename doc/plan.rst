@@ -320,6 +320,14 @@ event builder and top configuration sit in the centre gap and the read
 channel below it, next to the south-centre pins. Each lane sits under
 its partition's south edge.
 
+Frame control keeps one start register and one done register for each
+partition. Before global placement both are fixed in the row under the
+partition's frame pins, at the first free sites east of the pin
+(place_partition_registers in flow/setup.tcl). The 2.4 to 2.9 mm from
+the centre to the outer partitions then lies between two of the top's
+own registers, with the whole cycle, and the partition's frame budgets
+cover only the few microns to those registers (Timing budgets).
+
 The centre gap holds 555.22 x 416.54 um, about 231,000 um2. At 45%
 utilization that takes about 104,000 um2 of cells, or some 8,300 cells
 at the average size. On the placed layout of the 762.96 um outline the

@@ -649,7 +649,14 @@ check wire_length {
           set longest [expr {max($longest, abs($load_x - $driver_x) + abs($load_y - $driver_y))}]
         }
       }
-      if {$type eq "CLOCK"} {
+      # before the tree a clock port's net is not yet marked as a clock
+      set clock_net [expr {$type eq "CLOCK"}]
+      foreach bterm [$net getBTerms] {
+        if {[info exists clock_ports] && [$bterm getName] in $clock_ports} {
+          set clock_net 1
+        }
+      }
+      if {$clock_net} {
         if {$longest > $max_wire_length} {
           incr clock_long
         }
