@@ -303,6 +303,15 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not kept
      - 0 router violations
      - not kept
+   * - frame_handshake, frame registers beside the partitions' pins (layout of fa0f37a)
+     - both
+     - flat timing and port budgets on the final layout
+     - +0.270 ns (flat)
+     - 0
+     - +0.109 ns (flat, ff)
+     - not kept
+     - 0
+     - not kept
 
 Records:
 
@@ -319,3 +328,4 @@ Records:
 - handoff_views.rst
 - repeater_spacing.rst
 - periphery_eco_route.rst
+- frame_handshake.rst

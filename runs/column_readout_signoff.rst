@@ -256,3 +256,43 @@ build/mutants_after) caught 30 of 30 and 20 of 20, with lines and
 branches still covered 100% (record Top bench: mutant survivors and bank
 read latency, section Partition mutant 19). The layout was not built
 again for it.
+
+Release 1.1
+-----------
+
+The frame handshake was changed at its cause (record Frame handshake):
+``frm_done`` comes straight from the ``idle`` register, and the frame
+and cluster ports got budgets of 6.0 ns with a minimum of -0.3 ns. The
+partition was synthesized and laid out again from the flow of commit
+fa0f37a and signed off with ``--record``:
+
+.. code-block:: text
+
+   signoff run -j 6 signoff/column_readout.toml --record --out build/so_part_rec
+   SIGNOFF PASS column_readout: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   figures: ... synth_cells=14546 cell_area_um2=2.5221e+05 power_mw=9.075 setup_slack_ns=0.32103 hold_slack_ns=0.095033
+
+.. list-table:: Partition, release 1.0 and 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (49482c0)
+     - Release 1.1 (fa0f37a)
+   * - setup WNS, ss_100C_1v60
+     - +0.228 ns
+     - +0.321 ns
+   * - hold WNS
+     - +0.094 ns
+     - +0.095 ns
+   * - power under the workload
+     - 9.27 mW
+     - 9.08 mW
+   * - cells after synthesis, cell area
+     - 14,555, 255,270 um2
+     - 14,546, 252,207 um2
+   * - mutants, default and control draw
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The run took 9 min 56 s with six jobs. Lines and branches are covered
+100%, and the IR check gives 0.0088% on VDD and 0.0073% on VSS.

@@ -2,19 +2,19 @@ name,figure,value
 column_readout,bench_drain_end_ns,27428.5
 column_readout,bench_drain_start_ns,1890.11
 column_readout,bench_drain_words_per_kcycle,1000
-column_readout,cell_area_um2,255270
+column_readout,cell_area_um2,252207
 column_readout,core_area_um2,392987
 column_readout,die_area_um2,412570
 column_readout,excepted_endpoints,148
 column_readout,exceptions,10
-column_readout,hold_slack_ns,0.094115
+column_readout,hold_slack_ns,0.095033
 column_readout,max_delays_ns,10
 column_readout,period_ns,12.475
-column_readout,power_mw,9.27325
-column_readout,setup_slack_ns,0.228003
-column_readout,synth_cells,14555
+column_readout,power_mw,9.07505
+column_readout,setup_slack_ns,0.321034
+column_readout,synth_cells,14546
 column_readout,timed_endpoints,21243
-column_readout,wire_length_um,911648
+column_readout,wire_length_um,907206
 periphery,bench_link_halfwords_per_kcycle,998.5
 periphery,cell_area_um2,190664
 periphery,core_area_um2,4.90904e+06
