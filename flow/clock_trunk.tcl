@@ -30,7 +30,8 @@ proc microns {value} {
 # H-tree of a clock from its port to the clock pins of the four blocks named:
 # a root and two halves, each with a buffer for each direction, and four taps,
 # on one line in the channel under the blocks. Every other sink of the port
-# goes on the tap nearest to it, a unit of the floorplan as a whole. Returns
+# goes on the tap nearest to it, a unit of the floorplan as a whole but for
+# its fixed registers. Returns
 # the trunk's nets and the tap nets, on which the tree builder builds.
 proc build_clock_trunk {clock block_master} {
   set block [ord::get_db_block]
@@ -72,6 +73,12 @@ proc build_clock_trunk {clock block_master} {
   foreach iterm [$source getITerms] {
     set x [microns [lindex [$iterm getAvgXY] 1]]
     set unit [unit_of [[$iterm getInst] getName]]
+
+    # a register fixed away from its unit, such as a frame register beside
+    # a partition, takes the tap nearest to it
+    if {[[$iterm getInst] getPlacementStatus] eq "FIRM"} {
+      set unit ""
+    }
     if {$unit ne ""} {
       dict lappend places $unit $x
     }
