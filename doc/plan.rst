@@ -542,23 +542,20 @@ the floorplan (flow/clock_trunk.tcl). The trunk uses buf_16 cells and
 is routed on met5 along the channel. From the pin to a tap's output it
 takes 2.25 to 2.49 ns at ss_100C_1v60.
 
-Each tap drives its partition's clock pin and the top's registers,
-clock gates and SRAM clock pins nearest to it, a unit of the floorplan
-(a lane, a bank's write or read unit, a return half, the centre) going
-to one tap as a whole. The tree builder builds the trees behind the
-clock gates first and then the four trees below the taps, in which it
-balances each partition's insertion, as its timing view states it,
-against the top's sinks. It places each partition pin two or
-three cells below its tap, so that a path between a partition and the
-lane or bank unit below it shares its clock down to that depth. The
-derates then cost 0.24 to 0.28 ns at ss on the worst hold paths between
-the levels on the released layout, against 0.43 to 0.52 ns with the
-trunk behind the tree builder's tree.
+Each tap drives the top's registers, clock gates and SRAM clock pins
+nearest to it, a unit of the floorplan (a lane, a bank's write or read
+unit, a return half, the centre) going to one tap as a whole. The frame
+registers fixed beside the partitions (Floorplan) are the exception and
+take the tap nearest to them: counted with the centre, they stretched
+the centre's tap tree across the die and moved the top's registers from
+about 5.5 to 7.8 ns at ss. The tree builder builds the trees behind the
+clock gates first and then the four trees below the taps.
 
 The tree builder holds its skew bound within each tap's tree alone, and
 matches the trees behind the clock gates to the rest only at a few
-depths. Without further steps the four trees end up to 0.37 ns apart at
-ss, and the gated groups below one tap 0.36 ns apart, so the top's
+depths. Without further steps the four trees ended up to 0.37 ns apart at
+ss on the placement of release 1.0, and the gated groups below one tap
+0.36 ns apart, so the top's
 registers spread about twice the 0.3 ns bound. The tree stage therefore
 evens them out after the tree (flow/clock_trunk.tcl). Each early tap
 gets ``sky130_fd_sc_hd__clkbuf_2`` cells between the tap and its tree
@@ -571,82 +568,92 @@ amounts, so the ECO stage raises them once more on its extraction,
 before the partition balance below, with one cell for each 0.18 ns of
 shortfall. The cells are kept don't-touch through the later repairs.
 
-The view's insertion falls short of the partition's own extracted
-timing, and the top's deeper tree gains more delay on its routed wires
-than the tree builder estimates. On the routed layout before balancing,
-the partitions' registers therefore stood 0.15 ns behind to 0.66 ns
-ahead of the top's mean register at ss. The ECO stage balances them on
-the extracted routes (flow/eco.tcl). It takes the mean arrival of the
-top's registers at ss as the target, and counts each partition's
-registers at the arrival at its clock pin plus 2.11 ns, the mean
-register latency of the partition in its own extracted timing. Before
-each partition clock pin it then inserts delay cells
-(``sky130_fd_sc_hd__clkbuf_2``, 0.20 ns each at ss on the routed
-layout) until that sum comes within half a cell of the target. The
-cells are legalized and then wired by the ECO's routing rounds.
+The partitions' clock pins are kept off the taps' nets while the trees
+are built. Left on them, the tree builder hung each pin anywhere from the
+top of its tap's tree to a leaf, up to 0.63 ns behind the top's mean
+register, where a delay cell cannot help. After the tree each pin takes
+its tap directly, through ``sky130_fd_sc_hd__clkbuf_2`` delay cells that
+bring its registers to the mean of the top's registers at ss: a
+partition's registers count at the arrival at its clock pin plus
+1.97 ns, the partition's own insertion in flat timing of the extracted
+layout (``make clock-report`` gives 1.965 to 1.968 ns in the four copies).
+The cells are added once on the placement's estimate after the tree,
+with the count rounded to the nearest, and again in the ECO on the
+extracted routes, rounded down, since the matrix inputs keep less room
+for hold than for setup in their contexts. A cell takes 0.2 ns at ss in
+the flow's timing and 0.15 to 0.18 ns at sign-off. The global routes read
+the top's tree up to 0.4 ns slower than the extraction does, so the
+route stage repairs no hold across the partition pins and leaves it to
+the ECO, after the balance on extracted wires. The price is a clock path
+that a partition shares with the top's registers only down to its tap:
+the derates cost 0.34 to 0.37 ns at ss on the worst paths between the
+levels, against 0.24 to 0.28 ns in release 1.0, whose partition pins sat
+two or three cells down their taps' trees.
 
-.. list-table:: Partition clock balance in the ECO, layout of commit 6996922, ss_100C_1v60
+.. list-table:: Partition clock balance, layout of commit 0aa65ab, ss_100C_1v60 (flow's timing)
    :header-rows: 1
 
    * - Partition
-     - Clock pin plus 2.11 ns, before
-     - Target (top registers' mean)
-     - Delay cells
+     - Cells after the tree
+     - Clock pin plus 1.97 ns in the ECO, before
+     - Target in the ECO (top registers' mean)
+     - Cells in the ECO
    * - ``u_column0``
-     - 5.397 ns
-     - 6.034 ns
-     - 3
+     - 7
+     - 5.872 ns
+     - 6.186 ns
+     - 1
    * - ``u_column1``
-     - 5.423 ns
-     - 6.034 ns
-     - 3
+     - 8
+     - 5.881 ns
+     - 6.186 ns
+     - 1
    * - ``u_column2``
-     - 5.688 ns
-     - 6.034 ns
-     - 2
+     - 7
+     - 5.974 ns
+     - 6.186 ns
+     - 1
    * - ``u_column3``
-     - 5.577 ns
-     - 6.034 ns
-     - 2
+     - 7
+     - 5.953 ns
+     - 6.186 ns
+     - 1
 
 A partition that already lags the target gets no cell, because the step
 only adds delay.
 
-.. list-table:: ``clk`` arrival by group, layout of commit 6996922, means and spread (``make clock-report``)
+.. list-table:: ``clk`` arrival by group, layout of commit 0aa65ab, means and spread (``make clock-report``)
    :header-rows: 1
 
    * - Group
      - ss_100C_1v60
      - ff_n40C_1v95
    * - top registers
-     - 5.83 ns (0.30 ns)
-     - 2.06 ns (0.13 ns)
+     - 6.00 ns (0.27 ns)
+     - 2.10 ns (0.09 ns)
    * - top clock gates
-     - 4.79 ns (0.70 ns)
-     - 1.70 ns (0.25 ns)
+     - 4.94 ns (0.86 ns)
+     - 1.73 ns (0.33 ns)
    * - SRAM clock pins
-     - 5.83 ns (0.20 ns)
-     - 2.05 ns (0.10 ns)
+     - 6.00 ns (0.27 ns)
+     - 2.10 ns (0.11 ns)
    * - partition registers, means of the four copies
-     - 6.03 to 6.16 ns
-     - 2.13 to 2.19 ns
+     - 5.86 to 5.97 ns
+     - 2.07 to 2.10 ns
    * - partition registers, spread within a copy
-     - 0.21 ns
+     - 0.19 ns
      - 0.07 ns
 
-The clock gates lead their registers by design. With the balance the
-top's registers spread 0.30 ns at ss (5.69 to 5.99 ns) and 0.13 ns at
-ff, against 0.67 and 0.21 ns without it on the same placement. The
-price is 0.51 ns more latency at ss and 0.02 to 0.05 ns more derate
-cost on the worst paths between the levels (runs: Top clock tree, "Tap
-and group balance"). The partition balance counts the top's mean at
-6.034 ns on the extraction of the route stage's layout. The clock
-report on the final layout, midway between early and late arrivals,
-puts it at 5.827 ns and the partitions' registers 0.21 to 0.33 ns after
-it (0.26 ns on average), with the four copies within 0.13 ns of each
-other. The port budgets count from the top registers' mean (Interface,
-"Clock insertion"). ``ring_clk`` has its own balanced tree at each
-level, with its partition registers 0.14 ns ahead of the top's at ss.
+The clock gates lead their registers by design. With the tap and group
+balance the top's registers spread 0.27 ns at ss (5.88 to 6.16 ns) and
+0.09 ns at ff, within the 0.3 ns that the flow asks of the tree, against
+0.67 and 0.21 ns without it on the placement of release 1.0 (runs: Top
+clock tree, "Tap and group balance"). The partitions' registers lie
+0.09 ns before the top's at ss and 0.01 ns at ff, and the four copies
+within 0.11 ns of each other. The port budgets count from the top
+registers' mean (Interface, "Clock insertion"). ``ring_clk`` has its own
+balanced tree at each level, with its partition registers 0.04 ns ahead
+of the top's at ss.
 
 The banks are not clocked at the taps directly: an SRAM has no
 insertion of its own, so on a bare tap it would be clocked about 2 ns
