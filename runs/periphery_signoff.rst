@@ -349,3 +349,63 @@ the default draw and 19 of 20 on the control draw. Flat timing on this
 layout passes (func setup +0.119 ns at ss, hold +0.132 ns at ff). The
 figures of the sections above come from the layout before this
 rebuild.
+
+Release 1.1
+-----------
+
+The frame handshake was changed at its cause (record Frame handshake),
+the top's taps and clock groups are balanced with delay cells, the
+partitions' clock pins take their taps through delay cells of their
+own, and the ECO finishes the route before it extracts (Plan, Clock
+structure). Both levels were built from the flow of commit 0aa65ab; the
+partition is the one recorded in runs/column_readout_signoff.rst
+(same DEF and GDS by sha256). The top's whole sign-off ran with
+``--record``:
+
+.. code-block:: text
+
+   signoff run -j 6 signoff/periphery.toml --record --out build/so_top_rec
+   OPEN  goals        1 of 2 items passed
+           fail die_area_um2: 4.9178e+06 (at most 4.529e+06) [open: 8.6% over ...]
+   SIGNOFF OPEN periphery (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+   figures: ... synth_cells=6717 cell_area_um2=1.9373e+05 power_mw=129.33 setup_slack_ns=0.23253 hold_slack_ns=0.12896
+
+.. list-table:: Top, release 1.0 and 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (49482c0)
+     - Release 1.1 (0aa65ab)
+   * - setup WNS, ss_100C_1v60
+     - +0.424 ns
+     - +0.233 ns
+   * - hold WNS
+     - +0.135 ns
+     - +0.129 ns
+   * - power under the workload (tt)
+     - 129.1 mW
+     - 129.3 mW
+   * - static IR drop, VDD and VSS
+     - 0.97%, 1.02%
+     - 0.95%, 1.00%
+   * - cell area
+     - 190,664 um2
+     - 193,730 um2
+   * - mutants, default and control draw
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20 (the same survivors 10, 11, 28 and 97)
+   * - lines and branches covered
+     - 100%, 99.7%
+     - 100%, 99.69%
+
+The run took 17 min 37 s with six jobs. DRC, LVS, antenna (0 nets),
+routing and electrical pass; the worst slew is 0.540 ns at SRAM address
+pins against 0.75 ns. The setup margin fell by 0.19 ns: the clock path
+that a partition now shares with the top's registers ends at its tap,
+so the derates cost 0.34 to 0.37 ns on the worst paths between the
+levels, against 0.24 to 0.28 ns before (``make clock-report``). A first
+whole run on the layout one commit before 0aa65ab, where the frame
+registers beside the outer partitions had been clocked from the
+centre's tap, failed slack at -0.131 ns on 17 matrix inputs of
+``u_column1`` and was stopped after its slack check; that layout's
+top registers stood at 7.8 ns at ss against 6.0 ns now.

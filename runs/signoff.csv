@@ -16,16 +16,16 @@ column_readout,synth_cells,14546
 column_readout,timed_endpoints,21243
 column_readout,wire_length_um,907206
 periphery,bench_link_halfwords_per_kcycle,998.5
-periphery,cell_area_um2,190664
+periphery,cell_area_um2,193727
 periphery,core_area_um2,4.90904e+06
 periphery,die_area_um2,4.91776e+06
-periphery,excepted_endpoints,390
+periphery,excepted_endpoints,402
 periphery,exceptions,14
-periphery,hold_slack_ns,0.134779
+periphery,hold_slack_ns,0.128958
 periphery,max_delays_ns,10
 periphery,period_ns,12.475
-periphery,power_mw,129.123
-periphery,setup_slack_ns,0.423553
-periphery,synth_cells,6771
-periphery,timed_endpoints,22401
-periphery,wire_length_um,1.96552e+06
+periphery,power_mw,129.332
+periphery,setup_slack_ns,0.23253
+periphery,synth_cells,6717
+periphery,timed_endpoints,22422
+periphery,wire_length_um,2.04201e+06
