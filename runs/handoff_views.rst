@@ -613,20 +613,22 @@ Release 1.1
 -----------
 
 Both levels' views were built again from the layouts of release 1.1
-(flow of commit fa0f37a), on a checkout at commit 23f84f8, and timed
-against those layouts with the comparison of this record (coupling kept):
+(flow of commit 0aa65ab) and timed against those layouts with the
+comparison of this record (coupling kept), on 2026-12-24:
 
 .. code-block:: sh
 
-   make -j2 views        # 36.8 s; views PASS, 22 of 22
-   make views-timing     # 67.5 s; compare views: FAIL, on the reset ports alone
+   make -j2 views              # views PASS, 22 of 22
+   make views-timing           # compare views: FAIL, on the reset ports alone
+   make check-views-cases      # all eleven spoiled views fail as required
+   make views-timing-cases     # all six spoiled comparison inputs fail as required
 
 .. code-block:: text
 
    views column_readout  gds          PASS  top cell column_readout, 184 cell types, 22542 instances as in the netlist
    views column_readout  spef_ss      PASS  23603 nets, 1269 pins match the netlist
-   views periphery       gds          PASS  top cell periphery, 171 cell types, 20212 instances as in the netlist
-   views periphery       spef_ss      PASS  25409 nets, 4956 pins match the netlist
+   views periphery       gds          PASS  top cell periphery, 175 cell types, 19649 instances as in the netlist
+   views periphery       spef_ss      PASS  24861 nets, 4956 pins match the netlist
    views PASS
 
 .. list-table:: Largest optimism and pessimism outside the reset ports, release 1.1, in ns
@@ -648,27 +650,23 @@ against those layouts with the comparison of this record (coupling kept):
      - -0.001 / -0.003
      - +0.001 / -0.001
    * - periphery ss
-     - +0.012 / +0.002
-     - -0.005 / -0.092
-     - -0.004 / -0.020
-     - +0.007 / -0.015
+     - +0.011 / +0.002
+     - -0.004 / -0.092
+     - -0.006 / -0.019
+     - +0.007 / -0.012
    * - periphery ff
      - +0.002 / -0.001
      - -0.000 / -0.031
-     - -0.002 / -0.006
+     - -0.001 / -0.006
      - +0.002 / -0.005
 
 Every arc outside the reset ports lies within the tolerance (25 ps at
 ss, 15 ps at ff) at both levels. Each level still fails on ``rst_n`` and
-``ring_rst_n`` alone: the rise is optimistic in the model by 2.25 and
-1.64 ns in the partition and by 7.37 and 4.57 ns at the top at ss, and
-the fall is timed only in the layout, under the 10 ns bound with
+``ring_rst_n`` alone: at ss the rise is optimistic in the model by 2.25
+and 1.64 ns in the partition and by 5.70 and 4.49 ns at the top, and the
+fall is timed only in the layout, under the 10 ns bound with
 ``-ignore_clock_latency`` that no Liberty model can carry. This stays a
 listed miss of the views. Integration times both reset inputs by flat
 timing against that bound (Integration notes), where the top's reset
-paths keep 2.08 ns (``rst_n``) and 3.12 ns (``ring_rst_n``) of slack at
+paths keep 2.15 ns (``rst_n``) and 3.70 ns (``ring_rst_n``) of slack at
 ss. ``make views-timing`` is not part of ``make checks`` for this reason.
-
-Not run on the 1.1 views: ``make check-views-cases`` and
-``make views-timing-cases``, whose spoiled inputs and scripts are those
-of the runs above.
