@@ -10,12 +10,13 @@ eight SRAM banks. The chip sees only the top. The partition's pins and
 views are given as well, for an integration that keeps the hierarchy.
 
 Unless a section names another layout, the figures in this manual come
-from the released layout, which the flow of commit 0dcfeb1 built in
-build/periphery (final DEF md5 e3f2fae2…, database sha256 f5cbda28…,
-a copy of the DEF in build/z4/periphery), with the partition whose sign-off is recorded in Partition
-sign-off, "Matrix pins two and one track apart". Behaviour at the ports is
-specified in the Interface, and the floorplan, clocking and budgets are
-derived in the Readout periphery plan.
+from the layout of release 1.1, which the flow of commit 0aa65ab built
+for both levels on 2026-12-24 (the top's final DEF sha256 5cdf781f…
+and database c222fd7a…, the partition's final DEF f3875164… and
+database e19c302a…, which the flow of commit fa0f37a built alike).
+Behaviour at the ports is specified in the Interface, and the
+floorplan, clocking and budgets are derived in the Readout periphery
+plan.
 
 Block
 -----
@@ -54,13 +55,15 @@ eight banks a row at y = 30 to 446.54 um, and the central units sit in
 the gap between banks 3 and 4 (x = 2922.38 to 3477.6 um), next to the
 south-centre pins. Two fenced rows of port buffers lie in the 10.2 um
 north band above the partitions, one buffer under each matrix pin
-(Readout periphery plan, Floorplan).
+(Readout periphery plan, Floorplan). Frame control's start and done
+registers for each partition are placed in the row under that
+partition's frame pins.
 
 Pins
 ----
 
-The pin positions were read from the final DEF of the released layout
-by a short query of its PINS section.
+The pin positions were read from the final DEF of the release 1.1
+layout by a short query of its PINS section.
 Every position is the centre of the pin.
 Signal pins on met2 are 0.14 um wide and 0.5 um deep, and lie on the
 met2 tracks (offset 0.23 um, pitch 0.46 um). The ring pins on met3 are
@@ -201,10 +204,17 @@ Clocks
 The two clocks are asynchronous to each other, and both enter at the
 south centre. The bunch clock (40.08 MHz) is not a port. Within the
 block ``clk`` runs as a trunk of buffers from its pin to four taps, one
-below each partition. Each tap drives its partition's clock pin,
-through delay cells that balance the partition against the top's
-registers, and a tree of the top's registers, clock gates and SRAM
-clock pins nearest to it (Readout periphery plan, Clock structure).
+below each partition. Each tap drives a tree of the top's registers,
+clock gates and SRAM clock pins nearest to it, and the partition's
+clock pin outside that tree. Delay cells after the taps and before the
+top's clock gates even out the top's registers. A chain of
+``sky130_fd_sc_hd__clkbuf_2`` cells before each partition clock pin
+then brings the partition's registers to the top's mean arrival
+(Readout periphery plan, Clock structure). On the release 1.1 layout
+these chains hold 8, 9, 8 and 8 cells for ``u_column0`` to
+``u_column3``. The ECO adds the last of them on the extracted routes
+and rounds their number down, because the matrix inputs leave less
+room for hold than for setup in their contexts.
 
 Every port budget counts from the arrival of the port's clock at the
 top's own registers, not from the clock pin. The constraints take as
@@ -215,7 +225,7 @@ count from its late arrival and min delays from its early one
 mean arrivals of the top's registers below are therefore the insertion
 that the budgets of `Port timing`_ count from.
 
-.. list-table:: Clock arrival from the clock pin in ns, released layout
+.. list-table:: Clock arrival from the clock pin in ns, release 1.1 layout
    :header-rows: 1
 
    * - Clock
@@ -227,74 +237,75 @@ that the budgets of `Port timing`_ count from.
      - ff spread
    * - ``clk``
      - top registers, the budgets' reference
-     - 2265
-     - 5.571
-     - 0.824
-     - 1.954
-     - 0.275
+     - 2268
+     - 6.004
+     - 0.274
+     - 2.100
+     - 0.094
    * - ``clk``
      - top clock gates
      - 60
-     - 4.515
-     - 0.798
-     - 1.587
-     - 0.279
+     - 4.936
+     - 0.863
+     - 1.732
+     - 0.328
    * - ``clk``
      - SRAM clock pins (estimate)
      - 16
-     - 5.331
-     - 0.701
-     - 1.877
-     - 0.226
+     - 6.000
+     - 0.265
+     - 2.096
+     - 0.107
    * - ``clk``
      - partition clock pins
      - 4
-     - 3.501 to 3.671
+     - 3.895 to 4.003
      -
-     - 1.237 to 1.279
+     - 1.347 to 1.375
      -
    * - ``clk``
      - partition registers
      - 18624
-     - 5.822
-     - 0.316
-     - 2.062
-     - 0.113
+     - 5.917
+     - 0.298
+     - 2.088
+     - 0.095
    * - ``ring_clk``
      - top registers, the budgets' reference
      - 179
-     - 4.308
-     - 0.046
-     - 1.552
-     - 0.040
+     - 4.588
+     - 0.056
+     - 1.639
+     - 0.013
    * - ``ring_clk``
      - partition registers
      - 276
-     - 4.016
-     - 0.095
-     - 1.470
-     - 0.037
+     - 4.548
+     - 0.072
+     - 1.651
+     - 0.023
 
 The figures come from the clock report (``make clock-report``) on the
-released layout, which times the top with the partition linked under
-each copy and both levels' SPEF at each corner (Clock arrivals between
-the levels, "Released layout and the partition clock balance"). Each is
-midway between the early and late arrival. Sign-off's clocks check on
-the same layout gives a latency of 5.67 ns, a skew of 0.778 ns over all
-clock sinks and a port skew of 0.278 ns at ss_100C_1v60 (Top sign-off,
-first run, "Released layout"). The report times ``func`` at ss and ff
-only, so the typical corner and ``shift`` are not covered.
+release 1.1 layout, which times the top with the partition linked under
+each copy and both levels' SPEF at each corner, coupling capacitors
+kept. Each is midway between the early and late arrival. Because the
+ECO rounds the partitions' delay cells down, their registers lie 0.03
+to 0.14 ns ahead of the top's mean at ss and up to 0.03 ns ahead at
+ff. Sign-off's clocks check on the same layout gives a port skew of
+0.139 ns at ss_100C_1v60 against its 0.5 ns limit. The report times
+``func`` at ss and ff only, so the typical corner and ``shift`` are not
+covered.
 
 The matrix and the serializer must clock their registers at the
 periphery's ports with the same insertion, so that their edge reaches
-those registers about 5.57 ns (ss) and 1.95 ns (ff) after the edge at
+those registers about 6.00 ns (ss) and 2.10 ns (ff) after the edge at
 the ``clk`` pin. Any difference from that, and their own skew, is paid
 from their share of the budget. A matrix clocked at the pin's edge
-instead would see ``mtx_window_sel`` settle up to 13.05 ns after its
-edge at ss (12.475 - 5.0 + 5.57 ns), after its next edge. The flags and
-window data that it launched would change up to 5.6 ns earlier than
+instead would see ``mtx_window_sel`` settle up to 13.48 ns after its
+edge at ss (12.475 - 5.0 + 6.00 ns), after its next edge. The flags and
+window data that it launched would change up to 6.0 ns earlier than
 the budgets allow, which breaks hold at the periphery's input
-registers. Note that the insertion changes by 3.6 ns between the
+registers. Note that the insertion changes by 3.9 ns between the
 corners, so a fixed delay cannot match it at both. The matching delay
 must scale with the corner as a tree of the same cells does.
 
@@ -397,7 +408,9 @@ in ``shift`` they hold both at 1 together with ``rst_n`` and
 
 The hand-off Liberty model of the top counts the clock insertion into
 every arc, so a chip-level timer that reads it times these ports from
-the ``clk`` pin.
+the ``clk`` pin. The model cannot carry the bound on the two reset
+inputs, which must be timed by flat timing instead (see `Timing
+models`_).
 
 Resets
 ------
@@ -487,12 +500,13 @@ ring).
 Scan chains
 -----------
 
-The top has 25 scan chains and 21,344 scan flip-flops. Chain n runs
+The top has 25 scan chains and 21,347 scan flip-flops. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. Chains 5j to 5j+4 are those of
 ``u_columnj``, and chains 20 to 24 the top's own. No chain mixes the two clock domains,
 and the SRAM banks are in no chain. The lengths are those that the
-placement stage of each level reports (its ``scan:`` lines in
-build/periphery/4_place.log and build/column_readout/4_place.log).
+placement stage of each level reports on the release 1.1 layout (its
+``scan:`` lines in build/periphery/4_place.log and
+build/column_readout/4_place.log).
 
 .. list-table::
    :header-rows: 1
@@ -506,12 +520,9 @@ build/periphery/4_place.log and build/column_readout/4_place.log).
    * - 5j+4 (4, 9, 14, 19)
      - ``ring_clk``
      - 69
-   * - 20
+   * - 20 to 23
      - ``clk``
      - 567
-   * - 21 to 23
-     - ``clk``
-     - 566
    * - 24
      - ``ring_clk``
      - 179
@@ -521,9 +532,10 @@ To shift, the tester sets ``scan_en`` and ``test_mode`` to 1, holds
 ``test_mode`` opens the clock gates and bypasses the reset
 synchronizers. The chains pass between gated and ungated clocks without
 lock-up latches, and hold between them is covered by the ``shift``
-mode's timing. A shift simulation of the routed netlists passes on all
-25 chains (Scan shift on the bench's sequential models, Results).
-Capture with ``scan_en`` low has not been simulated.
+mode's timing. A shift simulation of the routed netlists passed on all
+25 chains of the build of commit 8442b54 (Scan shift on the bench's
+sequential models, Results). It has not been run on the release 1.1
+netlists, and capture with ``scan_en`` low has not been simulated.
 
 Power feed
 ----------
@@ -553,11 +565,13 @@ feeds the supply at all of them.
      - one pair at each die edge (``VDD`` at 5.7 and 6397.7, ``VSS``
        at 2.3 and 6394.3)
 
-Sign-off's power figure for the top is 128.8 mW under the sustained
-workload at tt_025C_1v80, 119.9 mW of it in the SRAMs, which at 1.8 V
-is a supply current of about 72 mA (Top sign-off, first run, "Released
-layout"). The partition's own run gives 9.08 mW for each copy. The IR analysis counts each SRAM at 6 mW and each
-partition at its own run's power. The limit of 3% is shared between
+Sign-off's power figure for the top on the release 1.1 layout is
+129.3 mW under the sustained workload at tt_025C_1v80, 119.9 mW of it
+in the SRAMs, which at 1.8 V is a supply current of about 72 mA (Top
+sign-off, first run, Release 1.1). The partition's own run gives
+9.08 mW for each copy (Partition sign-off, Release 1.1). The IR
+analysis counts each SRAM at 6 mW and each partition at its own run's
+power. The limit of 3% is shared between
 the levels because their drops add.
 
 .. list-table:: Static IR drop against each level's share
@@ -569,16 +583,16 @@ the levels because their drops add.
      - Run
    * - ``column_readout``, from its met4 pins
      - 1.0% (18 mV)
-     - 0.0124% (VDD), 0.0072% (VSS)
-     - Partition sign-off, Matrix pins two and one track apart
+     - 0.0088% (VDD), 0.0073% (VSS)
+     - Partition sign-off, Release 1.1
    * - ``periphery``, from the south pins to every cell, SRAM and
        partition pin
      - 2.0% (36 mV)
-     - 0.958% (VDD), 1.003% (VSS), estimate
-     - Top sign-off, first run, Released layout
+     - 0.954% (VDD), 1.000% (VSS), estimate
+     - Top sign-off, first run, Release 1.1
    * - both
      - 3.0% (54 mV)
-     - 0.970% (VDD), 1.010% (VSS), estimate
+     - 0.963% (VDD), 1.007% (VSS), estimate
      - sum of the two
 
 SRAM view
@@ -612,9 +626,59 @@ derived from the worst of its four placed contexts (Constraints,
 Partition port budgets). ``make port-budgets`` times every partition
 port in each placed copy and mode against those budgets, and writes
 the delays that each copy's context gives as constraints of their own.
-The tables below were generated by that target
-on the layout in build/ (Partition port budgets in every placed
-context, Results).
+
+The frame ports, like the cluster ports, meet a register of the top
+beside the partition's pins, since frame control keeps one start and
+one done register for each partition in the row under its frame pins.
+Their budgets are half of the cycle (6.0 ns, minimum -0.3 ns).
+
+On the release 1.1 layout (``scripts/port_budgets.sh``) every copy
+meets every budget in both modes. The least margins in ``func`` are
+given below, and ``shift`` gives the same least margins or larger ones.
+
+.. list-table:: Least margin over the four copies in ``func``, release 1.1 layout, in ns
+   :header-rows: 1
+
+   * - Group
+     - Max
+     - Port and copy
+     - Min
+     - Port and copy
+   * - matrix
+     - +0.319
+     - ``mtx_window_data[295]``, ``u_column0``
+     - +0.119
+     - ``mtx_window_data[99]``, ``u_column2``
+   * - cluster
+     - +3.930
+     - ``clu_valid``, ``u_column3``
+     - +0.282
+     - ``clu_data[15]``, ``u_column1``
+   * - frame
+     - +4.750
+     - ``frm_start``, ``u_column1``
+     - +0.308
+     - ``frm_done``, ``u_column1``
+   * - ring
+     - +2.162
+     - ``ring_load``, ``u_column3``
+     - +0.066
+     - ``ring_in``, ``u_column0``
+   * - scan
+     - +0.746
+     - ``scan_in[2]``, ``u_column2``
+     - +0.156
+     - ``scan_in[4]``, ``u_column0``
+   * - resets
+     - +2.149
+     - ``rst_n``, ``u_column0``
+     - no hold check
+     -
+
+The tables included below were generated on the layout of commit
+fa0f37a, before the change of the clock trunk in commit 0aa65ab, and
+every copy passes there as well. The constraints of each copy's
+context in constraints/contexts/ come from the same run.
 
 .. include:: generated/context_budgets.rst
 
@@ -655,68 +719,128 @@ changed. ``make check-views-cases`` runs the check on spoiled copies.
      - each mode's constraints as the timer writes them on the built
        clock tree
 
-The partition's views have the same names under its own folder. The
-views in build/views were built from the 806.68 um layout of commit
-174a03d (database sha256 79c6dd90…), on which all 22 views of both
-levels passed the check (Hand-off views, Check on the current build).
-They have not been built from the released layout. The model writer leaves out path
-exceptions given with ``-through`` or ``-to``, so the model can be
-tighter than the top's own timing. The models have not been timed
-against flat timing of the layout, and no sign-off run has read the
-views.
+The partition's views have the same names under its own folder. On
+the release 1.1 layout ``make views`` built all 22 views of both levels,
+and every one passed the check (the top's netlist with 4,956 ports and
+19,649 instances, the partition's with 1,269 ports and 22,542
+instances). No sign-off run has read the views.
+
+Timing models
+~~~~~~~~~~~~~
+
+``make views-timing`` times each level's Liberty model, in a wrapper
+with ideal wires, against the level's netlists and SPEF at ss and ff
+under the functional constraints, and compares the worst slack at every
+port for input setup and hold and for maximum and minimum output
+delay (Hand-off views, Models against the layout). A model that is more
+optimistic than 25 ps at ss or 15 ps at ff fails. On the release 1.1
+layout it gave the following, in ns:
+
+.. list-table:: Liberty models against the layout, release 1.1 layout
+   :header-rows: 1
+
+   * - Level and corner
+     - Largest optimism outside the reset ports
+     - ``rst_n`` and ``ring_rst_n`` rise, optimism
+     - Result
+   * - ``periphery`` ss
+     - +0.011 (``mtx_window_data[806]``, input setup)
+     - +5.696, +4.492
+     - FAIL on the reset ports
+   * - ``periphery`` ff
+     - +0.002 (``scan_in[9]``, input setup)
+     - +1.978, +1.600
+     - FAIL on the reset ports
+   * - ``column_readout`` ss
+     - +0.006 (``frm_start``, input setup)
+     - +2.247, +1.642
+     - FAIL on the reset ports
+   * - ``column_readout`` ff
+     - +0.001 (``mtx_window_data[294]``, input setup)
+     - +0.798, +0.582
+     - FAIL on the reset ports
+
+At every level and corner the falling edges of both reset inputs are
+timed in the layout and have no arc in the model. Every other class
+passes.
+
+Matrix ports. At every matrix port the top's model agrees with flat
+timing of both levels within 11 ps of optimism at ss and 1 ps at ff,
+and it is pessimistic by up to 92 ps (hold of
+``mtx_window_data[916]`` at ss). Flat timing that links the partition
+netlists and reads each partition's SPEF under its instance must keep
+the coupling capacitors as read (``read_spef
+-keep_capacitive_coupling`` in OpenSTA). If they are grounded while
+each file is read, the coupling at every partition port node is lost
+(up to 3.65 fF on a net), and the matrix paths come out up to about
+50 ps optimistic for setup. The project's flat timing, port budget
+check and clock report read the SPEF in this way.
+
+Reset ports. Both levels bound ``rst_n`` and ``ring_rst_n`` with
+``set_max_delay 10 -ignore_clock_latency`` and cut their hold checks.
+A Liberty model folds the clock insertion into every check arc, so it
+cannot carry this bound. Its recovery arcs come out 0.58 to 5.70 ns
+optimistic, as the table shows, and the assertion paths through the
+reset synchronizer's test-mode bypass have no arc at all. An integrator
+must ignore the models' checks on both reset inputs and time them
+against the 10 ns bound by flat timing with the netlists and SPEF of
+both levels. On the release 1.1 layout the top's reset paths meet the
+bound with at least 2.149 ns of slack at ss (``rst_n`` rise).
 
 What was run
 ------------
 
-.. list-table::
+.. list-table:: Runs on the release 1.1 layout
    :header-rows: 1
 
    * - Run
-     - Result on this layout
+     - Result
      - Record
-   * - whole sign-off of ``column_readout``
-     - SIGNOFF PASS, setup +0.300 ns, hold +0.114 ns
-     - Partition sign-off, Matrix pins two and one track apart
-   * - whole sign-off of ``periphery``
-     - SIGNOFF FAIL: 28 checks pass (setup +0.141 ns, hold +0.135 ns),
-       the placement check's legality item gives no verdict, and the
-       outline goal is open
-     - Top sign-off, first run, Released layout
-   * - flat timing of both levels (``make checks``)
-     - pass, ``func`` setup +0.283 ns at ss and hold +0.142 ns at ff
+   * - whole sign-off of ``column_readout`` with ``--record``
+     - SIGNOFF PASS on every check, setup +0.321 ns at ss, hold
+       +0.095 ns, 9.08 mW, mutants 30 of 30 and 20 of 20
+     - Partition sign-off, Release 1.1
+   * - whole sign-off of ``periphery`` with ``--record``
+     - SIGNOFF OPEN: 29 checks pass (setup +0.233 ns at ss, hold
+       +0.129 ns, mutants 27 of 30 and 19 of 20), and the outline goal
+       is open
+     - Top sign-off, first run, Release 1.1
+   * - flat timing of both levels (``scripts/flat_timing.sh``)
+     - PASS, ``func`` setup +0.273 ns at ss and hold +0.136 ns at ff,
+       ``shift`` setup +8.106 ns and hold +0.136 ns
      - not recorded in runs/
-   * - scan shift through every chain (``make checks``)
-     - pass on 5 and 25 chains
-     - Scan shift on the bench's sequential models
-   * - clock arrivals by group
+   * - clock arrivals by group (``make clock-report``)
      - reported, no limit
-     - Clock arrivals between the levels, and `Clocks`_ above
-   * - partition ports in every placed context (``make checks``)
-     - fail on ``frm_start`` of ``u_column0`` and ``u_column3``
-       (-2.54 and -2.33 ns), ``scan_in[3]`` of ``u_column2`` (-0.35 ns)
-       and ``ring_load`` of ``u_column3`` in ``shift`` (-2.62 ns). The
-       matrix ports hold in every copy, least margin +0.170 ns (max)
-       and +0.096 ns (min).
-     - Partition port budgets in every placed context
-   * - hand-off views
-     - not built from this layout
-     - Hand-off views
+     - `Clocks`_ above
+   * - partition ports in every placed context
+       (``scripts/port_budgets.sh``)
+     - PASS in both modes, least margin +0.319 ns (max, on the matrix
+       inputs) and +0.066 ns (min, on ``ring_in``)
+     - `Partition port budgets`_ above
+   * - floorplan check (scripts/check_floorplan) on the placed, ECO and
+       final DEFs
+     - placed and ECO DEFs: pass on every item. Final DEF: pass but the
+       three utilization items, which count the fill cells
+     - not recorded in runs/
+   * - hand-off views (``make views``)
+     - PASS, all 22 views of both levels
+     - `Hand-off views`_ above
+   * - models against the layout (``make views-timing``)
+     - FAIL on the reset ports alone, at both levels and corners. Every
+       other port within 11 ps of optimism.
+     - `Timing models`_ above
 
 The top's die of 4,917,760 um2 is 8.6% above its goal of
 4,529,024 um2, for the reason derived in the plan (Readout periphery
-plan, Outline at RTL freeze), and the goal stays listed as pending. The
-same ``make checks`` run also failed the event model check on the top
-bench's columns test (124 disagreements, words of double-columns 0, 32,
-64, 96 and 97 out of order or not in the frame), while the bench itself
-passed that test. A later change of the partition's budgets and of the
-final stage (commit 097497e) rebuilds the layout in build/, and none of
-the runs above has read that build.
+plan, Outline at RTL freeze), and the goal stays listed as pending.
 
-Not run: the hand-off views of the released layout, the clock report
-at the typical corner and in ``shift``, a capture simulation of the
-scan chains, a timing run of the hand-off models against flat timing,
-and any sign-off run on the views. The
-chip-level context has not been simulated or timed, since no run has
-placed the block beside a matrix, serializer or pad model. The
+Not run on the release 1.1 layout: the other checks of ``make checks``
+(the scan shift through every chain, the four-state simulation, the
+read-path bench on the netlists, the event model check and the depth-1
+run), the clock report at the typical corner and in ``shift``, a
+capture simulation of the scan chains, the models against the layout
+in ``shift`` and at the typical corner, and any sign-off run on the
+views. The chip-level context has not been simulated or timed, since no
+run has placed the block beside a matrix, serializer or pad model. The
 neighbours' clock insertion of `Clocks`_ is a requirement on them that
 no check of this project covers.
