@@ -73,11 +73,12 @@ Every port delay is counted from the mean arrival of its clock at the
 top's registers (SRAM clock pins and clock gates left out), not from
 the edge at the clock pin. The matrix, trigger, event link and scan
 ports count from ``clk``, and the ring ports from ``ring_clk``. The
-partitions' registers are clocked from the same tree and arrive within
-a few hundred picoseconds of the top's. On the layout that the current
-flow builds, timed with extracted wires, the insertion is:
+partitions' clock pins are driven from the same taps as the top's
+trees, and their registers arrive within a few hundred picoseconds of
+the top's. On the layout of release 1.1 (flow of commit 0aa65ab), timed
+with extracted wires by ``make clock-report``, the insertion is:
 
-.. list-table:: Clock insertion, from the clock pin to the mean register arrival
+.. list-table:: Clock insertion, from the clock pin to the mean register arrival, release 1.1 layout
    :header-rows: 1
 
    * - Clock
@@ -87,31 +88,31 @@ flow builds, timed with extracted wires, the insertion is:
      - Partition registers, range of the four means
    * - ``clk``
      - ss_100C_1v60
-     - 5.57 ns
-     - 5.01 to 5.83 ns
-     - 5.75 to 5.91 ns
+     - 6.004 ns
+     - 5.883 to 6.157 ns
+     - 5.860 to 5.971 ns
    * - ``clk``
      - ff_n40C_1v95
-     - 1.95 ns
-     - 1.78 to 2.05 ns
-     - 2.05 to 2.09 ns
+     - 2.100 ns
+     - 2.050 to 2.144 ns
+     - 2.072 to 2.100 ns
    * - ``ring_clk``
      - ss_100C_1v60
-     - 4.31 ns
-     - 4.29 to 4.33 ns
-     - 3.99 to 4.07 ns
+     - 4.588 ns
+     - 4.571 to 4.627 ns
+     - 4.524 to 4.576 ns
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 1.55 ns
-     - 1.53 to 1.57 ns
-     - 1.46 to 1.49 ns
+     - 1.639 ns
+     - 1.632 to 1.645 ns
+     - 1.643 to 1.660 ns
 
 The matrix and the serializer must time their side of these ports
 against the delayed edge. Their registers on the ports are clocked the
 insertion later than the edge at the periphery's ``clk`` pin, by a tree
 of their own or a delayed copy of the clock, or else their own budgets
 take the insertion in. For example, ``mtx_window_sel`` settles at most
-12.475 - 5.0 = 7.475 ns after the mean arrival, which is 12.88 ns after
+12.475 - 5.0 = 7.475 ns after the mean arrival, which is 13.48 ns after
 the edge at the pin at ss_100C_1v60. A matrix register clocked at the
 pin's edge would therefore see the select change after its next edge.
 The insertion moves with each layout of the top, so the hand-off gives
