@@ -488,14 +488,15 @@ says so.
        delay cells are not the cause. The tree stage and the ECO now
        even out the taps and the groups with delay cells, as the plan's
        Clock structure states.
-     - commit 6996922 on the same placement, ``make clock-report``:
-       top registers 5.688 to 5.985 ns at ss (spread 0.297 ns, 0.130 ns
-       at ff); final stage setup +0.267 ns and hold +0.077 ns;
-       ``scripts/flat_timing.sh``: PASS, ``func`` setup +0.104 ns at
-       ss and hold +0.082 ns at ff; sign-off's slack, electrical and
-       clocks checks pass, setup +0.326 ns, hold +0.077 ns, port skew
-       0.177 ns at ss (runs: Top clock tree, "Tap and group balance").
-       The rest of the sign-off has not been run on it.
+     - ``make clock-report`` on the release 1.1 layout (flow of commit
+       0aa65ab): top registers 5.883 to 6.157 ns at ss, a spread of
+       0.274 ns, and 0.094 ns at ff; sign-off's clocks check on the same
+       layout passes with a port skew of 0.139 ns at ss, and its slack
+       check with setup +0.233 ns and hold +0.129 ns;
+       ``scripts/flat_timing.sh``: PASS, ``func`` setup +0.273 ns at ss
+       and hold +0.136 ns at ff. The balance was first tried on the build of
+       commit faa7d2b, with a spread of 0.297 ns at ss (runs: Top clock
+       tree, "Tap and group balance").
    * - 44
      - The fenced north band holds more than the port buffers. Five
        repair buffers sit in it (``load_slew35088`` to
@@ -513,12 +514,14 @@ says so.
        from a matrix port through repeaters, and fill, and no other
        cell. The floorplan check counts the band's cells by kind and
        fails on any other cell and on a port buffer outside that reach.
-     - scripts/check_floorplan on the released layout: ``port_band`` and
-       ``port_buffers`` pass on its placed, ECO and final DEFs (4,865
-       port buffers, 464 taps, five slew buffers after the ECO, no
-       inverter or diode, 2,428 buffers 0.46 to 1.38 um east of their
-       pin); ``make check-floorplan-cases-periphery`` fails each item on
-       its spoiled case (runs: Top ECO route order and port band)
+     - scripts/check_floorplan on the release 1.1 layout (flow of commit
+       0aa65ab): ``port_band`` and ``port_buffers`` pass on its placed
+       DEF with 4,865 port buffers, 464 taps, no repair cell and no other
+       cell in the band, and on its ECO and final DEFs with the same
+       cells (and 2,212 fill cells in the final one);
+       ``make check-floorplan-cases-periphery`` fails each item on its
+       spoiled case, run on the placement of commit faa7d2b (runs: Top
+       ECO route order and port band)
    * - 45
      - The ECO cannot finish a route that ends with shorts. Its clock
        step extracts the routed layout before the routing rounds, and
@@ -536,8 +539,11 @@ says so.
        first extraction, and again after the routed repair. It stops
        with an error when the last round leaves a violation or an
        antenna net.
-     - ECO on the released layout's route: round 0 and the repair's
-       round 1 clean, setup +0.510 ns and hold +0.132 ns, the same DEF
-       as before; ``make check-eco-cases``: with no rounds allowed the
-       spoiled route stops with 198 violations and 19 antenna nets
-       (runs: Top ECO route order and port band)
+     - ECO of the release 1.1 build (flow of commit 0aa65ab):
+       "routing route round 0: 0 violations, 0 antenna nets" and
+       "routing repair round 1: 0 violations, 0 antenna nets", then
+       setup +0.273 ns and hold +0.136 ns in the flow's own timing;
+       ``make check-eco-cases``, run on the route of commit faa7d2b:
+       with no rounds allowed the spoiled route stops with 198
+       violations and 19 antenna nets (runs: Top ECO route order and
+       port band)
