@@ -732,9 +732,10 @@ Timing models
 with ideal wires, against the level's netlists and SPEF at ss and ff
 under the functional constraints, and compares the worst slack at every
 port for input setup and hold and for maximum and minimum output
-delay (Hand-off views, Models against the layout). A model that is more
-optimistic than 25 ps at ss or 15 ps at ff fails. On the release 1.1
-layout it gave the following, in ns:
+delay (Hand-off views, Models against the layout, and Release 1.1 for
+this layout). A model that is more optimistic than 25 ps at ss or
+15 ps at ff fails. On the release 1.1 layout it gave the following,
+in ns:
 
 .. list-table:: Liberty models against the layout, release 1.1 layout
    :header-rows: 1
@@ -824,11 +825,11 @@ What was run
      - not recorded in runs/
    * - hand-off views (``make views``)
      - PASS, all 22 views of both levels
-     - `Hand-off views`_ above
+     - Hand-off views, Release 1.1
    * - models against the layout (``make views-timing``)
      - FAIL on the reset ports alone, at both levels and corners. Every
        other port within 11 ps of optimism.
-     - `Timing models`_ above
+     - Hand-off views, Release 1.1
 
 The top's die of 4,917,760 um2 is 8.6% above its goal of
 4,529,024 um2, for the reason derived in the plan (Readout periphery
