@@ -157,3 +157,16 @@ Not run
 No sign-off ran on any of these layouts, and none of them replaces
 build/periphery. The spacing stays broken on the top's current layout
 until one of the flow changes above, or another, is made and signed off.
+
+Release 1.1
+-----------
+
+The floorplan check counts the clock ports' nets as clocks before the
+tree as well. On the top of release 1.1 (flow of commit 0aa65ab) the
+item passes on the placed layout (0 of 22,562 signal nets over 800 um)
+and on the final one (0 of 23,626). On the final layout of the commit
+before, fa0f37a, it had failed on two nets of 864 um, from slew buffers
+to repeaters that the ECO's antenna repair put in place of diodes
+(``antbuf41018`` and ``antbuf41871``); the ECO still does not split a
+net that its antenna repair lengthens, so such a net can come back with
+another layout.
