@@ -303,12 +303,12 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not kept
      - 0 router violations
      - not kept
-   * - frame_handshake, frame registers beside the partitions' pins (layout of fa0f37a)
+   * - frame_handshake, frame registers beside the partitions' pins (layout of 0aa65ab)
      - both
      - flat timing and port budgets on the final layout
-     - +0.270 ns (flat)
+     - +0.273 ns (flat)
      - 0
-     - +0.109 ns (flat, ff)
+     - +0.136 ns (flat, ff)
      - not kept
      - 0
      - not kept

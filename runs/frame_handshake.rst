@@ -80,7 +80,7 @@ Fix
 Result
 ------
 
-Flat timing and the port budget check on the layout of commit fa0f37a
+Flat timing and the port budget check on the layout of commit 0aa65ab
 (``scripts/flat_timing.sh``, ``scripts/port_budgets.sh``), ss_100C_1v60:
 
 .. list-table:: Frame ports, worst margin against the partition's budget in ``func``
@@ -92,36 +92,41 @@ Flat timing and the port budget check on the layout of commit fa0f37a
      - Release 1.1, min
    * - ``u_column0``
      - -0.398 ns (``frm_done``)
-     - +3.960 ns (``frm_done``)
-     - +0.421 ns (``frm_start``)
+     - +4.785 ns (``frm_start``)
+     - +0.322 ns (``frm_done``)
    * - ``u_column1``
      - +2.837 ns
-     - +3.861 ns (``frm_done``)
-     - +0.410 ns (``frm_start``)
+     - +4.750 ns (``frm_start``)
+     - +0.308 ns (``frm_done``)
    * - ``u_column2``
      - +2.593 ns
-     - +4.595 ns (``frm_start``)
-     - +0.382 ns (``frm_done``)
+     - +4.878 ns (``frm_start``)
+     - +0.343 ns (``frm_done``)
    * - ``u_column3``
      - -0.185 ns (``frm_done``)
-     - +4.622 ns (``frm_start``)
-     - +0.273 ns (``frm_done``)
+     - +4.899 ns (``frm_start``)
+     - +0.354 ns (``frm_done``)
 
 The release 1.0 margins are against the 5.0 ns output budget of that
 release; those of 1.1 against 6.0 ns. The context check passes in all
 four copies in both modes, and ``context_budgets`` has left
 signoff/pending.
 
-In ``u_column0`` the start register now reaches the partition pin 0.77 ns
-after its clock, and the partition's ``frm_done`` reaches the done
-register 2.58 ns after the partition's, of which 1.36 ns is the
-partition's own hold delay cell for the -0.3 ns minimum and 1.22 ns two
-hold cells that the top's routed repair placed for the fast corner.
-Flat timing of the whole path gives 7.49 ns of setup slack for
-``frm_done`` and 7.36 ns for ``frm_start``, against 4.63 and 5.10 ns
-before. The partition's register clocks lie 0.21 ns before the top's
-mean at ss (``make clock-report``), since the ECO rounds the delay cells
-down.
+In ``u_column0`` the partition's ``frm_done`` now reaches the done
+register 1.30 ns after the partition's clock-to-output, all of it the
+partition's own hold delay cell for the -0.3 ns minimum, and the start
+register reaches the partition pin 0.79 ns after its clock. Flat timing
+of the whole paths gives 9.05 ns of setup slack for ``frm_done`` and
+7.83 ns for ``frm_start``, against 4.63 and 5.10 ns before. The
+partitions' registers lie 0.09 ns before the top's mean at ss
+(``make clock-report``).
+
+On the layout of the commit before (fa0f37a) the frame registers beside
+the outer partitions were still clocked from the centre's tap, whose
+tree then spanned the die; the frame margins were already +3.9 to
++4.6 ns there, but the top's registers stood at 7.8 ns at ss and the
+matrix inputs of ``u_column1`` missed setup at sign-off, which the
+commit 0aa65ab mended (Plan, Clock structure).
 
 Not run: a layout with the RTL change alone or the placement change
 alone, so the share of each in the result is not measured.
