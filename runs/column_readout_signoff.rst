@@ -264,7 +264,9 @@ The frame handshake was changed at its cause (record Frame handshake):
 ``frm_done`` comes straight from the ``idle`` register, and the frame
 and cluster ports got budgets of 6.0 ns with a minimum of -0.3 ns. The
 partition was synthesized and laid out again from the flow of commit
-fa0f37a and signed off with ``--record``:
+fa0f37a and signed off with ``--record``. The flow of the release layout,
+commit 0aa65ab, builds the same DEF and GDS (sha256 f3875164… and
+a9b9c2cd…):
 
 .. code-block:: text
 
