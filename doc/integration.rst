@@ -835,10 +835,15 @@ The top's die of 4,917,760 um2 is 8.6% above its goal of
 4,529,024 um2, for the reason derived in the plan (Readout periphery
 plan, Outline at RTL freeze), and the goal stays listed as pending.
 
-Not run on the release 1.1 layout: the other checks of ``make checks``
-(the scan shift through every chain, the four-state simulation, the
-read-path bench on the netlists, the event model check and the depth-1
-run), the clock report at the typical corner and in ``shift``, a
+The clean-checkout ``make signoff`` of release 1.1 rebuilt both levels
+byte for byte and ran every check of ``make checks`` on them: the scan
+shift through every chain, the four-state simulation, the read-path
+bench on the RTL and the netlists (5 cycles from every bank), the event
+model check, the depth-1 run, flat timing and the port budgets all pass
+(runs/release_signoff.rst).
+
+Not run on the release 1.1 layout: the clock report at the typical
+corner and in ``shift``, a
 capture simulation of the scan chains, the models against the layout
 in ``shift`` and at the typical corner, and any sign-off run on the
 views. The chip-level context has not been simulated or timed, since no

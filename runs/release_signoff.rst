@@ -1,6 +1,83 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 1.1
+-----------
+
+``make signoff`` ran once on a fresh clone of commit 359289b (release
+1.1, whose layout scripts are those of commit 0aa65ab) with an empty
+build/, outside CI. It rebuilt both levels from the RTL to GDS, ran the
+sign-off command on each and then the project's own checks (``make
+checks``). It took 40 min 54 s on this machine, with a CI run of the same
+commit beside it for the first ten minutes, and ended with exit 0. Both
+levels' final DEFs came out byte for byte those of the recorded runs
+(sha256 f3875164… for the partition, 5cdf781f… for the top).
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   figures: ... synth_cells=14546 cell_area_um2=2.5221e+05 power_mw=9.075 setup_slack_ns=0.32103 hold_slack_ns=0.095033
+   OPEN  goals        1 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF OPEN periphery (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+   figures: ... synth_cells=6717 cell_area_um2=1.9373e+05 power_mw=129.33 setup_slack_ns=0.23253 hold_slack_ns=0.12896
+
+Both levels reproduced the figures of the recorded runs, so the record
+check passed on each. The lock check has nothing to compare in a clone
+and is not applicable there.
+
+.. list-table:: The project's own checks in the same run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - depth-1 drain bench
+     - PASS, one word every two cycles at depth 1, every cycle at depth 2
+   * - event model against the top bench, 11 tests
+     - PASS, 0 disagreements (one frame fetched in test mode left out of the order check)
+   * - read path, RTL and routed netlists
+     - PASS, 5 cycles from every bank, 3 cycles of write latency
+   * - scan shift
+     - PASS, partition 5 chains, top 25 chains (21,347 registers)
+   * - four-state reset run
+     - PASS at both levels, RTL and netlists
+   * - flat timing across both levels
+     - PASS, ``func`` setup +0.273 ns at ss, hold +0.136 ns at ff;
+       ``shift`` setup +8.106 ns, hold +0.136 ns
+   * - partition port budgets in every placed context
+     - PASS in all four copies and both modes
+
+.. code-block:: text
+
+   read latency bank 0: 5 cycles
+   ...
+   read latency bank 7: 5 cycles
+   READ PATH PASS
+   flat timing periphery: PASS
+   context budgets: PASS
+   port budgets: PASS
+
+The design is not signed off: the top's outline goal stays in
+signoff/pending, and it is the only item that the top leaves open.
+
+Release bars, 1.1
+~~~~~~~~~~~~~~~~~
+
+``signoff run --release``, where nothing may stand open, ran on the
+partition in the working build of commit 359289b, whose partition DEF and
+GDS are those of the clean run (same sha256), and on the top in the
+clean clone after ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   RELEASE_TOP
+
+RELEASE_TOP_TEXT
+
+Release 1.0
+-----------
+
 ``make signoff`` ran once on a fresh clone of commit 8a7ae9a (release
 1.0) with an empty build/, outside CI. It rebuilt both levels from
 the RTL to GDS, ran the sign-off command on each and then the project's
@@ -45,8 +122,8 @@ in the clone and is not applicable there.
 The design is not signed off: the top's outline goal and the
 ``frm_done`` context budget stay in signoff/pending.
 
-Release bars
-------------
+Release bars, 1.0
+~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` ran on each level in the same clone after
 ``make signoff``, where nothing may stand open:
