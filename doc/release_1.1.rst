@@ -1,9 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit that runs/release_signoff.rst names. Its layout
-scripts are those of
-commit 0aa65ab, from which ``make signoff`` builds both levels from a
+Release 1.1 is commit 359289b. Its layout scripts are those of commit
+0aa65ab, from which ``make signoff`` builds both levels from a
 clean checkout to GDS and ``make views`` their hand-off views. Its clean
 ``make signoff`` and ``signoff run --release`` of both levels are
 recorded in runs/release_signoff.rst.
@@ -12,7 +11,9 @@ The design is not signed off. The partition gives SIGNOFF PASS, and the
 top gives SIGNOFF OPEN, open on its outline goal alone, which stays
 listed in signoff/pending after the three attempts of release 1.0. The
 project's own checks pass, the partition's port budgets in every placed
-context among them.
+context among them. The clean-checkout ``make signoff`` of commit
+359289b took 40 min 54 s, rebuilt both layouts byte for byte and ended
+with exit 0.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -24,7 +25,7 @@ context among them.
      - 8a7ae9a
      - 49482c0
    * - 1.1
-     - named in runs/release_signoff.rst
+     - 359289b
      - 0aa65ab
 
 Changes since 1.0
