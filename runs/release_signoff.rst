@@ -71,9 +71,12 @@ clean clone after ``make signoff``:
 .. code-block:: text
 
    SIGNOFF PASS column_readout: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-   RELEASE_TOP
+   SIGNOFF FAIL periphery (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, rebuilt, faults
 
-RELEASE_TOP_TEXT
+The top fails the release bars on its outline goal alone (``fail
+die_area_um2: 4.9178e+06 (at most 4.529e+06)``), the row that
+signoff/pending lists; every other check passes, the record check
+included. The top's run took 18 min 24 s with six jobs.
 
 Release 1.0
 -----------
