@@ -113,10 +113,15 @@ floorplan-check: check-floorplan-column_readout check-floorplan-cases
 ci: bench synth early equivalence floorplan-check
 
 # the project's own checks of what sign-off does not measure
-CHECKS := tests/run_depth1.sh tests/check_event_model.sh tests/run_read_path.sh
+CHECKS := tests/run_depth1.sh tests/run_encoder_waits.sh tests/check_event_model.sh tests/run_read_path.sh
 CHECKS += scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh scripts/port_budgets.sh
 checks: $(CHECKS)
 	status=0; for check in $(CHECKS); do $$check || status=1; done; tests/run_read_path.sh netlist || status=1; exit $$status
+
+# the encoder's waits for a next window over the top bench's runs
+.PHONY: encoder-waits
+encoder-waits:
+	tests/run_encoder_waits.sh
 
 # clock arrivals and skew by level and group, and the top's clk sinks by tap,
 # gate and unit, a report with no limit
