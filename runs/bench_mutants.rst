@@ -230,12 +230,131 @@ it is selected in the cycle after its predecessor, because ``in_region``
 or the flagged next region selects it, and a selection is held back only
 while four windows are fetched and none is sent. Its successor therefore
 reaches the queue in the cycle after it, and the first wait never
-comes. A separate probe bench, not
-kept in the project, counted the cycles in which an encoder held a
-current window that needed the next one with its queue empty, and the
-cycles in which a double-column had sent a followed window with nothing
-left to send. Both counts were 0 in all four partitions over the twelve
-runs of the bench as it was before the new case.
+comes.
+
+The encoder-wait bench keeps this count (``make encoder-waits``, which
+runs tests/run_encoder_waits.sh, also part of ``make checks``). It runs
+the twelve runs of the top bench unchanged and watches the encoder and
+the fetches of every partition by hierarchical reference. A wait is a
+cycle in which an encoder holds a current window that needs the next one
+while its queue is empty. A dry cycle is a cycle in which a double-column
+has sent a followed window and has nothing left to send. Cycles with
+``test_mode`` or ``scan_en`` high are counted apart. The bench fails
+unless both functional counts are 0 in every run. On commit e36761b it
+printed, summed over the four partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition cycles
+     - Holding a window that reaches into the next
+     - Followed windows sent
+     - Waits
+     - Dry cycles
+   * - ``workload``
+     - 49,828
+     - 417
+     - 2,372
+     - 0
+     - 0
+   * - ``backpressure``, seed 2
+     - 39,888
+     - 257
+     - 651
+     - 0
+     - 0
+   * - ``overflow``, seed 3
+     - 61,368
+     - 15
+     - 11,472
+     - 0
+     - 0
+   * - ``slots``, seed 4
+     - 47,036
+     - 57
+     - 1,206
+     - 0
+     - 0
+   * - ``queue``, seed 5
+     - 32,256
+     - 28
+     - 373
+     - 0
+     - 0
+   * - ``stamps``, seed 6
+     - 88,848
+     - 698
+     - 2,983
+     - 0
+     - 0
+   * - ``clk_reset``, seed 7
+     - 71,948
+     - 124
+     - 960
+     - 0
+     - 0
+   * - ``ring_reset``, seed 8
+     - 73,744
+     - 553
+     - 1,909
+     - 0
+     - 0
+   * - ``reset_sweep``, seed 9
+     - 408,380
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``random``, seed 10
+     - 77,688
+     - 186
+     - 3,967
+     - 0
+     - 0
+   * - ``random``, seed 11
+     - 96,512
+     - 199
+     - 3,231
+     - 0
+     - 0
+   * - ``columns``, seed 12
+     - 209,496
+     - 5,719
+     - 13,796
+     - 0
+     - 0
+
+.. code-block:: text
+
+   encoder waits over 12 runs: 0 waits in 1256992 partition cycles, 8253 of them holding a window that reaches into the next; 0 cycles dry after 42920 followed windows; in test mode 0 waits and 0 dry cycles
+   stalled run (+test=columns +seed=12 +stall_fetch=3): 1995 waits, 5444 dry cycles
+   ENCODER WAITS PASS
+
+The 170 cycles per partition with ``test_mode`` high in the columns run
+gave no wait and no dry cycle either. The build and the thirteen runs
+took 76 s with four jobs.
+
+The last line before the verdict shows that the counters count. The
+script runs the columns test once more with ``+stall_fetch=3``, which
+forces the window selection (``issue``) of every double-column low in
+every third cycle. Double-columns then run dry behind followed windows
+and the encoders wait for them. The bench passed that run, since the
+design waits correctly, and the counts are 1,995 waits and 5,444 dry
+cycles. The script fails if either is 0 there.
+
+The same stall shows mutant 11. A bench built outside the repository
+from a copy of the RTL with ``needs_next`` tied low in all four encoders
+passed the columns run, and failed each of three runs with
+``+stall_fetch=3`` (columns seed 12, workload, random seed 10) on a
+cluster word that left without the next window's pixels:
+
+.. code-block:: text
+
+   ERROR at 52613.3 ns, cycle 4217: event 0 for stamp 1816 has 191 words, expected 190 of frame 118 (stamps 1815 to 1816, 190 words)
+
+The mutant therefore shows wherever the encoder waits, and no run of the
+bench makes it wait.
 
 The one way found to make such a gap is to change the region flags
 under open gates between a window's selection and its capture. The
@@ -461,6 +580,7 @@ covers the fetch buffer's gates only. Clock gates elsewhere are reached in test 
 where a register's value outlives the gate's opening, and no other case
 looks for that. The per-bank read latency is not part of sign-off's bench
 check, for the reason above, and the read path script is not in CI.
+The encoder-wait bench runs on the RTL only and is not in CI.
 Coverage and mutants were not run on the netlists, which sign-off does
 not ask for. The partition's new case was not run on its netlists, since
 no partition netlist was built for this change.
