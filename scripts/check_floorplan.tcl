@@ -1,5 +1,6 @@
 # run by make through $(PNR) (check-floorplan-LEVEL), with LEVEL (and DEF, else the placed one) in the environment;
-# CASE names a script that spoils the layout first, for the check's own cases
+# CASE names a script that spoils the layout first, for the check's own cases, and ITEMS limits the run to the
+# items that it names
 source flow/setup.tcl
 set def $build/4_place.def
 if {[info exists ::env(DEF)]} {
@@ -189,7 +190,19 @@ proc ports_through_buffers {net} {
   return $ports
 }
 
+# items asked for, all when ITEMS is unset
+set items {}
+if {[info exists ::env(ITEMS)]} {
+  set items $::env(ITEMS)
+}
+set items_run {}
+
 proc check {name body} {
+  if {[llength $::items] > 0 && $name ni $::items} {
+    puts [format "floorplan %-14s n/a   not among the items asked for (%s)" $name $::items]
+    return
+  }
+  lappend ::items_run $name
   if {[catch {uplevel 1 $body} message]} {
     result $name 0 "could not run: $message"
     puts $::errorInfo
@@ -823,6 +836,12 @@ check layers {
   }
   result layers [expr {$max_routing_layer eq $limit_layer && [llength $above] == 0}] \
     "flow up to $max_routing_layer, limit $limit_layer, [llength [lsort -unique $above]] pins or nets above it"
+}
+
+foreach item $items {
+  if {$item ni $items_run} {
+    result $item 0 "no such item"
+  }
 }
 
 puts "floorplan check of $level ($def): [expr {$failures == 0 ? "pass" : "$failures failed"}]"
