@@ -375,7 +375,9 @@ says so.
      - floorplan check on the released layout's final DEF: "0 of 25317
        signal nets with a load more than 800 um from the driver" (runs:
        Top outline, Open); it failed on 2 nets of attempt 2 before the
-       split at 95%
+       split at 95%. ``make check-floorplan-final``, in ``make checks``,
+       runs it on every final top (runs: Repeater spacing on the routed
+       top, Final layout)
    * - 39
      - The clock figures in the plan and the flow no longer match the
        layout. The flow's comment puts the partitions' registers 2.2 ns

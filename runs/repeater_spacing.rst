@@ -170,3 +170,41 @@ to repeaters that the ECO's antenna repair put in place of diodes
 (``antbuf41018`` and ``antbuf41871``); the ECO still does not split a
 net that its antenna repair lengthens, so such a net can come back with
 another layout.
+
+Final layout
+------------
+
+The ECO runs after the placed layout is checked, and its antenna repair
+can still put a buffer far along a net. The wire_length item therefore
+also runs on the top's final DEF, as ``make check-floorplan-final``,
+which ``make checks`` runs after the layout is built. It passes only the
+item to the floorplan check (``ITEMS=wire_length``). The utilization
+items would count fill there, and the other items were held on the
+placed layout, so they print ``n/a``. A name in ``ITEMS`` that no item
+has fails the check, and so does a missing DEF.
+
+On the release 1.1 final DEF (flow of commit 0aa65ab, SHA-256
+5cdf781f2616761c) on commit 2b0727f::
+
+   floorplan wire_length    pass  0 of 23626 signal nets with a load more than 800 um from the driver , clock nets left out (5 over)
+   floorplan check of periphery (build/periphery/7_final.def): pass
+
+The spoiled case tests/cases/floorplan/final/wire_length.tcl takes the
+first antenna buffer of the ECO (``antbuf37394``, driven from
+``g_bank[3].u_read``) and places it 900 um east of its driver, as an
+antenna repair that puts a buffer where a diode stood at the far end of
+a net would. ``make check-floorplan-final-cases`` runs it on the same
+DEF, and the item fails::
+
+   floorplan wire_length    FAIL  1 of 23626 signal nets with a load more than 800 um from the driver {_1443_ 916 um}, clock nets left out (5 over)
+
+With a case that changes nothing, the runner stops with ``floorplan case
+wire_length: the check passed a spoiled layout``. With ``ITEMS`` set to
+a misspelt name the check fails on ``no such item``, and with no final
+DEF the target stops before the check.
+
+The cause is not mended. flow/eco.tcl is unchanged, so a later layout
+can again come out of the ECO with such a net, and ``make checks`` will
+then fail until the ECO or the flow before it is changed. The pre-1.1
+layout with the two 864 um nets is no longer in the build folder, so
+the final check was not run on it.
