@@ -117,7 +117,7 @@ CHECKS := tests/run_depth1.sh tests/run_encoder_waits.sh tests/check_event_model
 CHECKS += scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh scripts/port_budgets.sh
 checks: $(CHECKS)
 	status=0; for check in $(CHECKS); do $$check || status=1; done; tests/run_read_path.sh netlist || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-final check-floorplan-final-cases || status=1; exit $$status
+	$(final_check) || status=1; $(final_cases) || status=1; exit $$status
 
 # the encoder's waits for a next window over the top bench's runs
 .PHONY: encoder-waits
@@ -129,13 +129,14 @@ encoder-waits:
 # count fill or were held on the placed layout, so they print n/a there.
 FINAL_DEF := $(BUILD)/periphery/7_final.def
 FINAL_CASES := $(wildcard tests/cases/floorplan/final/*.tcl)
+final_found = test -s $(FINAL_DEF) || { echo "floorplan check of periphery: no $(FINAL_DEF) (make final-periphery)"; exit 1; }
+final_check = ($(final_found); LEVEL=periphery DEF=$(FINAL_DEF) ITEMS=wire_length $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^floorplan')
+final_cases = ($(final_found); export DEF=$(FINAL_DEF) ITEMS=wire_length; $(call floor_cases,periphery,$(FINAL_CASES)))
 .PHONY: check-floorplan-final check-floorplan-final-cases
 check-floorplan-final: scripts/check_floorplan.tcl
-	@test -s $(FINAL_DEF) || { echo "floorplan check of periphery: no $(FINAL_DEF) (make final-periphery)"; exit 1; }
-	LEVEL=periphery DEF=$(FINAL_DEF) ITEMS=wire_length $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^floorplan'
+	$(final_check)
 check-floorplan-final-cases: scripts/check_floorplan.tcl $(FINAL_CASES)
-	@test -s $(FINAL_DEF) || { echo "floorplan check of periphery: no $(FINAL_DEF) (make final-periphery)"; exit 1; }
-	@export DEF=$(FINAL_DEF) ITEMS=wire_length; $(call floor_cases,periphery,$(FINAL_CASES))
+	@$(final_cases)
 
 # clock arrivals and skew by level and group, and the top's clk sinks by tap,
 # gate and unit, a report with no limit
