@@ -503,7 +503,10 @@ Scan chains
 The top has 25 scan chains and 21,347 scan flip-flops. Chain n runs
 from ``scan_in[n]`` to ``scan_out[n]``. Chains 5j to 5j+4 are those of
 ``u_columnj``, and chains 20 to 24 the top's own. No chain mixes the two clock domains,
-and the SRAM banks are in no chain. The lengths are those that the
+and the SRAM banks are in no chain. Neither are the spare flip-flops
+(38 in each partition and 34 at the top, Readout periphery plan, Spare
+cells): each holds 0, since its reset is tied low, and its output is
+open. The lengths are those that the
 placement stage of each level reports on the release 1.1 layout (its
 ``scan:`` lines in build/periphery/4_place.log and
 build/column_readout/4_place.log).

@@ -537,4 +537,5 @@ Both are 0 in functional use. At the partition, chains 0 to 3 are on
 ``clk`` and chain 4 on ``ring_clk``. At the top, bits 5j to 5j+4 are
 the chains of ``u_columnj`` and bits 20 to 24 the top's own, chain 24
 on ``ring_clk``. The RTL ties ``scan_out`` low; chains are stitched in
-the layout.
+the layout. The spare flip-flops that the layout adds for later changes
+are on no chain.

@@ -535,8 +535,10 @@ Clock structure
 ``clk`` enters at the south centre and is distributed as an H-tree from
 its pin. The root lies in the write channel, midway between the bank row
 and the partitions, and drives a buffer for each direction beside it.
-Each of these drives 1,600 um of wire to a half, which again drives a
-buffer for each of its two 800 um runs to the taps. The taps stand
+Each of these drives 800 um of wire to a buffer midway, which drives the
+next 800 um to a half, and each half drives a buffer for each of its two
+800 um runs to the taps. One buffer over the whole 1,600 um to a half
+left 0.756 ns of slew there at sign-off, against the 0.75 ns limit. The taps stand
 below the four partitions' clock pins, and every position is taken from
 the floorplan (flow/clock_trunk.tcl). The trunk uses buf_16 cells and
 is routed on met5 along the channel. From the pin to a tap's output it
@@ -784,6 +786,44 @@ the chains are stitched by location after the first global placement.
 The partition has four ``clk`` chains and one ``ring_clk`` chain; the top
 has its own four ``clk`` chains and one ``ring_clk`` chain beside the
 partitions' twenty, 25 in all. Shift runs at 20 MHz.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later
+change of function costs the metal masks alone. They are grouped beside
+the logic that a change is most likely to reach, about 1% of each
+level's logic cells (taps, fill, port buffers and the clock tree not
+counted). Every group holds the same eleven cells: two inverters, a
+NAND2, a NOR2, an AOI21, an OAI21, a MUX2, an XOR2, a buffer and two
+flip-flops with asynchronous reset. A tie cell beside each group holds
+every input low, the flip-flops' resets too, and the outputs are left
+open. The tie cell's high output is free for a change that needs a
+constant 1.
+
+The groups are inserted after global placement, at the cell of their
+unit nearest the unit's centre, and legalized with the rest. The gates
+and tie cells are marked dont_touch so that repair neither sizes nor
+removes them. The flip-flops are clocked by ``clk`` from the start, so
+that a change never adds a sink to the clock tree, and are left free of
+dont_touch, which the tree builder refuses on a sink. They are on no
+scan chain.
+
+At the top, the groups follow the event path and each bank. The formatter,
+the event builder and the trigger queue each have one, frame control one
+beside each partition's start and done registers, the write allocator
+and the configuration logic one, and every bank one. These seventeen
+places set the top's share above 1%. In the partition, the token chain,
+the cluster encoder and the cluster port each have one, and one more
+stands at every second double-column along the fetch logic.
+
+The tables are written from the final layout by scripts/spare_table.tcl
+(``make spare-tables``). The centre is that of the group's cells, and the
+spread is the largest distance between two of them.
+
+.. include:: generated/spare_groups_periphery.rst
+
+.. include:: generated/spare_groups_column_readout.rst
 
 Size
 ----

@@ -108,8 +108,10 @@ proc build_clock_trunk {clock block_master} {
   set tap_nets {}
   foreach half {0 1} {
     set side_net [trunk_buffer ${clock}_trunk_side_$half $root $y $root_net]
-    set half_net [trunk_buffer ${clock}_trunk_half_$half [lindex $halves $half] $y $side_net]
-    lappend trunk_nets $side_net $half_net
+    set middle [expr {($root + [lindex $halves $half]) / 2}]
+    set middle_net [trunk_buffer ${clock}_trunk_middle_$half $middle $y $side_net]
+    set half_net [trunk_buffer ${clock}_trunk_half_$half [lindex $halves $half] $y $middle_net]
+    lappend trunk_nets $side_net $middle_net $half_net
     foreach tap [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
       set quarter_net [trunk_buffer ${clock}_trunk_quarter_$tap [lindex $halves $half] $y $half_net]
       set tap_net [trunk_buffer ${clock}_tap_$tap [lindex $taps $tap] $y $quarter_net]

@@ -82,3 +82,11 @@ set route_max_transition 0.65
 # final
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set physical_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*}
+
+# spare cells, about 1% of the logic, where a change is most likely
+set spare_groups {
+  {token_chain {^u_token_chain\.} "token passing between the double-columns"}
+  {cluster_encoder {^u_cluster_encoder\.} "window queue and cluster word encoding"}
+  {cluster_port {^u_cluster_port\.} "cluster word port, frame handshake and idle"}
+}
+set spare_spread {fetch {^g_dcol\[INDEX\]\.u_fetch\.} 32 2 "fetch logic of double-columns INDEX"}

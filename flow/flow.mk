@@ -29,7 +29,7 @@ flow_run = LEVEL=$(1) $(4) $(PNR) -exit -log build/$(1)/$(3).log $(2) > build/$(
 define flow_level
 $(call flow_stamp,$(1),2_floorplan,flow/floorplan.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl)
 $(call flow_stamp,$(1),3_pdn,flow/pdn.tcl flow/setup.tcl flow/$(1).tcl)
-$(call flow_stamp,$(1),4_place,flow/place.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
+$(call flow_stamp,$(1),4_place,flow/place.tcl flow/spares.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),5_cts,flow/cts.tcl flow/clock_trunk.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),6_route,flow/route.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),7_final,flow/final.tcl flow/stream_gds.py flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
@@ -43,7 +43,7 @@ build/$(1)/3_pdn.odb: build/$(1)/2_floorplan.odb build/$(1)/3_pdn.sha256
 
 build/$(1)/4_place.odb build/$(1)/4_place.def &: build/$(1)/3_pdn.odb build/$(1)/4_place.sha256
 	$$(call flow_run,$(1),flow/place.tcl,4_place)
-	grep -E '^(scan:|worst slack|tns)' build/$(1)/4_place.log
+	grep -E '^(scan:|spares:|worst slack|tns)' build/$(1)/4_place.log
 
 build/$(1)/5_cts.odb build/$(1)/5_cts.def &: build/$(1)/4_place.odb build/$(1)/5_cts.sha256
 	$$(call flow_run,$(1),flow/cts.tcl,5_cts)
@@ -76,6 +76,10 @@ doc/images/$(1)_place.png: build/$(1)/4_place.def scripts/layout_image.tcl
 	@mkdir -p $$(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ LEFS="$(FLOW_LEFS_$(1))" openroad -no_init -exit scripts/layout_image.tcl > build/$(1)/image.out 2>&1 \
 		|| { tail -n 20 build/$(1)/image.out; exit 1; }
+
+doc/generated/spare_groups_$(1).rst: build/$(1)/7_final.def scripts/spare_table.tcl flow/spares.tcl flow/$(1).tcl
+	LEVEL=$(1) $(PNR) -exit scripts/spare_table.tcl > build/$(1)/spare_table.out 2>&1 || { tail -n 20 build/$(1)/spare_table.out; exit 1; }
+	grep '^spares:' build/$(1)/spare_table.out
 
 .PHONY: floorplan-$(1) pdn-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1)
 endef
@@ -149,9 +153,11 @@ doc/images/periphery_congestion.png: build/periphery/5_cts.odb build/periphery/2
 	python3 scripts/congestion_image.py build/periphery/congestion.ppm build/periphery/2_floorplan.log build/periphery/5_cts.guide build/periphery/5_cts_congestion.rpt
 	convert build/periphery/congestion.ppm $@
 
+spare-tables: $(foreach level,$(FLOW_LEVELS),doc/generated/spare_groups_$(level).rst)
+
 images: doc/images/column_readout_place.png doc/images/periphery_place.png doc/images/periphery_congestion.png
 
-.PHONY: abstract check-floorplan-cases check-floorplan-cases-periphery images
+.PHONY: spare-tables abstract check-floorplan-cases check-floorplan-cases-periphery images
 
 # hand-off views of both levels, from their final layouts, under build/views
 VIEW_CORNERS := ss tt ff
@@ -233,3 +239,4 @@ check-views-cases: $(foreach level,$(FLOW_LEVELS),$(call VIEW_FILES,$(level))) s
 	done
 
 .PHONY: check-views-cases
+

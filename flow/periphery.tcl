@@ -118,6 +118,27 @@ set setup_margin 0.0
 set placement_setup_margin 0.0
 set scan_band 40.0
 
+# spare cells beside the logic that a change is most likely to reach
+set spare_groups {
+  {event_formatter {^u_event_builder\.u_formatter\.} "header and data half-words of the link"}
+  {event_builder {^u_event_builder\.(?!u_)} "event assembly and bank read requests"}
+  {trigger_queue {^u_event_builder\.u_queue\.} "trigger decisions waiting for their events"}
+  {frame_control_0 {^u_frame_control\.(frm_start|done_q)\[0\]} "frame start and done registers under partition 0"}
+  {frame_control_1 {^u_frame_control\.(frm_start|done_q)\[1\]} "frame start and done registers under partition 1"}
+  {frame_control_2 {^u_frame_control\.(frm_start|done_q)\[2\]} "frame start and done registers under partition 2"}
+  {frame_control_3 {^u_frame_control\.(frm_start|done_q)\[3\]} "frame start and done registers under partition 3"}
+  {write_allocator {^u_frame_control\.u_allocator\.} "bank and address allocation of frame writes"}
+  {bank_0 {^g_bank\[0\]\.u_(read|write)\.} "read and write logic of bank 0"}
+  {bank_1 {^g_bank\[1\]\.u_(read|write)\.} "read and write logic of bank 1"}
+  {bank_2 {^g_bank\[2\]\.u_(read|write)\.} "read and write logic of bank 2"}
+  {bank_3 {^g_bank\[3\]\.u_(read|write)\.} "read and write logic of bank 3"}
+  {bank_4 {^g_bank\[4\]\.u_(read|write)\.} "read and write logic of bank 4"}
+  {bank_5 {^g_bank\[5\]\.u_(read|write)\.} "read and write logic of bank 5"}
+  {bank_6 {^g_bank\[6\]\.u_(read|write)\.} "read and write logic of bank 6"}
+  {bank_7 {^g_bank\[7\]\.u_(read|write)\.} "read and write logic of bank 7"}
+  {configuration {^u_top_config\.} "configuration ring and status registers"}
+}
+
 # scan
 set scan_chains {20 clk 21 clk 22 clk 23 clk 24 ring_clk}
 
@@ -141,7 +162,8 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # The trunk uses buf_16, which by the slow corner's tables drives a 0.3 pF
 # stage about 0.08 ns faster than clkbuf_16. A half that drove both of its
 # taps' 800 um runs gave the taps 0.755 ns of slew at sign-off, so each run
-# has a buffer of its own. The trunk's nets get double spacing on met3 and
+# has a buffer of its own, and the 1,600 um from the root to each half is cut
+# in two, since one buffer left 0.756 ns at the half. The trunk's nets get double spacing on met3 and
 # met4, and the router takes them to met5 along the channel.
 set clock_trunk {clk column_readout}
 set clock_trunk_buffer sky130_fd_sc_hd__buf_16

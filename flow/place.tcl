@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 read_db $build/3_pdn.odb
 read_sdc $sdc_file
 source $platform/setRC.tcl
@@ -40,6 +41,8 @@ buffer_ports
 if {[info exists port_buffer_edge]} {
   place_port_buffers
 }
+set spares [insert_spare_groups $block [spare_groups]]
+puts "spares: $spares cells in [llength [spare_groups]] groups"
 estimate_parasitics -placement
 repair_limits
 repair_timing -setup -setup_margin $placement_setup_margin {*}$repair_timing_options

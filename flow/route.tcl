@@ -42,6 +42,11 @@ if {[info exists route_max_transition]} {
 repair_limits $margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers load their drivers once more. The wire length bound is left
+# out here: buffering the long nets again after the setup repair strung the
+# allocation bus through three banks and lost 3 to 6 ns at the top.
+repair_limits $margin 0
 if {[info exists max_wire_length]} {
   split_long_nets
 }

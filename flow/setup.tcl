@@ -32,11 +32,11 @@ if {[info exists ::env(LAYOUT_OPTIONS)]} {
 
 # Nets held constant by case analysis get no repair, yet sign-off holds their
 # slew to the limit too, so repair runs with the test ports free.
-proc repair_limits {{margin 0}} {
+proc repair_limits {{margin 0} {bound_length 1}} {
   set ports [get_ports $::case_ports]
   unset_case_analysis $ports
   set length {}
-  if {[info exists ::repair_wire_length]} {
+  if {$bound_length && [info exists ::repair_wire_length]} {
     set length [list -max_wire_length $::repair_wire_length]
   }
   repair_design {*}$::repair_design_options -slew_margin $margin -cap_margin $margin {*}$length

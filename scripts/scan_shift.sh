@@ -80,6 +80,15 @@ open(os.environ["LIST"], "w").write("\n".join(rows) + "\n")
 EOF
 }
 
+# spare flip-flops of a netlist (the layout names them spare_GROUP_KIND), times its copies;
+# they stand on no chain
+spare_flops() {
+  awk -v copies="$3" '
+    FNR == NR { if ($2 == "flip-flop") flop[$1] = 1; next }
+    $1 in flop && $2 ~ /^spare_/ { count++ }
+    END { print count * copies }' "$1" "$2"
+}
+
 shift_level() {
   local level=$1
   local netlist=${NETLIST:-build/$level/7_final.v}
@@ -166,9 +175,14 @@ shift_level() {
     }
   fi
 
-  # full scan: every flip-flop is in some chain
+  # full scan: every flip-flop but the spares is in some chain
   registers=$(awk '$2 == "flip-flop" { sum += $3 } END { print sum + 0 }' "$out/sequential.txt")
-  echo "scan shift $level: $chains chains, $total registers in chains, $registers flip-flops in the netlist"
+  spares=$(spare_flops "$out/sequential.txt" "$netlist" 1)
+  if [ "$level" = periphery ]; then
+    spares=$((spares + $(spare_flops "$out/sequential.txt" "$partition" 4)))
+  fi
+  echo "scan shift $level: $chains chains, $total registers in chains, $registers flip-flops in the netlist, $spares of them spares"
+  registers=$((registers - spares))
 
   # build and shift
   rm -rf "$out/obj"
@@ -241,7 +255,7 @@ shift_level() {
     status=1
   fi
   if [ "$registers" -ne "$total" ]; then
-    echo "scan shift $level: FAIL, $registers flip-flops in the netlist against $total in chains"
+    echo "scan shift $level: FAIL, $registers flip-flops in the netlist but the spares against $total in chains"
     status=1
   fi
   [ $status -eq 0 ] && echo "scan shift $level: PASS"
