@@ -3,7 +3,11 @@ set routed 6_route
 if {[info exists routed_stage]} {
   set routed $routed_stage
 }
-read_db $build/$routed.odb
+if {[info exists ::env(ROUTED_DEF)]} {
+  read_def $::env(ROUTED_DEF)
+} else {
+  read_db $build/$routed.odb
+}
 
 # The fence of the port buffer rows is not handed on: OpenROAD's placement
 # check stops on the region with a range error.

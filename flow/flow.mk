@@ -240,3 +240,37 @@ check-views-cases: $(foreach level,$(FLOW_LEVELS),$(call VIEW_FILES,$(level))) s
 
 .PHONY: check-views-cases
 
+# The metal-only ECO of the top: the patch's spare cells are wired in the
+# signed-off top (build/periphery/7_final.odb), and only the nets whose pins
+# change are routed again, on the layers below the held ones.
+ECO_EDITS := eco/bunch_reset.tcl
+ECO_LAYERS := met1-met3
+ECO_HELD := met4 met5 via3 via4
+ECO_LAYOUT := build/periphery_eco
+eco_run = LEVEL=periphery BUILD=$(ECO_LAYOUT) ECO_START=build/periphery/7_final.odb ECO_PATCH=$(ECO_EDITS) \
+	ECO_LAYERS=$(ECO_LAYERS) ECO_HELD="$(ECO_HELD)" $(2) $(PNR) -exit -log $(ECO_LAYOUT)/$(1).log flow/$(1).tcl > $(ECO_LAYOUT)/$(1).out 2>&1 \
+	|| { tail -n 30 $(ECO_LAYOUT)/$(1).out; exit 1; }
+$(eval $(call flow_stamp,periphery_eco,8_patch,$(ECO_EDITS) flow/eco_patch.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_splice.py flow/setup.tcl flow/periphery.tcl))
+
+$(ECO_LAYOUT)/8_spliced.def: build/periphery/7_final.odb $(ECO_LAYOUT)/8_patch.sha256
+	$(call eco_run,eco_patch)
+	grep -E '^eco:' $(ECO_LAYOUT)/eco_patch.out
+	$(call eco_run,eco_route)
+	grep -E '^eco route:' $(ECO_LAYOUT)/eco_route.out
+	python3 flow/eco_splice.py $(ECO_LAYOUT)/8_patch.def $(ECO_LAYOUT)/8_route.def $(ECO_LAYOUT)/8_patch.nets $@.new
+	mv $@.new $@
+
+$(eval $(call flow_stamp,periphery_eco,7_final,flow/final.tcl flow/setup.tcl flow/periphery.tcl $(call FLOW_CONSTRAINTS,periphery)))
+$(ECO_LAYOUT)/7_final.odb $(ECO_LAYOUT)/7_final.def $(ECO_LAYOUT)/7_final.v $(ECO_LAYOUT)/7_final_ss_100C_1v60.spef $(ECO_LAYOUT)/7_final_ff_n40C_1v95.spef $(ECO_LAYOUT)/7_final.sdc &: $(ECO_LAYOUT)/8_spliced.def $(ECO_LAYOUT)/7_final.sha256
+	LEVEL=periphery BUILD=$(ECO_LAYOUT) ROUTED_DEF=$(ECO_LAYOUT)/8_spliced.def $(PNR) -exit -log $(ECO_LAYOUT)/7_final.log flow/final.tcl > $(ECO_LAYOUT)/7_final.out 2>&1 \
+		|| { tail -n 30 $(ECO_LAYOUT)/7_final.out; exit 1; }
+	grep -E '^(worst slack|tns)' $(ECO_LAYOUT)/7_final.log
+
+$(ECO_LAYOUT)/7_final.gds: $(ECO_LAYOUT)/7_final.def $(FLOW_GDS_periphery)
+	klayout -zz -rd in_def=$< -rd out=$(@:.gds=.new.gds) -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		-rd lefs="$(FLOW_LEFS_periphery)" -rd gds="$(FLOW_GDS_periphery)" -rd blocks="$(FLOW_BLOCKS_periphery)" \
+		-r flow/stream_gds.py > $(ECO_LAYOUT)/gds.out 2>&1 || { tail -n 20 $(ECO_LAYOUT)/gds.out; exit 1; }
+	mv $(@:.gds=.new.gds) $@
+
+final-periphery_eco: $(ECO_LAYOUT)/7_final.gds
+.PHONY: final-periphery_eco
