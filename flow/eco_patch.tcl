@@ -142,6 +142,29 @@ foreach {inst_name pin name} $eco_pins {
     dict set used [$inst getName] $inst
   }
 }
+# how far each spare stands from the logic it joins
+dict for {name inst} $used {
+  set box [$inst getBBox]
+  set far 0
+  set joined {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[string match spare_* [$other_inst getName]]} {
+        continue
+      }
+      set other_box [$other_inst getBBox]
+      set distance [expr {(abs([$box xMin] - [$other_box xMin]) + abs([$box yMin] - [$other_box yMin])) / double([$block getDbUnitsPerMicron])}]
+      lappend joined [format "%s/%s %.0f um" [string map {\\ ""} [$other_inst getName]] [[$other getMTerm] getName] $distance]
+    }
+  }
+  puts "eco: spare $name ([[$inst getMaster] getName]) joins [expr {[llength $joined] ? [join $joined {, }] : {spares only}}]"
+}
+
 foreach item [lsort -unique $held] {
   if {![dict exists $used [$item getName]]} {
     $item setDoNotTouch 1
