@@ -21,6 +21,23 @@ module sky130_fd_sc_hd__sdfrtp_1 (
 
 endmodule
 
+// flip-flop, reset low (the layout's spare flip-flops)
+module sky130_fd_sc_hd__dfrtp_1 (
+  output reg Q,
+  input CLK,
+  input D,
+  input RESET_B
+);
+
+  always @(posedge CLK or negedge RESET_B) begin
+    if (!RESET_B)
+      Q <= 1'b0;
+    else
+      Q <= D;
+  end
+
+endmodule
+
 // scan flip-flop, set low
 module sky130_fd_sc_hd__sdfstp_1 (
   output reg Q,
@@ -75,6 +92,14 @@ module sky130_fd_sc_hd__sdlclkp_1 (
 endmodule
 
 // larger drive strengths
+module sky130_fd_sc_hd__dfrtp_2 (output Q, input CLK, input D, input RESET_B);
+  sky130_fd_sc_hd__dfrtp_1 base (.Q(Q), .CLK(CLK), .D(D), .RESET_B(RESET_B));
+endmodule
+
+module sky130_fd_sc_hd__dfrtp_4 (output Q, input CLK, input D, input RESET_B);
+  sky130_fd_sc_hd__dfrtp_1 base (.Q(Q), .CLK(CLK), .D(D), .RESET_B(RESET_B));
+endmodule
+
 module sky130_fd_sc_hd__sdfrtp_2 (output Q, input CLK, input D, input SCD, input SCE, input RESET_B);
   sky130_fd_sc_hd__sdfrtp_1 base (.Q(Q), .CLK(CLK), .D(D), .SCD(SCD), .SCE(SCE), .RESET_B(RESET_B));
 endmodule
