@@ -2,30 +2,30 @@ name,figure,value
 column_readout,bench_drain_end_ns,27428.5
 column_readout,bench_drain_start_ns,1890.11
 column_readout,bench_drain_words_per_kcycle,1000
-column_readout,cell_area_um2,252207
+column_readout,cell_area_um2,255947
 column_readout,core_area_um2,392987
 column_readout,die_area_um2,412570
 column_readout,excepted_endpoints,148
 column_readout,exceptions,10
-column_readout,hold_slack_ns,0.095033
+column_readout,hold_slack_ns,0.102899
 column_readout,max_delays_ns,10
 column_readout,period_ns,12.475
-column_readout,power_mw,9.07505
-column_readout,setup_slack_ns,0.321034
+column_readout,power_mw,9.39192
+column_readout,setup_slack_ns,0.338332
 column_readout,synth_cells,14546
 column_readout,timed_endpoints,21243
-column_readout,wire_length_um,907206
+column_readout,wire_length_um,917791
 periphery,bench_link_halfwords_per_kcycle,998.5
-periphery,cell_area_um2,193727
+periphery,cell_area_um2,197197
 periphery,core_area_um2,4.90904e+06
 periphery,die_area_um2,4.91776e+06
-periphery,excepted_endpoints,402
+periphery,excepted_endpoints,398
 periphery,exceptions,14
-periphery,hold_slack_ns,0.128958
+periphery,hold_slack_ns,0.115455
 periphery,max_delays_ns,10
 periphery,period_ns,12.475
-periphery,power_mw,129.332
-periphery,setup_slack_ns,0.23253
+periphery,power_mw,131.704
+periphery,setup_slack_ns,0.169074
 periphery,synth_cells,6717
-periphery,timed_endpoints,22422
-periphery,wire_length_um,2.04201e+06
+periphery,timed_endpoints,22420
+periphery,wire_length_um,2.04693e+06
