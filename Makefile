@@ -75,6 +75,9 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.done ;
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
+# functional ECOs, each a patch applied to a copy of the frozen sources
+include eco/eco.mk
+
 # models of the slot protocol, outside CI
 model:
 	$(MAKE) -C model/murphi

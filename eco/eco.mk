@@ -1,0 +1,76 @@
+# bunch_reset ECO: the frozen sources stay as they are, and the patch is applied to a copy
+ECO := $(BUILD)/eco
+ECO_SOURCE := $(ECO)/src
+ECO_PATCH := eco/bunch_reset.patch
+ECO_FILES := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.svh tb/*.v model/*.py)) tests/check_event_model.sh \
+	tests/cases/sequential_cells.v designs/periphery.json doc/interface.rst
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(FILES_periphery))
+
+.PHONY: eco-source eco-synth eco-bench eco-bench-base eco-bench-netlist eco-model
+
+# patched copy
+$(eval $(call stamp_rule,$(ECO)/source.sha256,$(ECO_PATCH) $(ECO_FILES)))
+
+$(ECO)/source.done: $(ECO)/source.sha256
+	rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
+	mkdir -p $(ECO_SOURCE).new
+	cp --parents $(ECO_FILES) $(ECO_SOURCE).new/
+	patch -d $(ECO_SOURCE).new -p1 --batch --forward --fuzz=0 --dry-run < $(ECO_PATCH) > $(ECO)/patch.log 2>&1 || \
+		{ cat $(ECO)/patch.log; echo "$(ECO_PATCH) does not apply to this checkout"; exit 1; }
+	patch -d $(ECO_SOURCE).new -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO)/patch.log 2>&1 || \
+		{ cat $(ECO)/patch.log; echo "$(ECO_PATCH) does not apply to this checkout"; exit 1; }
+	cat $(ECO)/patch.log
+	mv $(ECO_SOURCE).new $(ECO_SOURCE)
+	touch $@
+
+$(ECO_SOURCE)/%: $(ECO)/source.done ;
+
+eco-source: $(ECO)/source.done
+
+# The ECO's design description is generated from the frozen one, with every source taken from the copy.
+designs/periphery_eco.json: designs/periphery.json FORCE
+	python3 -c 'import json, sys; \
+		design = json.load(open(sys.argv[1])); \
+		copy = lambda path: sys.argv[2] + "/" + path; \
+		design["files"] = [copy(path) for path in design["files"]]; \
+		design["inc"] = [copy(path) for path in design["inc"]]; \
+		design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+		design["bench"]["inc"] = [copy(path) for path in design["bench"]["inc"]]; \
+		design["spec"] = copy(design["spec"]); \
+		design["model"] = copy(design["model"]); \
+		[macro.update(model=[copy(path) for path in macro.get("model", [])]) for macro in design["macros"]]; \
+		print(json.dumps(design, indent=2))' $< $(ECO_SOURCE) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis of the patched top, as the frozen one
+ECO_SYNTH_INPUTS := designs/periphery_eco.json $(ECO_RTL) constraints/periphery_func.sdc constraints/common.sdc tools/synth.tcl $(SRAM_LIB)
+$(eval $(call stamp_rule,$(ECO)/1_synth.sha256,$(ECO_SYNTH_INPUTS)))
+
+$(ECO)/1_synth.done: $(ECO)/1_synth.sha256
+	rm -rf $(ECO)/synth
+	$(call synthesize,periphery,constraints/periphery_func.sdc,$(ECO)/synth,$(SRAM_LIB),$(BLACKBOXES_periphery),$(ECO_RTL)) > $(ECO)/synth.log 2>&1 || { tail -n 20 $(ECO)/synth.log; exit 1; }
+	$(call synth_summary,$(ECO)/synth.log)
+	cmp -s $(ECO)/synth/1_synth.v $(ECO)/1_synth.v || cp $(ECO)/synth/1_synth.v $(ECO)/1_synth.v
+	touch $@
+
+$(ECO)/1_synth.v: $(ECO)/1_synth.done ;
+
+eco-synth: $(ECO)/1_synth.v
+
+# patched bench on the patched RTL, on the frozen RTL (where it must fail on the flag alone), and on a netlist
+eco-bench: designs/periphery_eco.json $(ECO)/source.done
+	DESIGN=designs/periphery_eco.json eco/run_bench.sh $(ECO)/bench
+
+eco-bench-base: designs/periphery_eco.json $(ECO)/source.done
+	DESIGN=designs/periphery_eco.json SOURCES=designs/periphery.json eco/run_bench.sh $(ECO)/bench_base --flag-failure
+
+# NETLIST is a routed top; PARTITION_NETLIST, RUNS and FLAG_FAILURE=1 are optional
+PARTITION_NETLIST ?= $(BUILD)/column_readout/7_final.v
+eco-bench-netlist: designs/periphery_eco.json $(ECO)/source.done
+	@test -n "$(NETLIST)" || { echo "eco-bench-netlist needs NETLIST=the routed top's netlist"; exit 1; }
+	DESIGN=designs/periphery_eco.json RUNS='$(RUNS)' eco/run_bench.sh $(ECO)/bench_netlist \
+		--netlist $(NETLIST) $(PARTITION_NETLIST) $(if $(filter 1,$(FLAG_FAILURE)),--flag-failure)
+
+# event model on the patched tree's traces
+eco-model: $(ECO)/source.done
+	OUT=$(abspath $(ECO))/event_model $(ECO_SOURCE)/tests/check_event_model.sh
