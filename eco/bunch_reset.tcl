@@ -22,6 +22,9 @@ set eco_nets {
 # of trg_bunch_reset near the formatter either run on met4 or feed frame
 # control's crossing time counter, which has 0.13 ns to spare, so the flag
 # takes an inverted copy with 0.79 ns, through a spare buffer beside it.
+# The formatter's group lacks one NOR2, which the event builder's group
+# 230 um away gives; the runs there and back are driven by a buffer and by
+# two inverters, since the OAI21 and the NOR2 left 1.18 and 0.89 ns of slew.
 set eco_pins {
   spare_event_formatter_nor2 A beat0
   spare_event_formatter_nor2 B beat1
@@ -47,9 +50,15 @@ set eco_pins {
   spare_event_formatter_inv0 Y data_flagged
   spare_event_formatter_inv1 A flag
   spare_event_formatter_inv1 Y flag_low
-  spare_event_builder_nor2 A header_load
+  spare_event_formatter_buf A header_load
+  spare_event_formatter_buf X header_load_far
+  spare_event_builder_nor2 A header_load_far
   spare_event_builder_nor2 B flag_low
-  spare_event_builder_nor2 Y seen_next
+  spare_event_builder_nor2 Y seen_next_low
+  spare_event_builder_inv0 A seen_next_low
+  spare_event_builder_inv0 Y seen_next_high
+  spare_event_builder_inv1 A seen_next_high
+  spare_event_builder_inv1 Y seen_next
   spare_event_formatter_flop0 D seen_next
   spare_event_formatter_flop0 RESET_B reset
   spare_event_formatter_flop0 Q seen

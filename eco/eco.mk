@@ -74,3 +74,28 @@ eco-bench-netlist: designs/periphery_eco.json $(ECO)/source.done
 # event model on the patched tree's traces
 eco-model: $(ECO)/source.done
 	OUT=$(abspath $(ECO))/event_model $(ECO_SOURCE)/tests/check_event_model.sh
+
+# The own checks and the hand-off views of the ECO layout run in a tree of
+# their own: the repository with the patched files laid over it, whose build
+# folder holds the ECO's top, the partition and the kit copies of this one.
+ECO_TREE := $(ECO)/tree
+ECO_TREE_LINKS := periphery:$(abspath $(BUILD)/periphery_eco) column_readout:$(abspath $(BUILD)/column_readout) kit:$(abspath $(BUILD)/kit)
+
+.PHONY: eco-tree eco-checks eco-views eco-views-timing
+eco-tree: $(ECO)/source.done $(ECO)/1_synth.v $(BUILD)/periphery_eco/7_final.gds
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)/build
+	tar -cf - --exclude=./build --exclude=./.git . | tar -xf - -C $(ECO_TREE)
+	cp -r $(ECO_SOURCE)/. $(ECO_TREE)/
+	for link in $(ECO_TREE_LINKS); do ln -sfn $${link#*:} $(ECO_TREE)/build/$${link%%:*}; done
+	ln -sfn $(abspath $(BUILD)/periphery/4_place.log) $(BUILD)/periphery_eco/4_place.log
+	ln -sfn $(abspath $(ECO)/1_synth.v) $(BUILD)/periphery_eco/1_synth.v
+
+eco-checks: eco-tree
+	$(MAKE) -C $(ECO_TREE) checks
+
+eco-views: eco-tree
+	$(MAKE) -C $(ECO_TREE) -j3 views
+
+eco-views-timing: eco-views
+	$(MAKE) -C $(ECO_TREE) views-timing

@@ -162,7 +162,12 @@ dict for {name inst} $used {
       lappend joined [format "%s/%s %.0f um" [string map {\\ ""} [$other_inst getName]] [[$other getMTerm] getName] $distance]
     }
   }
-  puts "eco: spare $name ([[$inst getMaster] getName]) joins [expr {[llength $joined] ? [join $joined {, }] : {spares only}}]"
+  if {[llength $joined]} {
+    set joined [lsort -real -index end-1 $joined]
+    puts "eco: spare $name ([[$inst getMaster] getName]) joins [llength $joined] pins of the layout, nearest [lindex $joined 0], farthest [lindex $joined end]"
+  } else {
+    puts "eco: spare $name ([[$inst getMaster] getName]) joins spares only"
+  }
 }
 
 foreach item [lsort -unique $held] {

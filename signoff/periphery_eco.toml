@@ -30,8 +30,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# 11 new nets, 7 nets that gain or lose a pin and the 2 tie nets that lose
+# 14 new nets, 7 nets that gain or lose a pin and the 2 tie nets that lose
 # loads (runs/periphery_eco.rst)
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 23
