@@ -274,3 +274,19 @@ $(ECO_LAYOUT)/7_final.gds: $(ECO_LAYOUT)/7_final.def $(FLOW_GDS_periphery)
 
 final-periphery_eco: $(ECO_LAYOUT)/7_final.gds
 .PHONY: final-periphery_eco
+
+# the patch stage must stop on each spoiled patch that would change a held layer
+ECO_PATCH_CASES := $(wildcard tests/cases/eco_patch/*.tcl)
+check-eco-patch-cases: build/periphery/7_final.odb flow/eco_patch.tcl $(ECO_PATCH_CASES)
+	@for case in $(ECO_PATCH_CASES); do \
+		name=$$(basename $$case .tcl); \
+		folder=$(ECO_LAYOUT)/case_$$name; \
+		rm -rf $$folder; \
+		mkdir -p $$folder; \
+		LEVEL=periphery BUILD=$$folder ECO_START=build/periphery/7_final.odb ECO_PATCH=$$case ECO_HELD="$(ECO_HELD)" \
+			$(PNR) -exit flow/eco_patch.tcl > $$folder/patch.out 2>&1 && \
+			{ echo "eco patch case $$name: the stage passed a patch that changes a held layer"; exit 1; }; \
+		grep -E "^Error: .*has wires on (met4|met5|via3|via4), which the patch must not change" $$folder/patch.out || \
+			{ echo "eco patch case $$name: no held-layer error"; tail -n 20 $$folder/patch.out; exit 1; }; \
+	done
+.PHONY: check-eco-patch-cases
