@@ -9,6 +9,10 @@ to the south. It contains four placed copies of the partition
 eight SRAM banks. The chip sees only the top. The partition's pins and
 views are given as well, for an integration that keeps the hierarchy.
 
+Release 1.2 adds spare cells to the base layers of both levels, and
+release 1.3 changes the top's metal only (`What was run`_ below).
+Their pins, outlines, scan chains and clock structure are those of
+release 1.1, with one more buffer in each side of the clock trunk.
 Unless a section names another layout, the figures in this manual come
 from the layout of release 1.1, which the flow of commit 0aa65ab built
 for both levels on 2026-12-24 (the top's final DEF sha256 5cdf781f…
@@ -833,6 +837,40 @@ What was run
      - FAIL on the reset ports alone, at both levels and corners. Every
        other port within 11 ps of optimism.
      - Hand-off views, Release 1.1
+
+.. list-table:: Runs on the release 1.2 layout (layout scripts of commit 4b9cd3c) and the 1.3 ECO layout (commit 4b2ba14)
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - whole sign-off of ``column_readout`` with ``--record``
+     - SIGNOFF PASS on every check, setup +0.338 ns at ss, hold
+       +0.103 ns, 9.39 mW, mutants 30 of 30 and 20 of 20
+   * - whole sign-off of ``periphery`` with ``--record``
+     - SIGNOFF OPEN on the outline goal alone, 29 checks pass (setup
+       +0.169 ns, hold +0.115 ns, 131.7 mW, mutants 27 of 30 and 19 of 20)
+   * - whole sign-off of the ECO (signoff/periphery_eco.toml) with
+       ``--record``
+     - SIGNOFF OPEN on the outline goal alone, 30 checks pass with
+       ``frozen`` (setup +0.169 ns, hold +0.115 ns)
+   * - ``make checks`` (1.2) and ``make eco-checks`` (ECO)
+     - every check passes; flat timing ``func`` setup +0.210 and
+       +0.211 ns at ss, hold +0.116 ns at ff; read latency 5 cycles from
+       every bank; 25 chains shift, with the 186 spare flip-flops of
+       the netlist outside them
+   * - ``make views`` and ``make views-timing`` (1.2),
+       ``make eco-views-timing`` (ECO)
+     - views PASS; the models fail on the reset ports alone, as for 1.1,
+       and every other port is within 15 ps of optimism at ss
+
+The spare cells stand in the groups that the plan lists (Readout
+periphery plan, Spare cells). Their flip-flops hold 0 and their gates'
+inputs are tied low, so they draw leakage alone, and they are on no
+scan chain. Release 1.3 sets bit 15 of header 1 (Interface, as patched
+by eco/bunch_reset.patch) with 13 of them at the top
+(runs/periphery_eco.rst). An integrator of 1.3 takes the top's GDS,
+netlist and views from the ECO build (build/periphery_eco) and the
+partition's from release 1.2, which 1.3 leaves unchanged.
 
 The top's die of 4,917,760 um2 is 8.6% above its goal of
 4,529,024 um2, for the reason derived in the plan (Readout periphery

@@ -818,7 +818,9 @@ the cluster encoder and the cluster port each have one, and one more
 stands at every second double-column along the fetch logic.
 
 The tables are written from the final layout by scripts/spare_table.tcl
-(``make spare-tables``). The centre is that of the group's cells, and the
+(``make spare-tables``), here from that of release 1.2 (layout scripts
+of commit 4b9cd3c). Release 1.3 uses 13 cells of the ``event_formatter``
+and ``event_builder`` groups (runs/periphery_eco.rst). The centre is that of the group's cells, and the
 spread is the largest distance between two of them.
 
 .. include:: generated/spare_groups_periphery.rst

@@ -38,8 +38,13 @@ Runs
      - 11 of 12 runs fail, each on the flag check alone; ``reset_sweep`` sends no event and passes (112 s)
    * - ``make eco-model``
      - 12 passed, 0 failed, 0 disagreements
+   * - ``make eco-bench-netlist NETLIST=build/periphery_eco/7_final.v``
+     - 12 passed, 0 failed, on the ECO's routed top with the 1.2 partition's netlist
    * - ``make eco-bench-netlist NETLIST=build/periphery/7_final.v FLAG_FAILURE=1``
-     - not run: the release 1.1 netlists hold ``sky130_fd_sc_hd__dfrtp_1``, which ``tests/cases/sequential_cells.v`` does not model
+     - 1 passed, 11 failed, all 11 on the flag alone, on the 1.2 routed netlists
+
+The netlist runs became possible once tests/cases/sequential_cells.v
+modelled ``sky130_fd_sc_hd__dfrtp_1``, the spare flip-flops' cell.
 
 A line of ``eco-bench-base``::
 
