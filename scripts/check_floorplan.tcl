@@ -505,18 +505,24 @@ check macros {
 
 # scan chains
 check scan_chains {
+  # the spare flip-flops stand on no chain
   set plain {}
   set flops {}
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
       lappend flops $inst
     } elseif {[regexp {__e?df[a-z]+_[0-9]+$} [$master getName]]} {
-      lappend plain [$inst getName]
+      if {[string match spare_* [$inst getName]]} {
+        incr spares
+      } else {
+        lappend plain [$inst getName]
+      }
     }
   }
   result scan_twins [expr {[llength $plain] == 0 && [llength $flops] > 0}] \
-    "[llength $flops] scan registers, [llength $plain] registers without a scan twin [lrange $plain 0 2]"
+    "[llength $flops] scan registers, [llength $plain] registers without a scan twin [lrange $plain 0 2], $spares spare flip-flops left out"
 
   set stitched {}
   set lengths {}
