@@ -8,7 +8,8 @@ stock clock tree) again (rows 29 to 34), and the changed clock
 distribution and partition budgets again (rows 35 to 39), and the
 lowered outline with its port buffer band, narrower channels, partition
 budgets, clock trunk and the partition clock delay cells of the ECO
-again (rows 40 to 45). Each row gives the failing
+again (rows 40 to 45), and the spare cells of release 1.2 and the
+metal-only ECO of release 1.3 again (rows 46 to 52). Each row gives the failing
 case, its severity, the fix now in the plan and the specification, and
 the test or run that covers it. A row whose cover has not passed yet
 says so.
@@ -549,3 +550,105 @@ says so.
        with no rounds allowed the spoiled route stops with 198
        violations and 19 antenna nets (runs: Top ECO route order and
        port band)
+   * - 46
+     - The ECO's flag register is outside every scan chain. Release 1.3
+       makes ``spare_event_formatter_flop0`` (``dfrtp_1``) the
+       functional ``bunch_reset_seen``, whose output reaches the D input
+       of the scan register ``evt_data[15]``. In capture it holds an
+       uncontrolled value, and its next-state gates cannot be observed.
+       The scan shift check still passes, because it drops every
+       flip-flop named ``spare_*`` from the full-scan count, used or not.
+     - serious
+     - Open. The scan check exempts only spare flip-flops whose reset
+       is still on their group's tie net, and release 1.3 lists the
+       unscanned register as a miss. The next base layers use scan
+       flip-flops as spares, stitched at the end of a chain, so that a
+       used one stays scanned.
+     - eco/bunch_reset.tcl; flow/spares.tcl (no chain); scripts/scan_shift.sh
+       (``$2 ~ /^spare_/``); ``make eco-checks`` log: "21533 flip-flops in
+       the netlist, 186 of them spares", PASS
+   * - 47
+     - The configuration group cannot serve the logic it stands beside.
+       Its two flip-flops are clocked by ``clk``, while the ring and
+       status registers of ``u_top_config`` run on ``ring_clk``, which is
+       asynchronous. A change of the ring logic finds no register of its
+       clock, and one that uses these would add an unsynchronized
+       crossing.
+     - minor
+     - Open. The configuration group's flip-flops take ``ring_clk``,
+       and the plan's Spare cells says which clock each group has.
+     - flow/spares.tcl (``spare_clock clk`` for every group);
+       flow/periphery.tcl (``configuration`` group on ``^u_top_config``);
+       rtl/top_config.v (``posedge ring_clk``)
+   * - 48
+     - The spare flip-flops are not the cells that the flow lists.
+       flow/spares.tcl inserts ``dfrtp_2``, but without dont_touch
+       repair downsizes every one of them, so all 34 at the top and 38 in
+       the partition are ``dfrtp_1``. A change that drives a run to
+       another group from a spare register gets the weakest drive.
+     - minor
+     - Open. flow/spares.tcl lists ``dfrtp_1``, or the flip-flops are
+       held against sizing in every stage but the tree's, and the
+       plan's Spare cells gives the size.
+     - 7_final.def of both levels of the 1.2 build (every
+       ``spare_*_flop0`` and ``_flop1`` is ``dfrtp_1``);
+       doc/generated/spare_groups_*.rst
+   * - 49
+     - The ECO route ignores the clock nets' spacing rules. The held
+       nets become special nets and lose their nondefault rules, so the
+       router keeps only the default spacing from clock wires. On the
+       ECO layout 10 rerouted nets run closer than the rule to 13 clock
+       nets in 22 places (11 on met3, 8 on met2, 3 on met1), such as
+       ``eco_header_load`` 0.32 um from ``clk_balance32230`` on met2
+       against 0.64 um (``CTS_NDR_1``). In the 1.2 layout the same
+       existing nets (``_0019_``, ``beat[0]``, ``net29493``, ``net32627``)
+       kept every rule. DRC passes, and the timing does not model the
+       coupling.
+     - minor
+     - Open. The ECO session keeps each held net's rule, for example by
+       holding the clock nets as fixed routed nets or by blocking a band
+       of the rule's spacing around their wires, and a check of the
+       changed nets' spacing to wires with a nondefault rule fails on a
+       spoiled route.
+     - build/periphery_eco/8_spliced.def and build/periphery/7_final.def
+       (NONDEFAULTRULES and the routed segments, measured edge to edge);
+       flow/eco_route.tcl
+   * - 50
+     - The ECO stage cannot see an open. The splice counts a changed net
+       as unrouted only when it has more than two pins, so 11 of the 14
+       new nets, which have two, would pass with no wires. The router
+       reports spacing and shorts alone, and the patch stage reports a
+       net left with one pin but not one left without a driver. Only
+       sign-off's LVS and equivalence would catch either, and the
+       splice has no spoiled case.
+     - minor
+     - Open. The splice fails on any changed net of two or more pins
+       without routed wiring, the route stage checks every changed net
+       for opens, the patch stage stops on a net with loads and no
+       driver, and each check is seen to fail on a spoiled case.
+     - flow/eco_splice.py (``count("(") > 2``); flow/eco_patch.tcl;
+       flow/eco_route.tcl; build/periphery_eco/8_patch.nets
+   * - 51
+     - The record's claim that every net outside the patch is unchanged
+       rests on scripts/eco_report.py, which no make target runs and
+       whose output the build does not keep. Sign-off's ``frozen`` check
+       covers the base layers, via3 to met5 and the number of rerouted
+       nets, not the met1 to met3 wires of the other nets.
+     - minor
+     - Open. ``make eco-checks`` runs the comparison on the ECO layout,
+       it is seen to fail on a spoiled DEF, and the record names the
+       run.
+     - runs/periphery_eco.rst (Nets); flow/flow.mk and eco/eco.mk (no
+       rule runs scripts/eco_report.py); signoff/periphery_eco.toml
+   * - 52
+     - The release notes of 1.3 count a bunch reset "since ``rst_n``",
+       but the flag register is reset by the synchronized reset, which
+       releases at the second ``clk`` edge after ``rst_n`` rises. A bunch
+       reset at either of those edges sets no flag. The patched
+       Interface states this correctly (from the first edge at which
+       the ports accept transfers), and the bench tests the first cycle
+       after the synchronized release.
+     - minor
+     - Open. The release notes take the Interface's wording.
+     - doc/release_1.3.rst (Function); eco/bunch_reset.patch (Interface);
+       rtl/reset_sync.v; the patched bench's reset case
