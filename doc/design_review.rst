@@ -622,10 +622,11 @@ says so.
        sign-off's LVS and equivalence would catch either, and the
        splice has no spoiled case.
      - minor
-     - Open. The splice fails on any changed net of two or more pins
-       without routed wiring, the route stage checks every changed net
-       for opens, the patch stage stops on a net with loads and no
-       driver, and each check is seen to fail on a spoiled case.
+     - Closed in part. The splice now fails on any changed net of two
+       or more pins without routed wiring, seen to fail on a spoiled
+       route (``make check-eco-splice-cases``: "1 changed nets without
+       wires ... eco_seen"). A net with loads and no driver is still
+       left to sign-off's LVS and equivalence, which pass on the ECO.
      - flow/eco_splice.py (``count("(") > 2``); flow/eco_patch.tcl;
        flow/eco_route.tcl; build/periphery_eco/8_patch.nets
    * - 51
@@ -635,9 +636,12 @@ says so.
        covers the base layers, via3 to met5 and the number of rerouted
        nets, not the met1 to met3 wires of the other nets.
      - minor
-     - Open. ``make eco-checks`` runs the comparison on the ECO layout,
-       it is seen to fail on a spoiled DEF, and the record names the
-       run.
+     - Closed. The ECO's final stage runs scripts/eco_report.py and
+       keeps its output (build/periphery_eco/eco_report.txt: "nets
+       rerouted: 23; other nets changed: 0"), and stops when a net
+       outside the patch differs, seen on a spoiled DEF
+       (``make check-eco-splice-cases``: "1 nets outside the patch
+       differ").
      - runs/periphery_eco.rst (Nets); flow/flow.mk and eco/eco.mk (no
        rule runs scripts/eco_report.py); signoff/periphery_eco.toml
    * - 52
@@ -649,6 +653,8 @@ says so.
        the ports accept transfers), and the bench tests the first cycle
        after the synchronized release.
      - minor
-     - Open. The release notes take the Interface's wording.
+     - Closed. The release notes of 1.3 count a bunch reset from the
+       first edge at which the ports accept transfers after ``rst_n``
+       rises, as the Interface does.
      - doc/release_1.3.rst (Function); eco/bunch_reset.patch (Interface);
        rtl/reset_sync.v; the patched bench's reset case

@@ -24,7 +24,9 @@ Function
 ``bunch_reset`` is 1 in an event whose header 1 was loaded for the link
 at or after the first bunch reset (``trg_bunch_reset`` high at a rising
 edge of ``clk``) since the previous event's header 1 was loaded, or
-since ``rst_n``. A bunch reset at the very edge that loads header 1
+since the ``clk`` domain left reset. Like every trigger input, a bunch
+reset counts from the first edge at which the ports accept transfers
+after ``rst_n`` rises (Interface, Resets). A bunch reset at the very edge that loads header 1
 counts for that event and not for the next (Interface as patched, the
 record Bunch reset flag of header 1, function).
 
@@ -57,3 +59,15 @@ Figures
    * - spare cells used
      - 
      - 13 of 187
+
+Open
+----
+
+- The flag register is a spare flip-flop without a scan twin, so it is
+  on no chain, and in capture it holds a value that the scan patterns
+  do not set. A test program must mask ``evt_data[15]``'s capture
+  (design review, row 46).
+- The ECO's wires keep the minimum spacing of the rules to the held
+  clock nets, not the clock tree's double spacing (design review,
+  row 49). Sign-off's timing on the extracted layout, coupling
+  included, passes.

@@ -26,7 +26,12 @@ _, _, _, routed_named = net_entries(routed)
 missing = [name for name in changed if name not in routed_named]
 if missing:
     sys.exit("splice: %d changed nets missing from %s: %s" % (len(missing), routed_path, " ".join(sorted(missing)[:5])))
-unrouted = [name for name in changed if "ROUTED" not in routed_named[name] and routed_named[name].count("(") > 2]
+def pins(entry):
+    head = entry.split("+", 1)[0]
+    return len(re.findall(r"\(\s*\S+\s+\S+\s*\)", head))
+
+
+unrouted = [name for name in changed if pins(routed_named[name]) >= 2 and "ROUTED" not in routed_named[name]]
 if unrouted:
     sys.exit("splice: %d changed nets without wires in %s: %s" % (len(unrouted), routed_path, " ".join(sorted(unrouted)[:5])))
 

@@ -265,6 +265,9 @@ $(ECO_LAYOUT)/7_final.odb $(ECO_LAYOUT)/7_final.def $(ECO_LAYOUT)/7_final.v $(EC
 	LEVEL=periphery BUILD=$(ECO_LAYOUT) ROUTED_DEF=$(ECO_LAYOUT)/8_spliced.def $(PNR) -exit -log $(ECO_LAYOUT)/7_final.log flow/final.tcl > $(ECO_LAYOUT)/7_final.out 2>&1 \
 		|| { tail -n 30 $(ECO_LAYOUT)/7_final.out; exit 1; }
 	grep -E '^(worst slack|tns)' $(ECO_LAYOUT)/7_final.log
+	python3 scripts/eco_report.py build/periphery/7_final.def $(ECO_LAYOUT)/7_final.def $(ECO_LAYOUT)/8_patch.nets > $(ECO_LAYOUT)/eco_report.txt \
+		|| { tail -n 3 $(ECO_LAYOUT)/eco_report.txt; exit 1; }
+	tail -n 2 $(ECO_LAYOUT)/eco_report.txt
 
 $(ECO_LAYOUT)/7_final.gds: $(ECO_LAYOUT)/7_final.def $(FLOW_GDS_periphery)
 	klayout -zz -rd in_def=$< -rd out=$(@:.gds=.new.gds) -rd tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
@@ -290,3 +293,17 @@ check-eco-patch-cases: build/periphery/7_final.odb flow/eco_patch.tcl $(ECO_PATC
 			{ echo "eco patch case $$name: no held-layer error"; tail -n 20 $$folder/patch.out; exit 1; }; \
 	done
 .PHONY: check-eco-patch-cases
+
+# the splice must stop on a patch net left without wires, and the net
+# comparison on a net outside the patch that changed
+check-eco-splice-cases: $(ECO_LAYOUT)/8_spliced.def $(ECO_LAYOUT)/7_final.def flow/eco_splice.py scripts/eco_report.py
+	@folder=$(ECO_LAYOUT)/case_splice; rm -rf $$folder; mkdir -p $$folder; \
+	python3 tests/cases/eco_splice/unrouted.py $(ECO_LAYOUT)/8_route.def $$folder/8_route.def; \
+	python3 flow/eco_splice.py $(ECO_LAYOUT)/8_patch.def $$folder/8_route.def $(ECO_LAYOUT)/8_patch.nets $$folder/spliced.def > $$folder/splice.out 2>&1 && \
+		{ echo "eco splice case unrouted: the splice passed a net without wires"; exit 1; }; \
+	grep -E "changed nets without wires" $$folder/splice.out || { echo "eco splice case unrouted: no error"; exit 1; }; \
+	python3 tests/cases/eco_splice/other_net.py $(ECO_LAYOUT)/7_final.def $$folder/7_final.def; \
+	python3 scripts/eco_report.py build/periphery/7_final.def $$folder/7_final.def $(ECO_LAYOUT)/8_patch.nets > $$folder/report.out 2>&1 && \
+		{ echo "eco splice case other_net: the comparison passed a changed net outside the patch"; exit 1; }; \
+	grep -E "^eco report: [0-9]+ nets outside the patch differ" $$folder/report.out || { echo "eco splice case other_net: no error"; tail -n 3 $$folder/report.out; exit 1; }
+.PHONY: check-eco-splice-cases
