@@ -258,6 +258,9 @@ $(ECO_LAYOUT)/8_spliced.def: build/periphery/7_final.odb $(ECO_LAYOUT)/8_patch.s
 	$(call eco_run,eco_route)
 	grep -E '^eco route:' $(ECO_LAYOUT)/eco_route.out
 	python3 flow/eco_splice.py $(ECO_LAYOUT)/8_patch.def $(ECO_LAYOUT)/8_route.def $(ECO_LAYOUT)/8_patch.nets $@.new
+	LEVEL=periphery DEF=$@.new NETS=$(ECO_LAYOUT)/8_patch.nets $(PNR) -exit scripts/check_eco_spacing.tcl > $(ECO_LAYOUT)/eco_spacing.out 2>&1 \
+		|| { grep -E '^eco spacing' $(ECO_LAYOUT)/eco_spacing.out || tail -n 20 $(ECO_LAYOUT)/eco_spacing.out; exit 1; }
+	grep -E '^eco spacing' $(ECO_LAYOUT)/eco_spacing.out
 	mv $@.new $@
 
 $(eval $(call flow_stamp,periphery_eco,7_final,flow/final.tcl flow/setup.tcl flow/periphery.tcl $(call FLOW_CONSTRAINTS,periphery)))
@@ -307,3 +310,17 @@ check-eco-splice-cases: $(ECO_LAYOUT)/8_spliced.def $(ECO_LAYOUT)/7_final.def fl
 		{ echo "eco splice case other_net: the comparison passed a changed net outside the patch"; exit 1; }; \
 	grep -E "^eco report: [0-9]+ nets outside the patch differ" $$folder/report.out || { echo "eco splice case other_net: no error"; tail -n 3 $$folder/report.out; exit 1; }
 .PHONY: check-eco-splice-cases
+
+# the spacing check of the changed nets must fail on a changed net moved
+# beside a wire of a clock net's nondefault rule
+ECO_SPACING_CASES := $(wildcard tests/cases/eco_spacing/*.tcl)
+check-eco-spacing-cases: $(ECO_LAYOUT)/8_spliced.def scripts/check_eco_spacing.tcl $(ECO_SPACING_CASES)
+	@for case in $(ECO_SPACING_CASES); do \
+		name=$$(basename $$case .tcl); out=$(ECO_LAYOUT)/case_spacing_$$name.out; \
+		LEVEL=periphery DEF=$(ECO_LAYOUT)/8_spliced.def NETS=$(ECO_LAYOUT)/8_patch.nets CASE=$$case \
+			$(PNR) -exit scripts/check_eco_spacing.tcl > $$out 2>&1 && \
+			{ echo "eco spacing case $$name: the check passed a spoiled route"; exit 1; }; \
+		grep -E "^eco spacing case" $$out || { echo "eco spacing case $$name: the case did not apply"; tail -n 20 $$out; exit 1; }; \
+		grep -E "^eco spacing: FAIL, [0-9]+ pairs" $$out || { echo "eco spacing case $$name: no spacing failure"; tail -n 20 $$out; exit 1; }; \
+	done
+.PHONY: check-eco-spacing-cases
