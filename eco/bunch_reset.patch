@@ -23,6 +23,18 @@
  
  The largest event is 2052 half-words. With ``evt_ready`` high, the link
  carries at least 990 half-words in every 1000 cycles of the largest
+@@ -539,3 +551,11 @@
+ on ``ring_clk``. The RTL ties ``scan_out`` low; chains are stitched in
+ the layout. The spare flip-flops that the layout adds for later changes
+ are on no chain.
++
++Release 1.3 makes one spare flip-flop the register of the
++``bunch_reset`` flag, which therefore stands on no chain either. With
++``test_mode`` high, ``rst_n`` reaches it without its synchronizer, so a
++low pulse on ``rst_n`` before each pattern's shift clears it; with
++``trg_bunch_reset`` low during the shift it is still 0 at the capture
++edge, and header 1's bit 15 then captures ``trg_bunch_reset`` alone.
++The register's next-state logic is not observed in scan test.
 --- a/model/event_model.py
 +++ b/model/event_model.py
 @@ -11,7 +11,7 @@
@@ -394,6 +406,13 @@
        "clk_reset": test_clk_reset();
        "ring_reset": test_ring_reset();
        "reset_sweep": test_reset_sweep();
+--- a/tests/cases/scan/unscanned_registers.txt
++++ b/tests/cases/scan/unscanned_registers.txt
+@@ -3,3 +3,4 @@
+ # and on a name here that is no used spare flip-flop of the netlist.
+ # Unused spare flip-flops, whose reset pins stay on their group's tie cell, are
+ # counted apart and need no line. Release 1.2 uses no spare flip-flop.
++periphery spare_event_formatter_flop0 the bunch_reset flag's register of release 1.3 (bunch_reset_seen), a spare flip-flop of release 1.2 wired by a metal-only change; in scan test it holds 0 after an rst_n pulse before each pattern's shift, and its next-state logic is not observed
 --- a/tests/check_event_model.sh
 +++ b/tests/check_event_model.sh
 @@ -4,8 +4,8 @@

@@ -3,7 +3,7 @@ ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/src
 ECO_PATCH := eco/bunch_reset.patch
 ECO_FILES := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.svh tb/*.v model/*.py)) tests/check_event_model.sh \
-	tests/cases/sequential_cells.v designs/periphery.json doc/interface.rst
+	tests/cases/sequential_cells.v tests/cases/scan/unscanned_registers.txt designs/periphery.json doc/interface.rst
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(FILES_periphery))
 
 .PHONY: eco-source eco-synth eco-bench eco-bench-base eco-bench-netlist eco-model
@@ -93,6 +93,22 @@ eco-tree: $(ECO)/source.done $(ECO)/1_synth.v $(BUILD)/periphery_eco/7_final.gds
 
 eco-checks: eco-tree
 	$(MAKE) -C $(ECO_TREE) checks
+	$(MAKE) check-scan-list-cases
+
+# The list of registers on no chain must fit its netlist: the ECO's netlist
+# against the 1.2 list, which lacks the used spare, and the 1.2 netlist against
+# the ECO's list, which names one, must both fail.
+.PHONY: check-scan-list-cases
+check-scan-list-cases: eco-tree
+	@out=$(ECO)/scan_list_cases; mkdir -p $$out; \
+	(cd $(ECO_TREE) && UNSCANNED=$(CURDIR)/tests/cases/scan/unscanned_registers.txt scripts/scan_shift.sh periphery) > $$out/eco_netlist.out 2>&1 && \
+		{ echo "scan list case eco_netlist: the scan check passed a used spare that the list lacks"; exit 1; }; \
+	grep -E "^scan shift periphery: FAIL, the used spare flip-flop .* does not name it" $$out/eco_netlist.out || \
+		{ echo "scan list case eco_netlist: no failure on the list"; tail -n 5 $$out/eco_netlist.out; exit 1; }; \
+	UNSCANNED=$(abspath $(ECO_TREE))/tests/cases/scan/unscanned_registers.txt scripts/scan_shift.sh periphery > $$out/base_netlist.out 2>&1 && \
+		{ echo "scan list case base_netlist: the scan check passed a list that names no used spare"; exit 1; }; \
+	grep -E "^scan shift periphery: FAIL, .* names .*, which is no used spare flip-flop" $$out/base_netlist.out || \
+		{ echo "scan list case base_netlist: no failure on the list"; tail -n 5 $$out/base_netlist.out; exit 1; }
 
 eco-views: eco-tree
 	$(MAKE) -C $(ECO_TREE) -j3 views

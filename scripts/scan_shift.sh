@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: scripts/scan_shift.sh [column_readout] [periphery]
 # NETLIST names another netlist of a single level, PARTITION_NETLIST another partition netlist at the top,
-# MODELS another file of sequential cell models; BUILD_LIMIT and RUN_LIMIT are in seconds.
+# MODELS another file of sequential cell models, UNSCANNED another list of the registers that stand on
+# no chain ("LEVEL NAME reason" a line); BUILD_LIMIT and RUN_LIMIT are in seconds.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,6 +15,7 @@ models=${MODELS:-tests/cases/sequential_cells.v}
 verilator=${VERILATOR:-verilator}
 build_limit=${BUILD_LIMIT:-1800}
 run_limit=${RUN_LIMIT:-900}
+unscanned=${UNSCANNED:-tests/cases/scan/unscanned_registers.txt}
 
 # chain lengths reported by the layout's scan stitching
 lengths_of() {
@@ -80,13 +82,34 @@ open(os.environ["LIST"], "w").write("\n".join(rows) + "\n")
 EOF
 }
 
-# spare flip-flops of a netlist (the layout names them spare_GROUP_KIND), times its copies;
-# they stand on no chain
+# spare flip-flops of a netlist (the layout names them spare_GROUP_KIND), times its copies:
+# "unused used NAME...". An unused spare holds its reset pin on its group's tie
+# cell (spare_GROUP_tie, output LO) and stands on no chain; a used one is a
+# register of the design outside every chain, which the list of unscanned
+# registers must name.
 spare_flops() {
-  awk -v copies="$3" '
-    FNR == NR { if ($2 == "flip-flop") flop[$1] = 1; next }
-    $1 in flop && $2 ~ /^spare_/ { count++ }
-    END { print count * copies }' "$1" "$2"
+  python3 - "$1" "$2" "$3" <<'EOF'
+import re
+import sys
+
+sequential, netlist, copies = sys.argv[1], sys.argv[2], int(sys.argv[3])
+flops = {line.split()[0] for line in open(sequential) if line.split()[1:2] == ["flip-flop"]}
+text = open(netlist).read()
+instances = re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S)
+ties = set()
+for cell, name, pins in instances:
+    if cell == "sky130_fd_sc_hd__conb_1" and re.fullmatch(r"spare_\w+_tie", name):
+        ties.update(re.findall(r"\.LO\((\S+?)\)", pins))
+unused, used = 0, []
+for cell, name, pins in instances:
+    if cell in flops and name.startswith("spare_"):
+        reset = re.findall(r"\.RESET_B\((\S+?)\)", pins)
+        if reset and reset[0] in ties:
+            unused += 1
+        else:
+            used.append(name)
+print(unused * copies, " ".join(used))
+EOF
 }
 
 shift_level() {
@@ -96,6 +119,7 @@ shift_level() {
   local out=build/scan_shift/$level
   local inputs width chains chain count column plusargs total registers copies status
   local cell kind pattern results line shifts wrong checked unknown failed
+  local spares used partition_spares partition_used name reason listed_level listed_name
   mkdir -p "$out"
 
   inputs="$netlist"
@@ -177,12 +201,45 @@ shift_level() {
 
   # full scan: every flip-flop but the spares is in some chain
   registers=$(awk '$2 == "flip-flop" { sum += $3 } END { print sum + 0 }' "$out/sequential.txt")
-  spares=$(spare_flops "$out/sequential.txt" "$netlist" 1)
-  if [ "$level" = periphery ]; then
-    spares=$((spares + $(spare_flops "$out/sequential.txt" "$partition" 4)))
+  read -r spares used < <(spare_flops "$out/sequential.txt" "$netlist" 1)
+  if [ -z "$spares" ]; then
+    echo "scan shift $level: FAIL, the spare flip-flops of $netlist were not counted"
+    return 1
   fi
-  echo "scan shift $level: $chains chains, $total registers in chains, $registers flip-flops in the netlist, $spares of them spares"
+  if [ "$level" = periphery ]; then
+    read -r partition_spares partition_used < <(spare_flops "$out/sequential.txt" "$partition" 4)
+    if [ -z "$partition_spares" ]; then
+      echo "scan shift $level: FAIL, the spare flip-flops of $partition were not counted"
+      return 1
+    fi
+    spares=$((spares + partition_spares))
+    for name in $partition_used; do
+      used="$used column_readout/$name"
+    done
+  fi
+  echo "scan shift $level: $chains chains, $total registers in chains, $registers flip-flops in the netlist, $spares of them unused spares"
   registers=$((registers - spares))
+
+  # a used spare stands outside every chain, and the list names it with its reason
+  if [ ! -f "$unscanned" ]; then
+    echo "scan shift $level: FAIL, no list of unscanned registers at $unscanned"
+    return 1
+  fi
+  for name in $used; do
+    reason=$(awk -v level="$level" -v name="$name" '$1 == level && $2 == name { $1 = ""; $2 = ""; sub(/^ +/, ""); print; exit }' "$unscanned")
+    if [ -z "$reason" ]; then
+      echo "scan shift $level: FAIL, the used spare flip-flop $name is on no chain and $unscanned does not name it"
+      return 1
+    fi
+    echo "scan shift $level: $name, a used spare flip-flop, is on no chain: $reason"
+    registers=$((registers - 1))
+  done
+  while read -r listed_level listed_name _; do
+    if [ "$listed_level" = "$level" ] && [[ " $used " != *" $listed_name "* ]]; then
+      echo "scan shift $level: FAIL, $unscanned names $listed_name, which is no used spare flip-flop of $netlist"
+      return 1
+    fi
+  done < <(grep -vE '^[[:space:]]*(#|$)' "$unscanned")
 
   # build and shift
   rm -rf "$out/obj"
