@@ -559,14 +559,27 @@ says so.
        The scan shift check still passes, because it drops every
        flip-flop named ``spare_*`` from the full-scan count, used or not.
      - serious
-     - Open. The scan check exempts only spare flip-flops whose reset
-       is still on their group's tie net, and release 1.3 lists the
-       unscanned register as a miss. The next base layers use scan
-       flip-flops as spares, stitched at the end of a chain, so that a
-       used one stays scanned.
+     - Closed in part. The scan check now counts only the spares whose
+       reset pin stays on their group's tie cell as unused, and fails on
+       a used one that tests/cases/scan/unscanned_registers.txt does not
+       name with its reason (empty in release 1.2; the ECO patch names
+       ``spare_event_formatter_flop0``). ``make check-scan-list-cases``
+       sees both mismatches fail: the ECO netlist against the 1.2 list,
+       and the 1.2 netlist against the ECO's list. The patched
+       specification's test section gives the procedure that holds the
+       register at 0 in capture (an ``rst_n`` pulse before each
+       pattern's shift, which ``test_mode`` passes around the
+       synchronizer, and ``trg_bunch_reset`` low during the shift). That
+       procedure is derived from the netlist's connections and was not
+       simulated. The register's next-state gates stay unobserved in
+       scan test; a used spare stays scanned only if the next base
+       layers take scan flip-flops as spares, stitched at the end of a
+       chain.
      - eco/bunch_reset.tcl; flow/spares.tcl (no chain); scripts/scan_shift.sh
-       (``$2 ~ /^spare_/``); ``make eco-checks`` log: "21533 flip-flops in
-       the netlist, 186 of them spares", PASS
+       (``spare_flops``); ``make check-scan-list-cases``: "the used spare
+       flip-flop spare_event_formatter_flop0 is on no chain and ...
+       does not name it" and "... names spare_event_formatter_flop0,
+       which is no used spare flip-flop of build/periphery/7_final.v"
    * - 47
      - The configuration group cannot serve the logic it stands beside.
        Its two flip-flops are clocked by ``clk``, while the ring and
@@ -605,14 +618,20 @@ says so.
        kept every rule. DRC passes, and the timing does not model the
        coupling.
      - minor
-     - Open. The ECO session keeps each held net's rule, for example by
-       holding the clock nets as fixed routed nets or by blocking a band
-       of the rule's spacing around their wires, and a check of the
-       changed nets' spacing to wires with a nondefault rule fails on a
-       spoiled route.
-     - build/periphery_eco/8_spliced.def and build/periphery/7_final.def
-       (NONDEFAULTRULES and the routed segments, measured edge to edge);
-       flow/eco_route.tcl
+     - Closed. The ECO session keeps each held net's rule: every shape
+       of a held net with a nondefault rule becomes an obstruction
+       bloated by the rule's spacing less the layer's own (28,273 of
+       them for 903 nets), and the router keeps the layer's spacing from
+       it. The ECO stage then checks the spliced route: every shape of a
+       changed net against every wire of a ruled net on its layer, edge
+       to edge (scripts/check_eco_spacing.tcl). On the earlier ECO route
+       it finds 29 pairs closer than the rule; on the route of commit
+       78555b6 none, with the same 23 nets. ``make
+       check-eco-spacing-cases`` sees it fail on a changed net moved
+       0.39 um beside ``ring_clk`` on met2 against 0.64 um.
+     - flow/eco_route.tcl (``keep_rule_spacing``);
+       build/periphery_eco/eco_spacing.out ("eco spacing: PASS");
+       tests/cases/eco_spacing/beside_clock.tcl
    * - 50
      - The ECO stage cannot see an open. The splice counts a changed net
        as unrouted only when it has more than two pins, so 11 of the 14

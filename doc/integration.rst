@@ -838,7 +838,7 @@ What was run
        other port within 11 ps of optimism.
      - Hand-off views, Release 1.1
 
-.. list-table:: Runs on the release 1.2 layout (layout scripts of commit 4b9cd3c) and the 1.3 ECO layout (commit 4b2ba14)
+.. list-table:: Runs on the release 1.2 layout (layout scripts of commit 4b9cd3c) and the 1.3 ECO layout (ECO stage of commit 78555b6)
    :header-rows: 1
 
    * - Run
@@ -852,7 +852,7 @@ What was run
    * - whole sign-off of the ECO (signoff/periphery_eco.toml) with
        ``--record``
      - SIGNOFF OPEN on the outline goal alone, 30 checks pass with
-       ``frozen`` (setup +0.169 ns, hold +0.115 ns)
+       ``frozen`` (setup +0.167 ns, hold +0.116 ns)
    * - ``make checks`` (1.2) and ``make eco-checks`` (ECO)
      - every check passes; flat timing ``func`` setup +0.210 and
        +0.211 ns at ss, hold +0.116 ns at ff; read latency 5 cycles from
@@ -868,7 +868,12 @@ periphery plan, Spare cells). Their flip-flops hold 0 and their gates'
 inputs are tied low, so they draw leakage alone, and they are on no
 scan chain. Release 1.3 sets bit 15 of header 1 (Interface, as patched
 by eco/bunch_reset.patch) with 13 of them at the top
-(runs/periphery_eco.rst). An integrator of 1.3 takes the top's GDS,
+(runs/periphery_eco.rst). One of them, the flag's register, is then a
+register of the design on no chain: a scan test pulses ``rst_n`` low
+before each pattern's shift and holds ``trg_bunch_reset`` low during
+the shift, so that the register is 0 at capture (Interface as patched,
+Test ports), and the register's next-state logic is not covered by scan
+test. An integrator of 1.3 takes the top's GDS,
 netlist and views from the ECO build (build/periphery_eco) and the
 partition's from release 1.2, which 1.3 leaves unchanged.
 

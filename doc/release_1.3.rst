@@ -5,8 +5,8 @@ Release 1.3 sets bit 15 of header 1, ``bunch_reset``, which was
 reserved. It is a metal-only change of the release 1.2 top: the patch
 eco/bunch_reset.patch changes the RTL, the event model, the testbench
 and the Interface's flag table in a copy of the sources (``make
-eco-source``), and the ECO stage (``make final-periphery_eco``,
-commit 4b2ba14) wires 13 spare cells of the 1.2 top as
+eco-source``), and the ECO stage (``make final-periphery_eco``, as of
+commit 78555b6) wires 13 spare cells of the 1.2 top as
 eco/bunch_reset.tcl lists them. The 1.2 RTL, scripts and partition are
 unchanged, so ``make`` still rebuilds release 1.2 and then the ECO.
 
@@ -46,10 +46,10 @@ Figures
      - 1.3 top
    * - setup at ss_100C_1v60
      - +0.169 ns
-     - +0.169 ns
+     - +0.167 ns
    * - hold
      - +0.115 ns
-     - +0.115 ns
+     - +0.116 ns
    * - flat timing, func, setup at ss and hold at ff
      - +0.210 and +0.116 ns
      - +0.211 and +0.116 ns
@@ -64,10 +64,23 @@ Open
 ----
 
 - The flag register is a spare flip-flop without a scan twin, so it is
-  on no chain, and in capture it holds a value that the scan patterns
-  do not set. A test program must mask ``evt_data[15]``'s capture
-  (design review, row 46).
-- The ECO's wires keep the minimum spacing of the rules to the held
-  clock nets, not the clock tree's double spacing (design review,
-  row 49). Sign-off's timing on the extracted layout, coupling
-  included, passes.
+  on no chain. The scan check names it in
+  tests/cases/scan/unscanned_registers.txt (added by the patch) and fails
+  on any used spare that the list lacks. The patched Interface's test
+  section gives the procedure that holds it at 0 in capture (an
+  ``rst_n`` pulse before each pattern's shift, ``trg_bunch_reset`` low
+  during the shift); that procedure was derived from the netlist and
+  not simulated, and the register's next-state logic is not covered by
+  scan test (design review, row 46).
+- Release 1.2's spare flip-flops are all ``dfrtp_1``, since repair sized
+  them down, and the configuration group's run on ``clk`` while the
+  logic beside it runs on ``ring_clk`` (design review, rows 47 and 48).
+  Both are base-layer matters for the next spare cells.
+
+Closed since the first 1.3 layout: the ECO route kept only the layers'
+own spacing to the held clock nets, 29 pairs closer than the clock
+tree's rule. The ECO stage now keeps every held net's nondefault rule
+by obstructions and checks the spliced route against the rules
+(design review, row 49); the layout of commit 78555b6 has no pair
+closer than the rule. That route moved setup from +0.169 to +0.167 ns
+and hold from +0.115 to +0.116 ns in the ECO's whole sign-off.

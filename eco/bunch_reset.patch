@@ -23,7 +23,7 @@
  
  The largest event is 2052 half-words. With ``evt_ready`` high, the link
  carries at least 990 half-words in every 1000 cycles of the largest
-@@ -539,3 +551,11 @@
+@@ -539,3 +551,12 @@
  on ``ring_clk``. The RTL ties ``scan_out`` low; chains are stitched in
  the layout. The spare flip-flops that the layout adds for later changes
  are on no chain.
@@ -33,7 +33,8 @@
 +``test_mode`` high, ``rst_n`` reaches it without its synchronizer, so a
 +low pulse on ``rst_n`` before each pattern's shift clears it; with
 +``trg_bunch_reset`` low during the shift it is still 0 at the capture
-+edge, and header 1's bit 15 then captures ``trg_bunch_reset`` alone.
++edge, so that the next value of ``evt_data[15]`` depends on
++``trg_bunch_reset`` and the loading of header 1 alone.
 +The register's next-state logic is not observed in scan test.
 --- a/model/event_model.py
 +++ b/model/event_model.py

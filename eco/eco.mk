@@ -93,7 +93,7 @@ eco-tree: $(ECO)/source.done $(ECO)/1_synth.v $(BUILD)/periphery_eco/7_final.gds
 
 eco-checks: eco-tree
 	$(MAKE) -C $(ECO_TREE) checks
-	$(MAKE) check-scan-list-cases
+	$(MAKE) check-scan-list-cases check-eco-spacing-cases
 
 # The list of registers on no chain must fit its netlist: the ECO's netlist
 # against the 1.2 list, which lacks the used spare, and the 1.2 netlist against

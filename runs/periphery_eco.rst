@@ -85,7 +85,20 @@ Routing
 The stage's route is one pass. In a session of its own read from the
 patched DEF, the 25,569 other nets become special nets with their wires
 as special wiring, and the 23 nets are routed globally and in detail
-between met1 and met3 (0 violations, a few seconds). Their routes are
+between met1 and met3 (0 violations, a few seconds). Special nets lose
+their nondefault rules, so each shape of the 903 held nets with a rule
+(the clock tree's and the trunk's) also becomes an obstruction, bloated
+by the rule's spacing less the layer's own (28,273 obstructions), and
+the router keeps the layer's spacing from it. Its report then lists
+67,059 violations between held shapes and these obstructions, which the
+stage leaves out, and none that touches a changed net. After the splice
+the stage checks every shape of the 23 nets against every wire of a
+ruled net on its layer, edge to edge (scripts/check_eco_spacing.tcl):
+"eco spacing: 23 changed nets, 1274 shapes, against 29143 shapes of 903
+nets with a nondefault rule", PASS. The route before commit 78555b6,
+without the obstructions, gave 29 pairs closer than the rule, such as
+``eco_header_load`` 0.26 um from ``clk_balance32230`` on met2 against
+0.64 um. Their routes are
 spliced into the patched DEF, which the final stage reads. The stage
 stops on a patch net with wires on met4, met5, via3 or via4, and on a
 new route there. The first stop was seen when the patch took
@@ -110,11 +123,11 @@ Results
      - Run
    * - setup at ss_100C_1v60
      - +0.169 ns
-     - +0.169 ns
+     - +0.167 ns
      - whole sign-off of each configuration
    * - hold (ff_n40C_1v95)
      - +0.115 ns
-     - +0.115 ns
+     - +0.116 ns
      - whole sign-off of each configuration
    * - flat timing, func, setup at ss and hold at ff
      - +0.210 and +0.116 ns
@@ -137,12 +150,20 @@ Results
      - SIGNOFF OPEN, outline goal alone, 30 checks passing (``frozen`` too)
      - whole sign-off of each configuration, with ``--record``
 
+The ECO-column figures come from the layout of the ECO stage of commit
+78555b6 (final DEF sha256 21211e98…), whose route keeps the clock nets'
+rules; its netlist is byte for byte that of the first ECO layout
+(a8546369…), which gave setup +0.169 ns and hold +0.115 ns. The figures
+of the first layout's whole sign-off are those of the clean-checkout
+run in runs/release_signoff.rst.
+
 The ECO's sign-off compares the final netlist with the patched RTL's
 synthesized netlist (``equiv``) and with the patched RTL (``rtl``), and
 runs the patched bench (``bench``, ``gatesim``, ``mutants``); all pass.
 The patched bench also passed all 12 runs on the ECO's routed netlists
 with the partitions' (``make eco-bench-netlist
-NETLIST=build/periphery_eco/7_final.v``: 12 passed, 0 failed), and
+NETLIST=build/periphery_eco/7_final.v``: 12 passed, 0 failed, on the
+netlist that both ECO layouts share), and
 ``make eco-checks`` and ``make eco-views-timing`` ran on the ECO layout
 with the same results as on the 1.2 layout: every check passes, and the
 Liberty comparison fails on the reset ports alone, as listed for 1.1.

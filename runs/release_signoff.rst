@@ -1,6 +1,77 @@
 Release sign-off from a clean checkout
 ======================================
 
+Releases 1.2 and 1.3
+--------------------
+
+``make signoff`` ran once on a fresh clone of commit 2842b83 with an
+empty build/, outside CI. It built release 1.2 (layout scripts of commit
+4b9cd3c) from the RTL to GDS at both levels, then the 1.3 ECO on the
+1.2 top (ECO stage and patch of commit 4b2ba14), ran the sign-off
+command on the three configurations, and then ``make checks`` on the
+1.2 layout and ``make eco-checks`` on the ECO layout. It took 70 min
+41 s on this machine and ended with exit 0. The three final DEFs came
+out byte for byte those of the recorded runs (sha256 9b3a75a2… for the
+partition, 9d01e777… for the 1.2 top, a8546369… for that ECO).
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF OPEN periphery (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF OPEN periphery_eco (not signed off): 30 passed; open: goals; not applicable: lock, rebuilt, faults
+
+Each level reproduced the figures of its recorded run (partition setup
++0.338 ns, hold +0.103 ns, 9.39 mW; top setup +0.169 ns, hold +0.115 ns,
+131.7 mW; ECO the same, with 0 cells added, removed, moved or resized
+and 23 nets rerouted), so the record check passed on each.
+
+.. list-table:: The project's own checks in the same run, on the 1.2 layout and on the ECO layout
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - depth-1 drain bench
+     - PASS, one word every two cycles at depth 1, every cycle at depth 2
+   * - encoder waits over the top bench's runs
+     - PASS
+   * - event model against the top bench, 11 tests
+     - PASS, 0 disagreements (one frame fetched in test mode left out of the order check)
+   * - read path, RTL and routed netlists
+     - PASS, 5 cycles from every bank, 3 cycles of write latency
+   * - scan shift
+     - PASS, partition 5 chains, top 25 chains (21,347 registers in
+       chains, 186 spare flip-flops outside them)
+   * - four-state reset run
+     - PASS at both levels, RTL and netlists
+   * - flat timing across both levels
+     - PASS, ``func`` setup +0.210 ns at ss, hold +0.116 ns at ff;
+       ``shift`` setup +8.167 ns, hold +0.116 ns
+   * - partition port budgets in every placed context
+     - PASS in all four copies and both modes
+   * - repeater spacing on the final top, and its spoiled case
+     - PASS, 0 of 23,902 signal nets over 800 um on the 1.2 top and 0 of
+       23,916 on the ECO top; the spoiled case fails as required (one
+       net of 903 um)
+
+Release bars, 1.2
+~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran on each level of release 1.2 in the
+working build of commit 7b9982a, whose partition and top DEFs are those
+of the clean run (same sha256), each into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL periphery (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The top fails the release bars on its outline goal alone (``fail
+die_area_um2: 4.9178e+06 (at most 4.529e+06)``), the row that
+signoff/pending lists; every other check passes, the lock and record
+checks included. The runs took 8 min 53 s and 13 min 35 s with eight
+jobs.
+
+
 Release 1.1
 -----------
 

@@ -35,11 +35,11 @@ periphery_eco,core_area_um2,4.90904e+06
 periphery_eco,die_area_um2,4.91776e+06
 periphery_eco,excepted_endpoints,398
 periphery_eco,exceptions,14
-periphery_eco,hold_slack_ns,0.115458
+periphery_eco,hold_slack_ns,0.115585
 periphery_eco,max_delays_ns,10
 periphery_eco,period_ns,12.475
 periphery_eco,power_mw,131.706
-periphery_eco,setup_slack_ns,0.168962
+periphery_eco,setup_slack_ns,0.167018
 periphery_eco,synth_cells,6761
 periphery_eco,timed_endpoints,22423
-periphery_eco,wire_length_um,2.04822e+06
+periphery_eco,wire_length_um,2.04829e+06
