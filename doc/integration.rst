@@ -855,7 +855,7 @@ What was run
        ``frozen`` (setup +0.167 ns, hold +0.116 ns)
    * - ``make checks`` (1.2) and ``make eco-checks`` (ECO)
      - every check passes; flat timing ``func`` setup +0.210 and
-       +0.211 ns at ss, hold +0.116 ns at ff; read latency 5 cycles from
+       +0.209 ns at ss, hold +0.116 ns at ff; read latency 5 cycles from
        every bank; 25 chains shift, with the 186 spare flip-flops of
        the netlist outside them
    * - ``make views`` and ``make views-timing`` (1.2),
@@ -880,6 +880,11 @@ partition's from release 1.2, which 1.3 leaves unchanged.
 The top's die of 4,917,760 um2 is 8.6% above its goal of
 4,529,024 um2, for the reason derived in the plan (Readout periphery
 plan, Outline at RTL freeze), and the goal stays listed as pending.
+
+The clean-checkout ``make signoff`` of release 1.3 (commit 20286e8)
+rebuilt both levels of release 1.2 and the ECO byte for byte, gave the
+three verdicts above and passed ``make checks`` and ``make eco-checks``
+(runs/release_signoff.rst).
 
 The clean-checkout ``make signoff`` of release 1.1 rebuilt both levels
 byte for byte and ran every check of ``make checks`` on them: the scan

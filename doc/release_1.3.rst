@@ -1,14 +1,17 @@
 Release 1.3
 ===========
 
-Release 1.3 sets bit 15 of header 1, ``bunch_reset``, which was
-reserved. It is a metal-only change of the release 1.2 top: the patch
+Release 1.3 is commit 20286e8. It sets bit 15 of header 1,
+``bunch_reset``, which was reserved. It is a metal-only change of the release 1.2 top: the patch
 eco/bunch_reset.patch changes the RTL, the event model, the testbench
 and the Interface's flag table in a copy of the sources (``make
 eco-source``), and the ECO stage (``make final-periphery_eco``, as of
 commit 78555b6) wires 13 spare cells of the 1.2 top as
 eco/bunch_reset.tcl lists them. The 1.2 RTL, scripts and partition are
 unchanged, so ``make`` still rebuilds release 1.2 and then the ECO.
+A clean-checkout ``make signoff`` of commit 20286e8 built both and ran
+the three sign-off configurations and the project's checks, exit 0
+(runs/release_signoff.rst).
 
 The design is not signed off. The ECO's own configuration
 (signoff/periphery_eco.toml) gives SIGNOFF OPEN on the outline goal
@@ -52,7 +55,7 @@ Figures
      - +0.116 ns
    * - flat timing, func, setup at ss and hold at ff
      - +0.210 and +0.116 ns
-     - +0.211 and +0.116 ns
+     - +0.209 and +0.116 ns
    * - power under the workload
      - 131.7 mW
      - 131.7 mW

@@ -131,7 +131,7 @@ Results
      - whole sign-off of each configuration
    * - flat timing, func, setup at ss and hold at ff
      - +0.210 and +0.116 ns
-     - +0.211 and +0.116 ns
+     - +0.209 and +0.116 ns
      - ``make checks``, ``make eco-checks``
    * - power under the workload
      - 131.7 mW

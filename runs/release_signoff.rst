@@ -1,8 +1,84 @@
 Release sign-off from a clean checkout
 ======================================
 
-Releases 1.2 and 1.3
---------------------
+Release 1.3
+-----------
+
+``make signoff`` ran once on a fresh clone of commit 20286e8 (release
+1.3) with an empty build/, outside CI. It built release 1.2 (layout
+scripts of commit 4b9cd3c) from the RTL to GDS at both levels, then the
+1.3 ECO on the 1.2 top (ECO stage of commit 78555b6, whose route keeps
+the clock nets' nondefault spacing), ran the sign-off command on the
+three configurations, then ``make checks`` on the 1.2 layout and ``make
+eco-checks`` on the ECO layout, the scan-list and ECO-spacing cases
+included. It took 69 min 41 s on this machine and ended with exit 0.
+The three final DEFs came out byte for byte those of the recorded runs
+(sha256 9b3a75a2… for the partition, 9d01e777… for the 1.2 top,
+21211e98… for the ECO).
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF OPEN periphery (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF OPEN periphery_eco (not signed off): 30 passed; open: goals; not applicable: lock, rebuilt, faults
+
+The clone has no locked limits beside it, so the lock check does not
+apply there; the record check passed on each configuration (partition
+setup +0.338 ns, hold +0.103 ns, 9.39 mW; top +0.169 ns, +0.115 ns,
+131.7 mW; ECO +0.167 ns, +0.116 ns, 131.71 mW, 0 cells added, removed,
+moved or resized, 23 nets rerouted).
+
+.. list-table:: The project's own checks in the same run, ``make checks`` on the 1.2 layout and ``make eco-checks`` on the ECO layout
+   :header-rows: 1
+
+   * - Check
+     - 1.2
+     - 1.3 ECO
+   * - top bench with the event model
+     - PASS, 11 of 11 tests, 0 disagreements
+     - PASS, 12 of 12 tests (``bunch_reset`` included), 0 disagreements
+   * - depth-1 drain, encoder waits, read path (5 cycles from every
+       bank, 3 of write latency), four-state (RTL and netlists), port
+       budgets in every placed copy
+     - PASS
+     - PASS
+   * - scan shift, 5 and 25 chains
+     - PASS, 186 unused spare flip-flops outside the chains
+     - PASS, 185 unused spares and the used spare
+       ``spare_event_formatter_flop0`` outside the chains, the latter
+       named in tests/cases/scan/unscanned_registers.txt
+   * - flat timing, ``func`` setup at ss and hold at ff; ``shift``
+     - +0.210 and +0.116 ns; +8.167 and +0.116 ns
+     - +0.209 and +0.116 ns; +8.167 and +0.116 ns
+   * - repeater spacing on the final top, and its spoiled case
+     - PASS, 0 of 23,902 signal nets over 800 um; the case fails (903 um)
+     - PASS, 0 of 23,916; the case fails (903 um)
+   * - scan-list cases (the ECO netlist against the 1.2 list, the 1.2
+       netlist against the patched list)
+     - 
+     - both fail as required
+   * - ECO spacing case (a changed net moved beside a clock wire)
+     - 
+     - fails as required (0.39 um from ``ring_clk`` on met2)
+
+Release bars, 1.3
+~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran on the ECO configuration in the working
+build of commit 20286e8, which is the clean run's build folder (same
+DEFs), into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF FAIL periphery_eco (not signed off): 31 passed; failed: goals; not applicable: rebuilt, faults
+
+It fails the release bars on the outline goal alone (``fail
+die_area_um2: 4.9178e+06 (at most 4.529e+06)``), the row that
+signoff/pending lists for the top; the lock, frozen and record checks
+pass. The run took 13 min 0 s with eight jobs.
+
+Release 1.2, and the first ECO layout
+-------------------------------------
 
 ``make signoff`` ran once on a fresh clone of commit 2842b83 with an
 empty build/, outside CI. It built release 1.2 (layout scripts of commit
