@@ -75,9 +75,6 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.done ;
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth.v)
 
-# functional ECOs, each a patch applied to a copy of the frozen sources
-include eco/eco.mk
-
 # models of the slot protocol, outside CI
 model:
 	$(MAKE) -C model/murphi
@@ -164,18 +161,12 @@ port-budgets-cases:
 	BUILD=$(BUILD) scripts/context_budgets.sh --cases
 
 # every level to GDS and through sign-off, the partition first, then the own checks
-signoff: signoff-column_readout signoff-periphery signoff-periphery_eco
+signoff: signoff-column_readout signoff-periphery
 	$(MAKE) checks
-	$(MAKE) eco-checks
 signoff-column_readout: $(BUILD)/column_readout/7_final.gds
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/column_readout.toml
 signoff-periphery: signoff-column_readout $(BUILD)/periphery/7_final.gds
 	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/periphery.toml
-
-# the metal-only ECO of release 1.3 on the top of release 1.2, against the patched RTL
-signoff-periphery_eco: signoff-periphery $(BUILD)/periphery_eco/7_final.gds $(BUILD)/eco/1_synth.v designs/periphery_eco.json $(BUILD)/eco/source.done
-	$(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/periphery_eco.toml
-.PHONY: signoff-periphery_eco
 
 # hand-off views of both levels from their final layouts (make -j3 views), then their check
 views: $(foreach level,$(LEVELS),views-$(level))

@@ -413,8 +413,20 @@ the half-word is taken.
      - ``lost``
      - a trigger was dropped at a full queue since the previous queued trigger
    * - 15
-     - reserved
-     - 0
+     - ``bunch_reset``
+     - a bunch reset came since the previous event's header 1 was loaded (see below)
+
+Header 1 is loaded for the link at the edge that takes header 0, where
+``evt_valid`` and ``evt_ready`` are high with header 0 on ``evt_data``.
+The ``bunch_reset`` flag of an event is set when ``trg_bunch_reset`` is
+sampled high at an edge after the one that loaded the previous event's
+header 1, up to and including the edge that loads this event's header 1.
+A bunch reset at the loading edge therefore sets the flag of this event
+and not of the next, and one at the following edge sets the flag of the
+next event. After ``rst_n`` the interval starts again with the first
+edge at which the ports accept transfers, so a bunch reset before or
+during the reset sets no flag. The flag holds on ``evt_data`` with the
+rest of header 1 until the half-word is taken.
 
 The largest event is 2052 half-words. With ``evt_ready`` high, the link
 carries at least 990 half-words in every 1000 cycles of the largest
@@ -539,3 +551,7 @@ the chains of ``u_columnj`` and bits 20 to 24 the top's own, chain 24
 on ``ring_clk``. The RTL ties ``scan_out`` low; chains are stitched in
 the layout. The spare flip-flops that the layout adds for later changes
 are on no chain.
+
+The register of the ``bunch_reset`` flag (``bunch_reset_seen`` in the
+event formatter) is an ordinary register of the top's chains from
+release 1.4 on; in release 1.3 it was a spare flip-flop on no chain.

@@ -240,19 +240,23 @@ check-views-cases: $(foreach level,$(FLOW_LEVELS),$(call VIEW_FILES,$(level))) s
 
 .PHONY: check-views-cases
 
-# The metal-only ECO of the top: the patch's spare cells are wired in the
+# A metal-only ECO of the top: a patch's spare cells are wired in the
 # signed-off top (build/periphery/7_final.odb), and only the nets whose pins
-# change are routed again, on the layers below the held ones.
-ECO_EDITS := eco/bunch_reset.tcl
+# change are routed again, on the layers below the held ones. No ECO is
+# defined on this base: ECO_EDITS names the edits (a Tcl file of eco_nets and
+# eco_pins, as flow/eco_patch.tcl reads them) when the next change is made.
+ECO_EDITS ?=
 ECO_LAYERS := met1-met3
 ECO_HELD := met4 met5 via3 via4
 ECO_LAYOUT := build/periphery_eco
+eco_defined = test -n "$(ECO_EDITS)" || { echo "no metal ECO is defined on this base: give ECO_EDITS=the edits' Tcl file"; exit 1; }
 eco_run = LEVEL=periphery BUILD=$(ECO_LAYOUT) ECO_START=build/periphery/7_final.odb ECO_PATCH=$(ECO_EDITS) \
 	ECO_LAYERS=$(ECO_LAYERS) ECO_HELD="$(ECO_HELD)" $(2) $(PNR) -exit -log $(ECO_LAYOUT)/$(1).log flow/$(1).tcl > $(ECO_LAYOUT)/$(1).out 2>&1 \
 	|| { tail -n 30 $(ECO_LAYOUT)/$(1).out; exit 1; }
 $(eval $(call flow_stamp,periphery_eco,8_patch,$(ECO_EDITS) flow/eco_patch.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_splice.py flow/setup.tcl flow/periphery.tcl))
 
 $(ECO_LAYOUT)/8_spliced.def: build/periphery/7_final.odb $(ECO_LAYOUT)/8_patch.sha256
+	@$(eco_defined)
 	$(call eco_run,eco_patch)
 	grep -E '^eco:' $(ECO_LAYOUT)/eco_patch.out
 	$(call eco_run,eco_route)
@@ -281,15 +285,17 @@ $(ECO_LAYOUT)/7_final.gds: $(ECO_LAYOUT)/7_final.def $(FLOW_GDS_periphery)
 final-periphery_eco: $(ECO_LAYOUT)/7_final.gds
 .PHONY: final-periphery_eco
 
-# the patch stage must stop on each spoiled patch that would change a held layer
+# the patch stage must stop on each spoiled patch that would change a held
+# layer; each case changes the edits that ECO_EDITS names
 ECO_PATCH_CASES := $(wildcard tests/cases/eco_patch/*.tcl)
 check-eco-patch-cases: build/periphery/7_final.odb flow/eco_patch.tcl $(ECO_PATCH_CASES)
+	@$(eco_defined)
 	@for case in $(ECO_PATCH_CASES); do \
 		name=$$(basename $$case .tcl); \
 		folder=$(ECO_LAYOUT)/case_$$name; \
 		rm -rf $$folder; \
 		mkdir -p $$folder; \
-		LEVEL=periphery BUILD=$$folder ECO_START=build/periphery/7_final.odb ECO_PATCH=$$case ECO_HELD="$(ECO_HELD)" \
+		LEVEL=periphery BUILD=$$folder ECO_START=build/periphery/7_final.odb ECO_EDITS=$(ECO_EDITS) ECO_PATCH=$$case ECO_HELD="$(ECO_HELD)" \
 			$(PNR) -exit flow/eco_patch.tcl > $$folder/patch.out 2>&1 && \
 			{ echo "eco patch case $$name: the stage passed a patch that changes a held layer"; exit 1; }; \
 		grep -E "^Error: .*has wires on (met4|met5|via3|via4), which the patch must not change" $$folder/patch.out || \

@@ -11,7 +11,7 @@ LEAST_RATE = 990
 NO_FRAME = 1 << 12
 OVERFLOW = 1 << 13
 LOST = 1 << 14
-RESERVED = 1 << 15
+BUNCH_RESET = 1 << 15
 
 
 class Frame:
@@ -87,6 +87,7 @@ class Model:
         self.head_left = False
         self.test_mode = False
         self.left_out = set()
+        self.bunch_resets = []
 
     def fault(self, text):
         self.faults.append(f"cycle {self.cycle}: {text}")
@@ -102,6 +103,7 @@ class Model:
         self.anchor = (cycle, 0, free if phase == 0 else free + 1)
         if not self.in_reset:
             self.synchronized = True
+            self.bunch_resets.append(cycle)
 
     def settling(self):
         return self.cycle <= self.settle
@@ -134,6 +136,7 @@ class Model:
             self.drops = 0
             self.overflows = 0
             self.events = 0
+            self.bunch_resets = []
         else:
             self.in_reset = False
 
@@ -231,8 +234,12 @@ class Model:
         queued = len(self.expected) - int(self.head_left)
         self.expected.append(Trigger(stamp, self.cycle, frame, other, queued >= QUEUE_DEPTH and self.link_seen))
 
-    def event(self, header0, header1, header2, trailer, words):
+    # header 1 is loaded at the edge that takes header 0, in the event's start cycle, and carries every bunch
+    # reset since the previous load, its own edge included
+    def event(self, start, header0, header1, header2, trailer, words):
         self.events_total += 1
+        bunch_reset = any(cycle <= start for cycle in self.bunch_resets)
+        self.bunch_resets = [cycle for cycle in self.bunch_resets if cycle > start]
         while self.expected and self.expected[0].may_drop and self.expected[0].stamp != header0 & 0xFFF:
             self.expected.pop(0)
             self.drops += 1
@@ -263,6 +270,7 @@ class Model:
         overflow = total > FRAME_WORDS
         count = min(total, FRAME_WORDS)
         flags = (NO_FRAME if outcome is None else 0) | (OVERFLOW if overflow else 0) | (LOST if lost else 0)
+        flags |= BUNCH_RESET if bunch_reset else 0
         first = outcome.first if outcome else 0
         if header1 != flags | first:
             self.fault(f"{label}: header 1 is {header1:04x}, expected {flags | first:04x}")
@@ -367,9 +375,9 @@ def replay(records, with_events=True):
         elif kind == "words":
             model.frame_words([int(value, 16) for value in values])
         elif kind == "event":
-            pending = (int(values[1], 16), int(values[2], 16), int(values[3], 16), int(values[4], 16), [])
+            pending = (int(values[0]), int(values[1], 16), int(values[2], 16), int(values[3], 16), int(values[4], 16), [])
         elif kind == "event_words":
-            pending[4].extend(int(value, 16) for value in values)
+            pending[5].extend(int(value, 16) for value in values)
         elif kind == "head_left":
             model.head_left = True
         elif kind == "rate":

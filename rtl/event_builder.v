@@ -3,6 +3,7 @@ module event_builder (
   input rst_n,
   input trg_valid,
   input [11:0] trg_stamp,
+  input trg_bunch_reset,
   input [7:0] slot_state,
   input [47:0] slot_first,
   input [47:0] slot_last,
@@ -224,6 +225,7 @@ module event_builder (
     .evt_valid(evt_valid),
     .evt_data(evt_data),
     .evt_ready(evt_ready),
+    .bunch_reset(trg_bunch_reset),
     .stat_events(stat_events)
   );
 

@@ -14,6 +14,7 @@ module event_formatter (
   output reg evt_valid,
   output reg [15:0] evt_data,
   input evt_ready,
+  input bunch_reset,
   output reg [15:0] stat_events
 );
 
@@ -96,6 +97,10 @@ module event_formatter (
   reg next_valid;
   reg [15:0] next_data;
 
+  // bunch reset flag of header 1
+  reg bunch_reset_seen;
+  wire bunch_reset_flag = bunch_reset_seen | bunch_reset;
+
   always @(*) begin
     next_valid = 1'b1;
     next_data = 16'd0;
@@ -104,7 +109,7 @@ module event_formatter (
       next_data = {4'b1000, pending_stamp};
     end else begin
       case (beat)
-        HEADER1: next_data = {1'b0, active_flags, active_first};
+        HEADER1: next_data = {bunch_reset_flag, active_flags, active_first};
         HEADER2: next_data = {5'b00000, active_count};
         HIGH: begin
           next_valid = buffered != 4'd0;
@@ -120,6 +125,7 @@ module event_formatter (
   wire load = ~evt_valid | evt_ready;
   wire advance = load & next_valid;
   assign pop = advance & active & (beat == LOW);
+  wire header1_load = advance & active & (beat == HEADER1);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,6 +169,15 @@ module event_formatter (
         end
       end
     end
+  end
+
+  // A bunch reset at the edge that loads header 1 goes into that header,
+  // so it is not kept for the next event.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      bunch_reset_seen <= 1'b0;
+    else
+      bunch_reset_seen <= bunch_reset_flag & ~header1_load;
   end
 
   // header fields of the event on the link

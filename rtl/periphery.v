@@ -322,6 +322,7 @@ module periphery (
     .rst_n(reset_n),
     .trg_valid(trg_valid),
     .trg_stamp(trg_stamp),
+    .trg_bunch_reset(trg_bunch_reset),
     .slot_state(slot_state),
     .slot_first(slot_first),
     .slot_last(slot_last),

@@ -214,6 +214,15 @@
   int events_lost = 0;
   int accepted_since_reset = 0;
 
+  // header 1 takes the bunch resets since the edge that loaded the previous header 1, which is the edge
+  // that took header 0, up to and including its own
+  bit bunch_reset_since_header = 1'b0;
+  bit event_bunch_reset = 1'b0;
+  int header_load_cycle = -1;
+  int events_bunch_reset = 0;
+  int bunch_resets_at_load = 0;
+  int bunch_resets_after_load = 0;
+
   // link receiver
   typedef enum int {LINK_HEADER0, LINK_HEADER1, LINK_HEADER2, LINK_WORDS, LINK_TRAILER} link_state_t;
   link_state_t link_state = LINK_HEADER0;
@@ -390,6 +399,8 @@
 
     if (trg_bunch_reset) begin
       dut_synchronized = 1'b1;
+      bunch_reset_since_header = 1'b1;
+      bunch_resets_after_load += cycle == header_load_cycle + 1;
       if (trace_on) begin
         $display("TRACE %0d bunch_reset", cycle);
       end
@@ -418,6 +429,8 @@
     last_rise_free = -1;
     link_state = LINK_HEADER0;
     link_stalled = 1'b0;
+    bunch_reset_since_header = 1'b0;
+    header_load_cycle = -1;
   endtask
 
   task automatic leave_clk_reset();
@@ -715,6 +728,10 @@
         end
         event_header0 = half;
         event_start = cycle;
+        event_bunch_reset = bunch_reset_since_header;
+        bunch_reset_since_header = 1'b0;
+        header_load_cycle = cycle;
+        bunch_resets_at_load += trg_bunch_reset;
         event_ready_dropped = !evt_ready;
         event_cycles.delete();
         event_cycles.push_back(cycle);
@@ -842,8 +859,9 @@
     total = outcome >= 0 ? frame_total[outcome % MAX_FRAMES] : 0;
     want_overflow = total > FRAME_WORDS;
     count = want_overflow ? FRAME_WORDS : total;
-    if (event_header1[15] != 1'b0) begin
-      failure("reserved flag bit 15 is set");
+    if (event_header1[15] != event_bunch_reset) begin
+      failure($sformatf("event %0d for stamp %0d: bunch_reset flag is %0d, expected %0d", events_since_reset, entry.stamp,
+                        event_header1[15], event_bunch_reset));
     end
     if (event_header1[14] != want_lost) begin
       failure($sformatf("event %0d for stamp %0d: lost flag is %0d, expected %0d", events_since_reset, entry.stamp,
@@ -897,6 +915,7 @@
     events_overflow += want_overflow;
     events_empty += count == 0;
     events_lost += want_lost;
+    events_bunch_reset += event_bunch_reset;
   endtask
 
   // half-words in every window of 1000 cycles of the largest event, and over the whole event

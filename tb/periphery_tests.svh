@@ -888,6 +888,137 @@
     wait_events(8000);
   endtask
 
+  // Bunch reset flag of header 1. Header 1 is loaded at the edge that takes header 0, so with evt_ready held
+  // low the header waits and the bunch reset can be placed on either side of that edge or on it. Bunch resets
+  // come in the first cycle of a crossing, so the strobe keeps its length.
+  task automatic wait_header_offered();
+    int waited;
+    waited = 0;
+    while (!(evt_valid === 1'b1 && link_state == LINK_HEADER0) && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (evt_valid !== 1'b1 || link_state != LINK_HEADER0) begin
+      failure("bench: no header 0 was offered for the bunch reset case");
+    end
+  endtask
+
+  // a bunch reset at offset cycles from the cycle in which header 0 is taken
+  task automatic bunch_reset_near_header(input int offset);
+    int later;
+    ready_percent = 0;
+    plan_trigger(random_below(4096), drive_free + 1);
+    wait_header_offered();
+    later = offset > 0 ? offset : 0;
+    while ((drive_phase + 1 + later) % 2 != 0) begin
+      cycles(1);
+    end
+    if (offset <= 0) begin
+      bunch_reset_now_request = 1'b1;
+      if (offset < 0) begin
+        cycles(-offset);
+      end
+      ready_percent = 100;
+    end else begin
+      ready_percent = 100;
+      cycles(offset);
+      bunch_reset_now_request = 1'b1;
+    end
+    wait_events(4000);
+  endtask
+
+  task automatic bunch_reset_flags();
+    int flagged;
+    int checked;
+    int waited;
+    flagged = events_bunch_reset;
+    checked = events_checked;
+    quiet_traffic();
+    wait_events(20000);
+
+    // a bunch reset long before the header, one between two headers while words are sent, and none at all
+    bunch_reset_request = 1'b1;
+    cycles(60);
+    push_frame(pattern(PATTERN_CLUSTERS, 30), 1, 2);
+    waited = 0;
+    while (link_state != LINK_WORDS && waited < 20000) begin
+      cycles(1);
+      waited++;
+    end
+    bunch_reset_request = 1'b1;
+    wait_events(20000);
+    for (int i = 0; i < 3; i++) begin
+      plan_trigger(random_below(4096), drive_free + 1 + i);
+    end
+    wait_events(4000);
+
+    // no frame opens from here on, so the frequent bunch resets give no frame ambiguous stamps
+    program_ring(make_config(2, 65535, 40));
+    wait_events(4000);
+    for (int offset = -3; offset <= 3; offset++) begin
+      bunch_reset_near_header(offset);
+      bunch_reset_near_header(0);
+    end
+    wait_events(4000);
+
+    // triggers, bunch resets and back-pressure at random
+    ready_percent = 60;
+    for (int i = 0; i < 300; i++) begin
+      if (chance(30)) begin
+        plan_trigger(random_below(4096), drive_free + 1);
+      end
+      if (chance(15)) begin
+        bunch_reset_request = 1'b1;
+      end
+      cycles(random_between(1, 6));
+    end
+    ready_percent = 100;
+    wait_events(8000);
+
+    // a bunch reset before rst_n with no event after it, one while rst_n is low, and none after: the first
+    // event after the reset has the flag clear. A bunch reset in the first cycle after the reset sets it
+    // for the next.
+    bunch_reset_request = 1'b1;
+    cycles(4);
+    reset_fell_at = $realtime;
+    rst_n = 1'b0;
+    cycles(10);
+    bunch_reset_now_request = 1'b1;
+    wait_reset_length(0);
+    cycles(4);
+    plan_trigger(random_below(4096), drive_free + 1);
+    wait_events(4000);
+    rst_n = 1'b0;
+    #(500.0);
+    @(negedge clk);
+    #(2.0);
+    rst_n = 1'b1;
+    cycles(1);
+    bunch_reset_now_request = 1'b1;
+    cycles(1);
+    if (!trg_bunch_reset || clk_in_reset) begin
+      failure("bench: the bunch reset did not fall in the first cycle after the reset");
+    end
+    plan_trigger(random_below(4096), drive_free + 20);
+    wait_events(4000);
+
+    $display("bunch_reset: %0d of %0d events flagged, %0d bunch resets at a header 1 load, %0d one edge after",
+             events_bunch_reset - flagged, events_checked - checked, bunch_resets_at_load, bunch_resets_after_load);
+    check_count++;
+    if (events_bunch_reset - flagged < 10 || events_checked - checked - (events_bunch_reset - flagged) < 10 ||
+        bunch_resets_at_load < 8 || bunch_resets_after_load < 1) begin
+      failure("bench: the bunch reset cases did not all occur");
+    end
+    settle_and_check_status();
+  endtask
+
+  task automatic test_bunch_reset();
+    power_up(make_config(2, 0, 100));
+    plan_trigger(random_below(4096), drive_free + 1);
+    wait_events(4000);
+    bunch_reset_flags();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -895,7 +1026,11 @@
       "overflow": test_overflow();
       "slots": test_slots();
       "queue": test_queue();
-      "stamps": test_stamps();
+      "stamps": begin
+        test_stamps();
+        bunch_reset_flags();
+      end
+      "bunch_reset": test_bunch_reset();
       "clk_reset": test_clk_reset();
       "ring_reset": test_ring_reset();
       "reset_sweep": test_reset_sweep();

@@ -4,8 +4,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-tests=${*:-"workload backpressure overflow slots queue stamps clk_reset ring_reset reset_sweep random columns"}
-out=build/event_model
+tests=${*:-"workload backpressure overflow slots queue stamps clk_reset ring_reset reset_sweep random columns bunch_reset"}
+out=${OUT:-build/event_model}
 mkdir -p "$out"
 cells="$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog"
 library="-DFUNCTIONAL -DUNIT_DELAY= $cells/primitives.v -v $cells/sky130_fd_sc_hd.v"
