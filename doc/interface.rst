@@ -555,3 +555,17 @@ are on no chain.
 The register of the ``bunch_reset`` flag (``bunch_reset_seen`` in the
 event formatter) is an ordinary register of the top's chains from
 release 1.4 on; in release 1.3 it was a spare flip-flop on no chain.
+
+Each SRAM port is clocked through a clock gate whose enable is the
+inverse of the port's ``csb``. With ``test_mode`` high the gates are
+open, like every clock gate of the block, so in scan shift and in
+capture each macro sees every edge of ``clk``. The ``csb``, ``web`` and
+address registers of the banks are on the chains, so during shift the
+macros take whatever access the shifted values select, reads and
+writes included, and the SRAM contents are undefined after a scan
+test. The macros are not observed by the chains. Their read data reach
+the ``bank_read`` data registers, which capture them, so the value
+captured there in a pattern depends on the array and is not predictable
+from the pattern alone. With ``test_mode`` low the gates pass only the
+edges of accesses, so a functional access in the first cycle after
+reset reaches the macro.

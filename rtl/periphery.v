@@ -266,6 +266,7 @@ module periphery (
 
       bank_ram u_ram (
         .clk(clk),
+        .rst_n(reset_n),
         .w_csb(ram_write_csb[b]),
         .w_web(ram_write_web[b]),
         .w_wmask(ram_write_wmask[4*b+3:4*b]),
@@ -273,7 +274,8 @@ module periphery (
         .w_din(ram_write_din[32*b+31:32*b]),
         .r_csb(ram_read_csb[b]),
         .r_addr(ram_read_addr[9*(b/4)+8:9*(b/4)]),
-        .r_dout(ram_read_dout[32*b+31:32*b])
+        .r_dout(ram_read_dout[32*b+31:32*b]),
+        .test_mode(test_mode)
       );
 
       // the odd bank of a pair merges its partner's read data
