@@ -113,16 +113,28 @@ floorplan-check: check-floorplan-column_readout check-floorplan-cases
 ci: bench synth early equivalence floorplan-check
 
 # the project's own checks of what sign-off does not measure
-CHECKS := tests/run_depth1.sh tests/run_encoder_waits.sh tests/check_event_model.sh tests/run_read_path.sh
+CHECKS := tests/run_depth1.sh tests/run_encoder_waits.sh tests/check_event_model.sh tests/run_read_path.sh tests/run_bank_clocks.sh
 CHECKS += scripts/scan_shift.sh scripts/four_state.sh scripts/flat_timing.sh scripts/port_budgets.sh
 checks: $(CHECKS)
 	status=0; for check in $(CHECKS); do $$check || status=1; done; tests/run_read_path.sh netlist || status=1; \
+	tests/run_bank_clocks.sh netlist || status=1; \
+	$(MAKE) bank-clocks-cases || status=1; \
 	$(final_check) || status=1; $(final_cases) || status=1; exit $$status
 
 # the encoder's waits for a next window over the top bench's runs
 .PHONY: encoder-waits
 encoder-waits:
 	tests/run_encoder_waits.sh
+
+# SRAM port clocks over the workload run, and the cases of a gate held open and of a port left selected
+.PHONY: bank-clocks bank-clocks-netlist bank-clocks-cases
+bank-clocks:
+	tests/run_bank_clocks.sh rtl
+bank-clocks-netlist:
+	tests/run_bank_clocks.sh netlist
+bank-clocks-cases:
+	tests/run_bank_clocks.sh rtl --case open_gate
+	tests/run_bank_clocks.sh rtl --case no_closing
 
 # Repeater spacing is checked again on the top's final layout, because the ECO's
 # antenna repair can put a buffer far along a net after placement. The other items
