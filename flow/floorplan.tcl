@@ -349,6 +349,21 @@ if {[llength $banks] > 0} {
     make_region bank_read_$index [list \
       [list [expr {$read_left - $pin_reach}] $core_y [expr {$read_right + $pin_reach}] $read_top]] [dict get $reads $index]
   }
+  # each port's clock gate at the port's clock pin
+  if {[info exists gate_patterns]} {
+    foreach {pin pattern} $gate_patterns {
+      set gates [members $pattern]
+      foreach item $banks {
+        set index [lindex $item 0]
+        set box [[[lindex $item 1] findITerm $pin] getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        make_region bank_${pin}_gate_$index [list [list [expr {max($core_x, $x - $gate_reach)}] [expr {max($core_y, $y - $gate_reach)}] \
+          [expr {min($core_x + $core_width, $x + $gate_reach)}] [expr {$y + $gate_reach}]]] [dict get $gates $index]
+      }
+    }
+  }
+
   # The odd bank of each pair merges the pair's read data, and its read unit lies
   # east of its partner's. In the west half both pairs' data head east, so its
   # repeaters sit at the centre gap's west edge. In the east half they head away

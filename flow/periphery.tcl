@@ -60,6 +60,13 @@ array set unit_patterns {
   centre {^(u_frame_control|u_event_builder|u_top_config|u_reset_sync|u_ring_reset_sync)\.}
 }
 set centre_region {2922.4 0.0 3477.6 446.54}
+# each SRAM port's clock gate and its closing register within 30 um of the
+# port's clock pin
+set gate_patterns {
+  clk0 {^g_bank\\?\[([0-9])\\?\]\.u_ram\.(?:u_write_gate\.|w_closing)}
+  clk1 {^g_bank\\?\[([0-9])\\?\]\.u_ram\.(?:u_read_gate\.|r_closing)}
+}
+set gate_reach 30.0
 set bank_pin_sides {
   {din0\[[0-9]+\]|wmask0\[[0-9]\]|addr0\[[01]\]|addr1\[[78]\]} north
   {addr0\[[2-8]\]|csb0|web0|clk0} outer
@@ -136,7 +143,7 @@ set spare_groups {
   {bank_5 {^g_bank\[5\]\.u_(read|write)\.} "read and write logic of bank 5"}
   {bank_6 {^g_bank\[6\]\.u_(read|write)\.} "read and write logic of bank 6"}
   {bank_7 {^g_bank\[7\]\.u_(read|write)\.} "read and write logic of bank 7"}
-  {configuration {^u_top_config\.} "configuration ring and status registers"}
+  {configuration {^u_top_config\.} "configuration ring and status registers" ring_clk}
 }
 
 # scan

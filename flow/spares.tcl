@@ -1,9 +1,11 @@
 # spare cells for later metal-only changes
 
 # Every input is tied low, the flops' resets too, so that an unused spare holds
-# still. The flops take the level's clock from the start, since a new clock
-# sink would change the tree's cells. The flops stay free of dont_touch, which
-# the tree builder refuses on a sink.
+# still. The flops take their group's clock from the start, since a new clock
+# sink would change the tree's cells: the level's main clock, or the one that a
+# group names after its reason. The flops stay free of dont_touch, which the
+# tree builder refuses on a sink, so they are listed at the smallest size,
+# which the repairs would leave them at anyway.
 set spare_cells {
   inv0 sky130_fd_sc_hd__inv_2
   inv1 sky130_fd_sc_hd__inv_2
@@ -14,8 +16,8 @@ set spare_cells {
   mux2 sky130_fd_sc_hd__mux2_2
   xor2 sky130_fd_sc_hd__xor2_2
   buf sky130_fd_sc_hd__buf_2
-  flop0 sky130_fd_sc_hd__dfrtp_2
-  flop1 sky130_fd_sc_hd__dfrtp_2
+  flop0 sky130_fd_sc_hd__dfrtp_1
+  flop1 sky130_fd_sc_hd__dfrtp_1
 }
 set spare_clock clk
 
@@ -55,14 +57,17 @@ proc spare_centre {block pattern} {
 
 proc insert_spare_groups {block groups} {
   set db [ord::get_db]
-  set clock_net [$block findNet $::spare_clock]
-  if {$clock_net eq "NULL"} {
-    error "spares: no net $::spare_clock"
-  }
   set tie_master [$db findMaster $::tie_cell]
   set added 0
   foreach group $groups {
-    lassign $group name pattern
+    lassign $group name pattern reason clock
+    if {$clock eq ""} {
+      set clock $::spare_clock
+    }
+    set clock_net [$block findNet $clock]
+    if {$clock_net eq "NULL"} {
+      error "spares: no net $clock for group $name"
+    }
     lassign [spare_centre $block $pattern] x y members
 
     set tie [odb::dbInst_create $block $tie_master spare_${name}_tie]
@@ -96,8 +101,8 @@ proc insert_spare_groups {block groups} {
       $inst setPlacementStatus PLACED
     }
     incr added [expr {[llength $cells] - 1}]
-    puts [format "spares: %-18s %2d cells at (%.1f, %.1f) um, beside %d cells" $name \
-      [expr {[llength $cells] - 1}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $members]
+    puts [format "spares: %-18s %2d cells at (%.1f, %.1f) um, beside %d cells, flops on %s" $name \
+      [expr {[llength $cells] - 1}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $members $clock]
   }
   global_connect
   return $added
