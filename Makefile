@@ -119,6 +119,7 @@ checks: $(CHECKS)
 	status=0; for check in $(CHECKS); do $$check || status=1; done; tests/run_read_path.sh netlist || status=1; \
 	tests/run_bank_clocks.sh netlist || status=1; \
 	$(MAKE) bank-clocks-cases || status=1; \
+	$(MAKE) eco-exercise || status=1; \
 	$(final_check) || status=1; $(final_cases) || status=1; exit $$status
 
 # the encoder's waits for a next window over the top bench's runs

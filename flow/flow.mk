@@ -249,6 +249,11 @@ ECO_EDITS ?=
 ECO_LAYERS := met1-met3
 ECO_HELD := met4 met5 via3 via4
 ECO_LAYOUT := build/periphery_eco
+# A change that keeps the function runs the stages and their spoiled cases on each new base
+ECO_EXERCISE := tests/cases/eco_exercise/edits.tcl
+eco-exercise: build/periphery/7_final.odb
+	$(MAKE) ECO_EDITS=$(ECO_EXERCISE) $(ECO_LAYOUT)/7_final.def check-eco-patch-cases check-eco-splice-cases check-eco-spacing-cases
+.PHONY: eco-exercise
 eco_defined = test -n "$(ECO_EDITS)" || { echo "no metal ECO is defined on this base: give ECO_EDITS=the edits' Tcl file"; exit 1; }
 eco_run = LEVEL=periphery BUILD=$(ECO_LAYOUT) ECO_START=build/periphery/7_final.odb ECO_PATCH=$(ECO_EDITS) \
 	ECO_LAYERS=$(ECO_LAYERS) ECO_HELD="$(ECO_HELD)" $(2) $(PNR) -exit -log $(ECO_LAYOUT)/$(1).log flow/$(1).tcl > $(ECO_LAYOUT)/$(1).out 2>&1 \
@@ -307,7 +312,7 @@ check-eco-patch-cases: build/periphery/7_final.odb flow/eco_patch.tcl $(ECO_PATC
 # comparison on a net outside the patch that changed
 check-eco-splice-cases: $(ECO_LAYOUT)/8_spliced.def $(ECO_LAYOUT)/7_final.def flow/eco_splice.py scripts/eco_report.py
 	@folder=$(ECO_LAYOUT)/case_splice; rm -rf $$folder; mkdir -p $$folder; \
-	python3 tests/cases/eco_splice/unrouted.py $(ECO_LAYOUT)/8_route.def $$folder/8_route.def; \
+	python3 tests/cases/eco_splice/unrouted.py $(ECO_LAYOUT)/8_route.def $$folder/8_route.def $(ECO_LAYOUT)/8_patch.nets || exit 1; \
 	python3 flow/eco_splice.py $(ECO_LAYOUT)/8_patch.def $$folder/8_route.def $(ECO_LAYOUT)/8_patch.nets $$folder/spliced.def > $$folder/splice.out 2>&1 && \
 		{ echo "eco splice case unrouted: the splice passed a net without wires"; exit 1; }; \
 	grep -E "changed nets without wires" $$folder/splice.out || { echo "eco splice case unrouted: no error"; exit 1; }; \
