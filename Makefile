@@ -55,6 +55,20 @@ $(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 	test "$$(grep -c 'DIRECTION INPUT ;' $<)" -gt 0
 	mv $@.new $@
 
+# The kit's DRC deck asks for a least hole area on met3, met4 and met5 (0.2,
+# 0.2 and 0.14 um2) that the technology LEF states for met1 and met2 alone, so
+# the router could close a hole under 0.2 um2 with a via's pad; the run-time
+# copy states the three
+TECH_LEF := $(BUILD)/kit/sky130_fd_sc_hd.tlef
+
+$(TECH_LEF): $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+	@mkdir -p $(@D)
+	awk 'BEGIN { area["met3"] = 0.2; area["met4"] = 0.2; area["met5"] = 0.14 } \
+		{ print } /^LAYER / { layer = $$2 } /^  TYPE ROUTING ;/ && (layer in area) { print "  MINENCLOSEDAREA " area[layer] " ;" }' $< > $@.new
+	test "$$(grep -c 'MINENCLOSEDAREA' $@.new)" -eq 5
+	test "$$(grep -c 'MINENCLOSEDAREA' $<)" -eq 2
+	mv $@.new $@
+
 # layout stages, which build on the stamps and kit copies above
 -include flow/flow.mk
 

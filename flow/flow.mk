@@ -34,7 +34,7 @@ $(call flow_stamp,$(1),5_cts,flow/cts.tcl flow/clock_trunk.tcl flow/setup.tcl fl
 $(call flow_stamp,$(1),6_route,flow/route.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),7_final,flow/final.tcl flow/stream_gds.py flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 
-build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/2_floorplan.sha256
+build/$(1)/2_floorplan.odb: build/$(1)/1_synth.v build/$(1)/2_floorplan.sha256 $(TECH_LEF)
 	$$(call flow_run,$(1),flow/floorplan.tcl,2_floorplan)
 	grep -E '^(outline|regions|scan):' build/$(1)/2_floorplan.log
 

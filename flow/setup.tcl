@@ -94,7 +94,11 @@ proc block_pin_diodes {} {
 }
 
 # libraries
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+if {[file exists build/kit/sky130_fd_sc_hd.tlef]} {
+  set tech_lef build/kit/sky130_fd_sc_hd.tlef
+}
+read_lef $tech_lef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 foreach lef $macro_lefs {
   read_lef $lef
