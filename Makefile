@@ -225,3 +225,15 @@ views-timing-cases: scripts/compare_views.sh scripts/compare_views.tcl scripts/c
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/kit $(BUILD)/signoff $(BUILD)/signoff_bench $(BUILD)/signoff_early
+
+# power by group from each level's last sign-off run, and the bank paths' slack in
+# flat timing of the extracted top at both corners
+.PHONY: power-groups bank-timing
+power-groups:
+	for level in $(LEVELS); do python3 scripts/power_groups.py $(BUILD)/signoff/$$level; done
+bank-timing:
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		BANK_BUILD=$(BUILD) BANK_CORNER=$$corner sta -no_splash -exit scripts/bank_timing.tcl > $(BUILD)/periphery/bank_timing_$$corner.log 2>&1; \
+		grep '^bank timing' $(BUILD)/periphery/bank_timing_$$corner.log; \
+		! grep -q 'bank timing: FAIL' $(BUILD)/periphery/bank_timing_$$corner.log; \
+	done
