@@ -9,7 +9,9 @@ distribution and partition budgets again (rows 35 to 39), and the
 lowered outline with its port buffer band, narrower channels, partition
 budgets, clock trunk and the partition clock delay cells of the ECO
 again (rows 40 to 45), and the spare cells of release 1.2 and the
-metal-only ECO of release 1.3 again (rows 46 to 52). Each row gives the failing
+metal-only ECO of release 1.3 again (rows 46 to 52), and the clock gates
+of the SRAM ports and the base-layer changes of release 1.4 again (rows
+53 to 63). Each row gives the failing
 case, its severity, the fix now in the plan and the specification, and
 the test or run that covers it. A row whose cover has not passed yet
 says so.
@@ -559,27 +561,13 @@ says so.
        The scan shift check still passes, because it drops every
        flip-flop named ``spare_*`` from the full-scan count, used or not.
      - serious
-     - Closed in part. The scan check now counts only the spares whose
-       reset pin stays on their group's tie cell as unused, and fails on
-       a used one that tests/cases/scan/unscanned_registers.txt does not
-       name with its reason (empty in release 1.2; the ECO patch names
-       ``spare_event_formatter_flop0``). ``make check-scan-list-cases``
-       sees both mismatches fail: the ECO netlist against the 1.2 list,
-       and the 1.2 netlist against the ECO's list. The patched
-       specification's test section gives the procedure that holds the
-       register at 0 in capture (an ``rst_n`` pulse before each
-       pattern's shift, which ``test_mode`` passes around the
-       synchronizer, and ``trg_bunch_reset`` low during the shift). That
-       procedure is derived from the netlist's connections and was not
-       simulated. The register's next-state gates stay unobserved in
-       scan test; a used spare stays scanned only if the next base
-       layers take scan flip-flops as spares, stitched at the end of a
-       chain.
-     - eco/bunch_reset.tcl; flow/spares.tcl (no chain); scripts/scan_shift.sh
-       (``spare_flops``); ``make check-scan-list-cases``: "the used spare
-       flip-flop spare_event_formatter_flop0 is on no chain and ...
-       does not name it" and "... names spare_event_formatter_flop0,
-       which is no used spare flip-flop of build/periphery/7_final.v"
+     - Closed. From release 1.4 the flag register is an RTL register
+       (``bunch_reset_seen``) on a top chain, and
+       tests/cases/scan/unscanned_registers.txt is empty again. The
+       scan check still counts unused spares apart and fails on a used
+       one that the list does not name.
+     - rtl/event_formatter.v; scripts/scan_shift.sh on the 1.4 netlist
+       (in ``make checks``)
    * - 47
      - The configuration group cannot serve the logic it stands beside.
        Its two flip-flops are clocked by ``clk``, while the ring and
@@ -588,11 +576,13 @@ says so.
        clock, and one that uses these would add an unsynchronized
        crossing.
      - minor
-     - Open. The configuration group's flip-flops take ``ring_clk``,
-       and the plan's Spare cells says which clock each group has.
-     - flow/spares.tcl (``spare_clock clk`` for every group);
-       flow/periphery.tcl (``configuration`` group on ``^u_top_config``);
-       rtl/top_config.v (``posedge ring_clk``)
+     - Closed. The configuration group's flip-flops take ``ring_clk``
+       (a group's clock is its fourth field in the level's list), and
+       the plan's Spare cells says which clock each group has. Row 61
+       keeps the other side of it open.
+     - flow/spares.tcl; flow/periphery.tcl; doc/generated/spare_groups_periphery.rst
+       (Flip-flop clock ``ring_clk`` in the configuration group, ``clk``
+       in the other 16)
    * - 48
      - The spare flip-flops are not the cells that the flow lists.
        flow/spares.tcl inserts ``dfrtp_2``, but without dont_touch
@@ -600,12 +590,10 @@ says so.
        the partition are ``dfrtp_1``. A change that drives a run to
        another group from a spare register gets the weakest drive.
      - minor
-     - Open. flow/spares.tcl lists ``dfrtp_1``, or the flip-flops are
-       held against sizing in every stage but the tree's, and the
-       plan's Spare cells gives the size.
-     - 7_final.def of both levels of the 1.2 build (every
-       ``spare_*_flop0`` and ``_flop1`` is ``dfrtp_1``);
-       doc/generated/spare_groups_*.rst
+     - Closed. flow/spares.tcl lists ``dfrtp_1``, the size that repair
+       left them at, and the plan's Spare cells gives it.
+     - 7_final.def of both levels of release 1.4 (34 and 38
+       ``dfrtp_1``, none of another size)
    * - 49
      - The ECO route ignores the clock nets' spacing rules. The held
        nets become special nets and lose their nondefault rules, so the
@@ -677,3 +665,114 @@ says so.
        rises, as the Interface does.
      - doc/release_1.3.rst (Function); eco/bunch_reset.patch (Interface);
        rtl/reset_sync.v; the patched bench's reset case
+   * - 53
+     - A gated SRAM port stops with its macro still selected. The
+       macro takes ``csb`` into its own select register only at a
+       rising edge, and its word line enable is the clock's low phase
+       with that register, so a port whose clock stops low after an
+       access keeps the row of that access open until its next access.
+       A later write through the other port into that row then meets a
+       cell whose read access transistors are on. Neither the bench's
+       SRAM model nor the kit's Verilog model acts between edges, so
+       no bench sees it. A transistor-level run of the kit's control
+       logic with the clock held low after one access (tt models, run
+       outside the repository and not kept) kept the word line enable
+       at 1.8 V to the end of the run.
+     - serious
+     - Closed. Each port's gate enable is the inverse of ``csb`` ORed
+       with a closing register that holds the previous edge's request,
+       so the gate passes one edge after each run of accesses, at which
+       the macro takes ``csb`` high. The bank clock bench counts these
+       closing edges and fails on a run of accesses without one.
+     - rtl/bank_ram.v (``w_closing``, ``r_closing``);
+       tests/run_bank_clocks.sh on the RTL and on the routed netlist
+       (bank 0 write: 333 accesses, 333 closing edges, 0 unclosed);
+       ``make bank-clocks-cases``: "bank 5 read port left 189 runs
+       selected" with its read closing register held low
+   * - 54
+     - Reset no longer deselects the macros. With both requests held
+       high through a reset, the gates stay closed, so each macro's own
+       select and address registers keep their state from power-up, from
+       the last access before the reset or from the last shift of a
+       scan test.
+     - serious
+     - Closed. The closing registers are set by the bank's reset, so
+       both gates are open while the bank is in reset and each macro
+       takes ``csb`` high at the reset's edges; the bench counts the
+       reset's edges apart (62 per port in the workload run, up to the
+       third edge after ``rst_n`` rises).
+     - rtl/bank_ram.v; tests/bank_clocks_tb.sv (``RESET_EDGES``)
+   * - 55
+     - The plan gave the gate enable the setup of ``csb`` at the macro
+       less the gate's own setup. The gate's clock pin is earlier than
+       the macro's by the gate's delay and the tree behind it, so the
+       enable has less time than ``csb``.
+     - minor
+     - Closed. The plan says so, and the bank timing report gives the
+       enables apart from the macro inputs.
+     - scripts/bank_timing.tcl on the 1.4 layout: gate enables setup
+       +4.50 ns at ss, macro inputs +3.56 ns (runs: Bank clock gates
+       and power)
+   * - 56
+     - The read gate could not stand beside ``clk1``: the read region is
+       the span of the ``dout1`` pins, and ``clk1`` lies about 120 um
+       beyond it, so the gate's single-sink net ran outside the
+       balanced tree.
+     - minor
+     - Closed. Each gate and its closing register get a region within
+       30 um of their port's clock pin.
+     - flow/periphery.tcl (``gate_patterns``); flow/floorplan.tcl
+   * - 57
+     - Hold at the SRAM inputs after the new group balance was not
+       measured; on the 1.2 layout it was 0.172 ns at ff.
+     - minor
+     - Closed. Measured on the 1.4 layout.
+     - scripts/bank_timing.tcl: SRAM inputs hold +0.138 ns at ff and
+       +0.392 ns at ss (runs: Bank clock gates and power)
+   * - 58
+     - The half-cycle read data slack rests on the macro's typical view
+       alone, which has ``dout1`` arcs from the falling edge only.
+     - note
+     - Open. The figures are marked as estimates of that view in the
+       plan and the run record.
+     - scripts/bank_timing.tcl: read data setup +4.16 ns at ss,
+       +4.95 ns at ff (1.2: +4.02 and +4.91 ns)
+   * - 59
+     - The power saving is the view's, not the macro's. The view
+       charges 13.8 pJ at every edge of ``clk0`` and ``clk1`` whatever
+       ``csb`` is, while by the kit's netlist a deselected edge only
+       clocks the port's input flip-flops. A deselected macro's own
+       draw is not modelled.
+     - minor
+     - Open. The power figures are given as estimates of the view in
+       the integration notes, the release note and the run record.
+     - doc/integration.rst (Power); runs/power.rst
+   * - 60
+     - Scan test cannot find a broken SRAM clock gate: the gates are open
+       in test mode and the macros are not observed.
+     - minor
+     - Open. A functional write and read of every bank through the link
+       is needed in production test; the Interface's test section says
+       that the gates and macros are not covered by the chains.
+     - doc/interface.rst (Test ports)
+   * - 61
+     - The configuration group's flip-flops now both take ``ring_clk``,
+       but the group also stands beside the ``clk`` side of the two
+       crossings, which then finds no register of its clock.
+     - minor
+     - Open for the next base layers (one flip-flop on each clock, or a
+       group of each domain).
+     - doc/generated/spare_groups_periphery.rst (Flip-flop clock)
+   * - 62
+     - Rows 47 and 48 were still open, and the spare flip-flops keep the
+       weakest drive.
+     - note
+     - Closed with rows 47 and 48. A change that drives a long run from
+       a spare register uses its group's buffer.
+     - doc/generated/spare_groups_*.rst
+   * - 63
+     - The flag register's scan had not been run on a netlist that holds
+       it.
+     - note
+     - Closed with row 46.
+     - scripts/scan_shift.sh on the 1.4 netlist (in ``make checks``)

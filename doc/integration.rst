@@ -9,8 +9,11 @@ to the south. It contains four placed copies of the partition
 eight SRAM banks. The chip sees only the top. The partition's pins and
 views are given as well, for an integration that keeps the hierarchy.
 
-Release 1.2 adds spare cells to the base layers of both levels, and
-release 1.3 changes the top's metal only (`What was run`_ below).
+Release 1.2 adds spare cells to the base layers of both levels,
+release 1.3 changes the top's metal only, and release 1.4 takes the
+``bunch_reset`` flag into the RTL and clocks each SRAM port only at its
+accesses (`What was run`_ below; the power figures of `Power feed`_ are
+those of release 1.4).
 Their pins, outlines, scan chains and clock structure are those of
 release 1.1, with one more buffer in each side of the clock trunk.
 Unless a section names another layout, the figures in this manual come
@@ -572,35 +575,60 @@ feeds the supply at all of them.
      - one pair at each die edge (``VDD`` at 5.7 and 6397.7, ``VSS``
        at 2.3 and 6394.3)
 
-Sign-off's power figure for the top on the release 1.1 layout is
-129.3 mW under the sustained workload at tt_025C_1v80, 119.9 mW of it
-in the SRAMs, which at 1.8 V is a supply current of about 72 mA (Top
-sign-off, first run, Release 1.1). The partition's own run gives
-9.08 mW for each copy (Partition sign-off, Release 1.1). The IR
-analysis counts each SRAM at 6 mW and each partition at its own run's
-power. The limit of 3% is shared between
-the levels because their drops add.
+Sign-off's power figures under the sustained workload at tt_025C_1v80
+on the release 1.4 layouts are these (runs/signoff.csv; Bank clock gates
+and power):
 
-.. list-table:: Static IR drop against each level's share
+.. list-table:: Power under the workload, release 1.4
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - ``column_readout``, its own run, each copy
+     - 9.68 mW
+   * - four partitions
+     - 38.73 mW
+   * - eight SRAMs, the view's clock edges
+     - 1.73 mW
+   * - eight SRAMs, the fixed 6 mW each of the locked limits
+     - 48.00 mW
+   * - the top's own cells
+     - 10.96 mW
+   * - ``periphery`` as signed off, which is the block's total
+     - 99.42 mW
+
+The top's figure counts each partition at its own run's power, so it is
+already the block's total; the four partitions are not added to it
+again. At 1.8 V the total is a supply current of about 55 mA.
+
+Each SRAM port is clocked only at its accesses, at the edge after each
+run of accesses and during reset. The banks' figures rest on the
+macro's typical view, which charges the same energy at every clock edge
+whether the port is selected or not. The saving from the gates is
+therefore that view's estimate: by the macro's netlist a deselected
+edge costs less than a selected one, and the macro's own draw while it
+is deselected is not modelled at all. The fixed 6 mW that the limits
+add for each SRAM stands in the power figure and in the IR analysis
+whatever the macro does, and the IR analysis counts each partition at
+its own run's power.
+The limit of 3% is shared between the levels because their drops add.
+
+.. list-table:: Static IR drop against each level's share, release 1.4
    :header-rows: 1
 
    * - Level
      - Share
      - Measured
-     - Run
    * - ``column_readout``, from its met4 pins
      - 1.0% (18 mV)
-     - 0.0088% (VDD), 0.0073% (VSS)
-     - Partition sign-off, Release 1.1
+     - 0.0093% (VDD), 0.0116% (VSS)
    * - ``periphery``, from the south pins to every cell, SRAM and
        partition pin
      - 2.0% (36 mV)
-     - 0.954% (VDD), 1.000% (VSS), estimate
-     - Top sign-off, first run, Release 1.1
+     - 0.896% (VDD), 0.951% (VSS), estimate
    * - both
      - 3.0% (54 mV)
-     - 0.963% (VDD), 1.007% (VSS), estimate
-     - sum of the two
+     - 0.905% (VDD), 0.962% (VSS), estimate
 
 SRAM view
 ---------
@@ -838,6 +866,30 @@ What was run
        other port within 11 ps of optimism.
      - Hand-off views, Release 1.1
 
+.. list-table:: Runs on the release 1.4 layouts
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - whole sign-off of ``column_readout`` with ``--record``
+     - SIGNOFF OPEN on its power goal alone (9.68 mW against 9.39 mW),
+       27 checks pass, setup +0.262 ns at ss, hold +0.116 ns, mutants 30
+       of 30 and 20 of 20
+   * - whole sign-off of ``periphery`` with ``--record``
+     - SIGNOFF OPEN on the outline and power goals (99.42 mW against
+       60 mW) and on the partition's open verdict, 28 checks pass (setup
+       +0.330 ns, hold +0.135 ns, mutants 27 of 30 and 19 of 20)
+   * - ``make checks``
+     - every check passes; flat timing ``func`` setup +0.269 ns at ss,
+       hold +0.133 ns at ff; read latency 5 cycles from every bank,
+       write latency 3; bank clock bench PASS on the RTL and the routed
+       netlist, with both spoiled cases failing; 25 chains shift; the
+       metal-ECO stages and their cases pass on the exercise change
+   * - ``make views`` and ``make views-timing``
+     - views PASS, all 22 views of both levels; the models fail on the
+       reset ports alone, at both levels and corners, and every other
+       port is within 12 ps of optimism
+
 .. list-table:: Runs on the release 1.2 layout (layout scripts of commit 4b9cd3c) and the 1.3 ECO layout (ECO stage of commit 78555b6)
    :header-rows: 1
 
@@ -866,16 +918,10 @@ What was run
 The spare cells stand in the groups that the plan lists (Readout
 periphery plan, Spare cells). Their flip-flops hold 0 and their gates'
 inputs are tied low, so they draw leakage alone, and they are on no
-scan chain. Release 1.3 sets bit 15 of header 1 (Interface, as patched
-by eco/bunch_reset.patch) with 13 of them at the top
-(runs/periphery_eco.rst). One of them, the flag's register, is then a
-register of the design on no chain: a scan test pulses ``rst_n`` low
-before each pattern's shift and holds ``trg_bunch_reset`` low during
-the shift, so that the register is 0 at capture (Interface as patched,
-Test ports), and the register's next-state logic is not covered by scan
-test. An integrator of 1.3 takes the top's GDS,
-netlist and views from the ECO build (build/periphery_eco) and the
-partition's from release 1.2, which 1.3 leaves unchanged.
+scan chain. Release 1.3 used 13 of them at the top for the
+``bunch_reset`` flag; release 1.4 has the flag in the RTL, with its
+register on a chain, and uses no spare cell. An integrator of 1.3 takes
+the top's GDS, netlist and views from the ECO build of commit 20286e8.
 
 The top's die of 4,917,760 um2 is 8.6% above its goal of
 4,529,024 um2, for the reason derived in the plan (Readout periphery

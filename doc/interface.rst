@@ -566,6 +566,8 @@ writes included, and the SRAM contents are undefined after a scan
 test. The macros are not observed by the chains. Their read data reach
 the ``bank_read`` data registers, which capture them, so the value
 captured there in a pattern depends on the array and is not predictable
-from the pattern alone. With ``test_mode`` low the gates pass only the
-edges of accesses, so a functional access in the first cycle after
-reset reaches the macro.
+from the pattern alone. With ``test_mode`` low a gate passes the edges of its port's
+accesses, the edge after each run of accesses, at which the macro is
+deselected, and every edge while the ``clk`` domain is in reset, so a
+reset deselects the macros and an access in the first cycle after it
+reaches its macro.

@@ -529,6 +529,15 @@ Top sign-off, "Released layout"), fed from the south pins alone: 0.96%
 (VDD) and 1.00% (VSS) at the top, and 0.012% in the partition's own
 run.
 
+Under the workload the top's figure is the block's total, since it
+counts each partition at its own run's power. In release 1.2 the
+SRAMs' clock edges took 35.6 mW of its 131.7 mW, because the macro's
+view charges every edge alike and each port was clocked at every cycle
+while it is accessed in under 3% of them. Release 1.4 clocks each port
+at its accesses and the edges that deselect it (Clock structure), which leaves the fixed 6 mW per
+SRAM of the limits and the four partitions as most of the figure (runs:
+Bank clock gates and power).
+
 Clock structure
 ---------------
 
@@ -660,7 +669,44 @@ of the top's at ss.
 The banks are not clocked at the taps directly: an SRAM has no
 insertion of its own, so on a bare tap it would be clocked about 2 ns
 ahead of the registers that feed and read it. In the tree below its tap
-it gets the top registers' latency. The run record "Top clock tree"
+it gets the top registers' latency.
+
+Each SRAM port has a clock gate of its own in ``bank_ram``
+(``u_write_gate`` on ``clk0``, ``u_read_gate`` on ``clk1``), since the
+macro's view charges the same energy for every clock edge whether the
+port is selected or not. The enable is the inverse of the port's
+``csb``, which is itself a register output (``write_n`` in
+``bank_write``, ``select_n`` in ``read_return``), ORed with a closing
+register that holds the previous edge's request. The gate's latch is
+open while the clock is low, so it takes the request in the cycle before
+the access and passes the edge at which the macro samples ``csb`` low.
+The macro clears its own select register only at a rising edge, and
+its word line stays on while its clock is low, so a port that stopped
+after its last access would keep that row open until its next access.
+The closing register therefore passes one more edge after the last
+access of each run, at which the macro takes ``csb`` high. It is set
+by the bank's reset, so both gates are open during a reset and the
+macros are deselected by it, also after power-up and after a scan
+test. A port is thus clocked at its accesses, at the edge after each
+run of accesses and during reset, up to the third edge after ``rst_n``
+rises (two in the reset synchronizer, one in the closing register),
+and at no other edge. That is the bound that the bank clock bench
+holds (tests/run_bank_clocks.sh). The latencies below do not change,
+since the access edges are the same.
+
+The enable reaches the gate over the wire that already carries ``csb``
+to the macro. The gate's clock pin is earlier than the macro's by the
+gate's own delay and the short tree behind it, so the enable has that
+much less time than ``csb`` itself; bank timing on the final layout
+(scripts/bank_timing.tcl) gives both. Each gate and its closing
+register are placed in a region within 30 um of the port's clock pin
+(``gate_patterns`` in flow/periphery.tcl). The tree builder builds the
+short tree behind each gate first and counts it in the latency of the
+branch above, and the group balance treats the SRAM pin behind its gate
+like the registers behind any other gate (its group is placed at the
+gate's clock pin). In test mode the gates are open, like every other
+clock gate, so the macros see every edge in shift and capture, as they
+did before the gates. The run record "Top clock tree"
 gives the trials that led here (branch buffers for the top's sinks at
 the taps, the halves or the root's side buffers kept the partitions'
 copies together but left the top's registers 0.3 to 1.9 ns away from
@@ -804,10 +850,14 @@ constant 1.
 The groups are inserted after global placement, at the cell of their
 unit nearest the unit's centre, and legalized with the rest. The gates
 and tie cells are marked dont_touch so that repair neither sizes nor
-removes them. The flip-flops are clocked by ``clk`` from the start, so
-that a change never adds a sink to the clock tree, and are left free of
-dont_touch, which the tree builder refuses on a sink. They are on no
-scan chain.
+removes them. The flip-flops are clocked from the start, so that a
+change never adds a sink to the clock tree, by the clock of the logic
+beside them: ``ring_clk`` in the configuration group at the top, which
+stands beside the ring and status registers of ``u_top_config``, and
+``clk`` in every other group. They are left free of dont_touch, which
+the tree builder refuses on a sink, so the flow inserts them at the
+size that repair would leave them at, ``sky130_fd_sc_hd__dfrtp_1``.
+They are on no scan chain.
 
 At the top, the groups follow the event path and each bank. The formatter,
 the event builder and the trigger queue each have one, frame control one
@@ -818,10 +868,11 @@ the cluster encoder and the cluster port each have one, and one more
 stands at every second double-column along the fetch logic.
 
 The tables are written from the final layout by scripts/spare_table.tcl
-(``make spare-tables``), here from that of release 1.2 (layout scripts
-of commit 4b9cd3c). Release 1.3 uses 13 cells of the ``event_formatter``
-and ``event_builder`` groups (runs/periphery_eco.rst). The centre is that of the group's cells, and the
-spread is the largest distance between two of them.
+(``make spare-tables``), here from that of release 1.4. The centre is
+that of the group's cells, the spread is the largest distance between
+two of them, and the flip-flops' clock is traced from their clock pins
+through the tree to its port. The top's groups make 1.39% of its logic
+cells in release 1.4.
 
 .. include:: generated/spare_groups_periphery.rst
 

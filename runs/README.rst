@@ -312,6 +312,51 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not kept
      - 0
      - not kept
+   * - power, first gated layout (enable from csb alone)
+     - periphery
+     - sign-off, open on goals, partition's record stale
+     - +0.272 ns
+     - 0
+     - +0.116 ns
+     - not kept
+     - 0
+     - 197,640 um2
+   * - power, eight tap delay cells
+     - periphery
+     - ECO stage stopped in the routed clock balance
+     - +0.015 ns (flow, after the tree)
+     - 0
+     - +0.150 ns (flow)
+     - not kept
+     - not reached
+     - not kept
+   * - power, closing registers, before the hole rule
+     - periphery
+     - sign-off, failed on DRC m4.7 (one met4 hole of 0.16 um2)
+     - +0.330 ns
+     - 0
+     - +0.135 ns
+     - not kept
+     - 1 (m4.7)
+     - 200,451 um2
+   * - column_readout_signoff, release 1.4
+     - column_readout
+     - sign-off, open on the power goal, recorded
+     - +0.262 ns
+     - 0
+     - +0.116 ns
+     - not kept
+     - 0
+     - 255,879 um2
+   * - periphery_signoff, release 1.4
+     - periphery
+     - sign-off, open on the outline and power goals, recorded
+     - +0.330 ns
+     - 0
+     - +0.135 ns
+     - not kept
+     - 0
+     - 200,451 um2
 
 Records:
 
@@ -329,3 +374,4 @@ Records:
 - repeater_spacing.rst
 - periphery_eco_route.rst
 - frame_handshake.rst
+- power.rst

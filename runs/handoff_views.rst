@@ -670,3 +670,22 @@ listed miss of the views. Integration times both reset inputs by flat
 timing against that bound (Integration notes), where the top's reset
 paths keep 2.15 ns (``rst_n``) and 3.70 ns (``ring_rst_n``) of slack at
 ss. ``make views-timing`` is not part of ``make checks`` for this reason.
+
+Release 1.4
+-----------
+
+``make -j3 views`` and ``make views-timing`` ran on the release 1.4
+layouts, each level's timing model written one corner a session. The
+views check passes on all 22 views of both levels. The comparison
+fails at the two reset inputs alone, at both levels and both corners,
+as in the earlier releases (top ss: ``rst_n`` optimistic by 6.518 ns,
+``ring_rst_n`` by 4.382 ns, under the 10 ns bound with
+``-ignore_clock_latency``), and every other arc of either level is
+within 12 ps of optimism:
+
+.. code-block:: text
+
+   compare views periphery ss input setup: 8278 arcs, largest optimism +6.518 ns at rst_n rise (+0.012 ns at mtx_window_data[550] fall outside the exceptions), ... 2 optimistic beyond the tolerance, ...: FAIL
+   compare views periphery ss input hold: 8276 arcs, largest optimism -0.004 ns at mtx_window_data[1586] fall, ...: PASS
+   compare views periphery ss output max: 1624 arcs, largest optimism -0.004 ns at ring_out fall, ...: PASS
+   compare views periphery ss output min: 1624 arcs, largest optimism +0.006 ns at evt_data[9] fall, ...: PASS

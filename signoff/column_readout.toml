@@ -86,3 +86,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and the chains stitched in the layout"
+
+# release 1.4: no rise over release 1.2
+[[goal]]
+figure = "power_mw"
+max = 9.39
