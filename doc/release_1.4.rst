@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is the commit that adds this note, with the layout scripts of commit
+Release 1.4 is commit cac8715, with the layout scripts of commit
 b202672. It is a base-layer respin of both levels. The ``bunch_reset``
 flag of header 1, a metal-only change of the 1.2 top in release 1.3, is
 now in the RTL, and each SRAM port is clocked only at its accesses and
@@ -10,10 +10,14 @@ function at the ports is that of release 1.3, and the sign-off benches
 are those of 1.3 unchanged, so the power of the two releases is measured
 under the same workload.
 
-The design is not signed off. Both levels give SIGNOFF OPEN on goals
-alone: the top on the locked outline goal and on this release's power
-goal of 60 mW, the partition on its power goal of no rise over release
-1.2 (signoff/pending, runs/power.rst).
+The design is not signed off. Both levels give SIGNOFF OPEN: the
+partition on its power goal of no rise over release 1.2, the top on the
+locked outline goal, on this release's power goal of 60 mW and on the
+levels check, which finds the partition's verdict open
+(signoff/pending, runs/power.rst). A clean-checkout ``make signoff`` of
+commit cac8715 rebuilt both levels byte for byte and ran both sign-off
+configurations and the project's checks, exit 0 in 49 min 48 s
+(runs/release_signoff.rst).
 
 Function
 --------

@@ -1,6 +1,54 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 1.4
+-----------
+
+``make signoff`` ran once on a fresh clone of commit cac8715 (release
+1.4) with an empty build/, outside CI. It built both levels from the
+RTL to GDS, ran the sign-off command on both, then ``make checks``: the
+benches and checks of earlier releases, the bank clock bench on the RTL
+and the routed netlist with its two spoiled cases, and the metal-ECO
+stages on the exercise change with their spoiled cases. It took 49 min
+48 s on this machine and ended with exit 0. The two final DEFs came out
+byte for byte those of the recorded runs (sha256 9adbd80e… for the
+partition, cf00e831… for the top).
+
+.. code-block:: text
+
+   SIGNOFF OPEN column_readout (not signed off): 27 passed; open: goals; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF OPEN periphery (not signed off): 28 passed; open: levels, goals; not applicable: lock, frozen, rebuilt, faults
+
+The clone has no locked limits beside it, so the lock check does not
+apply there. The record check passed on both (partition setup
++0.262 ns, hold +0.116 ns, 9.68 mW; top +0.330 ns, +0.135 ns,
+99.42 mW). The partition is open on its power goal, the top on the
+outline and power goals and on the partition's open verdict, each a row
+of signoff/pending. In ``make checks`` flat timing gave ``func`` setup
++0.269 ns at ss and hold +0.133 ns at ff, every bank read in 5 cycles
+and wrote in 3, all 25 chains shifted, and the bank clock bench passed
+on the RTL and the netlist.
+
+Release bars, 1.4
+-----------------
+
+``signoff run --release`` ran on each level from the working build of
+commit cac8715, whose DEFs are those of the clean run, each into a
+folder of its own, the partition first:
+
+.. code-block:: text
+
+   SIGNOFF FAIL column_readout (not signed off): 28 passed; failed: goals; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL periphery (not signed off): 29 passed; failed: levels, goals; not applicable: frozen, rebuilt, faults
+
+Nothing may be open under the release bars. The partition fails them on
+its power goal alone (``fail power_mw: 9.6813 (at most 9.39)``), and the
+top on its outline and power goals (``fail die_area_um2: 4.9178e+06``,
+``fail power_mw: 99.42 (at most 60)``) and on the levels check, which
+reads the partition's failed release run. The lock and record checks
+pass at both levels. The partition's run took about 14 minutes and the
+top's about 18.
+
 Release 1.3
 -----------
 
