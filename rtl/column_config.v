@@ -3,6 +3,7 @@ module column_config (
   input         rst_n,
   input         ring_clk,
   input         ring_rst_n,
+  input         test_enable,
   input         ring_in,
   input         ring_load,
   output        ring_out,
@@ -33,10 +34,20 @@ module column_config (
       started <= 1'b1;
   end
 
-  always @(posedge ring_clk) begin
-    if (ring_rst_n & ~started)
+  wire held_start = ring_rst_n & ~started;
+  wire held_clock;
+
+  clock_gate u_held_gate (
+    .clk         (ring_clk),
+    .enable      (held_start | ring_load),
+    .test_enable (test_enable),
+    .gated_clk   (held_clock)
+  );
+
+  always @(posedge held_clock) begin
+    if (held_start)
       held <= 32'hffff_ffff;
-    else if (ring_load)
+    else
       held <= segment;
   end
 
@@ -51,6 +62,7 @@ module column_config (
     .rst_n      (rst_n),
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),
+    .test_enable (test_enable),
     .load       (ring_load),
     .held       (held),
     .data       (cfg_enable),

@@ -55,6 +55,7 @@ module column_readout #(
     .rst_n      (core_rst_n),
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_core_rst_n),
+    .test_enable (test_enable),
     .ring_in    (ring_in),
     .ring_load  (ring_load),
     .ring_out   (ring_out),
@@ -113,6 +114,7 @@ module column_readout #(
   token_chain u_token_chain (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_enable (test_enable),
     .request     (request),
     .hold        (hold),
     .allow       (room),

@@ -6,6 +6,7 @@ module config_crossing #(
   input                  rst_n,
   input                  ring_clk,
   input                  ring_rst_n,
+  input                  test_enable,
   input                  load,
   input      [WIDTH-1:0] held,
   output reg [WIDTH-1:0] data,
@@ -67,8 +68,17 @@ module config_crossing #(
     end
   end
 
-  // held data, stable since the toggle moved
-  always @(posedge clk or negedge rst_n) begin
+  // held data, stable since the toggle moved; its clock passes only at a load
+  wire data_clock;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load_now),
+    .test_enable (test_enable),
+    .gated_clk   (data_clock)
+  );
+
+  always @(posedge data_clock or negedge rst_n) begin
     if (!rst_n)
       data <= RESET_VALUE;
     else if (load_now)

@@ -111,7 +111,21 @@ module dcol_fetch #(
   wire [3:0] in_use = {3'd0, select_valid} + {3'd0, capture_valid} + {1'd0, buffer_count};
   wire issue = remaining & (in_use < CREDITS + {3'd0, sending});
 
-  always @(posedge clk or negedge rst_n) begin
+  // The control registers below change only in a cycle of a frame load, a window issued, selected
+  // or captured, or a window sent; in any other cycle each of them would take its own value again.
+  // Their clock is gated by those terms, all of them registered state or logic that already feeds
+  // the registers' own next state.
+  wire control_enable = frame_load | issue | select_valid | capture_valid | sending;
+  wire control_clock;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (test_enable),
+    .gated_clk   (control_clock)
+  );
+
+  always @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       // the last window, so that nothing is left to select
       window_sel <= 6'h3f;
@@ -162,7 +176,7 @@ module dcol_fetch #(
   wire [POINTER_WIDTH-1:0] write_next = (write_pointer == LAST_SLOT) ? FIRST_SLOT : (write_pointer + ONE_SLOT);
   integer position;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       read_pointer <= FIRST_SLOT;
       write_pointer <= FIRST_SLOT;

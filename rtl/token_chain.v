@@ -1,6 +1,7 @@
 module token_chain (
   input             clk,
   input             rst_n,
+  input             test_enable,
   input      [31:0] request,
   input      [31:0] hold,
   input             allow,
@@ -35,7 +36,21 @@ module token_chain (
   wire next_active = |(next_owner & (request | hold));
   wire next_grant = allow & next_active;
 
-  always @(posedge clk or negedge rst_n) begin
+  // The owner moves only when it does not hold and a request is up; otherwise next_owner is the
+  // owner, and grant, which always equals grant_valid ? owner : 0, changes only with grant_valid.
+  // The registers' clock is gated by those two terms, which leave out the round-robin pick.
+  wire owner_moves = ~owner_holds & (|request);
+  wire grant_changes = (allow & (|(owner & (request | hold)))) ^ grant_valid;
+  wire token_clock;
+
+  clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (owner_moves | grant_changes),
+    .test_enable (test_enable),
+    .gated_clk   (token_clock)
+  );
+
+  always @(posedge token_clock or negedge rst_n) begin
     if (!rst_n) begin
       owner <= 32'h8000_0000;
       grant <= 32'd0;

@@ -78,6 +78,7 @@ module top_config (
     .rst_n(rst_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
+    .test_enable(test_mode),
     .load(ring_load),
     .held(held),
     .data(config_data),
