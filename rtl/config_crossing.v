@@ -68,12 +68,12 @@ module config_crossing #(
     end
   end
 
-  // held data, stable since the toggle moved; its clock passes only at a load
+  // held data, stable since the toggle moved; its clock passes at a load and in reset
   wire data_clock;
 
   clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (load_now),
+    .enable      (load_now | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (data_clock)
   );

@@ -114,8 +114,9 @@ module dcol_fetch #(
   // The control registers below change only in a cycle of a frame load, a window issued, selected
   // or captured, or a window sent; in any other cycle each of them would take its own value again.
   // Their clock is gated by those terms, all of them registered state or logic that already feeds
-  // the registers' own next state.
-  wire control_enable = frame_load | issue | select_valid | capture_valid | sending;
+  // the registers' own next state. The gate also opens in reset, so that a reset held from power-up,
+  // which has no falling edge, still reaches the registers at a clock edge, as on the free clock.
+  wire control_enable = frame_load | issue | select_valid | capture_valid | sending | ~rst_n;
   wire control_clock;
 
   clock_gate u_control_gate (

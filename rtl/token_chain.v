@@ -38,14 +38,15 @@ module token_chain (
 
   // The owner moves only when it does not hold and a request is up; otherwise next_owner is the
   // owner, and grant, which always equals grant_valid ? owner : 0, changes only with grant_valid.
-  // The registers' clock is gated by those two terms, which leave out the round-robin pick.
+  // The registers' clock is gated by those two terms, which leave out the round-robin pick, and is
+  // open in reset, so that a reset held from power-up reaches them at an edge.
   wire owner_moves = ~owner_holds & (|request);
   wire grant_changes = (allow & (|(owner & (request | hold)))) ^ grant_valid;
   wire token_clock;
 
   clock_gate u_token_gate (
     .clk         (clk),
-    .enable      (owner_moves | grant_changes),
+    .enable      (owner_moves | grant_changes | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (token_clock)
   );
