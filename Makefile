@@ -151,6 +151,22 @@ bank-clocks-cases:
 	tests/run_bank_clocks.sh rtl --case open_gate
 	tests/run_bank_clocks.sh rtl --case no_closing
 
+# the partition's ports, cycle by cycle, against release 1.4 over every bench run
+.PHONY: port-compare port-compare-cases
+port-compare:
+	tests/run_port_compare.sh
+port-compare-cases:
+	tests/run_port_compare.sh --case late_done
+
+# the partition's gated groups over the workload run, and the case of a fetch control gate held open
+.PHONY: gate-edges gate-edges-netlist gate-edges-cases
+gate-edges:
+	tests/run_gate_edges.sh rtl
+gate-edges-netlist:
+	tests/run_gate_edges.sh netlist
+gate-edges-cases:
+	tests/run_gate_edges.sh rtl --case open_gate
+
 # Repeater spacing is checked again on the top's final layout, because the ECO's
 # antenna repair can put a buffer far along a net after placement. The other items
 # count fill or were held on the placed layout, so they print n/a there.
@@ -236,4 +252,41 @@ bank-timing:
 		BANK_BUILD=$(BUILD) BANK_CORNER=$$corner sta -no_splash -exit scripts/bank_timing.tcl > $(BUILD)/periphery/bank_timing_$$corner.log 2>&1; \
 		grep '^bank timing' $(BUILD)/periphery/bank_timing_$$corner.log; \
 		! grep -q 'bank timing: FAIL' $(BUILD)/periphery/bank_timing_$$corner.log; \
+	done
+
+# power by unit, kind and register group from each level's last sign-off run, and the share of the
+# workload's cycles in which each register group changes, on the current RTL and on release 1.4's
+.PHONY: power-breakdown power-breakdown-cases register-activity register-activity-14 register-activity-vectors-14 rtl-14
+RELEASE_14 := cac8715
+RTL_14 := $(BUILD)/power_breakdown/rtl_1.4
+power-breakdown:
+	status=0; for level in $(LEVELS); do python3 scripts/power_breakdown.py $$level || status=1; done; exit $$status
+register-activity:
+	status=0; for level in $(LEVELS); do tests/register_activity.sh $$level || status=1; done; exit $$status
+rtl-14:
+	rm -rf $(RTL_14)
+	mkdir -p $(RTL_14)
+	files=$$(git ls-tree --name-only $(RELEASE_14) rtl/); test -n "$$files"; \
+	for file in $$files; do git show $(RELEASE_14):$$file > $(RTL_14)/$$(basename $$file); done
+register-activity-14: rtl-14
+	status=0; for level in $(LEVELS); do tests/register_activity.sh $$level --rtl $(RTL_14) || status=1; done; exit $$status
+
+# free-clock registers by vector, with their power from the last sign-off runs, which must be of release 1.4
+register-activity-vectors-14: rtl-14
+	status=0; for level in $(LEVELS); do tests/register_activity.sh $$level --rtl $(RTL_14) --by-vector || status=1; done; \
+	exit $$status
+
+# each case spoils a copy of the partition's run or netlist, and the breakdown must fail with its message
+POWER_CASES := $(wildcard tests/cases/power_breakdown/*.sh)
+power-breakdown-cases: scripts/power_breakdown.py $(POWER_CASES)
+	@for case in $(POWER_CASES); do \
+		name=$$(basename $$case .sh); \
+		folder=$(BUILD)/power_breakdown/cases/$$name; \
+		rm -rf $$folder; \
+		mkdir -p $$folder; \
+		expected=$$(bash -eu $$case $$folder) || { echo "power breakdown case $$name: the case did not apply"; exit 1; }; \
+		python3 scripts/power_breakdown.py column_readout $$folder/7_final.v --run $$folder/run --out $$folder/out \
+			> $$folder.out 2>&1 && { echo "power breakdown case $$name: the breakdown passed a spoiled input"; exit 1; }; \
+		grep -E "$$expected" $$folder.out | tail -n 1 | grep . || \
+			{ echo "power breakdown case $$name: no failure matching '$$expected'"; tail -n 5 $$folder.out; exit 1; }; \
 	done
