@@ -92,15 +92,30 @@ module event_builder (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_pending <= 1'b0;
-      stat_trigger_drop <= 16'd0;
     end else begin
       if (push)
         lost_pending <= 1'b0;
       else if (drop)
         lost_pending <= 1'b1;
-      if (drop & (stat_trigger_drop != 16'hffff))
-        stat_trigger_drop <= stat_trigger_drop + 16'd1;
     end
+  end
+
+  // dropped triggers, saturating, clocked at a count and in reset
+  wire drop_counted = drop & (stat_trigger_drop != 16'hffff);
+  wire drop_clk;
+
+  clock_gate u_drop_gate (
+    .clk(clk),
+    .enable(drop_counted | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk(drop_clk)
+  );
+
+  always @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n)
+      stat_trigger_drop <= 16'd0;
+    else if (drop_counted)
+      stat_trigger_drop <= stat_trigger_drop + 16'd1;
   end
 
   // head of the queue starts an event once its slot is complete
@@ -181,6 +196,16 @@ module event_builder (
   reg [4:0] named [0:3];
   wire [3:0] in_flight;
 
+  // the counts move only at a push that finds its slot or a pop of a matched head
+  wire named_clk;
+
+  clock_gate u_named_gate (
+    .clk(clk),
+    .enable((push & found) | (pop & head_matched) | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk(named_clk)
+  );
+
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slot
       wire [1:0] index = s;
@@ -193,15 +218,21 @@ module event_builder (
                             (flight_valid[2] & (flight_slot[5:4] == index)) |
                             (flight_valid[3] & (flight_slot[7:6] == index));
 
-      always @(posedge clk or negedge rst_n) begin
+      always @(posedge named_clk or negedge rst_n) begin
         if (!rst_n) begin
           named[s] <= 5'd0;
-          slot_release[s] <= 1'b0;
         end else begin
           if (named_up & ~named_down)
             named[s] <= named[s] + 5'd1;
           else if (named_down & ~named_up)
             named[s] <= named[s] - 5'd1;
+        end
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_release[s] <= 1'b0;
+        end else begin
           slot_release[s] <= waiting[s] & slot_expired[s] & (named[s] == 5'd0) & ~in_flight[s] & ~slot_release[s];
         end
       end

@@ -136,7 +136,6 @@ module event_formatter (
       trailer_out <= 1'b0;
       evt_valid <= 1'b0;
       evt_data <= 16'd0;
-      stat_events <= 16'd0;
     end else begin
       if (start)
         pending <= 1'b1;
@@ -148,8 +147,6 @@ module event_formatter (
         evt_data <= next_data;
         trailer_out <= active & (beat == TRAILER);
       end
-      if (evt_valid & evt_ready & trailer_out)
-        stat_events <= stat_events + 16'd1;
       if (advance) begin
         if (!active) begin
           active <= 1'b1;
@@ -218,6 +215,24 @@ module event_formatter (
       else if (pop & ~land)
         buffered <= buffered - 4'd1;
     end
+  end
+
+  // events sent, clocked at each trailer taken and in reset
+  wire event_counted = evt_valid & evt_ready & trailer_out;
+  wire events_clk;
+
+  clock_gate u_events_gate (
+    .clk(clk),
+    .enable(event_counted | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk(events_clk)
+  );
+
+  always @(posedge events_clk or negedge rst_n) begin
+    if (!rst_n)
+      stat_events <= 16'd0;
+    else if (event_counted)
+      stat_events <= stat_events + 16'd1;
   end
 
 endmodule

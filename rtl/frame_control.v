@@ -213,11 +213,21 @@ module frame_control (
     end
   endgenerate
 
-  // overflow status, saturating
-  always @(posedge clk or negedge rst_n) begin
+  // overflow status, saturating, clocked at a count and in reset
+  wire overflow_counted = complete & word_overflow & (stat_overflow != 16'hffff);
+  wire overflow_clk;
+
+  clock_gate u_overflow_gate (
+    .clk(clk),
+    .enable(overflow_counted | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk(overflow_clk)
+  );
+
+  always @(posedge overflow_clk or negedge rst_n) begin
     if (!rst_n)
       stat_overflow <= 16'd0;
-    else if (complete & word_overflow & (stat_overflow != 16'hffff))
+    else if (overflow_counted)
       stat_overflow <= stat_overflow + 16'd1;
   end
 

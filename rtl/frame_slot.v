@@ -73,13 +73,31 @@ module frame_slot (
   wire held = state != FREE;
   wire releasable = release_request & (state == WAITING) & expired;
 
+  // The limit follows the frame length and the trigger latency, which change only at an open and at a
+  // configuration load, so its clock passes only when the sum differs from it, and in reset.
+  wire [11:0] limit_next = {4'b0000, length} + {1'b0, trigger_latency};
+  wire limit_clk;
+
+  clock_gate u_limit_gate (
+    .clk(clk),
+    .enable((limit_next != limit) | ~rst_n),
+    .test_enable(test_mode),
+    .gated_clk(limit_clk)
+  );
+
+  always @(posedge limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit <= 12'd0;
+    end else begin
+      limit <= limit_next;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= FREE;
       expired <= 1'b0;
-      limit <= 12'd0;
     end else begin
-      limit <= {4'b0000, length} + {1'b0, trigger_latency};
       if (open)
         state <= FILLING;
       else if (complete)
