@@ -2,8 +2,8 @@
 
 # Every input is tied low, the flops' resets too, so that an unused spare holds
 # still. The flops take their group's clock from the start, since a new clock
-# sink would change the tree's cells: the level's main clock, or the one that a
-# group names after its reason. The flops stay free of dont_touch, which the
+# sink would change the tree's cells: the level's main clock, or the clocks
+# that a group names after its reason, one for each flop in turn. The flops stay free of dont_touch, which the
 # tree builder refuses on a sink, so they are listed at the smallest size,
 # which the repairs would leave them at anyway.
 set spare_cells {
@@ -60,13 +60,17 @@ proc insert_spare_groups {block groups} {
   set tie_master [$db findMaster $::tie_cell]
   set added 0
   foreach group $groups {
-    lassign $group name pattern reason clock
-    if {$clock eq ""} {
-      set clock $::spare_clock
+    lassign $group name pattern reason clocks
+    if {$clocks eq ""} {
+      set clocks $::spare_clock
     }
-    set clock_net [$block findNet $clock]
-    if {$clock_net eq "NULL"} {
-      error "spares: no net $clock for group $name"
+    set clock_nets {}
+    foreach clock $clocks {
+      set clock_net [$block findNet $clock]
+      if {$clock_net eq "NULL"} {
+        error "spares: no net $clock for group $name"
+      }
+      lappend clock_nets $clock_net
     }
     lassign [spare_centre $block $pattern] x y members
 
@@ -74,6 +78,7 @@ proc insert_spare_groups {block groups} {
     set low [odb::dbNet_create $block spare_${name}_low]
     [$tie findITerm LO] connect $low
     set cells [list $tie]
+    set flops 0
     foreach {kind master_name} $::spare_cells {
       set master [$db findMaster $master_name]
       set inst [odb::dbInst_create $block $master spare_${name}_$kind]
@@ -83,7 +88,8 @@ proc insert_spare_groups {block groups} {
           continue
         }
         if {[$mterm getName] eq "CLK"} {
-          $iterm connect $clock_net
+          $iterm connect [lindex $clock_nets [expr {min($flops, [llength $clock_nets] - 1)}]]
+          incr flops
         } else {
           $iterm connect $low
         }
@@ -102,7 +108,7 @@ proc insert_spare_groups {block groups} {
     }
     incr added [expr {[llength $cells] - 1}]
     puts [format "spares: %-18s %2d cells at (%.1f, %.1f) um, beside %d cells, flops on %s" $name \
-      [expr {[llength $cells] - 1}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $members $clock]
+      [expr {[llength $cells] - 1}] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $members [join $clocks ", "]]
   }
   global_connect
   return $added
