@@ -87,7 +87,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and the chains stitched in the layout"
 
-# release 1.4: no rise over release 1.2
+# release 1.5: the registers that hold are gated
 [[goal]]
 figure = "power_mw"
-max = 9.39
+max = 8.0
