@@ -47,7 +47,7 @@ module column_config (
   always @(posedge held_clock) begin
     if (held_start)
       held <= 32'hffff_ffff;
-    else
+    else if (ring_load)
       held <= segment;
   end
 

@@ -27,6 +27,8 @@ module column_readout #(
   // resets and test controls
   wire core_rst_n;
   wire ring_core_rst_n;
+  // The gates of release 1.5 are exact, so their test pin is scan_en alone and capture observes their
+  // enables; the older gates stay open in test mode, which the test-mode behaviour rests on.
   wire test_enable = scan_en | test_mode;
 
   reset_sync u_reset_sync (
@@ -55,7 +57,7 @@ module column_readout #(
     .rst_n      (core_rst_n),
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_core_rst_n),
-    .test_enable (test_enable),
+    .test_enable (scan_en),
     .ring_in    (ring_in),
     .ring_load  (ring_load),
     .ring_out   (ring_out),
@@ -83,6 +85,7 @@ module column_readout #(
         .clk         (clk),
         .rst_n       (core_rst_n),
         .test_enable (test_enable),
+        .scan_en     (scan_en),
         .frame_load  (frame_load),
         .enable      (cfg_enable[column]),
         .region_flag (mtx_region_flag[16*column +: 16]),
@@ -114,7 +117,7 @@ module column_readout #(
   token_chain u_token_chain (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .test_enable (test_enable),
+    .test_enable (scan_en),
     .request     (request),
     .hold        (hold),
     .allow       (room),

@@ -4,6 +4,7 @@ module dcol_fetch #(
   input             clk,
   input             rst_n,
   input             test_enable,
+  input             scan_en,
   input             frame_load,
   input             enable,
   input      [15:0] region_flag,
@@ -122,7 +123,7 @@ module dcol_fetch #(
   clock_gate u_control_gate (
     .clk         (clk),
     .enable      (control_enable),
-    .test_enable (test_enable),
+    .test_enable (scan_en),
     .gated_clk   (control_clock)
   );
 

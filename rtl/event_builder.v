@@ -21,7 +21,8 @@ module event_builder (
   input evt_ready,
   output reg [15:0] stat_trigger_drop,
   output [15:0] stat_events,
-  input test_mode
+  input test_mode,
+  input scan_en
 );
 
   localparam WAITING = 2'd2;
@@ -107,7 +108,7 @@ module event_builder (
   clock_gate u_drop_gate (
     .clk(clk),
     .enable(drop_counted | ~rst_n),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(drop_clk)
   );
 
@@ -202,7 +203,7 @@ module event_builder (
   clock_gate u_named_gate (
     .clk(clk),
     .enable((push & found) | (pop & head_matched) | ~rst_n),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(named_clk)
   );
 
@@ -244,6 +245,7 @@ module event_builder (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .start(head_starts),
     .start_stamp(head_stamp),
     .start_first(event_first),

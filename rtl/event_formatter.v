@@ -2,6 +2,7 @@ module event_formatter (
   input clk,
   input rst_n,
   input test_mode,
+  input scan_en,
   input start,
   input [11:0] start_stamp,
   input [11:0] start_first,
@@ -224,7 +225,7 @@ module event_formatter (
   clock_gate u_events_gate (
     .clk(clk),
     .enable(event_counted | ~rst_n),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(events_clk)
   );
 

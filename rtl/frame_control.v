@@ -22,7 +22,8 @@ module frame_control (
   input [3:0] slot_release,
   output reg [15:0] stat_overflow,
   output reg stat_synchronized,
-  input test_mode
+  input test_mode,
+  input scan_en
 );
 
   localparam IDLE = 3'd0;
@@ -189,6 +190,7 @@ module frame_control (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
+        .scan_en(scan_en),
         .crossing_start(crossing_start),
         .stamp(count_next),
         .crossing_time(crossing_time),
@@ -220,7 +222,7 @@ module frame_control (
   clock_gate u_overflow_gate (
     .clk(clk),
     .enable(overflow_counted | ~rst_n),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(overflow_clk)
   );
 

@@ -2,6 +2,7 @@ module frame_slot (
   input clk,
   input rst_n,
   input test_mode,
+  input scan_en,
   input crossing_start,
   input [11:0] stamp,
   input [15:0] crossing_time,
@@ -81,7 +82,7 @@ module frame_slot (
   clock_gate u_limit_gate (
     .clk(clk),
     .enable((limit_next != limit) | ~rst_n),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(limit_clk)
   );
 

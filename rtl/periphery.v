@@ -230,7 +230,8 @@ module periphery (
     .slot_release(slot_release),
     .stat_overflow(stat_overflow),
     .stat_synchronized(stat_synchronized),
-    .test_mode(test_mode)
+    .test_mode(test_mode),
+    .scan_en(scan_en)
   );
 
   // Allocation broadcast to the banks: lane valids, the frame's word base
@@ -342,7 +343,8 @@ module periphery (
     .evt_ready(evt_ready),
     .stat_trigger_drop(stat_trigger_drop),
     .stat_events(stat_events),
-    .test_mode(test_mode)
+    .test_mode(test_mode),
+    .scan_en(scan_en)
   );
 
   // top ring segment, between u_column1 and u_column2
@@ -362,7 +364,8 @@ module periphery (
     .stat_overflow(stat_overflow),
     .stat_events(stat_events),
     .stat_synchronized(stat_synchronized),
-    .test_mode(test_mode)
+    .test_mode(test_mode),
+    .scan_en(scan_en)
   );
 
 endmodule

@@ -14,7 +14,8 @@ module top_config (
   input [15:0] stat_overflow,
   input [15:0] stat_events,
   input stat_synchronized,
-  input test_mode
+  input test_mode,
+  input scan_en
 );
 
   // segment fields: trigger_latency, strobe_spacing, frame_length
@@ -78,7 +79,7 @@ module top_config (
     .rst_n(rst_n),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .load(ring_load),
     .held(held),
     .data(config_data),
