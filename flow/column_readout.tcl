@@ -63,7 +63,7 @@ set placement_setup_margin 0.0
 set scan_band 20.0
 
 # abstract
-set abstract_source 6_route
+set abstract_source 6_eco
 
 # clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
@@ -78,6 +78,16 @@ set antenna_diode sky130_fd_sc_hd__diode_2
 # routes had them under the 0.75 ns limit, and a slew margin alone left them,
 # so the repair on the global routes aims under a tighter limit.
 set route_max_transition 0.65
+
+# repair on the routed layout
+# Detailed routing moved single paths by up to 0.18 ns from the global
+# routes' estimate after their repair, so the routed layout is repaired
+# again on its extraction, with the setup margin of the earlier repairs.
+set routed_stage 6_eco
+set routed_setup_margin 0.3
+set routed_hold_margin 0.05
+set routed_slew_margin 0
+set routed_max_transition 0.65
 
 # final
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

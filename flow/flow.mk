@@ -85,13 +85,16 @@ doc/generated/spare_groups_$(1).rst: build/$(1)/7_final.def scripts/spare_table.
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# the top's repair on its routed layout
-$(eval $(call flow_stamp,periphery,6_eco,flow/eco.tcl flow/clock_trunk.tcl $(ROUTED_REPAIR) flow/setup.tcl flow/periphery.tcl $(call FLOW_CONSTRAINTS,periphery)))
-build/periphery/6_eco.odb build/periphery/6_eco.def &: build/periphery/6_route.odb build/periphery/6_eco.sha256
-	$(call flow_run,periphery,flow/eco.tcl,6_eco)
-	grep -E '^(routing |worst slack|tns)' build/periphery/6_eco.log
-build/periphery/7_final.odb build/periphery/7_final.def build/periphery/7_final.v build/periphery/7_final_ss_100C_1v60.spef build/periphery/7_final_ff_n40C_1v95.spef build/periphery/7_final.sdc: build/periphery/6_eco.odb
-eco-periphery: build/periphery/6_eco.def
+# each level's repair on its routed layout
+define eco_level
+$(call flow_stamp,$(1),6_eco,flow/eco.tcl flow/clock_trunk.tcl $(ROUTED_REPAIR) flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
+build/$(1)/6_eco.odb build/$(1)/6_eco.def &: build/$(1)/6_route.odb build/$(1)/6_eco.sha256
+	$$(call flow_run,$(1),flow/eco.tcl,6_eco)
+	grep -E '^(routing |worst slack|tns)' build/$(1)/6_eco.log
+build/$(1)/7_final.odb build/$(1)/7_final.def build/$(1)/7_final.v build/$(1)/7_final_ss_100C_1v60.spef build/$(1)/7_final_ff_n40C_1v95.spef build/$(1)/7_final.sdc: build/$(1)/6_eco.odb
+eco-$(1): build/$(1)/6_eco.def
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call eco_level,$(level))))
 
 # the ECO must stop on each spoiled copy of the routed top when no round may mend it
 ECO_CASES := $(wildcard tests/cases/eco/*.tcl)
@@ -118,11 +121,11 @@ build/periphery/7_final.gds: build/column_readout/column_readout_tt.lib
 
 # the partition's abstract and timing views, one corner a session
 $(eval $(call flow_stamp,column_readout,abstract,flow/abstract.tcl flow/setup.tcl flow/column_readout.tcl $(call FLOW_CONSTRAINTS,column_readout)))
-build/column_readout/column_readout.lef build/column_readout/column_readout_ss.lib &: build/column_readout/6_route.odb build/column_readout/abstract.sha256
+build/column_readout/column_readout.lef build/column_readout/column_readout_ss.lib &: build/column_readout/6_eco.odb build/column_readout/abstract.sha256
 	$(call flow_run,column_readout,flow/abstract.tcl,abstract_ss,CORNER=ss)
-build/column_readout/column_readout_ff.lib: build/column_readout/6_route.odb build/column_readout/abstract.sha256
+build/column_readout/column_readout_ff.lib: build/column_readout/6_eco.odb build/column_readout/abstract.sha256
 	$(call flow_run,column_readout,flow/abstract.tcl,abstract_ff,CORNER=ff)
-build/column_readout/column_readout_tt.lib: build/column_readout/6_route.odb build/column_readout/abstract.sha256
+build/column_readout/column_readout_tt.lib: build/column_readout/6_eco.odb build/column_readout/abstract.sha256
 	$(call flow_run,column_readout,flow/abstract.tcl,abstract_tt,CORNER=tt)
 abstract: $(FLOW_PARTITION_VIEWS) build/column_readout/column_readout_tt.lib
 

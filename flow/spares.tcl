@@ -99,6 +99,9 @@ proc insert_spare_groups {block groups} {
       }
       lappend cells $inst
     }
+    if {[llength $clock_nets] > $flops} {
+      error "spares: group $name names [llength $clock_nets] clocks for $flops flops"
+    }
     $tie setDoNotTouch 1
     $low setDoNotTouch 1
 
