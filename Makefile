@@ -158,6 +158,13 @@ port-compare:
 port-compare-cases:
 	tests/run_port_compare.sh --case late_done
 
+# the top's ports against release 1.4 over the top bench, and the case of a late matrix strobe
+.PHONY: port-compare-top port-compare-top-cases
+port-compare-top:
+	tests/run_port_compare.sh periphery
+port-compare-top-cases:
+	tests/run_port_compare.sh periphery --case late_strobe
+
 # the partition's gated groups over the workload run, and the case of a fetch control gate held open
 .PHONY: gate-edges gate-edges-netlist gate-edges-cases
 gate-edges:

@@ -2,10 +2,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-usage="usage: tests/run_port_compare.sh [--case NAME]"
+usage="usage: tests/run_port_compare.sh [column_readout|periphery] [--case NAME]"
+level=column_readout
 case_name=
 while [ $# -gt 0 ]; do
     case "$1" in
+        column_readout | periphery)
+            level=$1
+            ;;
         --case)
             case_name=${2:-}
             if [ -z "$case_name" ]; then
@@ -21,28 +25,41 @@ while [ $# -gt 0 ]; do
     esac
     shift
 done
+
+# the top is traced by its own wrapper, in its own folder
+if [ "$level" = column_readout ]; then
+    check="port compare"
+    wrapper=tests/port_compare_tb.sv
+    wrapper_top=port_compare_tb
+    out=${OUT:-build/port_compare}
+else
+    check="top port compare"
+    wrapper=tests/port_compare_top_tb.sv
+    wrapper_top=port_compare_top_tb
+    out=${OUT:-build/port_compare_top}
+fi
+
 case_script=
 if [ -n "$case_name" ]; then
     case_script=tests/cases/port_compare/$case_name.sh
     if [ ! -f "$case_script" ]; then
-        echo "port compare: FAIL, no case $case_script; $usage"
+        echo "$check: FAIL, no case $case_script; $usage"
         exit 1
     fi
 fi
 
-out=${OUT:-build/port_compare}
 run_dir=$out
 if [ -n "$case_name" ]; then
     run_dir=$out/case/$case_name
 fi
 mkdir -p "$out" "$run_dir"
 if [ -z "${PDK_ROOT:-}" ]; then
-    echo "port compare: FAIL, PDK_ROOT is not set"
+    echo "$check: FAIL, PDK_ROOT is not set"
     exit 1
 fi
 for tool in verilator python3 git flock sha256sum timeout; do
     if ! command -v "$tool" >/dev/null; then
-        echo "port compare: FAIL, $tool is not installed"
+        echo "$check: FAIL, $tool is not installed"
         exit 1
     fi
 done
@@ -54,10 +71,10 @@ fi
 
 # release 1.4 is the reference
 reference=cac8715
-design=designs/column_readout.json
+design=designs/$level.json
 reference_design=$run_dir/reference_design.json
 if ! git show "$reference:$design" >"$reference_design" 2>/dev/null; then
-    echo "port compare: FAIL, cannot read $design at $reference"
+    echo "$check: FAIL, cannot read $design at $reference"
     exit 1
 fi
 
@@ -75,6 +92,9 @@ elif key == "bench":
     print(" ".join(design["bench"]["files"]))
 elif key == "top":
     print(design["bench"]["top"])
+elif key == "models":
+    models = [path for macro in design["macros"] for path in macro.get("model", []) if path not in design["files"]]
+    print(" ".join(dict.fromkeys(models)))
 else:
     print("\n".join(design["bench"]["plusargs"]))' "$1" "$2"
 }
@@ -83,17 +103,18 @@ current_files=$(read_design "$design" files) &&
     period=$(read_design "$design" period) &&
     bench_files=$(read_design "$design" bench) &&
     bench_top=$(read_design "$design" top) &&
+    models=$(read_design "$design" models) &&
     runs=$(read_design "$design" runs) || {
-    echo "port compare: FAIL, cannot read the files, clocks or bench of $design"
+    echo "$check: FAIL, cannot read the files, clocks or bench of $design"
     exit 1
 }
-if [ "$bench_top" != column_readout_tb ]; then
-    echo "port compare: FAIL, the bench top is $bench_top, not column_readout_tb"
+if [ "$bench_top" != "${level}_tb" ]; then
+    echo "$check: FAIL, the bench top is $bench_top, not ${level}_tb"
     exit 1
 fi
-for file in $bench_files tests/port_compare_tb.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $case_script; do
+for file in $models $bench_files $wrapper "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $case_script; do
     if [ ! -f "$file" ]; then
-        echo "port compare: FAIL, missing file $file"
+        echo "$check: FAIL, missing file $file"
         exit 1
     fi
 done
@@ -109,7 +130,7 @@ stage_sources() {
     if [ "$name" = reference ]; then
         for file in $reference_files; do
             git show "$reference:$file" >"$folder/$file" 2>/dev/null || {
-                echo "port compare: FAIL, cannot extract $file at $reference"
+                echo "$check: FAIL, cannot extract $file at $reference"
                 return 1
             }
         done
@@ -118,14 +139,14 @@ stage_sources() {
     fi
     for file in $current_files; do
         cp "$file" "$folder/$file" || {
-            echo "port compare: FAIL, cannot copy $file"
+            echo "$check: FAIL, cannot copy $file"
             return 1
         }
     done
     echo "$current_files" >"$folder/files"
     if [ "$name" = spoiled ]; then
         bash "$case_script" "$folder" >"$folder/expected" || {
-            echo "port compare: FAIL, $case_script changed nothing in $folder"
+            echo "$check: FAIL, $case_script changed nothing in $folder"
             return 1
         }
     fi
@@ -147,14 +168,14 @@ build_bench() {
         # a sixth of the time that -O1 takes.
         local build=(verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
             -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -DFUNCTIONAL
-            -DUNIT_DELAY= --top-module port_compare_tb -Itb "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v"
-            $sources $bench_files tests/port_compare_tb.sv --Mdir "$folder/obj" -o bench -j 2
+            -DUNIT_DELAY= --top-module $wrapper_top -Itb "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v"
+            $sources $models $bench_files $wrapper --Mdir "$folder/obj" -o bench -j 2
             -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0")
         local stamp
         stamp=$( (
             printf '%s\n' "${build[@]}"
             (cd "$folder/stage" && sha256sum $(cat files))
-            sha256sum "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $bench_files tests/port_compare_tb.sv
+            sha256sum "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $models $bench_files $wrapper
         ) | sha256sum | cut -d' ' -f1)
         if [ -x "$folder/obj/bench" ] && [ -d "$folder/src" ] && [ "$(cat "$folder/obj/stamp" 2>/dev/null)" = "$stamp" ]; then
             rm -rf "$folder/stage"
@@ -165,10 +186,10 @@ build_bench() {
         timeout 1800 "${build[@]}" >"$folder/build.log" 2>&1
         local status=$?
         if [ "$status" -eq 124 ]; then
-            echo "port compare: FAIL, the $name bench did not build within 1800 s, see $folder/build.log"
+            echo "$check: FAIL, the $name bench did not build within 1800 s, see $folder/build.log"
             exit 1
         elif [ "$status" -ne 0 ]; then
-            echo "port compare: FAIL, the $name bench does not build, see $folder/build.log"
+            echo "$check: FAIL, the $name bench does not build, see $folder/build.log"
             exit 1
         fi
         echo "$stamp" >"$folder/obj/stamp"
@@ -193,7 +214,7 @@ build_status=0
 wait "$reference_build" || build_status=1
 wait "$other_build" || build_status=1
 if [ "$build_status" -ne 0 ]; then
-    echo "port compare: FAIL, a bench did not build"
+    echo "$check: FAIL, a bench did not build"
     exit 1
 fi
 echo "reference: release 1.4 ($reference), $(wc -w <"$out/reference/src/files") files"
@@ -213,7 +234,7 @@ while read -r plusargs; do
     done >>"$run_dir/runs/list"
 done <<<"$runs"
 if [ "$index" -eq 0 ]; then
-    echo "port compare: FAIL, $design lists no bench runs"
+    echo "$check: FAIL, $design lists no bench runs"
     exit 1
 fi
 
@@ -240,7 +261,8 @@ import os
 import re
 import sys
 
-folder, other, label, count, limit = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4]), sys.argv[5]
+folder, other, label, count, limit, check = sys.argv[1:]
+count = int(count)
 failed = False
 totals = {"clk": 0, "ring": 0}
 firsts = {}
@@ -270,6 +292,9 @@ def compare(number, clock, first_path, second_path):
     if first[0] != second[0]:
         return 0, "the %s traces name different signals" % clock
     names = first[0].split()
+    if len(first[1].split()) != len(names):
+        return 0, "the %s trace header names %d fields, its first line holds %d" % (
+            clock, len(names), len(first[1].split()))
     for line, (old, new) in enumerate(zip(first[1:], second[1:])):
         if old == new:
             continue
@@ -312,10 +337,10 @@ open(os.path.join(folder, "first_differences"), "w").write("".join("%d %s\n" % (
                                                                for number, names in sorted(firsts.items())))
 total = totals["clk"] + totals["ring"]
 if failed:
-    print("port compare: FAIL, %d runs, %d clk and %d ring_clk cycles compared" % (count, totals["clk"], totals["ring"]))
+    print("%s: FAIL, %d runs, %d clk and %d ring_clk cycles compared" % (check, count, totals["clk"], totals["ring"]))
     sys.exit(1)
-print("port compare: PASS, %d runs, %d cycles equal (%d clk, %d ring_clk)" % (count, total, totals["clk"], totals["ring"]))
-' "$run_dir/runs" "$other" "$other_label" "$index" "$run_limit" | tee "$run_dir/port_compare.txt"
+print("%s: PASS, %d runs, %d cycles equal (%d clk, %d ring_clk)" % (check, count, total, totals["clk"], totals["ring"]))
+' "$run_dir/runs" "$other" "$other_label" "$index" "$run_limit" "$check" | tee "$run_dir/port_compare.txt"
 status=${PIPESTATUS[0]}
 if [ -z "$case_name" ]; then
     exit "$status"
@@ -323,14 +348,14 @@ fi
 
 # the spoiled case must fail, with each run first differing on the signal that the case changed
 expected=$(cat "$other_folder/src/expected")
-if grep -q '^port compare: PASS' "$run_dir/port_compare.txt" || [ "$status" -eq 0 ]; then
-    echo "port compare case $case_name: the comparison passed a spoiled partition"
+if grep -q "^$check: PASS" "$run_dir/port_compare.txt" || [ "$status" -eq 0 ]; then
+    echo "$check case $case_name: the comparison passed a spoiled $level"
     exit 1
 fi
 found=$(cut -d' ' -f2- "$run_dir/runs/first_differences" | tr ' ' '\n' | sort -u | paste -sd, -)
 differing=$(grep -c . "$run_dir/runs/first_differences")
 if [ "$found" != "$expected" ] || [ "$differing" -ne "$index" ]; then
-    echo "port compare case $case_name: expected every run to differ first on $expected, found '$found' in $differing of $index runs"
+    echo "$check case $case_name: expected every run to differ first on $expected, found '$found' in $differing of $index runs"
     exit 1
 fi
-echo "port compare case $case_name: FAIL on $expected in all $index runs, as it must"
+echo "$check case $case_name: FAIL on $expected in all $index runs, as it must"
