@@ -133,6 +133,9 @@ checks: $(CHECKS)
 	status=0; for check in $(CHECKS); do $$check || status=1; done; tests/run_read_path.sh netlist || status=1; \
 	tests/run_bank_clocks.sh netlist || status=1; \
 	$(MAKE) bank-clocks-cases || status=1; \
+	$(MAKE) port-compare port-compare-cases port-compare-top port-compare-top-cases || status=1; \
+	$(MAKE) gate-edges-netlist gate-edges-cases || status=1; \
+	$(MAKE) fetch-state fetch-state-cases || status=1; \
 	$(MAKE) eco-exercise || status=1; \
 	$(final_check) || status=1; $(final_cases) || status=1; exit $$status
 
@@ -173,6 +176,15 @@ gate-edges-netlist:
 	tests/run_gate_edges.sh netlist
 gate-edges-cases:
 	tests/run_gate_edges.sh rtl --case open_gate
+
+# fetch state that a clk reset in mid-transfer and test_mode reach, and the cases of a double-column that
+# keeps chained through the reset and of a buffer entry gate shut in test_mode
+.PHONY: fetch-state fetch-state-cases
+fetch-state:
+	tests/run_fetch_state.sh
+fetch-state-cases:
+	tests/run_fetch_state.sh --case chained_without_reset
+	tests/run_fetch_state.sh --case entry_gate_closed
 
 # Repeater spacing is checked again on the top's final layout, because the ECO's
 # antenna repair can put a buffer far along a net after placement. The other items

@@ -91,3 +91,10 @@ reason = "flops are swapped for scan flops and the chains stitched in the layout
 [[goal]]
 figure = "power_mw"
 max = 8.0
+
+# directed cases of the project's own: a clk reset while a double-column holds chained across windows,
+# and test mode loading every waiting double-column's buffer at each edge
+[[extra_bench]]
+top = "fetch_state_tb"
+files = ["tests/fetch_state_tb.sv"]
+plusargs = ["+test=reset_chained", "+test=test_mode_entries"]
