@@ -75,6 +75,22 @@ if {[info exists block_pin_diode_length]} {
 }
 finish_route repair 1
 
+# The routed repair keeps the constraints' case analysis, so the nets that the
+# test ports hold constant get no slew repair there, and a long one into a
+# clock gate's test pin read 0.762 ns at sign-off, which holds such nets to the
+# limit too. With the ports free, the nets over a limit just under sign-off's
+# are repaired once more; a tighter aim there reached the scan enable's whole
+# tree and lost 0.7 ns of setup.
+if {[info exists routed_case_limit]} {
+  extract_parasitics -ext_model_file [dict get $corner_rules ss]
+  write_spef $build/6_eco_limits.spef
+  read_spef -corner ss $build/6_eco_limits.spef
+  set_max_transition $routed_case_limit [current_design]
+  repair_limits 0 0
+  detailed_placement
+  finish_route limits 1
+}
+
 # report
 foreach corner $corners {
   extract_parasitics -ext_model_file [dict get $corner_rules $corner]

@@ -229,6 +229,8 @@ set routed_slew_margin 40
 # it, and a 1,560 um wire from the east return half then read 0.78 ns at
 # sign-off, so the repair aims under a tighter limit than the constraints'.
 set routed_max_transition 0.6
+# slew limit of the last repair, with the test ports free of case analysis
+set routed_case_limit 0.68
 
 # final
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
