@@ -91,6 +91,14 @@ if {[info exists routed_case_limit]} {
   finish_route limits 1
 }
 
+# The antenna rounds can leave a driver farther than the repeater spacing
+# from a load (two nets of 865 and 922 um on the first 1.5 top), so such
+# nets get a buffer partway and are routed again.
+if {[info exists max_wire_length] && [split_long_nets] > 0} {
+  detailed_placement
+  finish_route spacing 1
+}
+
 # report
 foreach corner $corners {
   extract_parasitics -ext_model_file [dict get $corner_rules $corner]

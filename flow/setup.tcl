@@ -231,6 +231,7 @@ proc place_port_buffers {} {
 # than max_wire_length from a load. Such loads get a buffer partway towards
 # them, on the driver's side of any macro in between.
 proc split_long_nets {} {
+  set total 0
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   # a little inside the bound, since legalization moves the new buffers
@@ -298,10 +299,12 @@ proc split_long_nets {} {
       incr count
     }
     puts "long nets: round $round, $count buffers"
+    incr total $count
     if {$count == 0} {
       break
     }
   }
+  return $total
 }
 
 # Each partition clock pin takes its tap, and gets delay cells until the
