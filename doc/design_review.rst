@@ -11,7 +11,8 @@ budgets, clock trunk and the partition clock delay cells of the ECO
 again (rows 40 to 45), and the spare cells of release 1.2 and the
 metal-only ECO of release 1.3 again (rows 46 to 52), and the clock gates
 of the SRAM ports and the base-layer changes of release 1.4 again (rows
-53 to 63). Each row gives the failing
+53 to 63), and the gates of registers that hold of release 1.5 again
+(rows 64 to 75). Each row gives the failing
 case, its severity, the fix now in the plan and the specification, and
 the test or run that covers it. A row whose cover has not passed yet
 says so.
@@ -751,18 +752,23 @@ says so.
      - Scan test cannot find a broken SRAM clock gate: the gates are open
        in test mode and the macros are not observed.
      - minor
-     - Open. A functional write and read of every bank through the link
-       is needed in production test; the Interface's test section says
-       that the gates and macros are not covered by the chains.
-     - doc/interface.rst (Test ports)
+     - Open, restated in release 1.5. The SRAM gates keep ``test_mode``
+       on their test pin, because the specified test-mode behaviour rests
+       on the older gates being open; only the exact gates of release 1.5
+       take ``scan_en`` alone (plan, Scan). A functional write and read
+       of every bank through the link is needed in production test.
+     - doc/interface.rst (Test ports); plan, Scan
    * - 61
      - The configuration group's flip-flops now both take ``ring_clk``,
        but the group also stands beside the ``clk`` side of the two
        crossings, which then finds no register of its clock.
      - minor
-     - Open for the next base layers (one flip-flop on each clock, or a
-       group of each domain).
-     - doc/generated/spare_groups_periphery.rst (Flip-flop clock)
+     - Closed in release 1.5: a group may name a clock for each flop, and
+       the configuration group has one flop on ``ring_clk`` and one on
+       ``clk``; the spare script stops on a group that names more clocks
+       than it has flops.
+     - doc/generated/spare_groups_periphery.rst (Flip-flop clock), written
+       from the 1.5 layout
    * - 62
      - Rows 47 and 48 were still open, and the spare flip-flops keep the
        weakest drive.
@@ -776,3 +782,108 @@ says so.
      - note
      - Closed with row 46.
      - scripts/scan_shift.sh on the 1.4 netlist (in ``make checks``)
+   * - 64
+     - The top's partition balance was given a partition insertion of 2.67 ns
+       that no run of the final gated partition had measured; 0.7 ns too
+       much would take the partitions' registers half a nanosecond ahead
+       of the top's and break the matrix input paths, the failure of row
+       42.
+     - serious
+     - The constant is measured by ``make clock-report`` (flat timing of the
+       extracted levels at ss) on the gated partition, and the report's
+       offset between the partitions' and the top's registers is checked
+       on the final layout.
+     - make clock-report on the 1.5 layouts (plan, Partition clock tree); port
+       budgets in ``make checks``
+   * - 65
+     - The plan's tree table took its 1.4 insertion from the flow's old
+       constant (1.97 ns) where the 1.4 clock report measured 2.25 ns,
+       counted only registers as sinks, and left figures open.
+     - minor
+     - The table gives the measured figures of both releases, registers and
+       gates as sinks, and names its runs.
+     - plan, Partition clock tree, filled from the 1.5 layouts' logs and clock
+       report
+   * - 66
+     - The held mask's gate adds a stage to the partition's ``ring_clk`` tree
+       (17 to 24 buffers), so the partitions' ring registers lag the
+       top's by more than before and ring hold paths into the partitions
+       lose margin.
+     - minor
+     - Measured and stated; the top times the partition's ring pins by its
+       Liberty view and flat timing covers both levels.
+     - sign-off hold at both levels; flat timing in ``make checks``; clock
+       report
+   * - 67
+     - Keeping ``test_mode`` on the test pin of the new gates rested on a
+       failure of the older gates, whose registers have no hold logic;
+       the new gates are exact, so with ``scan_en`` alone test mode
+       behaves as in 1.4 and capture observes their enables.
+     - serious
+     - The 1.5 gates take ``scan_en`` alone; the older gates keep ``test_mode``
+       (plan, Scan; Interface, test section).
+     - make port-compare (the test-mode run among the twelve); locked benches
+       at both levels; scan shift and four-state runs on the 1.5
+       netlists in ``make checks``
+   * - 68
+     - The partition's held mask dropped its ``ring_load`` condition, so with
+       its gate open it followed the shifting segment, unlike release
+       1.4.
+     - minor
+     - The condition is back, so the gate is exact when open as well. The top's
+       held configuration has had the same form since release 1.4 and is
+       left.
+     - make port-compare
+   * - 69
+     - The plan said that no enable adds a path longer than its registers' own,
+       but the limit's compare, the token chain's exclusive OR and the
+       reset term do add logic before an early clock pin.
+     - minor
+     - The plan says what each adds and that the gate's earlier edge is timed
+       like any other path.
+     - sign-off setup at both levels and corners
+   * - 70
+     - The gate edge bench cannot see a gate that wrongly stays closed, which
+       shows only as a missing change.
+     - minor
+     - Stated in the plan: the bench bounds edges, and exactness is judged by
+       the port comparison with release 1.4.
+     - make port-compare; make port-compare-top
+   * - 71
+     - Nothing compared the top's ports with release 1.4, so the top's new
+       gates rested on their construction and the locked bench alone.
+     - minor
+     - The port comparison is extended to the top and its bench runs.
+     - make port-compare-top (runs: Power, registers that hold); the top's
+       gates have no edge bound of their own
+   * - 72
+     - The goals are set from estimates: the top's 13.0 mW for its own cells
+       and SRAM edges lies above release 1.4's 12.69 mW.
+     - note
+     - The goals are this release's specification; the measured figures of both
+       levels are reported against them and against release 1.4.
+     - runs: Power
+   * - 73
+     - The plan's spare section, the spare table and row 61 still named
+       ``ring_clk`` alone for the configuration group, and the spare
+       script reused or dropped clocks when their count and the flops'
+       differed.
+     - minor
+     - Plan and table updated; the script stops on a group with more clocks
+       than flops.
+     - make spare-tables on the 1.5 layouts
+   * - 74
+     - The mask crossings now end on registers behind a gate enabled by the
+       load, which the crossing check must still find qualified.
+     - note
+     - None needed if the check finds the gate's enable follows the
+       synchronized toggle.
+     - sign-off crossings at both levels
+   * - 75
+     - The token gate is exact only while ``grant`` equals ``grant_valid ?
+       owner : 0``, an invariant of the registers that a
+       register-by-register proof against release 1.4 does not see and
+       that a later change must keep.
+     - note
+     - The invariant is stated in the plan and in the RTL's comment.
+     - make port-compare; no sequential proof against release 1.4 was made

@@ -576,30 +576,33 @@ feeds the supply at all of them.
        at 2.3 and 6394.3)
 
 Sign-off's power figures under the sustained workload at tt_025C_1v80
-on the release 1.4 layouts are these (runs/signoff.csv; Bank clock gates
-and power):
+on the release 1.5 layouts are these (runs/signoff.csv; runs: Power,
+registers that hold):
 
-.. list-table:: Power under the workload, release 1.4
+.. list-table:: Power under the workload, release 1.5
    :header-rows: 1
 
    * - Part
      - Power
    * - ``column_readout``, its own run, each copy
-     - 9.68 mW
+     - 4.40 mW
    * - four partitions
-     - 38.73 mW
+     - 17.60 mW
    * - eight SRAMs, the view's clock edges
      - 1.73 mW
    * - eight SRAMs, the fixed 6 mW each of the locked limits
      - 48.00 mW
    * - the top's own cells
-     - 10.96 mW
+     - 9.89 mW
    * - ``periphery`` as signed off, which is the block's total
-     - 99.42 mW
+     - 77.22 mW
 
 The top's figure counts each partition at its own run's power, so it is
 already the block's total; the four partitions are not added to it
-again. At 1.8 V the total is a supply current of about 55 mA.
+again. At 1.8 V the total is a supply current of about 43 mA. Registers
+that hold are clocked through gates at both levels from release 1.5 on
+(plan, Gates of registers that hold), which took the partition from
+9.68 to 4.40 mW and the block from 99.42 to 77.22 mW.
 
 Each SRAM port is clocked only at its accesses, at the edge after each
 run of accesses and during reset. The banks' figures rest on the
@@ -865,6 +868,27 @@ What was run
      - FAIL on the reset ports alone, at both levels and corners. Every
        other port within 11 ps of optimism.
      - Hand-off views, Release 1.1
+
+.. list-table:: Runs on the release 1.5 layouts
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - whole sign-off of ``column_readout`` with ``--record``
+     - SIGNOFF PASS, 28 checks pass, setup +0.332 ns at ss, hold
+       +0.129 ns, 4.40 mW, mutants 30 of 30 and 20 of 20
+   * - whole sign-off of ``periphery`` with ``--record``
+     - SIGNOFF OPEN on the outline goal alone, 29 checks pass (setup
+       +0.194 ns, hold +0.125 ns, 77.22 mW, mutants 27 of 30 and 19 of 20)
+   * - ``make checks``
+     - every check passes; flat timing ``func`` setup +0.251 ns at ss,
+       hold +0.128 ns at ff; read latency 5 cycles from every bank,
+       write latency 3; ports of both levels equal release 1.4's over
+       every bench run; gated clock edges within their bound on the RTL
+       and the routed partition
+   * - ``make views`` and ``make views-timing``
+     - every view passes; the models fail on the reset ports alone, as
+       in release 1.4, and are within 9 ps elsewhere
 
 .. list-table:: Runs on the release 1.4 layouts
    :header-rows: 1

@@ -571,3 +571,16 @@ accesses, the edge after each run of accesses, at which the macro is
 deselected, and every edge while the ``clk`` domain is in reset, so a
 reset deselects the macros and an access in the first cycle after it
 reaches its macro.
+
+The gates that release 1.5 adds in front of registers that hold (the
+fetch units' control registers, the token chain, both sides of the
+partition's mask, the top's configuration data, the slots' age limits,
+the three status counters and the event builder's queued counts) take
+``scan_en`` alone on their test pin. In shift they are open, so every
+one of their registers shifts at each edge. In capture, and in test
+mode with ``scan_en`` low, they follow their enables, and because each
+of their registers keeps its own next-state logic it takes at a capture
+edge exactly what a register on the free clock would. Their registers
+are on the chains like any other. An enable stuck at 0 shows in
+capture as a register that did not take its next state; one stuck at 1
+changes no value.

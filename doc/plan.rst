@@ -538,6 +538,18 @@ at its accesses and the edges that deselect it (Clock structure), which leaves t
 SRAM of the limits and the four partitions as most of the figure (runs:
 Bank clock gates and power).
 
+The 60 mW goal of release 1.4 left out the 48 mW that sign-off adds for
+the SRAMs, and it did not count the partitions, which the top's figure
+includes. It lay below the block's floor of 86.7 mW, so it was a wrong
+goal and not a design miss. Release 1.5 sets the goals from the terms
+that the design can move: the partition at most 8.0 mW, and the top at
+most 93.0 mW, which is 48 mW for the SRAMs, 32.0 mW for four partitions
+at their goal and 13.0 mW for the top's own cells and SRAM edges
+(12.69 mW in release 1.4). The gates of registers that hold (Clock
+structure) bring the partition to 4.40 mW and the top to 77.22 mW, with
+11.62 mW of its own cells and SRAM edges (runs: Power, registers that
+hold).
+
 Clock structure
 ---------------
 
@@ -586,8 +598,10 @@ register, where a delay cell cannot help. After the tree each pin takes
 its tap directly, through ``sky130_fd_sc_hd__clkbuf_2`` delay cells that
 bring its registers to the mean of the top's registers at ss: a
 partition's registers count at the arrival at its clock pin plus
-1.97 ns, the partition's own insertion in flat timing of the extracted
-layout (``make clock-report`` gives 1.965 to 1.968 ns in the four copies).
+the partition's own insertion in flat timing of the extracted layout,
+2.42 ns from release 1.5 on (``make clock-report`` gives 2.417 to
+2.418 ns in the four copies of the gated partition; 1.97 ns was taken
+until release 1.4, whose partition measured 2.25 ns).
 The cells are added once on the placement's estimate after the tree,
 with the count rounded to the nearest, and again in the ECO on the
 extracted routes, rounded down, since the matrix inputs keep less room
@@ -664,7 +678,11 @@ clock tree, "Tap and group balance"). The partitions' registers lie
 within 0.11 ns of each other. The port budgets count from the top
 registers' mean (Interface, "Clock insertion"). ``ring_clk`` has its own
 balanced tree at each level, with its partition registers 0.04 ns ahead
-of the top's at ss.
+of the top's at ss on that layout and 0.19 ns ahead on the release 1.5
+layout, whose partition has the held mask's gate in its ``ring_clk``
+tree. On the release 1.5 layout the partitions' ``clk`` registers lie
+0.05 ns before the top's at ss and 0.005 ns at ff, and the top's
+registers spread 0.29 ns at ss (``make clock-report``).
 
 The banks are not clocked at the taps directly: an SRAM has no
 insertion of its own, so on a bare tap it would be clocked about 2 ns
@@ -712,6 +730,158 @@ the taps, the halves or the root's side buffers kept the partitions'
 copies together but left the top's registers 0.3 to 1.9 ns away from
 them), and ``make clock-report`` gives the arrivals by group on the
 final layout.
+
+Gates of registers that hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register on the free clock takes the energy of every edge whether
+its value moves or not. From release 1.5 each group of registers that
+holds for most of the workload's cycles is clocked through a gate whose
+enable is true in every cycle in which one of its registers can change,
+and in reset. The registers keep their own next-state logic, so in a
+cycle with the gate open they take what they took before, and in one
+with the gate closed they would have taken their own value. The gates
+therefore change no value at any port or register in any cycle.
+
+.. list-table:: Gated register groups of release 1.5
+   :header-rows: 1
+
+   * - Group
+     - Gate
+     - Registers
+     - Enable, besides reset
+   * - fetch control, each double-column
+     - ``g_dcol[k].u_fetch.u_control_gate``
+     - 27 (window select, fresh, select and capture valid, capture
+       index, buffer pointers and count, follow flags, chained)
+     - frame load, window issued, selected or captured, window sent
+   * - token chain
+     - ``u_token_chain.u_token_gate``
+     - 65 (owner, grant, grant valid)
+     - the owner can move (it does not hold and a request is up), or
+       the grant changes
+   * - partition mask, ``clk`` side
+     - ``u_column_config.u_crossing.u_data_gate``
+     - 32
+     - load of the held mask
+   * - partition mask, ``ring_clk`` side
+     - ``u_column_config.u_held_gate``
+     - 32
+     - ring load, or the first ring edge after a ring reset (no reset term)
+   * - top configuration, ``clk`` side
+     - ``u_top_config.u_config_crossing.u_data_gate``
+     - 35
+     - load of the held configuration
+   * - frame slot age limit, each slot
+     - ``u_frame_control.g_slot[s].u_slot.u_limit_gate``
+     - 12
+     - the sum of frame length and trigger latency differs from the limit
+   * - overflow count
+     - ``u_frame_control.u_overflow_gate``
+     - 16
+     - an overflowed frame completes below saturation
+   * - dropped trigger count
+     - ``u_event_builder.u_drop_gate``
+     - 16
+     - a trigger is dropped below saturation
+   * - queued counts of the four slots
+     - ``u_event_builder.u_named_gate``
+     - 20
+     - a push that finds its slot, or a pop of a matched head
+   * - sent event count
+     - ``u_event_builder.u_formatter.u_events_gate``
+     - 16
+     - a trailer is taken at the link
+
+Every enable is built from registers, from logic that already feeds
+the group's own next state and from the domain's synchronized reset.
+Some add a little to that logic (the age limit's 12-bit compare, the
+token chain's exclusive OR), and the gate's clock pin is ahead of its
+registers by the gate and the short tree behind it, so the enable must
+meet the latch's setup at that earlier edge. Sign-off times these paths
+at both corners like any other. The token chain's enable leaves
+out the round-robin pick: when the owner holds or no request is up the
+next owner is the owner, and the grant, which always equals the owner
+while ``grant_valid`` is set and is zero otherwise, can then change only
+with ``grant_valid``.
+
+A reset held low from power-up has no falling edge. Behind a closed gate
+a register would then take its reset value only by the level of its
+reset pin, which the simulator does not model for a process that never
+wakes, so the fetch units in the RTL started without a token owner. Each
+gate of the ``clk`` domain is therefore also open while its domain is in
+reset, up to the second edge after ``rst_n`` rises, where the reset
+synchronizer releases the domain. The held mask has no reset and takes
+its value at the first ring edge after a ring reset through its enable.
+
+The groups left on the free clock change in most cycles of the
+workload (window multiplexer, cluster encoder and port data, which the
+stream moves at every word), are synchronizer or reset flip-flops that
+must stay plain, or are fewer than eight registers per enable, where a
+gate saves less than its own edge costs. The cluster port's nine
+control registers hold in 99.7% of the cycles but their next state
+includes the 32 double-columns' idle AND, which the port registers
+because it is long. Its enable would carry that path to a gate whose
+clock is early, for 0.03 mW, so it was not gated. The top's frame
+control keeps its bunch and crossing counters on the free clock, since
+they move at every bunch crossing.
+
+Each gated group's edges over the workload are counted by the gate
+edge bench (tests/run_gate_edges.sh) on the RTL and on the routed
+netlist. The bound that it holds: a fetch unit and the token chain take
+no edge at which none of their registers changes, apart from one per
+frame load (where ``fresh`` or the owner may keep its value) and the
+two edges after each release of the ``clk`` reset. The partition's
+``clk``-side mask takes at most two edges after a reset (its pending load
+and the ring's start toggle), one per ring load and the two release
+edges. The held mask takes one edge per ``ring_clk`` cycle with
+``ring_load`` high, one for the first edge after a ring reset and one more.
+Any edge beyond this, and any register change without an edge, fails
+the bench. A gate that stays closed when it should open shows there
+only as a missing change, so the bench does not judge exactness; the
+comparisons of both levels' ports with release 1.4 over every bench run
+do (``make port-compare`` and ``make port-compare-top``). The top's
+gates have no edge bound of their own.
+
+The partition's tree is built by the tree builder for all of its sinks,
+the gates included, with the trees behind the gates counted in the
+latency of the branch above. Against release 1.4:
+
+.. list-table:: Partition clock tree, 1.4 and 1.5
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - ``clk`` registers
+     - 4,694
+     - 4,694
+   * - ``clk`` gates
+     - 172
+     - 207
+   * - ``clk`` tree buffers
+     - 394
+     - 330
+   * - ``clk`` tree depth, buffers from the pin
+     - 6 to 7
+     - 6 to 7
+   * - ``clk`` insertion at ss, register mean behind the pin (flat timing)
+     - 2.25 ns
+     - 2.42 ns
+   * - ``ring_clk`` tree buffers and depth
+     - 17, 4
+     - 33, 6 to 7
+
+The tree builder's figures come from the tree stage's log of each
+layout, the insertion from ``make clock-report`` on the extracted
+levels. The insertion grew by 0.17 ns because 864 more registers are
+now behind gates, whose latch and short trees add a stage to their
+branches, and the tree builder balances the free registers to them.
+The top's partition balance counts the new figure
+(``partition_clock_insertion`` in flow/periphery.tcl), so each
+partition's clock pin takes fewer delay cells after its tap. The held
+mask's gate splits the partition's ``ring_clk`` sinks, and its tree came
+out deeper (33 buffers), which costs little at 10 MHz.
 
 Timing budgets
 --------------
@@ -833,6 +1003,23 @@ The partition has four ``clk`` chains and one ``ring_clk`` chain; the top
 has its own four ``clk`` chains and one ``ring_clk`` chain beside the
 partitions' twenty, 25 in all. Shift runs at 20 MHz.
 
+The clock gates of release 1.4 and earlier take ``scan_en | test_mode``
+(the partition) or ``test_mode`` (the top) on their test pin, so they
+are open in shift and in capture. Their registers have no hold logic of
+their own (a buffer entry takes the window data at every edge of its
+gate), so the test-mode behaviour that the Interface specifies (region
+flags taken at every edge, a waiting double-column's buffer loaded at
+every edge) rests on those gates being open; with ``scan_en`` alone on
+every gate, the top's testbench failed in its test-mode case on exactly
+that. The gates of release 1.5 are exact, so their registers behave in
+test mode as they did on the free clock whatever their gate does, and
+their test pin is ``scan_en`` alone: they are open in shift, and in
+capture they follow their enables, which the capture therefore
+observes. The partition's ports equal release 1.4's over every bench
+run, the test-mode run included (``make port-compare``). The older
+gates' enables, the SRAM gates' among them, are still not covered by
+the chains.
+
 Spare cells
 -----------
 
@@ -852,9 +1039,10 @@ unit nearest the unit's centre, and legalized with the rest. The gates
 and tie cells are marked dont_touch so that repair neither sizes nor
 removes them. The flip-flops are clocked from the start, so that a
 change never adds a sink to the clock tree, by the clock of the logic
-beside them: ``ring_clk`` in the configuration group at the top, which
-stands beside the ring and status registers of ``u_top_config``, and
-``clk`` in every other group. They are left free of dont_touch, which
+beside them: ``clk`` in every group but the top's configuration group,
+which stands beside both sides of the ring's crossings in
+``u_top_config`` and so has one flip-flop on ``ring_clk`` and one on
+``clk``. They are left free of dont_touch, which
 the tree builder refuses on a sink, so the flow inserts them at the
 size that repair would leave them at, ``sky130_fd_sc_hd__dfrtp_1``.
 They are on no scan chain.

@@ -357,6 +357,42 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not kept
      - 0
      - 200,451 um2
+   * - column_readout, gated partition, first flow without a routed repair
+     - column_readout
+     - final, flow's timing
+     - -0.142 ns (flow)
+     - -0.142 ns
+     - +0.138 ns (flow)
+     - not kept
+     - 0 router violations
+     - not kept
+   * - periphery_signoff, release 1.5, before the routed repair of case-held nets
+     - periphery
+     - sign-off, failed electrical (test_mode net into a clock gate's test pin, 0.762 ns)
+     - +0.194 ns
+     - 0
+     - +0.125 ns
+     - not kept
+     - 0
+     - 201,283 um2
+   * - column_readout_signoff, release 1.5
+     - column_readout
+     - sign-off, PASS, recorded
+     - +0.332 ns
+     - 0
+     - +0.129 ns
+     - not kept
+     - 0
+     - 262,880 um2
+   * - periphery_signoff, release 1.5
+     - periphery
+     - sign-off, open on the outline goal, recorded
+     - +0.194 ns
+     - 0
+     - +0.125 ns
+     - not kept
+     - 0
+     - 201,330 um2
 
 Records:
 

@@ -584,3 +584,53 @@ The encoder-wait bench runs on the RTL only and is not in CI.
 Coverage and mutants were not run on the netlists, which sign-off does
 not ask for. The partition's new case was not run on its netlists, since
 no partition netlist was built for this change.
+
+Release 1.5 survivors
+---------------------
+
+The partition's mutants check on release 1.5 first left two survivors,
+29 of the default draw (the test pin of ``g_dcol[22].u_fetch.g_entry[1]``'s
+gate stuck at 0) and 97 of the control draw (``g_dcol[18].u_fetch.chained``
+never reset). The top bench's test-mode case (``+test=columns
++seed=12``) catches 29, and the comparison with release 1.4 (``make
+port-compare``) catches 97, where a stale ``chained`` keeps double-column
+18's first, empty window after a reset and sends its word one cycle
+late. The directed bench tests/fetch_state_tb.sv catches both at the
+partition (``reset_chained`` and ``test_mode_entries``), passes on the
+RTL and fails on each mutant's patch alone (``make fetch-state-cases``).
+It is listed as an extra bench of the partition's sign-off, which then
+caught 30 of 30 and 20 of 20.
+
+The top's mutants check on release 1.5 left four survivors: 10 and 11 as
+before, 29 (the former 28) and 96 (the former 97, control draw). The
+draw moved by one line in rtl/dcol_fetch.v, where the fetch unit gained
+its ``scan_en`` input. The two fetch mutants were built as copies of the
+RTL with the change in the one instance that sign-off names, and also
+in the partition bench's ``g_dcol[10]`` and ``g_dcol[2]``, and each copy
+was run through both locked benches, the fetch-state bench, both port
+comparisons and the other test scripts.
+
+Mutant 10 stands as argued above: rtl/bank_read.v is unchanged since
+release 1.4, and its word register is still masked by ``selected``.
+Mutant 11 stands as well: the encoder and the fetch unit's ``issue``
+and ``hold`` terms are unchanged, and the encoder-wait bench again
+counted no wait in 1,305,204 partition cycles.
+
+Mutant 29 removes the reset of ``u_column2.g_dcol[10].u_fetch.flags``.
+Both benches passed all twelve runs with it, from all ones and from a
+random start, the fetch-state bench passed and both port comparisons
+found every cycle equal. A probe showed that the mutant kept non-zero
+flags through 55 resets of the partition bench. The argument for mutant
+28 above still holds: after a reset ``fresh`` is 0 and ``window_sel`` is
+63, so no candidate is seen and nothing is issued, and the edge that
+sets ``fresh`` also loads the flags. No test can catch it.
+
+Mutant 96 ties ``direct`` low in ``u_column1.g_dcol[2]``, so a window
+captured while the buffer is empty is pushed and sent a cycle later
+instead of at once. Both locked benches, the event model and every other
+own bench passed. Both comparisons with release 1.4 catch it: at the top
+the workload run first differs at clk cycle 7247 on ``evt_data``, and
+in the partition ten of twelve runs differ first on ``clu_valid``. The
+change is a delay and reordering of cluster words that the
+specification leaves free (Interface, Clusters), so the locked benches
+rightly pass it, and sign-off keeps it as a survivor.

@@ -298,3 +298,63 @@ a9b9c2cd…):
 
 The run took 9 min 56 s with six jobs. Lines and branches are covered
 100%, and the IR check gives 0.0088% on VDD and 0.0073% on VSS.
+
+Release 1.5
+-----------
+
+The gated partition's first layout closed at the global routes
+(+0.03 ns) but read -0.142 ns after detailed routing in the flow's
+timing, on one path from ``mtx_window_data[430]`` through a
+double-column's follow logic to ``u_window_mux.g_group[3].follow``,
+whose input arrives through a hold delay cell of 1.18 ns. The partition
+now has an ECO stage like the top's, which repairs the routed layout on
+its extraction (flow/eco.tcl, with the partition's routed margins in
+flow/column_readout.tcl); after it the flow read +0.273 and +0.139 ns.
+The whole sign-off with ``--record``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... power_mw=4.3998 period_ns=12.475 setup_slack_ns=0.33209 hold_slack_ns=0.12946 ...
+   SIGNOFF PASS column_readout: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+.. list-table:: Partition, release 1.4 and 1.5, whole runs with ``--record``
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - verdict
+     - OPEN on the power goal
+     - PASS
+   * - setup WNS, ss_100C_1v60
+     - +0.262 ns
+     - +0.332 ns
+   * - hold WNS
+     - +0.116 ns
+     - +0.129 ns
+   * - power under the workload (tt)
+     - 9.68 mW
+     - 4.40 mW
+   * - static IR drop
+     - 0.012%
+     - 0.009%
+   * - cell area
+     - 255,879 um2
+     - 262,880 um2
+   * - mutants, default and control draw
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20, with the directed bench tests/fetch_state_tb.sv
+   * - lines and branches covered
+     - 100%, 100%
+     - 100%, 97.94%
+
+The first 1.5 run, before the directed bench was listed, caught 29 of
+30 and 19 of 20: mutant 29 (an entry gate's test pin stuck at 0) is
+caught by the top bench's test-mode case and mutant 97
+(``g_dcol[18].u_fetch.chained`` never reset) by ``make port-compare``,
+and the directed bench catches both (``make fetch-state``). The two
+uncovered branches are the hold branches of the gated mask registers,
+which only shift opens without a load.

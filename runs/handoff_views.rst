@@ -689,3 +689,17 @@ within 12 ps of optimism:
    compare views periphery ss input hold: 8276 arcs, largest optimism -0.004 ns at mtx_window_data[1586] fall, ...: PASS
    compare views periphery ss output max: 1624 arcs, largest optimism -0.004 ns at ring_out fall, ...: PASS
    compare views periphery ss output min: 1624 arcs, largest optimism +0.006 ns at evt_data[9] fall, ...: PASS
+
+``make views`` and ``make views-timing`` ran again on the release 1.5
+layouts. The views check passes on all 22 views of both levels. The
+comparison again fails at the two reset inputs alone, at both levels
+and both corners (top ss: ``rst_n`` optimistic by 5.931 ns,
+``ring_rst_n`` by 5.548 ns), and every other arc of either level is
+within 9 ps of optimism:
+
+.. code-block:: text
+
+   compare views periphery ss input setup: 8278 arcs, largest optimism +5.931 ns at rst_n rise (+0.009 ns at scan_in[19] rise outside the exceptions), ... 2 optimistic beyond the tolerance, ...: FAIL
+   compare views periphery ss input hold: 8276 arcs, largest optimism -0.004 ns at mtx_window_data[246] rise, ...: PASS
+   compare views column_readout ss input setup: 2068 arcs, largest optimism +2.762 ns at rst_n rise (+0.004 ns at ring_in fall outside the exceptions), ...: FAIL
+   compare views column_readout ss input hold: 2066 arcs, largest optimism +0.000 ns at mtx_window_data[31] fall, ...: PASS

@@ -409,3 +409,76 @@ registers beside the outer partitions had been clocked from the
 centre's tap, failed slack at -0.131 ns on 17 matrix inputs of
 ``u_column1`` and was stopped after its slack check; that layout's
 top registers stood at 7.8 ns at ss against 6.0 ns now.
+
+Release 1.5
+-----------
+
+The top takes the four gated partitions and gates of its own (plan,
+"Gates of registers that hold"). The first whole run with ``--record``
+on the 1.5 layout failed electrical alone: the ``test_mode`` net into
+``g_bank[4].u_ram.u_write_gate.u_cell/SCE`` and the diode beside it
+read 0.762 ns of slew at ss against 0.75 ns, in both modes.
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 67 s
+           fail slew/func/ss_100C_1v60: 3 pins over; worst g_bank[4].u_ram.u_write_gate.u_cell/SCE 0.762 ns (at most 0.75), ANTENNA_68/DIODE 0.762 ns (at most 0.75)
+
+A ``buf_2`` repeater drove 422 um of wire to that pin. The routed
+repair keeps the constraints' case analysis, which holds ``test_mode``
+and ``scan_en`` constant, so the nets behind them get no slew repair
+there, while sign-off holds every net to the limit. The ECO stage now
+repairs once more, with the test ports free, the nets over 0.68 ns
+(flow/eco.tcl): it found one, buffered it and resized two cells, and the
+flow's slack did not move (+0.203 and +0.128 ns). A first try with the
+routed repair's 40% slew margin instead reached the scan enable's whole
+tree and lost 0.77 ns of setup, so it was not kept. The final check
+of repeater spacing then found two nets over 800 um after the ECO's
+antenna rounds, and the ECO stage now also buffers those (runs:
+Repeater spacing). The recorded run, on the layout of commit eb6fa12:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 65 s
+   PASS  slack        42 of 42 items passed, 64 s
+   PASS  mutants      2 of 2 items passed, 666 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   figures: ... power_mw=77.218 period_ns=12.475 setup_slack_ns=0.19404 hold_slack_ns=0.1251 ...
+   SIGNOFF OPEN periphery (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Top, release 1.4 and 1.5, whole runs with ``--record``
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - setup WNS, ss_100C_1v60
+     - +0.330 ns
+     - +0.194 ns
+   * - hold WNS
+     - +0.135 ns
+     - +0.125 ns
+   * - power under the workload (tt)
+     - 99.42 mW
+     - 77.22 mW
+   * - static IR drop, VDD and VSS
+     - 0.90%, 0.95%
+     - 0.51%, 0.53%
+   * - cell area
+     - 200,451 um2
+     - 201,330 um2
+   * - mutants, default and control draw
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20 (survivors 10, 11, 29 and 96)
+   * - lines and branches covered
+     - 100%, 99.69%
+     - 100%, 98.20%
+
+The five branches newly left uncovered are the hold branches of
+registers behind the gates of release 1.5 (rtl/column_config.v line 50,
+rtl/config_crossing.v line 84, rtl/event_builder.v line 118,
+rtl/event_formatter.v line 235 and rtl/frame_control.v line 232): a
+gate opens without its load or count only in shift or in reset, which
+the bench never drives with the register's condition low. The sixth,
+rtl/cluster_port.v line 47, was uncovered in release 1.4 too. The setup
+margin fell by 0.14 ns, on paths between the levels.

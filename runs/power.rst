@@ -152,3 +152,276 @@ and they with the tree's buffers above them are the cause that its
 breakdown points to. Gating
 them is a change of the fetch logic, left for a later release. Both
 goals stay open in signoff/pending.
+
+Registers that hold (release 1.5)
+---------------------------------
+
+Release 1.4 left the partition at 9.68 mW, against 9.39 mW in release
+1.2, and the top's goal of 60 mW below the 86.7 mW that the fixed SRAM
+figure and the four partitions make on their own. Before any change of
+the logic, each level's sign-off power was split by unit, kind and
+register group (``make power-breakdown``, scripts/power_breakdown.py,
+which traces every register's clock pin back to its gate or clock port),
+and the workload run of the 1.4 RTL gave the share of cycles in which
+each group changes (``make register-activity-14`` and, by vector,
+``make register-activity-vectors-14``).
+
+.. list-table:: Partition register groups, release 1.4 sign-off run and workload (2,172 ``clk`` cycles)
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Registers
+     - Power
+     - Cycles with a change
+   * - fetch control registers, 32 units
+     - free
+     - 864
+     - 3.213 mW
+     - 3.3% per unit (94.4% for any unit)
+   * - fetch buffer entries
+     - gated
+     - 2,816
+     - 0.096 mW
+     - 2.9% per unit
+   * - fetch region flags
+     - gated
+     - 512
+     - 0.008 mW
+     - one cycle
+   * - token chain
+     - free
+     - 65
+     - 0.246 mW
+     - 1.5%
+   * - window multiplexer, valid bits
+     - free
+     - 5
+     - 0.019 mW
+     - 0.4%
+   * - window multiplexer, group and output data
+     - gated
+     - 132
+     - 0.175 mW
+     - 94.3%
+   * - cluster encoder, pointers and counts
+     - free
+     - 12
+     - 0.063 mW
+     - 94.4%
+   * - cluster encoder, entries and current window
+     - gated
+     - 140
+     - 0.179 mW
+     - 94.3%
+   * - cluster port, control
+     - free
+     - 9
+     - 0.034 mW
+     - 0.3%
+   * - cluster port, output and skid
+     - gated
+     - 60
+     - 0.096 mW
+     - 94.3% and none
+   * - configuration, ``clk`` side (mask 32, crossing 7)
+     - free
+     - 39
+     - 0.132 mW
+     - 0.2%
+   * - configuration, ``ring_clk`` side (segment 32, held 32, 3 more)
+     - free ``ring_clk``
+     - 67
+     - 0.036 mW
+     - 98.5% of 271 ``ring_clk`` cycles (held mask 0.4%)
+   * - reset synchronizers
+     - free
+     - 4
+     - 0.010 mW
+     - under 1%
+   * - spare flip-flops
+     - free
+     - 38
+     - 0.123 mW
+     - none
+
+The partition's 9.68 mW were 4.18 mW of clock tree (411 buffers), 3.78 mW
+in the fetch units, 0.32 mW in the cluster encoder, 0.25 mW in the
+token chain, 0.23 mW in the window multiplexer, 0.17 mW in the
+configuration, 0.14 mW in the cluster port, 0.12 mW of spares and
+0.48 mW of repair, hold and port buffers. The fetch control registers
+alone cost a third of it while each unit changes them in one cycle of
+thirty, and the token chain and the configuration's mask hold for
+nearly every cycle too. These are the groups that release 1.5 gates
+(plan, "Gates of registers that hold"). The groups that the stream
+moves at every word stay on the free clock, as do the cluster port's
+control registers, whose enable would carry the long idle AND to an
+early gate for 0.03 mW.
+
+.. list-table:: Top free-clock vectors by power spent on edges at which they hold, release 1.4 (12,431 ``clk`` cycles)
+   :header-rows: 1
+
+   * - Vector
+     - Flip-flops
+     - Power
+     - Cycles with a change
+   * - frame slots' age limit (4 slots)
+     - 48
+     - 0.182 mW
+     - 0.1%
+   * - top configuration data
+     - 35
+     - 0.130 mW
+     - none
+   * - event builder's queued counts (4 slots)
+     - 20
+     - 0.076 mW
+     - 0.6%
+   * - overflow count
+     - 16
+     - 0.061 mW
+     - none
+   * - dropped trigger count
+     - 16
+     - 0.061 mW
+     - none
+   * - frame strobe spacing counter
+     - 16
+     - 0.060 mW
+     - none
+   * - sent event count
+     - 16
+     - 0.061 mW
+     - 0.5%
+   * - link data register
+     - 16
+     - 0.071 mW
+     - 26.3%
+   * - crossing time and bunch counters
+     - 28
+     - 0.119 mW
+     - 50%
+
+At the top the limit, configuration, queued-count and status-counter
+vectors (151 flip-flops, 0.57 mW) were gated. The strobe spacing
+counter holds in this workload only because its strobe comes rarely;
+it counts down at every bunch crossing while a strobe is spaced, so its
+gate would follow the crossing enable and was left out. The crossing
+and bunch counters move at every bunch crossing.
+
+Release 1.5 gates the groups in the plan's table "Gated register groups
+of release 1.5". Each gate's registers keep their own next-state logic,
+so the ports must not change by a cycle, and ``make port-compare`` and
+``make port-compare-top`` compare both levels' ports with release 1.4
+over every run of their benches (486,544 and 369,765 cycles, all
+equal). The gate edge bench (``make gate-edges-netlist``) gives the new
+groups' edges over the workload on the RTL and on the routed partition,
+with equal counts:
+
+.. code-block:: text
+
+   group           registers  cycles   edges  changing   idle  bound  missed
+   fetch[0]               27    2172      73        71      2      3       0
+   fetch[1] .. [31]       27    2172      73        71      2      3       0
+   token_chain            65    2172      36        33      3      3       0
+   config_data            32    2172       4         0      4      4       0
+   held_mask              32     270       1         1      0      2       0
+   register clock edges: 65464 gated, 2095932 ungated (3.1%)
+   gate edges: PASS, 35 groups within their bounds over 2172 cycles, no register change without an edge; the netlist counts equal the RTL counts
+
+Held open, the control gate of double-column 7 gives 2,101 idle edges
+against a bound of 3, and the bench fails (``make gate-edges-cases``).
+
+.. list-table:: Power by kind, whole sign-off runs with ``--record`` (``make power-breakdown``)
+   :header-rows: 1
+
+   * - Kind
+     - Partition 1.4
+     - Partition 1.5
+     - Top 1.4
+     - Top 1.5
+   * - registers on a gated clock
+     - 0.554 mW (3,660)
+     - 0.776 mW (4,653)
+     - 0.256 mW (1,903)
+     - 0.261 mW (2,054)
+   * - registers on the free clock
+     - 3.874 mW (1,103)
+     - 0.297 mW (110)
+     - 1.967 mW (595)
+     - 1.398 mW (444)
+   * - clock gates
+     - 0.402 mW (172)
+     - 0.496 mW (207)
+     - 0.185 mW (78)
+     - 0.205 mW (87)
+   * - clock tree buffers
+     - 4.177 mW (411)
+     - 2.155 mW (363)
+     - 7.289 mW (1,608)
+     - 6.770 mW (1,539)
+   * - logic
+     - 0.674 mW
+     - 0.676 mW
+     - 1.271 mW
+     - 1.257 mW
+   * - SRAM edges, SRAM fixed figure and partitions
+     -
+     -
+     - 88.451 mW
+     - 67.328 mW
+   * - total
+     - 9.681 mW
+     - 4.400 mW
+     - 99.419 mW
+     - 77.218 mW
+
+In the partition the fetch control registers fell from 3.213 to
+0.212 mW, the token chain from 0.246 to 0.010 mW and the configuration
+from 0.173 to 0.058 mW, and the tree below the gates toggles only with
+them, which took the clock buffers from 4.18 to 2.16 mW. The 35 new
+gates cost 0.09 mW. The top's own cells and SRAM edges came to
+11.62 mW, against 12.69 mW in release 1.4: 1.73 mW of SRAM edges,
+6.98 mW of clock network, 1.66 mW of registers and 1.26 mW of logic
+(``make power-groups``). Its group balance holds fewer delay cells,
+since the partitions' measured insertion (2.42 ns) now places their pins
+with four or five cells each and the taps came out closer together:
+226 cells after the tree and 98 in the ECO, against 267 and 192.
+Both goals of the release are met at the first attempt: the partition at
+4.40 mW against 8.0 mW, the top at 77.22 mW against 93.0 mW.
+
+The bank paths on the 1.5 layout (``make bank-timing``), against 1.4:
+
+.. list-table:: Worst slack of the bank paths, 1.4 and 1.5
+   :header-rows: 1
+
+   * - Path
+     - 1.4, ss
+     - 1.4, ff
+     - 1.5, ss
+     - 1.5, ff
+   * - SRAM ``dout1`` to the half-cycle data register, setup
+     - +4.160 ns
+     - +4.951 ns
+     - +4.238 ns
+     - +4.981 ns
+   * - SRAM inputs, setup
+     - +3.562 ns
+     - +9.262 ns
+     - +4.618 ns
+     - +9.596 ns
+   * - SRAM inputs, hold
+     - +0.392 ns
+     - +0.138 ns
+     - +0.421 ns
+     - +0.146 ns
+   * - gate enables, setup
+     - +4.500 ns
+     - +9.591 ns
+     - +4.921 ns
+     - +9.656 ns
+   * - gate enables, hold
+     - +1.315 ns
+     - +0.407 ns
+     - +1.505 ns
+     - +0.468 ns

@@ -208,3 +208,26 @@ can again come out of the ECO with such a net, and ``make checks`` will
 then fail until the ECO or the flow before it is changed. The pre-1.1
 layout with the two 864 um nets is no longer in the build folder, so
 the final check was not run on it.
+
+Release 1.5
+-----------
+
+That happened on the first 1.5 top: ``make checks`` stopped on the
+final check with two nets out of the ECO stage, a repair buffer's net of
+922 um and one behind an antenna buffer of 865 um.
+
+.. code-block:: text
+
+   floorplan wire_length    FAIL  2 of 24220 signal nets with a load more than 800 um from the driver {net35359 922 um} {net39551 865 um}, clock nets left out (5 over)
+
+The ECO stage now ends with the route stage's own step for such nets
+(``split_long_nets``): a ``buf_8`` partway on any net whose driver lies
+more than 95% of 800 um from a load, then placement and another routing
+round. On the layout of commit eb6fa12 it placed three buffers, and the
+final check passes:
+
+.. code-block:: text
+
+   long nets: round 1, 3 buffers
+   routing spacing round 1: 0 violations, 0 antenna nets
+   floorplan wire_length    pass  0 of 24223 signal nets with a load more than 800 um from the driver , clock nets left out (5 over)
