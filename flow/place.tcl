@@ -46,6 +46,29 @@ puts "spares: $spares cells in [llength [spare_groups]] groups"
 estimate_parasitics -placement
 repair_limits
 repair_timing -setup -setup_margin $placement_setup_margin {*}$repair_timing_options
+
+# The repair sized a double-column's inverter that drives a net of the shared
+# units and moved it 400 um out of its column, so every double-column cell
+# outside its own column goes back to the column's nearer edge before
+# legalization.
+if {[info exists dcol_pattern]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set returned 0
+  foreach inst [$block getInsts] {
+    if {![regexp $dcol_pattern [$inst getName] -> column]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {round($column * $dcol_region_width * $dbu)}]
+    set right [expr {round(($column + 1) * $dcol_region_width * $dbu) - [$box getDX]}]
+    set x [$box xMin]
+    if {$x < $left || $x > $right} {
+      $inst setLocation [expr {min(max($x, $left), $right)}] [$box yMin]
+      incr returned
+    }
+  }
+  puts "regions: $returned double-column cells returned to their columns"
+}
 detailed_placement
 
 # Repair puts some buffers over macros, from where legalization takes them far
