@@ -2,33 +2,33 @@ name,figure,value
 column_readout,bench_drain_end_ns,27428.5
 column_readout,bench_drain_start_ns,1890.11
 column_readout,bench_drain_words_per_kcycle,1000
-column_readout,cell_area_um2,262880
+column_readout,cell_area_um2,264618
 column_readout,core_area_um2,392987
 column_readout,die_area_um2,412570
 column_readout,excepted_endpoints,148
 column_readout,exceptions,10
-column_readout,hold_slack_ns,0.129463
+column_readout,hold_slack_ns,0.12363
 column_readout,max_delays_ns,10
 column_readout,period_ns,12.475
-column_readout,power_mw,4.39983
-column_readout,setup_slack_ns,0.332093
+column_readout,power_mw,4.55233
+column_readout,setup_slack_ns,0.402994
 column_readout,synth_cells,14358
 column_readout,timed_endpoints,21313
-column_readout,wire_length_um,971319
+column_readout,wire_length_um,970252
 periphery,bench_link_halfwords_per_kcycle,998.5
-periphery,cell_area_um2,201334
+periphery,cell_area_um2,201807
 periphery,core_area_um2,4.90904e+06
 periphery,die_area_um2,4.91776e+06
-periphery,excepted_endpoints,398
+periphery,excepted_endpoints,402
 periphery,exceptions,14
-periphery,hold_slack_ns,0.125103
+periphery,hold_slack_ns,0.115969
 periphery,max_delays_ns,10
 periphery,period_ns,12.475
-periphery,power_mw,77.218
-periphery,setup_slack_ns,0.194037
+periphery,power_mw,77.5217
+periphery,setup_slack_ns,0.323228
 periphery,synth_cells,6938
-periphery,timed_endpoints,22555
-periphery,wire_length_um,2.12949e+06
+periphery,timed_endpoints,22557
+periphery,wire_length_um,2.05398e+06
 periphery_eco,bench_link_halfwords_per_kcycle,998.5
 periphery_eco,cell_area_um2,197197
 periphery_eco,core_area_um2,4.90904e+06
