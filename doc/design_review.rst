@@ -789,10 +789,11 @@ says so.
        of the top's and break the matrix input paths, the failure of row
        42.
      - serious
-     - The constant is measured by ``make clock-report`` (flat timing of the
-       extracted levels at ss) on the gated partition, and the report's
-       offset between the partitions' and the top's registers is checked
-       on the final layout.
+     - Open. The constant was measured by ``make clock-report`` on the
+       first gated partition (2.42 ns); the released partition, placed
+       again, measures 2.68 ns, and a top built with that lost 0.79 ns of
+       reset recovery at bank 0, so the release keeps 2.42 ns and its
+       partitions' registers lie 0.445 ns after the top's mean at ss.
      - make clock-report on the 1.5 layouts (plan, Partition clock tree); port
        budgets in ``make checks``
    * - 65

@@ -585,24 +585,24 @@ registers that hold):
    * - Part
      - Power
    * - ``column_readout``, its own run, each copy
-     - 4.40 mW
+     - 4.55 mW
    * - four partitions
-     - 17.60 mW
+     - 18.21 mW
    * - eight SRAMs, the view's clock edges
      - 1.73 mW
    * - eight SRAMs, the fixed 6 mW each of the locked limits
      - 48.00 mW
    * - the top's own cells
-     - 9.89 mW
+     - 9.58 mW
    * - ``periphery`` as signed off, which is the block's total
-     - 77.22 mW
+     - 77.52 mW
 
 The top's figure counts each partition at its own run's power, so it is
 already the block's total; the four partitions are not added to it
 again. At 1.8 V the total is a supply current of about 43 mA. Registers
 that hold are clocked through gates at both levels from release 1.5 on
 (plan, Gates of registers that hold), which took the partition from
-9.68 to 4.40 mW and the block from 99.42 to 77.22 mW.
+9.68 to 4.55 mW and the block from 99.42 to 77.52 mW.
 
 Each SRAM port is clocked only at its accesses, at the edge after each
 run of accesses and during reset. The banks' figures rest on the
@@ -875,11 +875,11 @@ What was run
    * - Run
      - Result
    * - whole sign-off of ``column_readout`` with ``--record``
-     - SIGNOFF PASS, 28 checks pass, setup +0.332 ns at ss, hold
-       +0.129 ns, 4.40 mW, mutants 30 of 30 and 20 of 20
+     - SIGNOFF PASS, 28 checks pass, setup +0.403 ns at ss, hold
+       +0.124 ns, 4.55 mW, mutants 30 of 30 and 20 of 20
    * - whole sign-off of ``periphery`` with ``--record``
      - SIGNOFF OPEN on the outline goal alone, 29 checks pass (setup
-       +0.194 ns, hold +0.125 ns, 77.22 mW, mutants 27 of 30 and 19 of 20)
+       +0.323 ns, hold +0.116 ns, 77.52 mW, mutants 27 of 30 and 19 of 20)
    * - ``make checks``
      - every check passes; flat timing ``func`` setup +0.251 ns at ss,
        hold +0.128 ns at ff; read latency 5 cycles from every bank,

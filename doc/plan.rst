@@ -546,8 +546,8 @@ that the design can move: the partition at most 8.0 mW, and the top at
 most 93.0 mW, which is 48 mW for the SRAMs, 32.0 mW for four partitions
 at their goal and 13.0 mW for the top's own cells and SRAM edges
 (12.69 mW in release 1.4). The gates of registers that hold (Clock
-structure) bring the partition to 4.40 mW and the top to 77.22 mW, with
-11.62 mW of its own cells and SRAM edges (runs: Power, registers that
+structure) bring the partition to 4.55 mW and the top to 77.52 mW, with
+11.31 mW of its own cells and SRAM edges (runs: Power, registers that
 hold).
 
 Clock structure
@@ -598,10 +598,18 @@ register, where a delay cell cannot help. After the tree each pin takes
 its tap directly, through ``sky130_fd_sc_hd__clkbuf_2`` delay cells that
 bring its registers to the mean of the top's registers at ss: a
 partition's registers count at the arrival at its clock pin plus
-the partition's own insertion in flat timing of the extracted layout,
-2.42 ns from release 1.5 on (``make clock-report`` gives 2.417 to
-2.418 ns in the four copies of the gated partition; 1.97 ns was taken
-until release 1.4, whose partition measured 2.25 ns).
+the partition's own insertion in flat timing of the extracted layout.
+Release 1.5 counts 2.42 ns, measured on the first layout of the gated
+partition (``make clock-report``, 2.417 to 2.418 ns in the four
+copies); 1.97 ns was taken until release 1.4, whose partition measured
+2.25 ns. The released partition, placed again after its cells were held
+to their columns, measures 2.675 to 2.684 ns. A top built with 2.68 ns
+lost 0.79 ns of reset recovery at bank 0 in the flow's timing, on a
+placement that the new cell counts moved, so the release keeps
+2.42 ns and its partitions' registers lie 0.445 ns after the top's
+mean at ss and 0.150 ns at ff. Sign-off times the paths between the
+levels with that offset, and flat timing and the port budgets in every
+placed context hold it (``make checks``).
 The cells are added once on the placement's estimate after the tree,
 with the count rounded to the nearest, and again in the ECO on the
 extracted routes, rounded down, since the matrix inputs keep less room
@@ -680,9 +688,8 @@ registers' mean (Interface, "Clock insertion"). ``ring_clk`` has its own
 balanced tree at each level, with its partition registers 0.04 ns ahead
 of the top's at ss on that layout and 0.19 ns ahead on the release 1.5
 layout, whose partition has the held mask's gate in its ``ring_clk``
-tree. On the release 1.5 layout the partitions' ``clk`` registers lie
-0.05 ns before the top's at ss and 0.005 ns at ff, and the top's
-registers spread 0.29 ns at ss (``make clock-report``).
+tree; on the released layout they lie 0.07 ns ahead. The top's
+registers spread 0.25 ns at ss there (``make clock-report``).
 
 The banks are not clocked at the taps directly: an SRAM has no
 insertion of its own, so on a bare tap it would be clocked about 2 ns
@@ -861,25 +868,24 @@ latency of the branch above. Against release 1.4:
      - 207
    * - ``clk`` tree buffers
      - 394
-     - 330
+     - 341
    * - ``clk`` tree depth, buffers from the pin
      - 6 to 7
      - 6 to 7
    * - ``clk`` insertion at ss, register mean behind the pin (flat timing)
      - 2.25 ns
-     - 2.42 ns
+     - 2.68 ns
    * - ``ring_clk`` tree buffers and depth
      - 17, 4
      - 33, 6 to 7
 
 The tree builder's figures come from the tree stage's log of each
 layout, the insertion from ``make clock-report`` on the extracted
-levels. The insertion grew by 0.17 ns because 864 more registers are
+levels. The insertion grew by 0.43 ns because 864 more registers are
 now behind gates, whose latch and short trees add a stage to their
 branches, and the tree builder balances the free registers to them.
-The top's partition balance counts the new figure
-(``partition_clock_insertion`` in flow/periphery.tcl), so each
-partition's clock pin takes fewer delay cells after its tap. The held
+The top's partition balance counts 2.42 ns of it (Clock structure), so
+each partition's clock pin takes fewer delay cells after its tap. The held
 mask's gate splits the partition's ``ring_clk`` sinks, and its tree came
 out deeper (33 buffers), which costs little at 10 MHz.
 

@@ -1,8 +1,8 @@
 Release 1.5
 ===========
 
-Release 1.5 is the commit that brings this note, with the layout scripts
-of commit eb6fa12. It is a base-layer respin of both levels. Registers that
+Release 1.5 is commit 860ada2, with the layout scripts of commit
+2b4284a; its notes and records follow in the next commits. It is a base-layer respin of both levels. Registers that
 hold for most of the workload's cycles are clocked through gates, at
 the partition above all, and the power goals are restated from the
 terms that the design can move. Function and every other target stay
@@ -11,9 +11,9 @@ unchanged, so the power of the two releases is measured under the same
 workload.
 
 The partition ``column_readout`` is signed off: SIGNOFF PASS at
-4.40 mW against its goal of 8.0 mW (9.68 mW in release 1.4).
+4.55 mW against its goal of 8.0 mW (9.68 mW in release 1.4).
 The top ``periphery`` gives SIGNOFF OPEN on the locked outline goal
-alone, at 77.22 mW against its goal of 93.0 mW (99.42 mW in 1.4).
+alone, at 77.52 mW against its goal of 93.0 mW (99.42 mW in 1.4).
 
 Power goals
 -----------
@@ -37,17 +37,17 @@ terms that the design can move:
    * - ``column_readout``
      - 9.39 mW
      - 9.68 mW
-     - 4.40 mW
+     - 4.55 mW
      - at most 8.0 mW
    * - ``periphery`` (the block's total)
      - 131.7 mW
      - 99.42 mW
-     - 77.22 mW
+     - 77.52 mW
      - at most 93.0 mW
 
 The top's 93.0 mW is 48 mW for the SRAMs, 32.0 mW for four partitions
 at their goal and 13.0 mW for the top's own cells and SRAM edges
-(12.69 mW in release 1.4, 11.62 mW in 1.5).
+(12.69 mW in release 1.4, 11.31 mW in 1.5).
 
 Gates of registers that hold
 ----------------------------
@@ -96,9 +96,15 @@ Layout
 ------
 
 Both levels keep their outlines, pins and budgets. The partition's tree
-has 330 buffers against 394, with the same depth, and the partition's
-registers lie 2.42 ns behind its clock pin at ss against 2.25 ns; the
-top's partition balance takes the new figure. The partition's routed
+has 341 buffers against 394, with the same depth, and the partition's
+registers lie 2.68 ns behind its clock pin at ss against 2.25 ns. The
+top's partition balance counts 2.42 ns, measured on the first gated
+layout: with 2.68 ns the top lost 0.79 ns of reset recovery at bank 0,
+so the partitions' registers stay 0.445 ns after the top's mean at ss,
+which sign-off, flat timing and the port budgets hold. Placement now
+returns every double-column cell to its own column after repair, since
+repair had taken one inverter 400 um away and the floorplan check of
+the placed partition failed on it. The partition's routed
 layout is now repaired on its extraction in an ECO stage, like the
 top's, after detailed routing had moved one matrix input path to
 -0.14 ns in the flow's timing. The top's ECO stage repairs once more,
@@ -125,24 +131,24 @@ spare group has one flip-flop on ``ring_clk`` and one on ``clk``
      - OPEN (outline goal)
    * - setup WNS at ss
      - +0.262 ns
-     - +0.332 ns
+     - +0.403 ns
      - +0.330 ns
-     - +0.194 ns
+     - +0.323 ns
    * - hold WNS
      - +0.116 ns
-     - +0.129 ns
+     - +0.124 ns
      - +0.135 ns
-     - +0.125 ns
+     - +0.116 ns
    * - power under the workload
      - 9.68 mW
-     - 4.40 mW
+     - 4.55 mW
      - 99.42 mW
-     - 77.22 mW
+     - 77.52 mW
    * - static IR drop
      - 0.012%
-     - 0.009%
+     - 0.008%
      - 0.90%, 0.95%
-     - 0.51%, 0.53%
+     - 0.52%, 0.54%
    * - mutants caught
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
@@ -157,15 +163,18 @@ Review
 
 One fresh review of the changed plan (enables, test mode, resets, the
 tree, hold at the gates) gave rows 64 to 75 of doc/design_review.rst.
-Its two serious rows, a partition insertion that no run had measured
-and a test-pin decision resting on the older gates alone, are closed by
-the clock report on the final layouts and by the ``scan_en`` test pin of
-the new gates.
+Of its two serious rows, the test-pin decision resting on the older
+gates alone is closed by the ``scan_en`` test pin of the new gates. The
+other, the partition insertion that the top's balance counts, was
+measured on the first gated partition (2.42 ns); the released partition
+measures 2.68 ns, and it stays open as above.
 
 Open
 ----
 
 - The top's locked outline goal (signoff/pending), as in every release.
+- The partitions' registers lie 0.445 ns after the top's mean at ss
+  (design review row 64).
 - Top mutants 10, 11, 29 and 96, argued in runs/bench_mutants.rst.
 - The Liberty views' reset inputs (``make views-timing``), as in
   release 1.4.

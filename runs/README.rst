@@ -378,21 +378,21 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
    * - column_readout_signoff, release 1.5
      - column_readout
      - sign-off, PASS, recorded
-     - +0.332 ns
+     - +0.403 ns
      - 0
-     - +0.129 ns
+     - +0.124 ns
      - not kept
      - 0
-     - 262,880 um2
+     - 264,620 um2
    * - periphery_signoff, release 1.5
      - periphery
      - sign-off, open on the outline goal, recorded
-     - +0.194 ns
+     - +0.323 ns
      - 0
-     - +0.125 ns
+     - +0.116 ns
      - not kept
      - 0
-     - 201,330 um2
+     - 201,810 um2
 
 Records:
 

@@ -310,14 +310,20 @@ whose input arrives through a hold delay cell of 1.18 ns. The partition
 now has an ECO stage like the top's, which repairs the routed layout on
 its extraction (flow/eco.tcl, with the partition's routed margins in
 flow/column_readout.tcl); after it the flow read +0.273 and +0.139 ns.
-The whole sign-off with ``--record``:
+The floorplan check of the placed partition in CI then found one
+double-column inverter 400 um outside its column, where the placement
+repair had taken it to drive a net of the shared units, so placement
+now returns every double-column cell to its own column before
+legalization (58 cells on this layout). On the layout of commit 2b4284a
+the flow read +0.312 and +0.137 ns. The whole sign-off with
+``--record``:
 
 .. code-block:: text
 
    PASS  slack        36 of 36 items passed
    PASS  power        4 of 4 items passed
    PASS  mutants      2 of 2 items passed
-   figures: ... power_mw=4.3998 period_ns=12.475 setup_slack_ns=0.33209 hold_slack_ns=0.12946 ...
+   figures: ... power_mw=4.5523 period_ns=12.475 setup_slack_ns=0.40299 hold_slack_ns=0.12363 ...
    SIGNOFF PASS column_readout: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
 
 .. list-table:: Partition, release 1.4 and 1.5, whole runs with ``--record``
@@ -331,19 +337,19 @@ The whole sign-off with ``--record``:
      - PASS
    * - setup WNS, ss_100C_1v60
      - +0.262 ns
-     - +0.332 ns
+     - +0.403 ns
    * - hold WNS
      - +0.116 ns
-     - +0.129 ns
+     - +0.124 ns
    * - power under the workload (tt)
      - 9.68 mW
-     - 4.40 mW
+     - 4.55 mW
    * - static IR drop
      - 0.012%
-     - 0.009%
+     - 0.008%
    * - cell area
      - 255,879 um2
-     - 262,880 um2
+     - 264,620 um2
    * - mutants, default and control draw
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20, with the directed bench tests/fetch_state_tb.sv

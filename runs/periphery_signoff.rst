@@ -435,7 +435,9 @@ routed repair's 40% slew margin instead reached the scan enable's whole
 tree and lost 0.77 ns of setup, so it was not kept. The final check
 of repeater spacing then found two nets over 800 um after the ECO's
 antenna rounds, and the ECO stage now also buffers those (runs:
-Repeater spacing). The recorded run, on the layout of commit eb6fa12:
+Repeater spacing). The partition was then placed again with its cells
+held to their columns (runs: Partition sign-off), and the top built on
+it. The recorded run, on the layout of commit 2b4284a:
 
 .. code-block:: text
 
@@ -443,7 +445,7 @@ Repeater spacing). The recorded run, on the layout of commit eb6fa12:
    PASS  slack        42 of 42 items passed, 64 s
    PASS  mutants      2 of 2 items passed, 666 s
    OPEN  goals        2 of 3 items passed, 0 s
-   figures: ... power_mw=77.218 period_ns=12.475 setup_slack_ns=0.19404 hold_slack_ns=0.1251 ...
+   figures: ... power_mw=77.522 period_ns=12.475 setup_slack_ns=0.32323 hold_slack_ns=0.11597 ...
    SIGNOFF OPEN periphery (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
 
 .. list-table:: Top, release 1.4 and 1.5, whole runs with ``--record``
@@ -454,19 +456,19 @@ Repeater spacing). The recorded run, on the layout of commit eb6fa12:
      - 1.5
    * - setup WNS, ss_100C_1v60
      - +0.330 ns
-     - +0.194 ns
+     - +0.323 ns
    * - hold WNS
      - +0.135 ns
-     - +0.125 ns
+     - +0.116 ns
    * - power under the workload (tt)
      - 99.42 mW
-     - 77.22 mW
+     - 77.52 mW
    * - static IR drop, VDD and VSS
      - 0.90%, 0.95%
-     - 0.51%, 0.53%
+     - 0.52%, 0.54%
    * - cell area
      - 200,451 um2
-     - 201,330 um2
+     - 201,810 um2
    * - mutants, default and control draw
      - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20 (survivors 10, 11, 29 and 96)
@@ -480,5 +482,4 @@ rtl/config_crossing.v line 84, rtl/event_builder.v line 118,
 rtl/event_formatter.v line 235 and rtl/frame_control.v line 232): a
 gate opens without its load or count only in shift or in reset, which
 the bench never drives with the register's condition low. The sixth,
-rtl/cluster_port.v line 47, was uncovered in release 1.4 too. The setup
-margin fell by 0.14 ns, on paths between the levels.
+rtl/cluster_port.v line 47, was uncovered in release 1.4 too.

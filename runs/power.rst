@@ -342,53 +342,51 @@ against a bound of 3, and the bench fails (``make gate-edges-cases``).
      - Top 1.5
    * - registers on a gated clock
      - 0.554 mW (3,660)
-     - 0.776 mW (4,653)
+     - 0.775 mW (4,653)
      - 0.256 mW (1,903)
-     - 0.261 mW (2,054)
+     - 0.262 mW (2,054)
    * - registers on the free clock
      - 3.874 mW (1,103)
-     - 0.297 mW (110)
+     - 0.298 mW (110)
      - 1.967 mW (595)
-     - 1.398 mW (444)
+     - 1.399 mW (444)
    * - clock gates
      - 0.402 mW (172)
      - 0.496 mW (207)
      - 0.185 mW (78)
-     - 0.205 mW (87)
+     - 0.207 mW (87)
    * - clock tree buffers
      - 4.177 mW (411)
-     - 2.155 mW (363)
+     - 2.295 mW (374)
      - 7.289 mW (1,608)
-     - 6.770 mW (1,539)
+     - 6.503 mW (1,482)
    * - logic
      - 0.674 mW
-     - 0.676 mW
+     - 0.689 mW
      - 1.271 mW
-     - 1.257 mW
+     - 1.214 mW
    * - SRAM edges, SRAM fixed figure and partitions
      -
      -
      - 88.451 mW
-     - 67.328 mW
+     - 67.936 mW
    * - total
      - 9.681 mW
-     - 4.400 mW
+     - 4.552 mW
      - 99.419 mW
-     - 77.218 mW
+     - 77.522 mW
 
 In the partition the fetch control registers fell from 3.213 to
 0.212 mW, the token chain from 0.246 to 0.010 mW and the configuration
 from 0.173 to 0.058 mW, and the tree below the gates toggles only with
-them, which took the clock buffers from 4.18 to 2.16 mW. The 35 new
+them, which took the clock buffers from 4.18 to 2.30 mW. The 35 new
 gates cost 0.09 mW. The top's own cells and SRAM edges came to
-11.62 mW, against 12.69 mW in release 1.4: 1.73 mW of SRAM edges,
-6.98 mW of clock network, 1.66 mW of registers and 1.26 mW of logic
-(``make power-groups``). Its group balance holds fewer delay cells,
-since the partitions' measured insertion (2.42 ns) now places their pins
-with four or five cells each and the taps came out closer together:
-226 cells after the tree and 98 in the ECO, against 267 and 192.
+11.31 mW, against 12.69 mW in release 1.4: 1.73 mW of SRAM edges,
+6.71 mW of clock network, 1.66 mW of registers and 1.21 mW of logic
+(``make power-groups``). Its group balance holds fewer delay cells: 198 cells after
+the tree and 105 in the ECO, against 267 and 192.
 Both goals of the release are met at the first attempt: the partition at
-4.40 mW against 8.0 mW, the top at 77.22 mW against 93.0 mW.
+4.55 mW against 8.0 mW, the top at 77.52 mW against 93.0 mW.
 
 The bank paths on the 1.5 layout (``make bank-timing``), against 1.4:
 

@@ -223,8 +223,9 @@ final check with two nets out of the ECO stage, a repair buffer's net of
 The ECO stage now ends with the route stage's own step for such nets
 (``split_long_nets``): a ``buf_8`` partway on any net whose driver lies
 more than 95% of 800 um from a load, then placement and another routing
-round. On the layout of commit eb6fa12 it placed three buffers, and the
-final check passes:
+round. On the layout of commit eb6fa12 it placed three buffers, and on
+the released layout of commit 2b4284a one; the final check passes on
+both. On the first of them:
 
 .. code-block:: text
 
