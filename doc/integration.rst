@@ -880,12 +880,13 @@ What was run
    * - whole sign-off of ``periphery`` with ``--record``
      - SIGNOFF OPEN on the outline goal alone, 29 checks pass (setup
        +0.323 ns, hold +0.116 ns, 77.52 mW, mutants 27 of 30 and 19 of 20)
-   * - ``make checks``
-     - every check passes; flat timing ``func`` setup +0.251 ns at ss,
-       hold +0.128 ns at ff; read latency 5 cycles from every bank,
-       write latency 3; ports of both levels equal release 1.4's over
-       every bench run; gated clock edges within their bound on the RTL
-       and the routed partition
+   * - ``make checks`` in the clean-checkout ``make signoff``
+     - fails on flat timing (``func`` setup -0.096 ns at ss on four top
+       input paths, hold +0.117 ns at ff) and on ``u_column0``'s matrix
+       input hold budget (0.056 ns over); read latency 5 cycles from
+       every bank, write latency 3; ports of both levels equal release
+       1.4's over every bench run; gated clock edges within their bound
+       on the RTL and the routed partition
    * - ``make views`` and ``make views-timing``
      - every view passes; the models fail on the reset ports alone, as
        in release 1.4, and are within 9 ps elsewhere

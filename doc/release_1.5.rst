@@ -13,7 +13,11 @@ workload.
 The partition ``column_readout`` is signed off: SIGNOFF PASS at
 4.55 mW against its goal of 8.0 mW (9.68 mW in release 1.4).
 The top ``periphery`` gives SIGNOFF OPEN on the locked outline goal
-alone, at 77.52 mW against its goal of 93.0 mW (99.42 mW in 1.4).
+alone, at 77.52 mW against its goal of 93.0 mW (99.42 mW in 1.4). Two of
+the project's own checks fail on the top's layout (flat timing, by up
+to 0.096 ns on four top input paths, and one partition context's
+matrix input hold budget, by 0.056 ns), so the clean-checkout ``make
+signoff`` does not exit 0 (Open, below).
 
 Power goals
 -----------
@@ -174,7 +178,12 @@ Open
 
 - The top's locked outline goal (signoff/pending), as in every release.
 - The partitions' registers lie 0.445 ns after the top's mean at ss
-  (design review row 64).
+  (design review row 64), and ``u_column0``'s matrix input hold budget
+  is exceeded by 0.056 ns in its context.
+- Flat timing finds four top input paths short of setup by up to
+  0.096 ns at ss in the flow's extraction (sign-off: +0.323 ns), so the
+  clean-checkout ``make signoff`` exits non-zero
+  (runs/release_signoff.rst).
 - Top mutants 10, 11, 29 and 96, argued in runs/bench_mutants.rst.
 - The Liberty views' reset inputs (``make views-timing``), as in
   release 1.4.

@@ -1,6 +1,68 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 1.5
+-----------
+
+``make signoff`` ran once on a fresh clone of commit 860ada2 (release
+1.5, layout scripts of commit 2b4284a) with an empty build/, outside CI,
+beside a CI run of the same commit. It built both levels from the RTL to
+GDS, ran the sign-off command on both, then ``make checks``, which now
+also runs the port comparisons with release 1.4, the gated clock edge
+bench on the routed partition and the fetch-state bench, each with its
+spoiled cases. It took 66 min 16 s on this machine and ended with exit 2, from
+``make checks``. The two
+final DEFs came out byte for byte those of the recorded runs (sha256
+888462ad… for the partition, 5ac4b898… for the top).
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF OPEN periphery (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+
+The record check passed on both (partition setup +0.403 ns, hold
++0.124 ns, 4.55 mW; top +0.323 ns, +0.116 ns, 77.52 mW). The top is open
+on its locked outline goal alone.
+
+``make checks`` failed on two of its checks, both on the top's layout:
+
+.. code-block:: text
+
+   flat timing periphery func ss_100C_1v60: setup -0.096 ns, hold +0.370 ns, ...
+   context budgets: FAIL, func u_column0 matrix -min: over the budget on 980 ports, worst mtx_region_flag[124] at ss_100C_1v60 (context -0.356 ns, budget -0.300 ns, margin -0.056)
+
+Flat timing with the flow's extraction of both levels finds four top
+input paths short of setup at ss, by up to 0.096 ns: ``trg_bunch_reset``
+into the enables of two frame slots' entry gates and ``evt_ready`` into
+the sent-event count. Sign-off's own extraction times the same top at
++0.323 ns. The context budget miss is the partitions' clock offset: the
+top's balance counts 2.42 ns of the released partition's 2.68 ns of
+insertion, so the partitions' registers lie 0.445 ns after the top's
+mean at ss, and the earliest matrix inputs of ``u_column0`` arrive
+0.056 ns before the partition's hold budget allows. Both stay open
+(README, Open). Every other check passed: scan shift of all 5 and 25
+chains, the four-state runs, read latency 5 cycles from every bank and
+write latency 3, the bank clock bench on the RTL and the netlist, both
+port comparisons with release 1.4 and the gate edge and fetch-state
+benches with their cases.
+
+Release bars, 1.5
+-----------------
+
+``signoff run --release`` ran on each level from the working build of
+the same commit, whose DEFs are those of the clean run, each into a
+folder of its own, the partition first:
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL periphery (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The partition passes the release bars. The top fails them on its
+outline goal alone (``fail die_area_um2: 4.9178e+06 (at most
+4.529e+06)``), the row that signoff/pending lists; the lock, record and
+levels checks pass. The partition's run took 7 min 30 s.
+
 Release 1.4
 -----------
 
