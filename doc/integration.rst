@@ -887,7 +887,8 @@ What was run
        every bank, write latency 3; ports of both levels equal release
        1.4's over every bench run; gated clock edges within their bound
        on the RTL and the routed partition
-   * - ``make views`` and ``make views-timing``
+   * - ``make views`` and ``make views-timing``, on the layouts of
+       layout scripts 182aee3, before the last two steps
      - every view passes; the models fail on the reset ports alone, as
        in release 1.4, and are within 9 ps elsewhere
 

@@ -690,8 +690,10 @@ within 12 ps of optimism:
    compare views periphery ss output max: 1624 arcs, largest optimism -0.004 ns at ring_out fall, ...: PASS
    compare views periphery ss output min: 1624 arcs, largest optimism +0.006 ns at evt_data[9] fall, ...: PASS
 
-``make views`` and ``make views-timing`` ran again on the release 1.5
-layouts. The views check passes on all 22 views of both levels. The
+``make views`` and ``make views-timing`` ran again on the 1.5 layouts
+of layout scripts 182aee3, one ECO step and one placement step before
+the released layouts of commit 2b4284a, on which they were not run
+again. The views check passes on all 22 views of both levels. The
 comparison again fails at the two reset inputs alone, at both levels
 and both corners (top ss: ``rst_n`` optimistic by 5.931 ns,
 ``ring_rst_n`` by 5.548 ns), and every other arc of either level is

@@ -388,7 +388,9 @@ the tree and 105 in the ECO, against 267 and 192.
 Both goals of the release are met at the first attempt: the partition at
 4.55 mW against 8.0 mW, the top at 77.52 mW against 93.0 mW.
 
-The bank paths on the 1.5 layout (``make bank-timing``), against 1.4:
+The bank paths on the 1.5 layout of layout scripts 182aee3, one ECO
+step and one placement step before the released layout, on which
+``make bank-timing`` was not run again, against 1.4:
 
 .. list-table:: Worst slack of the bank paths, 1.4 and 1.5
    :header-rows: 1
