@@ -54,7 +54,7 @@ proc sdc_without_drivers {path} {
 set view_sdc [open $views/abstract_$corner.sdc w]
 puts -nonewline $view_sdc [sdc_without_drivers $sdc_file]
 close $view_sdc
-source $platform/setRC.tcl
+load_wire_rc kit
 set_wire_rc -signal -layers $signal_wire_layers
 set ::clock_tree_built [expr {$abstract_source ne "4_place"}]
 read_sdc $views/abstract_$corner.sdc

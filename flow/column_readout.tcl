@@ -100,3 +100,9 @@ set spare_groups {
   {cluster_port {^u_cluster_port\.} "cluster word port, frame handshake and idle"}
 }
 set spare_spread {fetch {^g_dcol\[INDEX\]\.u_fetch\.} 32 2 "fetch logic of double-columns INDEX"}
+
+# The top balances its registers against those behind each clock pin, from
+# the insertion that flow/insertion.tcl measures on the routed layout at two
+# pin edges, between which the top takes its own pin's edge.
+set clock_pin_clocks {clk}
+set clock_pin_slews {0.15 0.45}

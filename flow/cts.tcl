@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db $build/4_place.odb
 read_sdc $sdc_file
-source $platform/setRC.tcl
+load_wire_rc
 set_wire_rc -signal -layers $signal_wire_layers
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer

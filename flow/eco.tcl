@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $build/6_route.odb
-source $platform/setRC.tcl
+load_wire_rc kit
 set_wire_rc -signal -layers $signal_wire_layers
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -51,7 +51,7 @@ proc finish_route {step first} {
 finish_route route 0
 
 # partitions' clocks against the top's registers, on the extracted wires
-if {[info exists partition_clock_insertion]} {
+if {[info exists partition_insertion_file]} {
   extract_parasitics -ext_model_file [dict get $corner_rules ss]
   write_spef $build/6_eco_balance.spef
   read_spef -corner ss $build/6_eco_balance.spef
@@ -59,7 +59,7 @@ if {[info exists partition_clock_insertion]} {
     source flow/clock_trunk.tcl
     balance_clock_groups [lindex $clock_trunk 0] $clock_balance_cell $clock_balance_quantile 1 $clock_balance_step
   }
-  balance_partition_clocks floor
+  balance_partition_clocks 1
   detailed_placement
 }
 

@@ -29,7 +29,7 @@ write_verilog -remove_cells $physical_cells $build/7_final.v
 
 # timing on extracted wires
 # each corner's wires from the kit's extraction rules for that corner
-source $platform/setRC.tcl
+load_wire_rc kit
 foreach corner $corners {
   extract_parasitics -ext_model_file [dict get $corner_rules $corner]
   write_spef $build/7_final_[dict get $corner_names $corner].spef

@@ -29,7 +29,7 @@ flow_run = LEVEL=$(1) $(4) $(PNR) -exit -log build/$(1)/$(3).log $(2) > build/$(
 define flow_level
 $(call flow_stamp,$(1),2_floorplan,flow/floorplan.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl)
 $(call flow_stamp,$(1),3_pdn,flow/pdn.tcl flow/setup.tcl flow/$(1).tcl)
-$(call flow_stamp,$(1),4_place,flow/place.tcl flow/spares.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
+$(call flow_stamp,$(1),4_place,flow/place.tcl flow/spares.tcl flow/reset_trunk.tcl flow/setup.tcl flow/scan.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),5_cts,flow/cts.tcl flow/clock_trunk.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),6_route,flow/route.tcl flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
 $(call flow_stamp,$(1),7_final,flow/final.tcl flow/stream_gds.py flow/setup.tcl flow/$(1).tcl $(call FLOW_CONSTRAINTS,$(1)))
@@ -114,9 +114,20 @@ check-eco-cases: build/periphery/6_route.odb flow/eco.tcl $(ECO_CASES)
 	done
 .PHONY: eco-periphery check-eco-cases
 
-# the top reads the partition's views and the SRAM's run-time view, and its
-# sign-off the typical view too
-build/periphery/2_floorplan.odb: $(FLOW_PARTITION_VIEWS) $(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF)
+# the partition's clock insertion, measured on its routed layout, which the
+# top's tree is balanced against
+$(eval $(call flow_stamp,column_readout,insertion,flow/insertion.tcl flow/setup.tcl flow/column_readout.tcl))
+build/column_readout/clock_insertion.tcl: build/column_readout/7_final.odb build/column_readout/7_final_ss_100C_1v60.spef build/column_readout/insertion.sha256
+	$(call flow_run,column_readout,flow/insertion.tcl,insertion,CORNER=ss)
+	grep '^insertion:' build/column_readout/insertion.log
+	cmp -s build/column_readout/clock_insertion.new $@ || mv build/column_readout/clock_insertion.new $@
+	rm -f build/column_readout/clock_insertion.new
+insertion: build/column_readout/clock_insertion.tcl
+.PHONY: insertion
+
+# the top reads the partition's views, its insertion and the SRAM's run-time
+# view, and its sign-off the typical view too
+build/periphery/2_floorplan.odb: $(FLOW_PARTITION_VIEWS) build/column_readout/clock_insertion.tcl $(FLOW_SRAM_LIB) $(FLOW_SRAM_LEF)
 build/periphery/7_final.gds: build/column_readout/column_readout_tt.lib
 
 # the partition's abstract and timing views, one corner a session

@@ -124,6 +124,11 @@ set place_density 0.25
 set setup_margin 0.0
 set placement_setup_margin 0.0
 set scan_band 40.0
+# The synchronized reset reaches 1,657 loads across the whole width. Left to
+# the repairs it became one chain of up to 33 buffers, 9 to 11.5 ns at ss, so
+# it runs on a kept trunk with a tap every 700 um, inside the bound of the
+# long net split below.
+set reset_trunk {{^u_reset_sync\.} 700.0 sky130_fd_sc_hd__buf_16}
 
 # spare cells beside the logic that a change is most likely to reach
 set spare_groups {
@@ -165,7 +170,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 # the bank row and the partitions, and from there through two halves to a tap
 # beside each partition's clock pin. Each tap also takes the top's sinks
 # nearest to it, and the tree builder builds below the taps, where it balances
-# the partitions' 2.4 ns (ss) of insertion against the top's own tree.
+# the partitions' measured insertion against the top's own tree.
 # The trunk uses buf_16, which by the slow corner's tables drives a 0.3 pF
 # stage about 0.08 ns faster than clkbuf_16. A half that drove both of its
 # taps' 800 um runs gave the taps 0.755 ns of slew at sign-off, so each run
@@ -177,10 +182,11 @@ set clock_trunk_buffer sky130_fd_sc_hd__buf_16
 set clock_trunk_spacing {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6}
 set clock_ports {clk ring_clk}
 set clock_trunk_masters {column_readout}
-# the partition's registers lie 2.42 ns behind its clock pin at ss in flat
-# timing of the extracted layout (register mean against the pin's arrival)
-set partition_clock_insertion 2.42
+# the partition's registers behind its clock pin, as its own build measured them
+set partition_insertion_file build/column_readout/clock_insertion.tcl
+source $partition_insertion_file
 set partition_clock_delay sky130_fd_sc_hd__clkbuf_2
+set partition_clock_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
 # a clkbuf_2 before a partition pin takes 0.20 ns at ss on the routed layout
 set partition_clock_step 0.2
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

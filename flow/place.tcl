@@ -1,9 +1,10 @@
 source flow/setup.tcl
 source flow/scan.tcl
 source flow/spares.tcl
+source flow/reset_trunk.tcl
 read_db $build/3_pdn.odb
 read_sdc $sdc_file
-source $platform/setRC.tcl
+load_wire_rc
 set_wire_rc -signal -layers $signal_wire_layers
 set_dont_use $dont_use
 foreach pattern $direct_nets {
@@ -40,6 +41,9 @@ repair_tie_fanout -separation 5 $tie_cell/HI
 buffer_ports
 if {[info exists port_buffer_edge]} {
   place_port_buffers
+}
+if {[info exists reset_trunk]} {
+  build_reset_trunk {*}$reset_trunk
 }
 set spares [insert_spare_groups $block [spare_groups]]
 puts "spares: $spares cells in [llength [spare_groups]] groups"

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $build/5_cts.odb
-source $platform/setRC.tcl
+load_wire_rc
 set_wire_rc -signal -layers $signal_wire_layers
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -25,7 +25,7 @@ report_worst_slack -min -digits 3
 # The top's tree reads up to 0.4 ns slower on the global routes than on the
 # extracted wires, where the partitions' clocks are balanced, so hold across
 # the partition pins waits for the ECO and is not repaired here.
-if {[info exists partition_clock_insertion]} {
+if {[info exists partition_insertion_file]} {
   set partitions [get_cells -filter "ref_name == [lindex $clock_trunk_masters 0]"]
   set_false_path -hold -to [get_pins -of_objects $partitions -filter "direction == input"]
   set_false_path -hold -through [get_pins -of_objects $partitions -filter "direction == output"]

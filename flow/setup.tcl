@@ -93,6 +93,38 @@ proc block_pin_diodes {} {
   check_placement
 }
 
+# Wire and via resistance. The platform's settings give via3 and via4 a
+# ninth and a sixtieth of the resistance that the kit's technology LEF
+# states, so every extraction takes the kit's figures for all cut layers.
+# The estimates keep the platform's, on which the trees were planned: with
+# the kit's, the tree builder gave one tap's tree of the top 1 ns more
+# latency than the other three on the same placement.
+proc load_wire_rc {{vias platform}} {
+  source $::platform/setRC.tcl
+  if {$vias ne "kit"} {
+    return
+  }
+  set tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+  set file [open $tech_lef]
+  set layer ""
+  set cut 0
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^LAYER (\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE CUT} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE ([0-9.eE+-]+)} $line -> ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      incr count
+    }
+  }
+  close $file
+  if {$count != 5} {
+    error "$tech_lef: $count cut layers with a resistance, not 5"
+  }
+}
+
 # libraries
 set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
 if {[file exists build/kit/sky130_fd_sc_hd.tlef]} {
@@ -307,20 +339,110 @@ proc split_long_nets {} {
   return $total
 }
 
-# Each partition clock pin takes its tap, and gets delay cells until the
-# pin's arrival plus the partition's own insertion comes within half a cell
-# of the top's mean register, on the wires loaded beforehand: after the tree
-# on estimated wires, and again on the routed layout's extracted wires. There
-# the count is rounded down, since the matrix inputs keep less room for hold
-# (0.10 to 0.15 ns) than for setup (0.2 to 0.4 ns) in their contexts.
-proc balance_partition_clocks {{rounding round}} {
+# Each partition clock pin takes its tap through a chain of delay cells
+# that brings its registers to the top's mean register at ss: the pin's
+# arrival plus the insertion that the partition's build measured at the
+# pin's edge. Arrivals are taken midway between early and late, since the
+# derates would otherwise count the top's tree against the insertion. After
+# the tree, on estimated wires, the count is rounded down and kept at one or
+# more, since routing put the partitions' registers 0.11 to 0.28 ns later
+# against the top's. On the routed layout's extracted wires the chain gains
+# or loses cells, never its last one, whose removal rewires the tap's own net
+# and took 0.5 ns at once, and the cell before the pin then takes the size
+# that the timer finds nearest the target, within the edges that the
+# partition's insertion was measured at.
+proc clock_midway {pin {corner ss}} {
+  set times {}
+  foreach vertex [$pin vertices] {
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ $corner \\S+ \\S+ \\^ \\(clock prop\\)" [$path tag]]} {
+          dict lappend times $side [sta::time_sta_ui [$path arrival]]
+        }
+      }
+      $paths finish
+    }
+  }
+  if {![dict exists $times min] || ![dict exists $times max]} {
+    error "no $corner clock arrival at [get_full_name $pin]"
+  }
+  set early [tcl::mathfunc::min {*}[dict get $times min]]
+  set late [tcl::mathfunc::max {*}[dict get $times max]]
+  return [expr {($early + $late) / 2.0}]
+}
+
+# the partition's insertion at a pin edge, on the line through its two measures
+proc partition_insertion_at {clock slew} {
+  if {![info exists ::partition_insertion($clock)]} {
+    error "no measured insertion of the partition's $clock ($::partition_insertion_file)"
+  }
+  lassign $::partition_insertion($clock) slew_a insertion_a slew_b insertion_b
+  return [expr {$insertion_a + ($slew - $slew_a) * ($insertion_b - $insertion_a) / ($slew_b - $slew_a)}]
+}
+
+# the registers' arrival behind a partition's clock pin
+proc partition_registers_at {pin clock} {
+  set slew [get_property $pin slew_max_rise]
+  return [expr {[clock_midway $pin] + [partition_insertion_at $clock $slew]}]
+}
+
+# the delay cells before a partition's clock pin, the pin's own driver first
+proc partition_clock_chain {iterm} {
+  set prefix [[$iterm getInst] getName]_clock_delay
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0
+        || ![string match $prefix* [$driver getName]]} {
+      return $chain
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# wires of a cell's nets, routed again by the repair's routing
+proc unroute_cell {cell} {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# takes out the delay cell that drives the pin
+proc remove_partition_clock_delay {iterm cell} {
+  set output_net [$iterm getNet]
+  set input_net [[$cell findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+  $iterm connect $input_net
+  if {[$input_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input_net getWire]
+  }
+}
+
+proc balance_partition_clocks {{routed 0}} {
+  set clock [lindex $::clock_trunk 0]
   set sum 0.0
   set count 0
-  foreach pin [get_pins */CLK] {
-    if {[get_property $pin is_register_clock]} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in $::clock_trunk_masters || [string match *sram* $master] || [string match *dlclkp* $master]} {
+      continue
     }
+    set sum [expr {$sum + [clock_midway $pin]}]
+    incr count
   }
   if {$count == 0} {
     error "no register clock pins at the top"
@@ -328,22 +450,67 @@ proc balance_partition_clocks {{rounding round}} {
   set target [expr {$sum / $count}]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set partitions {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $::clock_trunk_masters} {
-      continue
+    if {[[$inst getMaster] getName] in $::clock_trunk_masters} {
+      lappend partitions $inst
     }
+  }
+  foreach inst $partitions {
     set name [$inst getName]
-    set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $::partition_clock_insertion}]
-    set steps [expr {($target - $arrival) / $::partition_clock_step}]
-    set cells [expr {max(0, int([tcl::mathfunc::$rounding $steps]))}]
-    set box [[$inst findITerm clk] getBBox]
+    set iterm [$inst findITerm $clock]
+    set pin [get_pins $name/$clock]
+    set before [partition_registers_at $pin $clock]
+    set steps [expr {($target - $before) / $::partition_clock_step}]
+    set chain [partition_clock_chain $iterm]
+    if {$routed} {
+      set steps [expr {int(round($steps))}]
+    } else {
+      set steps [expr {max(int(floor($steps)), 1 - [llength $chain])}]
+    }
+
+    # cells in or out
+    set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {[$box yMin] / double($dbu) - 2.0}]
-    for {set cell 0} {$cell < $cells} {incr cell} {
-      insert_buffer -buffer_cell $::partition_clock_delay -load_pins [get_pins $name/clk] -location [list $x $y] \
+    set added 0
+    set removed 0
+    for {} {$added < $steps} {incr added} {
+      insert_buffer -buffer_cell $::partition_clock_delay -load_pins $pin -location [list $x $y] \
         -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
     }
-    puts [format "clock balance: %s %d delay cells, registers at %.3f ns against the top's mean %.3f ns before them" $name $cells $arrival $target]
+    while {$removed < -$steps && [llength [set chain [partition_clock_chain $iterm]]] > 1} {
+      remove_partition_clock_delay $iterm [lindex $chain 0]
+      incr removed
+    }
+
+    # size of the cell before the pin, on the extracted wires
+    set size ""
+    if {$routed && $added == 0 && $removed == 0} {
+      set cell [lindex [partition_clock_chain $iterm] 0]
+      set original [[$cell getMaster] getName]
+      set best ""
+      set slew_limit [lindex $::partition_insertion($clock) end-1]
+      foreach master $::partition_clock_sizes {
+        replace_cell [$cell getName] $master
+        set error [expr {abs([partition_registers_at $pin $clock] - $target)}]
+        if {[get_property $pin slew_max_rise] > $slew_limit && $master ne $original} {
+          continue
+        }
+        if {$best eq "" || $error < $best_error} {
+          set best $master
+          set best_error $error
+        }
+      }
+      replace_cell [$cell getName] $best
+      if {$best ne $original} {
+        unroute_cell $cell
+      }
+      set size ", [string map {sky130_fd_sc_hd__ {}} $best] before the pin"
+    }
+    set after [partition_registers_at $pin $clock]
+    puts [format "clock balance: %s +%d -%d delay cells%s, registers at %.3f ns, then %.3f ns, against the top's mean %.3f ns" \
+      $name $added $removed $size $before $after $target]
   }
 }
 

@@ -4,7 +4,7 @@ if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 }
 read_db $build/7_final.odb
-source $platform/setRC.tcl
+load_wire_rc kit
 
 if {![info exists ::env(MODE)]} {
   # wires of one corner

@@ -3,7 +3,7 @@
 source flow/setup.tcl
 set stage $::env(STAGE)
 read_db $build/$stage.odb
-source $platform/setRC.tcl
+load_wire_rc
 set_wire_rc -signal -layers $signal_wire_layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
