@@ -798,7 +798,7 @@ therefore change no value at any port or register in any cycle.
    * - sent event count
      - ``u_event_builder.u_formatter.u_events_gate``
      - 16
-     - a trailer is taken at the link
+     - a trailer waits on the link (it is counted when taken)
 
 Every enable is built from registers, from logic that already feeds
 the group's own next state and from the domain's synchronized reset.
@@ -811,6 +811,25 @@ out the round-robin pick: when the owner holds or no request is up the
 next owner is the owner, and the grant, which always equals the owner
 while ``grant_valid`` is set and is zero otherwise, can then change only
 with ``grant_valid``.
+
+No enable at the top comes from an input port without a register
+between. The gate's clock pin is ahead of its registers, and that lead
+comes out of the port's input budget: in the flat timing of release 1.5
+(runs/release_signoff.rst) four such paths from ``trg_bunch_reset`` and
+``evt_ready`` missed setup at ss. ``make gate-enables`` lists any such
+gate of the synthesized top and fails on it. Release 1.6 therefore
+gives three gates a registered superset of their condition. Each slot's
+entry gate opens when a frame can open into the slot at the next
+crossing, while the slot is strobed and at its completion, where
+``trg_bunch_reset`` had reached the open, extend and restart terms. The
+sent event count's gate opens while a trailer waits on the link, and
+the event header's gate (``u_event_builder.u_formatter.u_active_gate``)
+while a descriptor waits with no event active, where ``evt_ready`` had
+reached both. The entry fields and the count keep their exact
+conditions in their next state, and the header fields take the waiting
+descriptor, which does not change until it is sent. The top
+configuration's held copy, whose enable is ``ring_load``, is on the free
+``ring_clk`` with that enable on its data.
 
 A reset held low from power-up has no falling edge. Behind a closed gate
 a register would then take its reset value only by the level of its
@@ -846,9 +865,18 @@ edges. The held mask takes one edge per ``ring_clk`` cycle with
 Any edge beyond this, and any register change without an edge, fails
 the bench. A gate that stays closed when it should open shows there
 only as a missing change, so the bench does not judge exactness; the
-comparisons of both levels' ports with release 1.4 over every bench run
-do (``make port-compare`` and ``make port-compare-top``). The top's
-gates have no edge bound of their own.
+comparisons of both levels' ports with the previous release (release
+1.5) over every bench run do (``make port-compare`` and
+``make port-compare-top``). At the top (``make gate-edges-top``) the
+slots' age limits and the overflow and dropped trigger counts take no
+idle edge besides the two release edges, the queued counts one more per
+trigger, the sent event count one more per cycle in which a trailer
+waits on the link untaken, and the configuration data is bounded like
+the partition's. The entry and header gates have no reset term, and
+each slot's entry fields take at most one idle edge per strobe edge,
+frame and bunch reset of the run (the ports do not show a frame's slot),
+the event header at most one per trigger and one per cycle in which a
+trailer waits.
 
 The partition's tree is built by the tree builder for all of its sinks,
 the gates included, with the trees behind the gates counted in the
@@ -1021,8 +1049,8 @@ that. The gates of release 1.5 are exact, so their registers behave in
 test mode as they did on the free clock whatever their gate does, and
 their test pin is ``scan_en`` alone: they are open in shift, and in
 capture they follow their enables, which the capture therefore
-observes. The partition's ports equal release 1.4's over every bench
-run, the test-mode run included (``make port-compare``). The older
+observes. In release 1.5 the partition's ports equalled release 1.4's
+over every bench run, the test-mode run included. The older
 gates' enables, the SRAM gates' among them, are still not covered by
 the chains.
 

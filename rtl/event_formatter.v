@@ -178,12 +178,15 @@ module event_formatter (
       bunch_reset_seen <= bunch_reset_flag & ~header1_load;
   end
 
-  // header fields of the event on the link
+  // Header fields of the event on the link. The gate opens whenever a descriptor waits with no
+  // event active, because evt_ready reaches the advance too late for the gate's early clock. The
+  // fields may then load before the advance, but the descriptor holds while it waits, so they take
+  // the value that the advance would give them and are read only once the event is active.
   wire active_clk;
 
   clock_gate u_active_gate (
     .clk(clk),
-    .enable(advance & ~active),
+    .enable(pending & ~active),
     .test_enable(test_mode),
     .gated_clk(active_clk)
   );
@@ -218,13 +221,13 @@ module event_formatter (
     end
   end
 
-  // events sent, clocked at each trailer taken and in reset
+  // events sent, clocked while a trailer is offered and in reset, counted when it is taken
   wire event_counted = evt_valid & evt_ready & trailer_out;
   wire events_clk;
 
   clock_gate u_events_gate (
     .clk(clk),
-    .enable(event_counted | ~rst_n),
+    .enable((evt_valid & trailer_out) | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(events_clk)
   );

@@ -186,6 +186,11 @@ module frame_control (
       wire opens = frame_open & (free_slot == index);
       wire selected = frame_slot == index;
 
+      // registered cycles that hold every open, extend, restart and completion of the slot
+      wire may_open = second_cycle & (frame_phase == IDLE) & can_open & (free_slot == index);
+      wire strobed = (frame_phase == STROBE) & selected;
+      wire entry_window = may_open | strobed | (complete & selected);
+
       frame_slot u_slot (
         .clk(clk),
         .rst_n(rst_n),
@@ -200,6 +205,7 @@ module frame_control (
         .restart(trg_bunch_reset & strobe_new & selected),
         .frame_length(length_sample),
         .complete(complete & selected),
+        .entry_window(entry_window),
         .word_count(word_count),
         .word_overflow(word_overflow),
         .release_request(slot_release[s]),

@@ -12,6 +12,7 @@ module frame_slot (
   input restart,
   input [7:0] frame_length,
   input complete,
+  input entry_window,
   input [10:0] word_count,
   input word_overflow,
   input release_request,
@@ -31,12 +32,14 @@ module frame_slot (
   reg [7:0] length;
   reg [11:0] limit;
 
-  // entry fields change only at open, under the strobe and at completion
+  // Entry fields change only at open, under the strobe and at completion. The gate takes the
+  // registered window of those cycles, because trg_bunch_reset reaches open, extend and restart
+  // too late for the gate's early clock; the exact conditions stay on the registers below.
   wire entry_clk;
 
   clock_gate u_entry_gate (
     .clk(clk),
-    .enable(open | extend | restart | complete),
+    .enable(entry_window),
     .test_enable(test_mode),
     .gated_clk(entry_clk)
   );

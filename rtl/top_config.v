@@ -28,7 +28,6 @@ module top_config (
   wire [48:0] status_copy;
   wire [34:0] config_data;
   wire held_enable;
-  wire held_clk;
 
   // ring segment: shift, or capture status at a load
   always @(posedge ring_clk or negedge ring_rst_n) begin
@@ -56,18 +55,17 @@ module top_config (
 
   assign held_enable = ring_rst_n & (ring_load | ~started);
 
-  clock_gate u_held_gate (
-    .clk(ring_clk),
-    .enable(held_enable),
-    .test_enable(test_mode),
-    .gated_clk(held_clk)
-  );
-
-  always @(posedge held_clk) begin
-    if (!started) begin
-      held <= CONFIG_RESET;
-    end else begin
-      held <= segment[34:0];
+  // The enable comes from the ring_load port, and no clock gate takes its
+  // enable from a port, so the copy is on the free ring clock and the enable
+  // selects its data. It loads at every edge in test mode, as it did behind
+  // the gate that test_mode opened.
+  always @(posedge ring_clk) begin
+    if (held_enable | test_mode) begin
+      if (!started) begin
+        held <= CONFIG_RESET;
+      end else begin
+        held <= segment[34:0];
+      end
     end
   end
 

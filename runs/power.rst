@@ -332,6 +332,15 @@ with equal counts:
 Held open, the control gate of double-column 7 gives 2,101 idle edges
 against a bound of 3, and the bench fails (``make gate-edges-cases``).
 
+In release 1.6 no top gate takes its enable from an input port (plan,
+"Gates of registers that hold"). The slots' entry gates open through
+each strobe, which doubles their edges over the workload (RTL, ``make
+gate-edges-top``: 1,332 against 666 on the 1.5 RTL, for 60 registers a
+slot), the sent event count and the event header keep their edge counts
+(58 and 56, since the workload's link takes every trailer at once), and
+the top configuration's held copy (35 flip-flops) is on the free
+``ring_clk``.
+
 .. list-table:: Power by kind, whole sign-off runs with ``--record`` (``make power-breakdown``)
    :header-rows: 1
 
