@@ -134,7 +134,8 @@ checks: $(CHECKS)
 	tests/run_bank_clocks.sh netlist || status=1; \
 	$(MAKE) bank-clocks-cases || status=1; \
 	$(MAKE) port-compare port-compare-cases port-compare-top port-compare-top-cases || status=1; \
-	$(MAKE) gate-edges-netlist gate-edges-cases || status=1; \
+	$(MAKE) gate-edges-netlist gate-edges-cases gate-edges-top-netlist gate-edges-top-cases || status=1; \
+	$(MAKE) gate-enables gate-enables-cases || status=1; \
 	$(MAKE) fetch-state fetch-state-cases || status=1; \
 	$(MAKE) eco-exercise || status=1; \
 	$(final_check) || status=1; $(final_cases) || status=1; exit $$status
@@ -154,19 +155,39 @@ bank-clocks-cases:
 	tests/run_bank_clocks.sh rtl --case open_gate
 	tests/run_bank_clocks.sh rtl --case no_closing
 
-# the partition's ports, cycle by cycle, against release 1.4 over every bench run
+# the partition's ports, cycle by cycle, against release 1.5 over every bench run
 .PHONY: port-compare port-compare-cases
 port-compare:
 	tests/run_port_compare.sh
 port-compare-cases:
 	tests/run_port_compare.sh --case late_done
 
-# the top's ports against release 1.4 over the top bench, and the case of a late matrix strobe
+# the top's ports against release 1.5 over the top bench, and the case of a late matrix strobe
 .PHONY: port-compare-top port-compare-top-cases
 port-compare-top:
 	tests/run_port_compare.sh periphery
 port-compare-top-cases:
 	tests/run_port_compare.sh periphery --case late_strobe
+
+# top clock gates whose enable an input port drives without a register between, which must be none, and
+# the case of the dropped trigger count's gate enabled from evt_ready
+GATE_ENABLE_CASES := $(wildcard tests/cases/gate_enables/*.sh)
+.PHONY: gate-enables gate-enables-cases
+gate-enables: $(BUILD)/periphery/1_synth.v $(BUILD)/column_readout/1_synth.v $(SRAM_LIB)
+	sta -no_splash -exit scripts/gate_enables.tcl
+gate-enables-cases: $(BUILD)/periphery/1_synth.v $(BUILD)/column_readout/1_synth.v $(SRAM_LIB) $(GATE_ENABLE_CASES)
+	@for case in $(GATE_ENABLE_CASES); do \
+		name=$$(basename $$case .sh); \
+		folder=$(BUILD)/gate_enables/cases/$$name; \
+		rm -rf $$folder; \
+		mkdir -p $$folder; \
+		expected=$$(bash -eu $$case $$folder $(BUILD)/periphery/1_synth.v) || { echo "gate enables case $$name: the case did not apply"; exit 1; }; \
+		ENABLES_NETLIST=$$folder/1_synth.v sta -no_splash -exit scripts/gate_enables.tcl > $$folder.out 2>&1 && \
+			{ echo "gate enables case $$name: the check passed a spoiled netlist"; exit 1; }; \
+		grep -E "$$expected" $$folder.out | head -n 1 | grep . || \
+			{ echo "gate enables case $$name: no finding matching '$$expected'"; tail -n 5 $$folder.out; exit 1; }; \
+		echo "gate enables case $$name: FAIL on the spoiled gate, as it must"; \
+	done
 
 # the partition's gated groups over the workload run, and the case of a fetch control gate held open
 .PHONY: gate-edges gate-edges-netlist gate-edges-cases
@@ -176,6 +197,17 @@ gate-edges-netlist:
 	tests/run_gate_edges.sh netlist
 gate-edges-cases:
 	tests/run_gate_edges.sh rtl --case open_gate
+
+# the top's gated groups over the workload run, and the case of the queued counts' gate held open
+GATE_EDGE_CASES := $(basename $(notdir $(wildcard tests/cases/gate_edges/*.txt)))
+.PHONY: gate-edges-top gate-edges-top-netlist gate-edges-top-cases
+gate-edges-top:
+	tests/run_gate_edges_top.sh rtl
+gate-edges-top-netlist:
+	tests/run_gate_edges_top.sh netlist
+gate-edges-top-cases:
+	test -n "$(GATE_EDGE_CASES)"
+	for case in $(GATE_EDGE_CASES); do tests/run_gate_edges_top.sh rtl --case $$case; done
 
 # fetch state that a clk reset in mid-transfer and test_mode reach, and the cases of a double-column that
 # keeps chained through the reset and of a buffer entry gate shut in test_mode

@@ -69,8 +69,9 @@ if [ "$jobs" -gt 4 ]; then
     jobs=4
 fi
 
-# release 1.4 is the reference
-reference=cac8715
+# release 1.5 is the reference
+release=1.5
+reference=860ada2
 design=designs/$level.json
 reference_design=$run_dir/reference_design.json
 if ! git show "$reference:$design" >"$reference_design" 2>/dev/null; then
@@ -217,7 +218,7 @@ if [ "$build_status" -ne 0 ]; then
     echo "$check: FAIL, a bench did not build"
     exit 1
 fi
-echo "reference: release 1.4 ($reference), $(wc -w <"$out/reference/src/files") files"
+echo "reference: release $release ($reference), $(wc -w <"$out/reference/src/files") files"
 echo "$other_label: $(wc -w <"$other_folder/src/files") files, sources $(cd "$other_folder/src" &&
     sha256sum $(cat files) | sha256sum | cut -c1-12)"
 
@@ -261,7 +262,7 @@ import os
 import re
 import sys
 
-folder, other, label, count, limit, check = sys.argv[1:]
+folder, other, label, count, limit, check, release = sys.argv[1:]
 count = int(count)
 failed = False
 totals = {"clk": 0, "ring": 0}
@@ -305,11 +306,11 @@ def compare(number, clock, first_path, second_path):
         for name, old_value, new_value in zip(names, old_fields, new_fields):
             if old_value != new_value:
                 firsts.setdefault(number, []).append(name)
-                return line, "differs at %s cycle %s on %s: 1.4 %s, %s %s" % (
-                    clock, old_fields[0], name, old_value, label, new_value)
+                return line, "differs at %s cycle %s on %s: %s %s, %s %s" % (
+                    clock, old_fields[0], name, release, old_value, label, new_value)
     if len(first) != len(second):
-        return min(len(first), len(second)) - 1, "%s trace lengths differ: 1.4 %d cycles, %s %d" % (
-            clock, len(first) - 1, label, len(second) - 1)
+        return min(len(first), len(second)) - 1, "%s trace lengths differ: %s %d cycles, %s %d" % (
+            clock, release, len(first) - 1, label, len(second) - 1)
     return len(first) - 1, None
 
 
@@ -317,7 +318,7 @@ for number in range(1, count + 1):
     args = open(os.path.join(folder, "%d.args" % number)).read().strip()
     name = ",".join(part.lstrip("+") for part in args.split())
     problems = []
-    for side, side_label in (("reference", "1.4"), (other, label)):
+    for side, side_label in (("reference", release), (other, label)):
         trouble = bench_trouble(os.path.join(folder, "%d.%s" % (number, side)))
         if trouble:
             problems.append("%s bench %s" % (side_label, trouble))
@@ -340,7 +341,7 @@ if failed:
     print("%s: FAIL, %d runs, %d clk and %d ring_clk cycles compared" % (check, count, totals["clk"], totals["ring"]))
     sys.exit(1)
 print("%s: PASS, %d runs, %d cycles equal (%d clk, %d ring_clk)" % (check, count, total, totals["clk"], totals["ring"]))
-' "$run_dir/runs" "$other" "$other_label" "$index" "$run_limit" "$check" | tee "$run_dir/port_compare.txt"
+' "$run_dir/runs" "$other" "$other_label" "$index" "$run_limit" "$check" "$release" | tee "$run_dir/port_compare.txt"
 status=${PIPESTATUS[0]}
 if [ -z "$case_name" ]; then
     exit "$status"
