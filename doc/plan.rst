@@ -595,65 +595,46 @@ The partitions' clock pins are kept off the taps' nets while the trees
 are built. Left on them, the tree builder hung each pin anywhere from the
 top of its tap's tree to a leaf, up to 0.63 ns behind the top's mean
 register, where a delay cell cannot help. After the tree each pin takes
-its tap directly, through ``sky130_fd_sc_hd__clkbuf_2`` delay cells that
-bring its registers to the mean of the top's registers at ss: a
-partition's registers count at the arrival at its clock pin plus
-the partition's own insertion in flat timing of the extracted layout.
-Release 1.5 counts 2.42 ns, measured on the first layout of the gated
-partition (``make clock-report``, 2.417 to 2.418 ns in the four
-copies); 1.97 ns was taken until release 1.4, whose partition measured
-2.25 ns. The released partition, placed again after its cells were held
-to their columns, measures 2.675 to 2.684 ns. A top built with 2.68 ns
-lost 0.79 ns of reset recovery at bank 0 in the flow's timing, on a
-placement that the new cell counts moved, so the release keeps
-2.42 ns and its partitions' registers lie 0.445 ns after the top's
-mean at ss and 0.150 ns at ff. Sign-off times the paths between the
-levels with that offset, and flat timing and the port budgets in every
-placed context hold it (``make checks``).
-The cells are added once on the placement's estimate after the tree,
-with the count rounded to the nearest, and again in the ECO on the
-extracted routes, rounded down, since the matrix inputs keep less room
-for hold than for setup in their contexts. A cell takes 0.2 ns at ss in
-the flow's timing and 0.15 to 0.18 ns at sign-off. The global routes read
-the top's tree up to 0.4 ns slower than the extraction does, so the
-route stage repairs no hold across the partition pins and leaves it to
-the ECO, after the balance on extracted wires. The price is a clock path
-that a partition shares with the top's registers only down to its tap:
-the derates cost 0.34 to 0.37 ns at ss on the worst paths between the
-levels, against 0.24 to 0.28 ns in release 1.0, whose partition pins sat
-two or three cells down their taps' trees.
+its tap through a chain of ``sky130_fd_sc_hd__clkbuf_2`` delay cells
+that brings its registers to the mean of the top's registers at ss. A
+partition's registers count at the arrival at its clock pin plus the
+partition's own insertion, which the partition's build measures on its
+routed layout with its own extraction (``make insertion``,
+flow/insertion.tcl): the mean of its ``clk`` registers behind the pin at
+ss, for pin edges of 0.15 and 0.45 ns, between which the top takes the
+edge at its own pin. The top's scripts hold no figure of their own, so a
+partition that is placed again moves the top's balance with it. All
+arrivals are taken midway between the early and the late arrival at ss
+alone, as the clock report takes them, since the late arrival alone
+counts the 5% derate of the top's 5.7 ns tree against the partition.
 
-.. list-table:: Partition clock balance, layout of commit 0aa65ab, ss_100C_1v60 (flow's timing)
-   :header-rows: 1
+After the tree the count is rounded down and kept at one cell or more,
+because routing put the partitions' registers 0.11 to 0.28 ns later
+against the top's than the estimated wires did. In the ECO, on the
+extracted wires, a chain gains or loses cells to the nearest count but
+never loses its last one: that removal puts the pin on the tap's own
+net, which is routed again, and moved one copy by 0.5 ns at once. The
+cell before the pin then takes the size from clkbuf_1 to clkbuf_8 that
+the timer finds nearest the target, within the pin edges that the
+insertion was measured at. A clkbuf_2 takes about 0.2 ns at ss. The
+global routes read the top's tree up to 0.4 ns slower than the
+extraction does, so the route stage repairs no hold across the
+partition pins and leaves it to the ECO, after the balance on extracted
+wires. The price is a clock path that a partition shares with the top's
+registers only down to its tap: the derates cost 0.34 to 0.37 ns at ss
+on the worst paths between the levels, against 0.24 to 0.28 ns in
+release 1.0, whose partition pins sat two or three cells down their
+taps' trees.
 
-   * - Partition
-     - Cells after the tree
-     - Clock pin plus 1.97 ns in the ECO, before
-     - Target in the ECO (top registers' mean)
-     - Cells in the ECO
-   * - ``u_column0``
-     - 7
-     - 5.872 ns
-     - 6.186 ns
-     - 1
-   * - ``u_column1``
-     - 8
-     - 5.881 ns
-     - 6.186 ns
-     - 1
-   * - ``u_column2``
-     - 7
-     - 5.974 ns
-     - 6.186 ns
-     - 1
-   * - ``u_column3``
-     - 7
-     - 5.953 ns
-     - 6.186 ns
-     - 1
-
-A partition that already lags the target gets no cell, because the step
-only adds delay.
+Until release 1.5 the top's scripts held a typed insertion. Release 1.5
+counted 2.42 ns, measured on the first layout of the gated partition,
+against the 2.68 ns of its released partition, so the partitions'
+registers lay 0.445 ns after the top's mean at ss and 0.150 ns at ff.
+The partition's tree had grown a level above its gates when the 1.5
+placement step moved 31 registers by a few microns (runs: Partition
+clock insertion). A top built with 2.68 ns lost 0.79 ns of reset
+recovery at bank 0, from a reset net that had no distribution of its
+own (Reset distribution, runs: Reset recovery at bank 0).
 
 .. list-table:: ``clk`` arrival by group, layout of commit 0aa65ab, means and spread (``make clock-report``)
    :header-rows: 1
@@ -917,6 +898,29 @@ each partition's clock pin takes fewer delay cells after its tap. The held
 mask's gate splits the partition's ``ring_clk`` sinks, and its tree came
 out deeper (33 buffers), which costs little at 10 MHz.
 
+Reset distribution
+------------------
+
+The top's synchronized ``clk`` reset (``u_reset_sync``) reaches 1,657
+registers across the 6.4 mm width: every bank's write, read and closing
+registers, the lanes, frame control and the event builder. All of them
+must leave reset in the same cycle, so its release is a single-cycle
+recovery check of 12.475 ns at ss. The partitions take ``rst_n`` from
+the port and have their own synchronizers.
+
+The flow builds the distribution after placement (flow/reset_trunk.tcl).
+A ``sky130_fd_sc_hd__buf_16`` root stands beside the synchronizer, and a
+buf_16 every 700 um west and east along the channel above the bank row,
+each driving a buf_16 tap one row below, which takes the loads nearest
+to it. The root, the trunk buffers and their nets are kept from the
+repairs, and the taps' nets are repaired for slew like any other. At
+700 um every trunk net stays within the long net bound, whose split
+cannot enter a kept net. Until release 1.5 the repairs strung the loads
+on one chain of 24 to 33 buffers, 9 to 11.5 ns to the end banks, which
+any small change of the placement rebuilt differently. A top balanced
+to its partitions' measured insertion lost 0.79 ns of recovery at
+bank 0 that way (runs: Reset recovery at bank 0).
+
 Timing budgets
 --------------
 
@@ -970,6 +974,17 @@ In ``shift`` every port's budget is 20% of the 50 ns shift clock,
 leaves no time for the register. The 6.8 ns trigger input leaves about
 5 ns, so triggers are registered at the port and matched in the next
 cycle.
+
+The flow extracts every corner with the kit's OpenRCX rules for it
+(maximum at ss, minimum at ff), as sign-off does, and with the cut
+resistances of the kit's technology LEF. The platform's wire settings,
+which the estimates keep, give via3 and via4 a ninth and a sixtieth of
+those. The two extractions still differ in capacitance: the router's
+engine puts 0.2 to 1.4 fF more on a short net than sign-off's with the
+same rules, which makes each small driving cell up to 0.026 ns slower
+(0.21 ns over the 17 cells from ``evt_ready`` in release 1.5). The flow
+closes on its own figure, which is the slower one, and sign-off judges
+(runs: Top input paths in flat timing and at sign-off).
 
 Outline at RTL freeze
 ---------------------

@@ -411,3 +411,6 @@ Records:
 - periphery_eco_route.rst
 - frame_handshake.rst
 - power.rst
+- partition_insertion.rst
+- reset_recovery.rst
+- periphery_extraction.rst
