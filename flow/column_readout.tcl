@@ -105,4 +105,4 @@ set spare_spread {fetch {^g_dcol\[INDEX\]\.u_fetch\.} 32 2 "fetch logic of doubl
 # the insertion that flow/insertion.tcl measures on the routed layout at two
 # pin edges, between which the top takes its own pin's edge.
 set clock_pin_clocks {clk}
-set clock_pin_slews {0.15 0.45}
+set clock_pin_slews {0.10 0.45}

@@ -129,6 +129,7 @@ set scan_band 40.0
 # it runs on a kept trunk with a tap every 700 um, inside the bound of the
 # long net split below.
 set reset_trunk {{^u_reset_sync\.} 700.0 sky130_fd_sc_hd__buf_16}
+set reset_trunk_spacing {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6}
 
 # spare cells beside the logic that a change is most likely to reach
 set spare_groups {

@@ -1,8 +1,9 @@
 # The synchronized reset leaves its synchronizer on a trunk of buffers in
 # the channel above the bank row, one every trunk pitch, and each trunk
-# buffer feeds a tap that takes the loads nearest to it. The trunk is kept
-# from the repairs, which otherwise string all loads of the die on one chain
-# of 25 to 33 buffers whose length decides reset recovery at the end banks.
+# buffer feeds a tap that takes the loads nearest to it. The trunk and its
+# taps are kept from the repairs, which otherwise string all loads of the
+# die on one chain of 25 to 33 buffers whose length decides reset recovery
+# at the end banks, and which had sized the taps down to clkbuf_1.
 proc reset_cell {name master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -116,6 +117,7 @@ proc build_reset_trunk {unit pitch buffer} {
   set root_x [expr {$root_x / double($dbu)}]
   lassign [reset_cell reset_trunk_root $buffer $root_x $y $source] root_inst root_net
   set kept [list $root_inst $root_net]
+  set trunk_nets [list $root_net]
   set west {}
   set east {}
   foreach x $taps {
@@ -131,7 +133,8 @@ proc build_reset_trunk {unit pitch buffer} {
       set index [lsearch -real $taps $x]
       lassign [reset_cell reset_trunk_$index $buffer $x $y $input] trunk_inst input
       lassign [reset_cell reset_tap_$index $buffer $x [expr {$y - $::row_height}] $input] tap_inst tap_net
-      lappend kept $trunk_inst $input
+      lappend kept $trunk_inst $input $tap_inst
+      lappend trunk_nets $input
       set group {}
       if {[dict exists $groups $index]} {
         set group [dict get $groups $index]
@@ -144,6 +147,15 @@ proc build_reset_trunk {unit pitch buffer} {
   }
   foreach object $kept {
     $object setDoNotTouch 1
+  }
+
+  # The trunk's nets run beside others for up to 700 um, and the router's
+  # repair found neighbours that could move two of them by two thirds of
+  # the supply, which it cannot mend on kept nets: they take the clock
+  # trunk's spacing.
+  create_ndr -name reset_trunk -spacing $::reset_trunk_spacing
+  foreach net $trunk_nets {
+    assign_ndr -ndr reset_trunk -net [$net getName]
   }
   puts [format "reset trunk: %d loads from %s, %d cells of synthesis removed, root at x = %.1f um, y = %.2f um" \
     [llength $loads] $source_inst [llength $removed] $root_x $y]

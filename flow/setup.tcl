@@ -344,12 +344,13 @@ proc split_long_nets {} {
 # arrival plus the insertion that the partition's build measured at the
 # pin's edge. Arrivals are taken midway between early and late, since the
 # derates would otherwise count the top's tree against the insertion. After
-# the tree, on estimated wires, the count is rounded down and kept at one or
+# the tree, on estimated wires, the count is rounded down and kept at two or
 # more, since routing put the partitions' registers 0.11 to 0.28 ns later
-# against the top's. On the routed layout's extracted wires the chain gains
-# or loses cells, never its last one, whose removal rewires the tap's own net
-# and took 0.5 ns at once, and the cell before the pin then takes the size
-# that the timer finds nearest the target, within the edges that the
+# against the top's, and one cell left a copy 0.13 ns late with no cell to
+# take out. On the routed layout's extracted wires the chain gains or loses
+# cells, never its last one, whose removal rewires the tap's own net and
+# took 0.5 ns at once, and the cell before the pin then takes the size that
+# the timer finds nearest the target, within the edges that the
 # partition's insertion was measured at.
 proc clock_midway {pin {corner ss}} {
   set times {}
@@ -466,7 +467,7 @@ proc balance_partition_clocks {{routed 0}} {
     if {$routed} {
       set steps [expr {int(round($steps))}]
     } else {
-      set steps [expr {max(int(floor($steps)), 1 - [llength $chain])}]
+      set steps [expr {max(int(floor($steps)), 2 - [llength $chain])}]
     }
 
     # cells in or out

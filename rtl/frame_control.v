@@ -194,7 +194,6 @@ module frame_control (
       frame_slot u_slot (
         .clk(clk),
         .rst_n(rst_n),
-        .test_mode(test_mode),
         .scan_en(scan_en),
         .crossing_start(crossing_start),
         .stamp(count_next),

@@ -1,7 +1,6 @@
 module frame_slot (
   input clk,
   input rst_n,
-  input test_mode,
   input scan_en,
   input crossing_start,
   input [11:0] stamp,
@@ -40,7 +39,7 @@ module frame_slot (
   clock_gate u_entry_gate (
     .clk(clk),
     .enable(entry_window),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(entry_clk)
   );
 
