@@ -137,6 +137,7 @@ checks: $(CHECKS)
 	$(MAKE) gate-edges-netlist gate-edges-cases gate-edges-top-netlist gate-edges-top-cases || status=1; \
 	$(MAKE) gate-enables gate-enables-cases || status=1; \
 	$(MAKE) fetch-state fetch-state-cases || status=1; \
+	$(MAKE) clock-report clock-report-cases || status=1; \
 	$(MAKE) eco-exercise || status=1; \
 	$(final_check) || status=1; $(final_cases) || status=1; exit $$status
 
@@ -233,8 +234,9 @@ check-floorplan-final-cases: scripts/check_floorplan.tcl $(FINAL_CASES)
 	@$(final_cases)
 
 # clock arrivals and skew by level and group, and the top's clk sinks by tap,
-# gate and unit, a report with no limit
-.PHONY: clock-report
+# gate and unit; it fails where a partition copy's clk registers lie more
+# than 0.15 ns from the top's mean
+.PHONY: clock-report clock-report-cases
 clock-report:
 	BUILD=$(BUILD) scripts/clock_report.sh
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
@@ -242,6 +244,21 @@ clock-report:
 		BUILD=$(BUILD) CLOCK_CORNER=$$corner sta -no_splash -exit scripts/clock_groups.tcl > $$log 2>&1 || true; \
 		grep -q '^clock groups .*: written' $$log || { grep 'clock groups' $$log || tail -n 5 $$log; exit 1; }; \
 		sed -n '/^clk, /,/^clock groups /p' $$log; \
+	done
+
+# a copy of the top whose u_column0 is clocked late must fail the partitions' bound
+CLOCK_CASES := $(wildcard tests/cases/clock_report/*.sh)
+clock-report-cases: $(CLOCK_CASES)
+	@test -n "$(CLOCK_CASES)"
+	@for case in $(CLOCK_CASES); do \
+		name=$$(basename $$case .sh); \
+		folder=$(BUILD)/clock_report_cases/$$name; \
+		rm -rf $$folder; \
+		expected=$$(bash -eu $$case $$folder) || { echo "clock report case $$name: the case did not apply"; exit 1; }; \
+		BUILD=$$folder scripts/clock_report.sh > $$folder.out 2>&1 && \
+			{ echo "clock report case $$name: the report passed a spoiled top"; exit 1; }; \
+		grep -E "^clock report: FAIL.*$$expected" $$folder.out | head -n 1 | grep . || \
+			{ echo "clock report case $$name: no failure naming '$$expected'"; tail -n 5 $$folder.out; exit 1; }; \
 	done
 
 # every partition port in each placed copy and mode against the partition's budgets, into $(BUILD)/periphery/port_budgets;

@@ -59,7 +59,13 @@ if {[info exists partition_insertion_file]} {
     source flow/clock_trunk.tcl
     balance_clock_groups [lindex $clock_trunk 0] $clock_balance_cell $clock_balance_quantile 1 $clock_balance_step
   }
-  balance_partition_clocks 1
+  balance_partition_clocks count
+  detailed_placement
+  finish_route balance 1
+  extract_parasitics -ext_model_file [dict get $corner_rules ss]
+  write_spef $build/6_eco_size.spef
+  read_spef -corner ss $build/6_eco_size.spef
+  balance_partition_clocks size
   detailed_placement
 }
 

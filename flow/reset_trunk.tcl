@@ -1,9 +1,10 @@
 # The synchronized reset leaves its synchronizer on a trunk of buffers in
 # the channel above the bank row, one every trunk pitch, and each trunk
-# buffer feeds a tap that takes the loads nearest to it. The trunk and its
-# taps are kept from the repairs, which otherwise string all loads of the
-# die on one chain of 25 to 33 buffers whose length decides reset recovery
-# at the end banks, and which had sized the taps down to clkbuf_1.
+# buffer feeds a tap that takes the loads nearest to it. The trunk's and
+# the taps' cells are kept from the repairs, which otherwise string all
+# loads of the die on one chain of 25 to 33 buffers whose length decides
+# reset recovery at the end banks, and which had sized the taps down to
+# clkbuf_1.
 proc reset_cell {name master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -116,7 +117,7 @@ proc build_reset_trunk {unit pitch buffer} {
   lassign [[[$block findInst $source_inst] findITerm X] getAvgXY] found root_x
   set root_x [expr {$root_x / double($dbu)}]
   lassign [reset_cell reset_trunk_root $buffer $root_x $y $source] root_inst root_net
-  set kept [list $root_inst $root_net]
+  set kept [list $root_inst]
   set trunk_nets [list $root_net]
   set west {}
   set east {}
@@ -133,7 +134,7 @@ proc build_reset_trunk {unit pitch buffer} {
       set index [lsearch -real $taps $x]
       lassign [reset_cell reset_trunk_$index $buffer $x $y $input] trunk_inst input
       lassign [reset_cell reset_tap_$index $buffer $x [expr {$y - $::row_height}] $input] tap_inst tap_net
-      lappend kept $trunk_inst $input $tap_inst
+      lappend kept $trunk_inst $tap_inst
       lappend trunk_nets $input
       set group {}
       if {[dict exists $groups $index]} {
@@ -149,10 +150,10 @@ proc build_reset_trunk {unit pitch buffer} {
     $object setDoNotTouch 1
   }
 
-  # The trunk's nets run beside others for up to 700 um, and the router's
+  # The trunk's nets run beside others for up to 700 um, and the routed
   # repair found neighbours that could move two of them by two thirds of
-  # the supply, which it cannot mend on kept nets: they take the clock
-  # trunk's spacing.
+  # the supply, so they take the clock trunk's spacing, and are left to the
+  # repairs, which could not mend them while they were kept.
   create_ndr -name reset_trunk -spacing $::reset_trunk_spacing
   foreach net $trunk_nets {
     assign_ndr -ndr reset_trunk -net [$net getName]

@@ -349,8 +349,8 @@ proc split_long_nets {} {
 # against the top's, and one cell left a copy 0.13 ns late with no cell to
 # take out. On the routed layout's extracted wires the chain gains or loses
 # cells, never its last one, whose removal rewires the tap's own net and
-# took 0.5 ns at once, and the cell before the pin then takes the size that
-# the timer finds nearest the target, within the edges that the
+# took 0.5 ns at once. Once those are routed and extracted, the cell before
+# the pin takes the size that the timer finds nearest the target, within the edges that the
 # partition's insertion was measured at.
 proc clock_midway {pin {corner ss}} {
   set times {}
@@ -433,7 +433,7 @@ proc remove_partition_clock_delay {iterm cell} {
   }
 }
 
-proc balance_partition_clocks {{routed 0}} {
+proc balance_partition_clocks {{step tree}} {
   set clock [lindex $::clock_trunk 0]
   set sum 0.0
   set count 0
@@ -464,10 +464,12 @@ proc balance_partition_clocks {{routed 0}} {
     set before [partition_registers_at $pin $clock]
     set steps [expr {($target - $before) / $::partition_clock_step}]
     set chain [partition_clock_chain $iterm]
-    if {$routed} {
+    if {$step eq "tree"} {
+      set steps [expr {max(int(floor($steps)), 2 - [llength $chain])}]
+    } elseif {$step eq "count"} {
       set steps [expr {int(round($steps))}]
     } else {
-      set steps [expr {max(int(floor($steps)), 2 - [llength $chain])}]
+      set steps 0
     }
 
     # cells in or out
@@ -487,7 +489,7 @@ proc balance_partition_clocks {{routed 0}} {
 
     # size of the cell before the pin, on the extracted wires
     set size ""
-    if {$routed && $added == 0 && $removed == 0} {
+    if {$step eq "size"} {
       set cell [lindex [partition_clock_chain $iterm] 0]
       set original [[$cell getMaster] getName]
       set best ""

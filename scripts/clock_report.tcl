@@ -27,6 +27,9 @@ if {$corner ni {ss_100C_1v60 ff_n40C_1v95}} {
   fail "unknown corner '$corner'"
 }
 set name "$level func $corner"
+# the partitions' registers lie within this of the top's mean in every copy (plan, Clock structure)
+set offset_limit 0.15
+set offsets {}
 set out [setting CLOCK_OUT build/$level/clock_report]
 
 # inputs, all checked before anything is read
@@ -255,6 +258,17 @@ if {[catch {
       foreach column {0 1 2 3} {
         difference $clock "u_column$column insertion (registers - clock pin loads)" [expr {$regs($column) - $entry($column)}]
       }
+
+      # each copy's registers against the top's, held to the plan's bound on clk
+      if {$clock eq "clk"} {
+        foreach column {0 1 2 3} {
+          set offset [expr {$regs($column) - $top}]
+          difference $clock "u_column$column registers - top registers" $offset
+          if {abs($offset) > $offset_limit} {
+            lappend offsets [format "u_column%d registers %+.3f ns from the top's mean" $column $offset]
+          }
+        }
+      }
     } else {
       set port [arrival [sta::get_port_pin_error port [get_ports $clock]] $clock]
       if {$port eq ""} {
@@ -380,4 +394,8 @@ if {[info exists pessimism]} {
   close $file
 }
 puts "clock report $name: written $table"
+if {[llength $offsets] > 0} {
+  puts "clock report: FAIL, $name: [join $offsets {, }], beyond $offset_limit ns"
+  exit 1
+}
 exit 0
