@@ -126,9 +126,10 @@ set placement_setup_margin 0.0
 set scan_band 40.0
 # The synchronized reset reaches 1,657 loads across the whole width. Left to
 # the repairs it became one chain of up to 33 buffers, 9 to 11.5 ns at ss, so
-# it runs on a kept trunk with a tap every 700 um, inside the bound of the
-# long net split below.
-set reset_trunk {{^u_reset_sync\.} 700.0 sky130_fd_sc_hd__buf_16}
+# it runs on a trunk with a tap every 350 um. At 700 um the repairs put three
+# or four buffers on each trunk net for slew and for neighbours that could
+# flip it, and bank 0 kept 2.06 ns of recovery; at 350 um they add none.
+set reset_trunk {{^u_reset_sync\.} 350.0 sky130_fd_sc_hd__buf_16}
 set reset_trunk_spacing {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6}
 
 # spare cells beside the logic that a change is most likely to reach
