@@ -12,7 +12,8 @@ again (rows 40 to 45), and the spare cells of release 1.2 and the
 metal-only ECO of release 1.3 again (rows 46 to 52), and the clock gates
 of the SRAM ports and the base-layer changes of release 1.4 again (rows
 53 to 63), and the gates of registers that hold of release 1.5 again
-(rows 64 to 75). Each row gives the failing
+(rows 64 to 75), and the clock balance, reset distribution, gate
+enables and extraction of release 1.6 again (rows 76 to 85). Each row gives the failing
 case, its severity, the fix now in the plan and the specification, and
 the test or run that covers it. A row whose cover has not passed yet
 says so.
@@ -789,13 +790,15 @@ says so.
        of the top's and break the matrix input paths, the failure of row
        42.
      - serious
-     - Open. The constant was measured by ``make clock-report`` on the
-       first gated partition (2.42 ns); the released partition, placed
-       again, measures 2.68 ns, and a top built with that lost 0.79 ns of
-       reset recovery at bank 0, so the release keeps 2.42 ns and its
-       partitions' registers lie 0.445 ns after the top's mean at ss.
-     - make clock-report on the 1.5 layouts (plan, Partition clock tree); port
-       budgets in ``make checks``
+     - Closed in release 1.6. The top reads the insertion that the
+       partition's build measures on its routed layout (``make
+       insertion``), at the pin's own edge, with arrivals midway between
+       early and late at ss; the ECO adds, removes and sizes delay cells
+       on the extracted wires. Release 1.5 had kept a typed 2.42 ns against
+       a measured 2.68 ns (0.445 ns of offset at ss).
+     - make clock-report on the 1.6 layouts, which fails beyond 0.15 ns
+       in any copy at ss or ff (make clock-report-cases); port budgets and
+       flat timing in ``make checks``
    * - 65
      - The plan's tree table took its 1.4 insertion from the flow's old
        constant (1.97 ns) where the 1.4 clock report measured 2.25 ns,
@@ -888,3 +891,103 @@ says so.
      - note
      - The invariant is stated in the plan and in the RTL's comment.
      - make port-compare; no sequential proof against release 1.4 was made
+   * - 76
+     - Two of the four input paths of the 1.5 flat timing miss end at the
+       D pins of ``stat_events[15]`` and ``[14]``, through the count's
+       carry from ``evt_ready`` (17 cells), not at a gate enable. The 1.6
+       enables remove the two entry gate paths alone, and the plan gave the
+       gate's lead as the reason for all four.
+     - minor
+     - The plan says which paths ended where. The count keeps its
+       combinational carry, because a registered taken trailer would move
+       the status count by a cycle against release 1.5; with the
+       partitions balanced, flat timing no longer starts the inputs from a
+       late partition register (runs: Top input paths in flat timing and
+       at sign-off).
+     - scripts/flat_timing.sh and sign-off slack at ss on the 1.6 layouts
+   * - 77
+     - On the first 1.6 top the routed repair warned that neighbours could
+       move two kept reset trunk nets by 0.64 and 0.67 of the supply, and
+       could not mend them; a glitch there would set or clear registers of
+       several banks in mid-run.
+     - serious
+     - The trunk nets take the clock trunk's spacing and are no longer
+       kept, so the repairs can buffer them; the trunk and tap cells stay
+       kept. The route and ECO logs of the 1.6 top hold no such warning.
+     - the route and ECO logs of the top (read, no stop on the warning in
+       the flow); sign-off has no noise check
+   * - 78
+     - The reset trunk's taps were not kept, and placement sized all nine
+       down to clkbuf_1 to buf_4 with repair chains below, so the part
+       below the taps still changed with each placement (worst recovery
+       +3.98 ns at bank 6 on that layout).
+     - minor
+     - The taps are kept at buf_16; below them the repairs build the
+       loads' trees as before, and the plan says that only the trunk is
+       planned.
+     - sign-off slack (recovery at ss, removal at ff) on the 1.6 layouts
+   * - 79
+     - Nothing bounded the offset that a partition copy is left with, and
+       with one delay cell after the tree a copy stayed 0.13 ns late in the
+       ECO's timing with no cell to take out.
+     - serious
+     - ``make clock-report`` fails where a copy's register mean lies more
+       than 0.15 ns from the top's at ss or ff, and is in ``make checks``.
+       The chains start with two cells, the ECO adds or removes to the
+       nearest count, routes and extracts the changed chains, and then
+       sizes the cell before the pin.
+     - make clock-report and make clock-report-cases on the 1.6 layouts
+   * - 80
+     - The routed balance rounds to the nearest count, where release 1.5
+       rounded down for the matrix inputs' hold room, and a cell added or
+       removed was timed without extracted wires before the size step.
+     - minor
+     - The size step now runs on a new extraction after the changed chains
+       are routed, so the count's rounding is corrected to within a
+       cell size. No ECO case moves the target by a fixed amount to
+       exercise the step.
+     - make clock-report; port budgets (matrix input hold in every
+       context); no ECO case
+   * - 81
+     - The size step checked only the upper pin edge, and three copies'
+       edges fell below the 0.15 ns at which the insertion was measured.
+     - note
+     - The insertion is measured at 0.10 and 0.45 ns, and no size whose
+       edge exceeds the upper one is taken.
+     - make clock-report (each copy's insertion in place)
+   * - 82
+     - The top's gate edge bound is loose for the slots' entry gates (each
+       slot may take the strobe edges, frames and bunch resets of the whole
+       run), and the workload takes every trailer at once, so the count's
+       and header's new enables are bounded only where they act as in 1.5.
+     - minor
+     - Open. A bound per slot would need the frame's slot, which no port
+       shows; the port comparison judges exactness.
+     - make gate-edges-top and its cases; make port-compare-top
+   * - 83
+     - Nothing checks that each new enable contains its exact condition;
+       by reading it does, and a gate that stays shut shows only as a
+       missing change.
+     - note
+     - Open; the containment is stated in the plan and the RTL's comments.
+     - make port-compare-top; no formal check of the containment
+   * - 84
+     - The slots' entry gates and the header gate kept ``test_mode`` on
+       their test pin, so capture never observed their new enables, and
+       the top bench has no test-mode run to compare the held
+       configuration copy's load in test mode.
+     - minor
+     - The entry gates take ``scan_en``, since their fields keep exact
+       conditions. The header gate keeps ``test_mode``, since its fields
+       load early, so its enable's faults stay unobserved in capture. The
+       held copy's test-mode load is argued in the RTL, not compared.
+     - scripts/scan_shift.sh; make port-compare-top (no test-mode run)
+   * - 85
+     - The flow's extraction takes the kit's nominal cut resistances at
+       every corner, while the tree and route stages keep the platform's
+       lower via3 and via4.
+     - note
+     - Sign-off sets the same nominal figures at every corner, so the two
+       extractions agree on the vias; the estimates keep the platform's,
+       with which the trees were planned (plan, Timing budgets).
+     - sign-off slack against the flow's 7_final report

@@ -636,6 +636,38 @@ clock insertion). A top built with 2.68 ns lost 0.79 ns of reset
 recovery at bank 0, from a reset net that had no distribution of its
 own (Reset distribution, runs: Reset recovery at bank 0).
 
+.. list-table:: Partition clock balance of release 1.6, ``clk`` register means in ns (``make clock-report``, layout of the release)
+   :header-rows: 1
+
+   * - Group
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - top registers
+     - 6.014
+     - 2.111
+   * - ``u_column0`` registers, from the top's mean
+     - 6.054, +0.041
+     - 2.124, +0.013
+   * - ``u_column1`` registers, from the top's mean
+     - 5.992, -0.022
+     - 2.113, +0.002
+   * - ``u_column2`` registers, from the top's mean
+     - 5.979, -0.035
+     - 2.100, -0.011
+   * - ``u_column3`` registers, from the top's mean
+     - 5.945, -0.069
+     - 2.087, -0.025
+   * - SRAM clock pins, from the top's mean
+     - +0.017
+     - +0.006
+
+Each chain took two cells after the tree. In the ECO ``u_column2`` and
+``u_column3`` lost one, and the cell before the pin was then sized to
+clkbuf_2, clkbuf_4, clkbuf_2 and clkbuf_2 for ``u_column0`` to
+``u_column3``. The copies' insertion in place follows their pins'
+edges, 2.62 to 2.68 ns at ss. ``make clock-report`` fails where a copy
+lies more than 0.15 ns from the top's mean at either corner.
+
 .. list-table:: ``clk`` arrival by group, layout of commit 0aa65ab, means and spread (``make clock-report``)
    :header-rows: 1
 
@@ -796,9 +828,15 @@ with ``grant_valid``.
 No enable at the top comes from an input port without a register
 between. The gate's clock pin is ahead of its registers, and that lead
 comes out of the port's input budget: in the flat timing of release 1.5
-(runs/release_signoff.rst) four such paths from ``trg_bunch_reset`` and
-``evt_ready`` missed setup at ss. ``make gate-enables`` lists any such
-gate of the synthesized top and fails on it. Release 1.6 therefore
+(runs/release_signoff.rst) the paths from ``trg_bunch_reset`` into two
+slots' entry gate enables missed setup at ss. Two more paths from
+``evt_ready`` missed there, into bits 15 and 14 of the sent event count
+through its carry, which keeps its logic, since a registered count
+would move the status by a cycle. All four missed because flat timing
+started the inputs from a partition register 0.36 ns late (runs: Top
+input paths in flat timing and at sign-off). ``make gate-enables``
+lists any gate of the synthesized top whose enable a port drives and
+fails on it. Release 1.6 therefore
 gives three gates a registered superset of their condition. Each slot's
 entry gate opens when a frame can open into the slot at the next
 crossing, while the slot is strobed and at its completion, where
@@ -863,29 +901,40 @@ The partition's tree is built by the tree builder for all of its sinks,
 the gates included, with the trees behind the gates counted in the
 latency of the branch above. Against release 1.4:
 
-.. list-table:: Partition clock tree, 1.4 and 1.5
+.. list-table:: Partition clock tree, 1.4 to 1.6
    :header-rows: 1
 
    * - Figure
      - 1.4
      - 1.5
+     - 1.6
    * - ``clk`` registers
+     - 4,694
      - 4,694
      - 4,694
    * - ``clk`` gates
      - 172
      - 207
+     - 207
    * - ``clk`` tree buffers
      - 394
+     - 341
      - 341
    * - ``clk`` tree depth, buffers from the pin
      - 6 to 7
      - 6 to 7
-   * - ``clk`` insertion at ss, register mean behind the pin (flat timing)
+     - 6 to 7
+   * - ``clk`` insertion at ss, register mean behind the pin loads (flat timing)
      - 2.25 ns
      - 2.68 ns
+     - 2.58 to 2.68 ns
+   * - ``clk`` insertion at ss behind the pin alone, at pin edges of 0.10 and 0.45 ns (``make insertion``)
+     -
+     -
+     - 2.563, 2.714 ns
    * - ``ring_clk`` tree buffers and depth
      - 17, 4
+     - 33, 6 to 7
      - 33, 6 to 7
 
 The tree builder's figures come from the tree stage's log of each
@@ -893,8 +942,11 @@ layout, the insertion from ``make clock-report`` on the extracted
 levels. The insertion grew by 0.43 ns because 864 more registers are
 now behind gates, whose latch and short trees add a stage to their
 branches, and the tree builder balances the free registers to them.
-The top's partition balance counts 2.42 ns of it (Clock structure), so
-each partition's clock pin takes fewer delay cells after its tap. The held
+Release 1.5's top balance counted 2.42 ns of it (Clock structure).
+The 1.6 partition has the same tree, and its placement and tree stages
+are those of 1.5; its routed layout differs by the ECO's repairs on the
+kit's via resistance. In place the insertion follows the edge at the
+pin, which the top's delay cell sets. The held
 mask's gate splits the partition's ``ring_clk`` sinks, and its tree came
 out deeper (33 buffers), which costs little at 10 MHz.
 
@@ -910,16 +962,19 @@ the port and have their own synchronizers.
 
 The flow builds the distribution after placement (flow/reset_trunk.tcl).
 A ``sky130_fd_sc_hd__buf_16`` root stands beside the synchronizer, and a
-buf_16 every 700 um west and east along the channel above the bank row,
+buf_16 every 350 um west and east along the channel above the bank row,
 each driving a buf_16 tap one row below, which takes the loads nearest
-to it. The root, the trunk buffers and their nets are kept from the
-repairs, and the taps' nets are repaired for slew like any other. At
-700 um every trunk net stays within the long net bound, whose split
-cannot enter a kept net. Until release 1.5 the repairs strung the loads
-on one chain of 24 to 33 buffers, 9 to 11.5 ns to the end banks, which
-any small change of the placement rebuilt differently. A top balanced
-to its partitions' measured insertion lost 0.79 ns of recovery at
-bank 0 that way (runs: Reset recovery at bank 0).
+to it. The root, trunk and tap cells are kept from the repairs, and the
+trunk nets take the clock trunk's spacing. The nets stay open to the
+repairs, which build the loads' trees below the taps. Until release 1.5
+the repairs strung the loads on one chain of 24 to 33 buffers, 9 to
+11.5 ns to the end banks, which any small change of the placement
+rebuilt differently. A top balanced to its partitions' measured
+insertion lost 0.79 ns of recovery at bank 0 that way (runs: Reset
+recovery at bank 0). With kept trunk nets the routed repair warned of
+neighbours that could flip them, and could not mend them. At a 700 um
+pitch it put three or four buffers on each trunk net, and at 350 um
+none, so each trunk stage takes about 0.37 ns at ss.
 
 Timing budgets
 --------------
@@ -1065,9 +1120,12 @@ test mode as they did on the free clock whatever their gate does, and
 their test pin is ``scan_en`` alone: they are open in shift, and in
 capture they follow their enables, which the capture therefore
 observes. In release 1.5 the partition's ports equalled release 1.4's
-over every bench run, the test-mode run included. The older
-gates' enables, the SRAM gates' among them, are still not covered by
-the chains.
+over every bench run, the test-mode run included. In release 1.6 the
+frame slots' entry gates also take ``scan_en`` alone, since their fields
+keep their exact conditions behind the registered window, and the event
+header's gate keeps ``test_mode``, since its fields load early, so its
+enable is not observed in capture. The other older gates' enables, the
+SRAM gates' among them, are still not covered by the chains.
 
 Spare cells
 -----------

@@ -245,3 +245,27 @@ drivers for each double-column was not built, so its figure is an
 estimate from the stage delays above. The build without the skew bound
 reached 7_final only and was timed by the flow alone. ``ring_clk`` did not
 change (2.016 and 1.999 ns alone).
+
+Release 1.6
+-----------
+
+Release 1.6 keeps the partition's tree, and the top follows the
+insertion that the partition's build measures (``make insertion``,
+flow/insertion.tcl): the register mean behind the pin at ss on the
+routed layout and its extraction, for two pin edges, between which the
+top takes the edge at its own pin. On the 1.6 partition (layout scripts
+of commit 15641a2):
+
+.. code-block:: text
+
+   insertion: clk 4694 registers, pin edge 0.100 ns, insertion 2.563 ns
+   insertion: clk 4694 registers, pin edge 0.450 ns, insertion 2.714 ns
+
+The tree stage gives 341 ``clk`` buffers as in 1.5, with the same
+latencies, since the partition's placement and tree stages are those of
+1.5. A tree planned from the sink spread, as above, was not built, so
+the insertion stays about 0.2 ns above what such a tree should reach, at
+a cost in the partition's clock power that was not measured. Placed
+again, the partition moves the top's balance with it instead of
+leaving the top balanced to a stale figure.
+

@@ -341,3 +341,27 @@ rules' format alone. The ff corner and ``shift`` mode were not
 compared. No flow stage was run again, and the flow's own timing
 (7_final.log, +0.32 ns on the slot 0 gate with the partitions' views)
 was only read.
+
+Release 1.6
+-----------
+
+Every extraction of the flow (ECO, final, views, abstract) now sets the
+kit's nominal cut resistances before it runs, the figures that sign-off
+sets (flow/setup.tcl, ``load_wire_rc``); the estimates of the placement,
+tree and route stages keep the platform's, since with the kit's the tree
+builder gave one tap's tree of the top 1 ns more latency than the other
+three on the same placement. The capacitance difference stays, and the
+flow closes on its own, slower figure (plan, Timing budgets).
+
+The partitions' registers now lie within 0.06 ns of the top's mean
+(plan, Clock structure), so flat timing no longer starts the inputs
+from a late partition register. On the 1.6 layouts (layout scripts of
+commit 15641a2), scripts/flat_timing.sh in ``make checks`` gives:
+
+.. code-block:: text
+
+   flat timing periphery func ss_100C_1v60: setup +0.278 ns, hold +0.434 ns
+   flat timing periphery func ff_n40C_1v95: setup +3.756 ns, hold +0.137 ns
+   flat timing periphery shift ss_100C_1v60: setup +8.092 ns, hold +0.434 ns
+   flat timing periphery shift ff_n40C_1v95: setup +9.447 ns, hold +0.137 ns
+

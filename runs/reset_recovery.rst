@@ -317,3 +317,57 @@ and is not explained here. The ECO's slew repair and long net split
 still run after its last timing repair and can lengthen any other
 path unseen until 7_final. Two reset trunk builds do not show how far
 the taps' local trees vary from layout to layout.
+
+Release 1.6
+-----------
+
+The fix went into release 1.6 with three changes found on its first
+layouts. Kept, two trunk nets drew the routed repair's warning that
+neighbours could move them by 0.64 and 0.67 of the supply, which it
+cannot mend on a kept net, and with the nets kept and spaced the route
+stage stopped on a buffer before a kept load (``RSZ-3017``). The trunk
+nets now take the clock trunk's spacing and are left to the repairs,
+while the root, trunk and tap cells stay kept, since placement had sized
+the unkept taps down to clkbuf_1 to buf_4. At a 700 um pitch the repairs
+then put three or four buffers on each trunk net (about 1.3 ns a stage),
+and bank 0 kept 2.06 ns of recovery. At 350 um they add none, and a
+stage takes about 0.37 ns.
+
+.. list-table:: Worst set or reset pin of each bank, 1.6 layouts (layout scripts of commit 27b381e), ss, ns
+   :header-rows: 1
+
+   * - Bank
+     - Recovery slack
+     - Pin
+   * - 0
+     - +5.755
+     - ``u_read.loaded``
+   * - 1
+     - +5.966
+     - ``u_read.word[16]``
+   * - 2
+     - +6.694
+     - ``u_read.word[1]``
+   * - 3
+     - +6.429
+     - ``u_read.word[29]``
+   * - 4
+     - +7.647
+     - ``u_read.word[12]``
+   * - 5
+     - +7.120
+     - ``u_read.selected``
+   * - 6
+     - +5.332
+     - ``u_ram.r_closing``
+   * - 7
+     - +4.989
+     - ``u_read.word[5]``
+
+These come from an OpenSTA session on build/periphery/7_final.v with
+the partitions' ss views, the SRAM's view and the flow's ss SPEF under
+constraints/periphery_func.sdc, reading each bank's 37 set and reset
+pins. The route and ECO logs of that layout hold no warning of a net
+that neighbours could flip. The partitions' registers lie within
+0.07 ns of the top's mean (plan, Clock structure).
+
