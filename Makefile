@@ -163,12 +163,14 @@ port-compare:
 port-compare-cases:
 	tests/run_port_compare.sh --case late_done
 
-# the top's ports against release 1.5 over the top bench, and the case of a late matrix strobe
+# the top's ports against release 1.5 over the top bench, and the cases of a late matrix strobe and of
+# slot 2's open time loaded at the wrong edges (sign-off's surviving mutant 17)
 .PHONY: port-compare-top port-compare-top-cases
 port-compare-top:
 	tests/run_port_compare.sh periphery
 port-compare-top-cases:
 	tests/run_port_compare.sh periphery --case late_strobe
+	tests/run_port_compare.sh periphery --case slot_open_time
 
 # top clock gates whose enable an input port drives without a register between, which must be none, and
 # the case of the dropped trigger count's gate enabled from evt_ready

@@ -634,3 +634,29 @@ in the partition ten of twelve runs differ first on ``clu_valid``. The
 change is a delay and reordering of cluster words that the
 specification leaves free (Interface, Clusters), so the locked benches
 rightly pass it, and sign-off keeps it as a survivor.
+
+Release 1.6 survivors
+---------------------
+
+The top's mutants check on release 1.6 (whole sign-off run with
+``--record`` on the 1.6 layouts) caught 26 of 30 of the default draw,
+with mutant 14 proved equivalent and mutants 4 and 19 set aside by
+rule, and 19 of 20 of the control draw. Mutants 10, 11, 29 and 96 stand
+as argued above, since the lines that they change are those of
+release 1.5.
+
+Mutant 17 is new. It inverts the condition under which slot 2 of frame
+control loads its frame's open time (rtl/frame_slot.v), so the open
+time is loaded at every edge that the slot's entry gate passes but the
+opening one. In release 1.5 that gate passed only the edges of an open,
+extend, restart or completion; in 1.6 it passes the registered window
+around them, and the mutant's wrong loads land in cycles that the
+locked bench does not look at. The locked bench passes it in all twelve
+runs. The comparison with release 1.5 catches it: the case
+tests/cases/port_compare/slot_open_time.sh makes the same change in
+slot 2 alone, and ``make port-compare-top-cases`` finds every one of
+the twelve runs differing first at clk cycle 989 on ``mtx_strobe``,
+where the two traces first part. The
+case is in ``make checks``. Sign-off's mutants check does not run the
+comparison, so it keeps 17 as a survivor.
+
