@@ -393,6 +393,24 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not kept
      - 0
      - 201,810 um2
+   * - column_readout_signoff, release 1.6
+     - column_readout
+     - SIGNOFF PASS, recorded
+     - +0.392 ns
+     - 0
+     - +0.124 ns
+     - not kept
+     - 0
+     - 264,679 um2
+   * - periphery_signoff, release 1.6
+     - periphery
+     - sign-off, open on the outline goal, recorded
+     - +0.219 ns
+     - 0
+     - +0.118 ns
+     - not kept
+     - 0
+     - 201,109 um2
 
 Records:
 

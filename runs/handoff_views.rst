@@ -705,3 +705,24 @@ within 9 ps of optimism:
    compare views periphery ss input hold: 8276 arcs, largest optimism -0.004 ns at mtx_window_data[246] rise, ...: PASS
    compare views column_readout ss input setup: 2068 arcs, largest optimism +2.762 ns at rst_n rise (+0.004 ns at ring_in fall outside the exceptions), ...: FAIL
    compare views column_readout ss input hold: 2066 arcs, largest optimism +0.000 ns at mtx_window_data[31] fall, ...: PASS
+
+Release 1.6
+-----------
+
+``make views`` and ``make views-timing`` ran on the release 1.6 layouts
+(layout scripts of commit 27b381e). The views check passes on all 22
+views of both levels. The comparison fails at the two reset inputs
+alone, at both levels and both corners, as in the earlier releases (top
+ss: ``rst_n`` optimistic by 5.788 ns, with the layout's reset paths at
+2.41 ns of slack under the 10 ns bound), and every other arc of either
+level is within 15 ps of optimism:
+
+.. code-block:: text
+
+   compare views periphery ss input setup: 8278 arcs, largest optimism +5.788 ns at rst_n rise (+0.015 ns at mtx_window_data[1284] fall outside the exceptions), ... 2 optimistic beyond the tolerance, ...: FAIL
+   compare views periphery ss input hold: 8276 arcs, largest optimism -0.011 ns at scan_in[9] rise, ...: PASS
+   compare views periphery ss output max: 1624 arcs, largest optimism -0.014 ns at mtx_window_sel[348] fall, ...: PASS
+   compare views periphery ss output min: 1624 arcs, largest optimism +0.012 ns at scan_out[10] fall, ...: PASS
+   compare views column_readout ss input setup: 2068 arcs, largest optimism +2.904 ns at rst_n rise (+0.004 ns at mtx_window_data[260] fall outside the exceptions), ...: FAIL
+   compare views column_readout ss input hold: 2066 arcs, largest optimism -0.000 ns at scan_in[4] rise, ...: PASS
+

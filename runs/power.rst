@@ -121,6 +121,14 @@ The read data figures rest on the macro's typical view, whose
 estimates. Read latency stays 5 cycles for every bank and write latency
 3 (tests/run_read_path.sh).
 
+On the release 1.6 layouts (layout scripts of commit 27b381e, ``make
+bank-timing``) the worst slacks are, at ss and ff: read data setup
++4.048 and +4.924 ns, SRAM inputs setup +3.426 and +9.141 ns, SRAM
+inputs hold +0.354 and +0.120 ns, gate enables setup +5.085 and
++9.726 ns, gate enables hold +1.278 and +0.380 ns. ``make
+power-breakdown`` on the same layouts splits the top's 77.255 mW by
+unit to 77.256 mW, with 2,498 registers traced.
+
 Attempts at the goal
 --------------------
 
