@@ -1163,11 +1163,11 @@ the cluster encoder and the cluster port each have one, and one more
 stands at every second double-column along the fetch logic.
 
 The tables are written from the final layout by scripts/spare_table.tcl
-(``make spare-tables``), here from that of release 1.4. The centre is
+(``make spare-tables``), here from that of release 1.6. The centre is
 that of the group's cells, the spread is the largest distance between
 two of them, and the flip-flops' clock is traced from their clock pins
-through the tree to its port. The top's groups make 1.39% of its logic
-cells in release 1.4.
+through the tree to its port. The top's groups make 1.42% of its logic
+cells in release 1.6 (1.39% in release 1.4).
 
 .. include:: generated/spare_groups_periphery.rst
 
