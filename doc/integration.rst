@@ -12,8 +12,10 @@ views are given as well, for an integration that keeps the hierarchy.
 Release 1.2 adds spare cells to the base layers of both levels,
 release 1.3 changes the top's metal only, and release 1.4 takes the
 ``bunch_reset`` flag into the RTL and clocks each SRAM port only at its
-accesses (`What was run`_ below; the power figures of `Power feed`_ are
-those of release 1.4).
+accesses (`What was run`_ below). Release 1.5 gates the registers that
+hold, and release 1.6 balances the top's clock against the partition's
+measured insertion and puts the top's synchronized reset on a trunk;
+the power figures of `Power feed`_ are those of release 1.6.
 Their pins, outlines, scan chains and clock structure are those of
 release 1.1, with one more buffer in each side of the clock trunk.
 Unless a section names another layout, the figures in this manual come
@@ -576,10 +578,10 @@ feeds the supply at all of them.
        at 2.3 and 6394.3)
 
 Sign-off's power figures under the sustained workload at tt_025C_1v80
-on the release 1.5 layouts are these (runs/signoff.csv; runs: Power,
-registers that hold):
+on the release 1.6 layouts are these (runs/signoff.csv; ``make
+power-breakdown``; runs: Power):
 
-.. list-table:: Power under the workload, release 1.5
+.. list-table:: Power under the workload, release 1.6
    :header-rows: 1
 
    * - Part
@@ -593,16 +595,17 @@ registers that hold):
    * - eight SRAMs, the fixed 6 mW each of the locked limits
      - 48.00 mW
    * - the top's own cells
-     - 9.58 mW
+     - 9.32 mW
    * - ``periphery`` as signed off, which is the block's total
-     - 77.52 mW
+     - 77.25 mW
 
 The top's figure counts each partition at its own run's power, so it is
 already the block's total; the four partitions are not added to it
 again. At 1.8 V the total is a supply current of about 43 mA. Registers
 that hold are clocked through gates at both levels from release 1.5 on
 (plan, Gates of registers that hold), which took the partition from
-9.68 to 4.55 mW and the block from 99.42 to 77.52 mW.
+9.68 to 4.55 mW and the block from 99.42 to 77.52 mW; release 1.6 is at
+77.25 mW.
 
 Each SRAM port is clocked only at its accesses, at the edge after each
 run of accesses and during reset. The banks' figures rest on the
@@ -868,6 +871,30 @@ What was run
      - FAIL on the reset ports alone, at both levels and corners. Every
        other port within 11 ps of optimism.
      - Hand-off views, Release 1.1
+
+.. list-table:: Runs on the release 1.6 layouts
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - whole sign-off of ``column_readout`` with ``--record``
+     - SIGNOFF PASS, 28 checks pass, setup +0.392 ns at ss, hold
+       +0.124 ns, 4.55 mW, mutants 30 of 30 and 20 of 20
+   * - whole sign-off of ``periphery`` with ``--record``
+     - SIGNOFF OPEN on the outline goal alone, 29 checks pass (setup
+       +0.219 ns, hold +0.118 ns, reset recovery +5.01 ns, 77.25 mW,
+       mutants 26 of 30 and 19 of 20)
+   * - clean-checkout ``make signoff``
+     - exit 0 in 61 min 9 s; both DEFs byte for byte those of the
+       recorded runs; every check of ``make checks`` passes, flat timing
+       ``func`` setup +0.420 ns at ss and hold +0.120 ns at ff, the
+       partitions' registers within 0.07 ns of the top's mean at ss and
+       ff, ports of both levels equal release 1.5's over every bench run
+   * - ``signoff run --release``
+     - partition SIGNOFF PASS; top FAIL on the outline goal alone
+   * - ``make views``, ``make views-timing`` and ``make bank-timing``
+     - every view passes; the models fail on the reset ports alone and
+       are within 15 ps elsewhere; bank paths as in runs: Power
 
 .. list-table:: Runs on the release 1.5 layouts
    :header-rows: 1

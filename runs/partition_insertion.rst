@@ -254,7 +254,7 @@ insertion that the partition's build measures (``make insertion``,
 flow/insertion.tcl): the register mean behind the pin at ss on the
 routed layout and its extraction, for two pin edges, between which the
 top takes the edge at its own pin. On the 1.6 partition (layout scripts
-of commit 15641a2):
+of commit 27b381e):
 
 .. code-block:: text
 

@@ -355,13 +355,13 @@ flow closes on its own, slower figure (plan, Timing budgets).
 
 The partitions' registers now lie within 0.06 ns of the top's mean
 (plan, Clock structure), so flat timing no longer starts the inputs
-from a late partition register. On the 1.6 layouts (layout scripts of
-commit 15641a2), scripts/flat_timing.sh in ``make checks`` gives:
+from a late partition register. On the released 1.6 layouts (layout
+scripts of commit 27b381e), scripts/flat_timing.sh in ``make checks`` of
+the clean-checkout ``make signoff`` gives:
 
 .. code-block:: text
 
-   flat timing periphery func ss_100C_1v60: setup +0.278 ns, hold +0.434 ns
-   flat timing periphery func ff_n40C_1v95: setup +3.756 ns, hold +0.137 ns
-   flat timing periphery shift ss_100C_1v60: setup +8.092 ns, hold +0.434 ns
-   flat timing periphery shift ff_n40C_1v95: setup +9.447 ns, hold +0.137 ns
-
+   flat timing periphery func ss_100C_1v60: setup +0.420 ns, hold +0.354 ns
+   flat timing periphery func ff_n40C_1v95: setup +3.745 ns, hold +0.120 ns
+   flat timing periphery shift ss_100C_1v60: setup +8.086 ns, hold +0.354 ns
+   flat timing periphery shift ff_n40C_1v95: setup +9.445 ns, hold +0.120 ns

@@ -1,6 +1,64 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 1.6
+-----------
+
+``make signoff`` ran once on a fresh clone of commit e95e747 (release
+1.6, layout scripts of commit 27b381e) with an empty build/, outside CI.
+It built both levels from the RTL to GDS, ran the sign-off command on
+both, then ``make checks``, which now also runs the top's gate edge
+bench with its cases, the search for gate enables driven by a port and
+the clock report with its bound and case. It took 61 min 9 s on this
+machine and ended with exit 0. The two final DEFs came out byte for
+byte those of the recorded runs (sha256 4a645946… for the partition,
+67fb9d96… for the top).
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF OPEN periphery (not signed off): 29 passed; open: goals; not applicable: lock, frozen, rebuilt, faults
+
+The record check passed on both (partition setup +0.392 ns, hold
++0.124 ns, 4.55 mW; top +0.219 ns, +0.118 ns, 77.25 mW). The top is open
+on its locked outline goal alone. The lock check does not apply in a
+clone outside the project's working folder; the release bars below ran
+with it.
+
+Every check of ``make checks`` passed, each spoiled case failing as it
+must:
+
+.. code-block:: text
+
+   flat timing periphery func ss_100C_1v60: setup +0.420 ns, hold +0.354 ns, ...
+   flat timing periphery func ff_n40C_1v95: setup +3.745 ns, hold +0.120 ns, ...
+   context budgets: PASS
+   port compare: PASS, 12 runs, 486544 cycles equal (432577 clk, 53967 ring_clk)
+   top port compare: PASS, 12 runs, 369765 cycles equal (328757 clk, 41008 ring_clk)
+   top gate edges: PASS, 14 groups within their bounds over 12431 cycles, no register change without an edge; the netlist counts equal the RTL counts
+   gate enables: PASS, none of 86 top clock gates has an enable that an input port drives without a register between
+   clock report: done
+   floorplan check of periphery (build/periphery/7_final.def): pass
+
+The clock report put the partitions' registers -0.069 to +0.041 ns from
+the top's mean at ss and -0.025 to +0.013 ns at ff, within its bound of
+0.15 ns.
+
+Release bars, 1.6
+-----------------
+
+``signoff run --release`` ran on each level from the working build of
+the same commit, whose DEFs are those of the clean run, each into a
+folder of its own, the partition first:
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL periphery (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The partition passes the release bars. The top fails them on the
+locked outline goal alone, which stays in signoff/pending.
+
 Release 1.5
 -----------
 
