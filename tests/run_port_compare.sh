@@ -153,8 +153,8 @@ stage_sources() {
     fi
 }
 
-# A case run takes the reference that the plain run built, so a bench is built again only when its command
-# or one of its sources has changed, and under a lock, since make can start both at once.
+# A case run takes the reference that the plain run built, so a bench is built again only when its command,
+# one of its sources or its case script has changed, and under a lock, since make can start both at once.
 build_bench() {
     local name=$1
     local folder=$2
@@ -177,6 +177,9 @@ build_bench() {
             printf '%s\n' "${build[@]}"
             (cd "$folder/stage" && sha256sum $(cat files))
             sha256sum "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $models $bench_files $wrapper
+            if [ "$name" = spoiled ]; then
+                sha256sum "$case_script"
+            fi
         ) | sha256sum | cut -d' ' -f1)
         if [ -x "$folder/obj/bench" ] && [ -d "$folder/src" ] && [ "$(cat "$folder/obj/stamp" 2>/dev/null)" = "$stamp" ]; then
             rm -rf "$folder/stage"
