@@ -13,7 +13,8 @@ metal-only ECO of release 1.3 again (rows 46 to 52), and the clock gates
 of the SRAM ports and the base-layer changes of release 1.4 again (rows
 53 to 63), and the gates of registers that hold of release 1.5 again
 (rows 64 to 75), and the clock balance, reset distribution, gate
-enables and extraction of release 1.6 again (rows 76 to 85). Each row gives the failing
+enables and extraction of release 1.6 again (rows 76 to 85), and the
+fourth outline attempt, counted before any RTL, again (rows 86 to 95). Each row gives the failing
 case, its severity, the fix now in the plan and the specification, and
 the test or run that covers it. A row whose cover has not passed yet
 says so.
@@ -991,3 +992,92 @@ says so.
        extractions agree on the vias; the estimates keep the platform's,
        with which the trees were planned (plan, Timing budgets).
      - sign-off slack against the flow's 7_final report
+   * - 86
+     - The outline attempt with the crossbar along the bank row claimed
+       three limits that each stand alone, but its outline sum left
+       3.48 um on the most favourable choices and its own 16-bit links
+       fitted the cut over bank 1 (79 wires on 93 usable tracks).
+     - serious
+     - The record rests the conclusion on the centre gap and gives the
+       outline sum and the cut as conditional on the band, the halos
+       and the link width. A 7.14 um north band was built and routed.
+     - runs/periphery_outline.rst, Attempt 4 (band layout with sign-off
+       placement, routing, antenna, DRC, slack and electrical)
+   * - 87
+     - The centre gap was judged against the whole core's 45% instead of
+       the floorplan check's 55% for the centre region, and left out the
+       top configuration (10,131 um2) and the reset synchronizers: the
+       widest gap, 233 um, holds the central units at 73%, 97% with the
+       released share of tree and repair cells.
+     - serious
+     - Restated with every central unit and against the 55% bound.
+     - runs/periphery_outline.rst, Attempt 4 (the 233 um centre gap
+       trial, stopped in the route stage)
+   * - 88
+     - The cut over bank 1 counted 111 against raw tracks (101%),
+       counted the configuration ring, which crosses between the
+       partitions, took 32-bit links where the partition sends 30 bits,
+       and left out ``ring_load``: 107 wires on 93 usable tracks.
+     - minor
+     - Recounted.
+     - runs/periphery_outline.rst, Attempt 4 (counted from the planned
+       ports, no netlist)
+   * - 89
+     - The heights mixed halos and left out the partition pins that
+       overhang a 66.5 um pair gap: with the plan's 10 um halo the read
+       channel is 12.72 um, and seven pins a side add their wires to
+       the write channel's 38, which then needs 11.56 um.
+     - minor
+     - The outline table gives each set of choices.
+     - runs/periphery_outline.rst, Attempt 4
+   * - 90
+     - The record left unstated the turned bank orientation, that the
+       SRAM's load limit comes from its typical view alone, and on which
+       layout the 170 and 95 channel nets were counted.
+     - minor
+     - Stated.
+     - runs/periphery_outline.rst, Attempt 4
+   * - 91
+     - Reads through port 0 remove the read channel: with the released
+       band, a 17.76 um north channel with one buffer row for
+       ``dout0`` and a 2.04 um strip to tie port 1 the die is exactly
+       707.66 um, and the cut over bank 1 carries 106 wires on 116
+       usable tracks.
+     - serious
+     - Recorded as a variant. It shares each bank's single port between
+       reads and writes, so a read takes a bank's write, and a pair's
+       own word must then go to the partner bank, with its bank kept
+       for read-back, or wait in the lane. It leaves the centre gap as
+       it is.
+     - runs/periphery_outline.rst, Attempt 4 (the 233 um centre gap
+       trial, stopped in the route stage)
+   * - 92
+     - The cut over bank 1 was given as an impossibility, while it is a
+       trade of a spilling partition's rate against the link width.
+     - serious
+     - Stated as conditional (see row 86).
+     - runs/periphery_outline.rst, Attempt 4
+   * - 93
+     - The centre gap's limit rests on the project's own 55% bound, with
+       no evidence that the central units cannot be placed and routed
+       at 68 to 73%.
+     - serious
+     - The central units were placed and routed on the released netlist
+       in a 233 um centre gap: the route stage's repair overfilled the
+       gap's rows, so the limit rests on a run.
+     - runs/periphery_outline.rst, Attempt 4 (the 233 um centre gap
+       trial, stopped in the route stage)
+   * - 94
+     - The partition's rows leave 10.88 um of its 261.12 um height
+       without cells. With 3.4 um margins it would be 257.04 um, and the
+       outline sum would leave 2.8 um with the released band.
+     - serious
+     - Listed as untried. It does not change the centre gap.
+     - none; a partition build with 3.4 um margins was not made
+   * - 95
+     - No stage budget shows that the read return over the partition
+       row (about 4.4 mm) or the lane valids to every copy of the
+       allocator (4.8 mm) fit the five-cycle read and four-cycle write.
+     - minor
+     - Needed before any RTL of the attempt; none was written.
+     - none

@@ -1095,8 +1095,23 @@ met5 over the bank row (743.92 um) failed global route. The 762.96 um
 outline passed global route, but its 25 um read channel left met5
 shorts over bank 5 once the clock trunk was in place, so the read
 channel was widened to 30 um (see `Track budget`_). The run record Top
-outline gives their figures. The outline goal stays listed as pending
-with this cause.
+outline gives their figures.
+
+A fourth attempt changed the crossbar instead of the floorplan. Each
+partition writes first to the two banks beneath it and spills to its
+neighbours' banks over links on met5, so that the channels carry only
+each bank's own pins. It was counted before any RTL and does not fit
+(run record Top outline, "Attempt 4"). Each pair's lane and write units
+must stand in the gap under its partition's south pins, which leaves no
+gap between two pairs wider than 233 um. The event builder, frame
+control and top configuration would fill the centre gap to 73% against
+the floorplan check's 55%, and on the released netlist in a 233 um
+centre gap the route stage's repair overfilled its rows. Sign-off wants
+a buffer at every matrix port, so the two rows of port buffers stay, and
+with the banks' own pins they fit the 30 um that the goal leaves only on
+the most favourable choices at once. The cut over bank 1 would carry 107
+wires where met5 offers 93 usable tracks. The outline goal stays listed
+as pending with this cause.
 
 Scan
 ----

@@ -411,6 +411,33 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not kept
      - 0
      - 201,109 um2
+   * - periphery_outline, attempt 4, matrix ports without buffers (768.40 um)
+     - periphery
+     - sign-off electrical and slack, failed port buffers
+     - +0.408 ns
+     - 0
+     - +0.127 ns
+     - 8,539, within free tracks
+     - 0 router violations
+     - 182,608 um2
+   * - periphery_outline, attempt 4, centre gap of 233 um (768.40 um)
+     - periphery
+     - route stage, failed in repair (rows full)
+     - +0.073 ns after the tree
+     - 0 after the tree
+     - +0.150 ns after the tree
+     - 3,695, within free tracks
+     - not reached
+     - not kept
+   * - periphery_outline, attempt 4, north band of 7.14 um (767.38 um)
+     - periphery
+     - sign-off without the levels, LVS short of the partition's run
+     - +0.330 ns
+     - 0
+     - +0.130 ns
+     - 6,869, within free tracks
+     - 0
+     - 199,934 um2
 
 Records:
 
