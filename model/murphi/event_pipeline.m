@@ -117,6 +117,8 @@ var
   expected_sequence: boolean;
   receiving: boolean;
 
+  resets: boolean;
+
 function in_range(s: slot_t; x: stamp_t): boolean;
 begin
   return (x + STAMPS - slot[s].first) % STAMPS <= (slot[s].last + STAMPS - slot[s].first) % STAMPS;
@@ -226,9 +228,15 @@ begin
   receiving := false;
 end;
 
+-- a run either may reset or never does, and liveness is checked only
+-- in the runs without resets because a reset always empties the queue.
+-- Without PROGRESS every run may reset, to avoid doubling the states.
+ruleset with_resets: boolean do
 startstate "after rst_n"
 begin
+  resets := with_resets | !PROGRESS;
   clock_side_reset();
+end;
 end;
 
 -- one rising edge of clk
@@ -674,7 +682,7 @@ end;
 end;
 
 rule "rst_n"
-  true
+  resets
 ==>
 begin
   clock_side_reset();
@@ -686,5 +694,6 @@ invariant "queued counts name the queue"
   endforall;
 
 liveness "every queued trigger gets its event"
-  !PROGRESS | queued = 0 & !engine_busy & !event_valid & !current_valid & !out_valid &
+  !PROGRESS | resets |
+  queued = 0 & !engine_busy & !event_valid & !current_valid & !out_valid &
   buffered = 0 & !exists i: stage_t do read[i].valid endexists;

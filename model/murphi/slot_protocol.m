@@ -73,6 +73,8 @@ var
   current_valid: boolean;
   expected_sequence: boolean;
 
+  resets: boolean;
+
 function queued_naming(s: slot_t): queue_count_t;
 var
   n: queue_count_t;
@@ -152,9 +154,14 @@ begin
   queued := queued - 1;
 end;
 
+-- a run either may reset or never does, and liveness is checked only
+-- in the runs without resets because a reset always empties the queue
+ruleset with_resets: boolean do
 startstate "after rst_n"
 begin
+  resets := with_resets;
   clock_side_reset();
+end;
 end;
 
 -- crossing: ages, strobe
@@ -414,10 +421,10 @@ begin
 end;
 end;
 
--- reset of the clk side at any time
+-- reset of the clk side in any state of a run with resets
 
 rule "rst_n"
-  true
+  resets
 ==>
 begin
   clock_side_reset();
@@ -429,4 +436,5 @@ invariant "queued counts name the queue"
   endforall;
 
 liveness "every queued trigger can be answered"
+  resets |
   queued = 0 & !engine_busy & !pending_valid & !current_valid & flights = 0;
