@@ -44,6 +44,12 @@ The clock report put the partitions' registers -0.069 to +0.041 ns from
 the top's mean at ss and -0.025 to +0.013 ns at ff, within its bound of
 0.15 ns.
 
+The same run on a fresh clone of commit 33d9bbd, which adds to release
+1.6 only the port comparison's rebuild on a changed case script and the
+record of the fourth outline attempt, took 73 min 14 s while another
+job shared the machine, ended with exit 0, and gave the same verdicts
+and byte-identical final DEFs (4a645946…, 67fb9d96…).
+
 Release bars, 1.6
 -----------------
 
