@@ -177,8 +177,10 @@ says so.
        trigger leaves the queue when its event starts and the link then
        stalls.
      - serious
-     - A trigger stays queued, and counted against its slot, until its
-       trailer is taken.
+     - A trigger stays queued, and counted against its slot, until the
+       read of its event's last word is issued, and the slot stays held
+       while any read of it is in flight, so every word has reached the
+       event builder before the slot is released.
      - Murphi slot_protocol model (release with a read in flight); top bench run test=slots
    * - 21
      - Each level synchronizes the ring reset itself, so segments can

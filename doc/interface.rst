@@ -17,7 +17,7 @@ Clocks and resets
    * - ``clk``
      - Main clock, 80.16 MHz. Every port but the ring's is timed to its rising edge.
    * - ``ring_clk``
-     - Configuration ring clock, 10 MHz, asynchronous to ``clk``.
+     - Configuration ring clock, 10 MHz, asynchronous to ``clk``. It may stop between ring accesses, but not while either reset is held.
    * - ``rst_n``
      - Reset of the ``clk`` domain, active low, asserted asynchronously.
    * - ``ring_rst_n``
@@ -240,17 +240,18 @@ after the one that samples it, while they are still valid.
 
 ``frm_done`` comes from a register. It is low in reset and rises at the
 first edge after the reset ends. The edge that samples ``frm_start``
-drives it low, and it rises at the edge where the frame's last word is
-taken, or, for a frame without words, once every double-column has
-found nothing to read. ``frm_start`` is only pulsed while ``frm_done``
+drives it low, and it rises once every enabled double-column has read
+the windows of its flagged regions and the frame's last word, if any,
+has been taken. ``frm_start`` is only pulsed while ``frm_done``
 is high, or in the first cycle after the reset ends. ``clu_valid`` and ``clu_data`` hold until
 the word is taken. At most one word leaves in a cycle.
 
 Throughput. With ``clu_ready`` high and every pixel hit, a partition
 sends at least 990 words in every 1000 cycles from its frame's first
 word to its last (``PREFETCH_DEPTH`` of 2 or more). With a depth of 1,
-a double-column that holds every word left drains at one word every
-two cycles.
+a dense double-column is read without a break until its last window,
+at one word every two cycles, so a frame with every pixel hit drains at
+that rate too.
 
 At the top, each partition's port is always ready outside reset. The
 top prepends the partition index j to the local column, so that the
@@ -280,7 +281,10 @@ are sampled in every cycle. The cycle in which ``trg_bunch_reset`` is
 high is the first cycle of crossing 0; from then on a crossing starts
 every second cycle, and the bunch count rises by one at each crossing
 and wraps at 4096. A bunch reset that comes while the count is already
-in phase only clears it. At most one trigger arrives in a crossing.
+in phase only clears it. One that comes in the second cycle of a
+crossing cuts that crossing to one cycle, and the cut crossing and
+crossing 0 count as one crossing for ``strobe_spacing``, the strobe's
+length and the age of frames. At most one trigger arrives in a crossing.
 
 The bunch reset is expected once in every orbit of 3564 crossings, in
 phase, so that once the count is synchronized it never reaches 3564.
@@ -334,10 +338,12 @@ A slot is expired once its age (free-running count now minus its
 opening time) exceeds L + ``trigger_latency`` crossings, from the
 start of the crossing in which that first holds, and stays
 expired until it is released, however long it is held. A slot is
-released (FREE) when its frame is complete (WAITING), it is expired, no
-queued trigger names it, and no read of it is in flight. It is never
-released earlier, so a frame that takes longer to read out than its
-trigger window keeps its slot until it is complete.
+released (FREE) once its frame is complete (WAITING), it is expired, no
+queued trigger names it, and no read of it is in flight, at the second
+edge after all four hold. A slot that expires in crossing X can
+therefore take a new frame whose strobe rises at the start of crossing
+X+2. It is never released earlier, so a frame that takes longer to read
+out than its trigger window keeps its slot until it is complete.
 
 Trigger matching
 ----------------
@@ -352,14 +358,16 @@ wins.
 
 The trigger queue holds 16 triggers, each with its stamp and its
 matched slot or none. Each slot counts the queued triggers that name it.
-A trigger stays in the queue, and counted against its slot, until the
-read of its event's last word has been issued (at once, for an event
-without words). A read is in flight from the request register to the
-event builder's data register, five edges later; words that have
-reached the event builder no longer depend on the slot. A trigger that finds 16
-triggers in the queue is dropped and counted, even if the head leaves
-in the same cycle, and the next trigger that enters the queue has the
-``lost`` flag set in its event.
+The event builder starts the event of the queue's head once every read
+of the previous event has been issued and that event's header 0 is
+offered on the link. A trigger stays in the queue, and counted against
+its slot, until the read of its event's last word has been issued, or,
+for an event without words, until its event starts. A read is in flight
+from the request register to the event builder's data register, five
+edges later; words that have reached the event builder no longer depend
+on the slot. A trigger that finds 16 triggers in the queue is dropped
+and counted, even if the head leaves in the same cycle, and the next
+trigger that enters the queue has the ``lost`` flag set in its event.
 
 Each queued trigger produces exactly one event, in trigger order. A
 trigger that named no slot gets an empty event with the ``no_frame``
@@ -516,7 +524,9 @@ it. Since the ring shifts at every edge without ``ring_load``, reading
 the status shifts the whole ring, so the host shifts the configuration
 in again as it reads the status out, and loads once more if it must
 change nothing. The first event after ``rst_n`` is numbered 0. A status field reads a value that its counter held at most 2 us
-before the load edge. The counters are cleared by ``rst_n``.
+before the load edge, except at the first eight ``ring_clk`` edges
+after that clock restarts from a stop, where it may read a value from
+before the stop. The counters are cleared by ``rst_n``.
 
 A held configuration field reaches the ``clk`` domain within 1 us of
 its load edge. ``frame_length`` and ``strobe_spacing`` take effect at
