@@ -22,6 +22,11 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # The held configuration is loaded in clk by a toggle that has passed two
 # sync_cell stages, and the ring's reset state has a sync_cell of its own.
 # A bound below one clk period keeps every held bit settled before the
-# synchronized toggle selects it. Hold has no meaning between the two clocks.
+# synchronized toggle selects it. The load after a clk reset is not selected
+# by the toggle and may take held while it changes; by the same bound, the
+# toggle of that change reaches the synchronizer within a clk period, and the
+# configuration counts as loaded only five edges after that load, once the
+# toggle's own load has taken the settled value. Hold has no meaning between
+# the two clocks.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -63,8 +63,10 @@ Reset of ``ring_clk`` alone
    Frames and events in progress continue.
 
 After either reset ends, the ``clk`` domain loads the held
-configuration once, whatever the state of the load toggle, and opens no
-frame until that load is done.
+configuration once, whatever the state of the load toggle. The
+configuration counts as loaded five ``clk`` edges after that load, once
+any ``ring_load`` that changed the held configuration under it has been
+loaded again, and no frame opens before then.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -235,8 +237,11 @@ strobe.
      - local column [29:24] (2i + p%2 for local double-column i), row [23:15], bitmap [14:0]
 
 The partition registers ``frm_start`` before it reaches the 32
-double-columns, so the flags and the enable mask are taken at the edge
-after the one that samples it, while they are still valid.
+double-columns, so the flags are taken at the edge after the one that
+samples it, while they are still valid. The enable mask is taken at
+that edge too, or, for a frame started before the configuration counts
+as loaded after a reset (Clocks and resets), at the third edge after it
+does, and the frame waits for it.
 
 ``frm_done`` comes from a register. It is low in reset and rises at the
 first edge after the reset ends. The edge that samples ``frm_start``
@@ -473,7 +478,8 @@ back as written.
      - ``u_column3`` (96 to 127)
 
 In a partition's segment, bit i enables local double-column i. The
-reset value is all ones. The mask is sampled at ``frm_start``.
+reset value is all ones. The mask is taken with a frame's flags
+(Partition port).
 
 .. list-table:: Top segment (bit 0 is RING[64])
    :header-rows: 1

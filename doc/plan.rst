@@ -49,8 +49,9 @@ In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are
 reset synchronizers are bypassed. Chains never mix the two domains.
 
 Configuration crosses from ``ring_clk`` to ``clk`` as held data,
-qualified by a synchronized load toggle and by one load after either
-reset ends. Status crosses from ``clk`` to ``ring_clk`` by a request and
+qualified by a synchronized load toggle. It is loaded once more after
+either reset ends, and counts as loaded five edges later, when a
+toggle that moved under that load has loaded it again. Status crosses from ``clk`` to ``ring_clk`` by a request and
 acknowledge pair. Clock gates (``sky130_fd_sc_hd__sdlclkp``),
 synchronizers, reset synchronizers and the SRAMs are instantiated
 behind the wrappers ``clock_gate``, ``sync_cell``, ``reset_sync`` and

@@ -10,6 +10,7 @@ module cluster_port (
   input             clu_ready,
   input             frm_start,
   input             config_loaded,
+  output reg        flag_load,
   output reg        frame_load,
   input      [31:0] fetch_idle,
   input             pipeline_busy,
@@ -78,10 +79,12 @@ module cluster_port (
   wire busy_next = frm_start | (busy & ~frame_complete);
 
   // frm_start comes from the far side of the die and is registered before it fans out to the
-  // double-columns. They take the flags one edge later, while the flags are still valid.
+  // double-columns. They take the flags one edge later, while the flags are still valid, even
+  // when the frame itself must wait for the mask.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       configured <= 1'b0;
+      flag_load <= 1'b0;
       start_waiting <= 1'b0;
       frame_load <= 1'b0;
       all_idle <= 1'b0;
@@ -89,6 +92,7 @@ module cluster_port (
       idle <= 1'b0;
     end else begin
       configured <= configured | config_loaded;
+      flag_load <= frm_start;
       start_waiting <= start_asked & ~configured;
       frame_load <= start_asked & configured;
       all_idle <= ~frame_load & (&fetch_idle);

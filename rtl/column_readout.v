@@ -66,6 +66,7 @@ module column_readout #(
   );
 
   // double-columns
+  wire flag_load;
   wire frame_load;
   wire [31:0] grant;
   wire [31:0] request;
@@ -86,6 +87,7 @@ module column_readout #(
         .rst_n       (core_rst_n),
         .test_enable (test_enable),
         .scan_en     (scan_en),
+        .flag_load   (flag_load),
         .frame_load  (frame_load),
         .enable      (cfg_enable[column]),
         .region_flag (mtx_region_flag[16*column +: 16]),
@@ -179,6 +181,7 @@ module column_readout #(
     .clu_ready     (clu_ready),
     .frm_start     (frm_start),
     .config_loaded (cfg_loaded),
+    .flag_load     (flag_load),
     .frame_load    (frame_load),
     .fetch_idle    (fetch_idle),
     .pipeline_busy (stage_hits | encoder_busy),

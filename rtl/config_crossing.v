@@ -52,23 +52,34 @@ module config_crossing #(
   reg toggle_delayed;
   reg toggle_seen;
   reg pending;
+  reg [4:0] settling;
+  reg settled;
 
   wire toggle_changed = toggle_delayed ^ toggle_seen;
   wire load_now = ring_running & (pending | toggle_changed);
+  wire pending_next = ~ring_running | (pending & ~load_now);
 
+  // The load after a reset has no tie to the ring side, so held may change under it. Whatever
+  // load moved held then has moved the toggle by the next clk edge. Five edges later that toggle
+  // has passed the synchronizer, even one resolved late, and has loaded held again, so loaded
+  // waits for them.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_delayed <= 1'b0;
       toggle_seen <= 1'b0;
       pending <= 1'b1;
+      settling <= 5'd0;
+      settled <= 1'b0;
     end else begin
       toggle_delayed <= toggle_synced;
       toggle_seen <= toggle_delayed;
-      pending <= ~ring_running | (pending & ~load_now);
+      pending <= pending_next;
+      settling <= {settling[3:0], pending & load_now} & {5{~pending_next}};
+      settled <= ~pending_next & (settled | settling[4]);
     end
   end
 
-  // held data, stable since the toggle moved; its clock passes at a load and in reset
+  // held data; its clock passes at a load and in reset
   wire data_clock;
 
   clock_gate u_data_gate (
@@ -85,6 +96,6 @@ module config_crossing #(
       data <= held;
   end
 
-  assign loaded = ~pending;
+  assign loaded = settled;
 
 endmodule

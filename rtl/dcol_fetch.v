@@ -5,6 +5,7 @@ module dcol_fetch #(
   input             rst_n,
   input             test_enable,
   input             scan_en,
+  input             flag_load,
   input             frame_load,
   input             enable,
   input      [15:0] region_flag,
@@ -20,13 +21,13 @@ module dcol_fetch #(
   output            idle
 );
 
-  // region flags of the frame, masked by the enable bit
+  // region flags of the frame
   wire flag_clock;
   reg [15:0] flags;
 
   clock_gate u_flag_gate (
     .clk         (clk),
-    .enable      (frame_load),
+    .enable      (flag_load),
     .test_enable (test_enable),
     .gated_clk   (flag_clock)
   );
@@ -35,17 +36,18 @@ module dcol_fetch #(
     if (!rst_n)
       flags <= 16'd0;
     else
-      flags <= region_flag & {16{enable}};
+      flags <= region_flag;
   end
 
   // next window to select
   reg fresh;
+  reg active;
   reg [3:0] next_region;
   integer region;
 
   wire in_region = ~fresh & (window_sel[1:0] != 2'd3);
   wire [15:0] candidates = fresh ? flags : (flags & (16'hfffe << window_sel[5:2]));
-  wire remaining = in_region | (|candidates);
+  wire remaining = active & (in_region | (|candidates));
   wire [5:0] next_index = in_region ? (window_sel + 6'd1) : {next_region, 2'b00};
 
   always @* begin
@@ -132,6 +134,7 @@ module dcol_fetch #(
       // the last window, so that nothing is left to select
       window_sel <= 6'h3f;
       fresh <= 1'b0;
+      active <= 1'b0;
       select_valid <= 1'b0;
       capture_valid <= 1'b0;
       capture_index <= 6'd0;
@@ -142,6 +145,8 @@ module dcol_fetch #(
         fresh <= 1'b1;
       else if (issue)
         fresh <= 1'b0;
+      if (frame_load)
+        active <= enable;
       select_valid <= issue;
       capture_valid <= select_valid;
       if (select_valid)

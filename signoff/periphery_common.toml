@@ -37,7 +37,7 @@ reason = "the ring side's running state, set at the first ring edge after a ring
 [[crossing]]
 scheme = "qualified"
 from = ["u_top_config.held"]
-reason = "held configuration, loaded in clk only after the synchronized toggle has moved"
+reason = "held configuration, loaded in clk after the synchronized toggle has moved; the load after a clk reset counts only once a toggle moved by then has loaded it again, five edges on"
 
 [[crossing]]
 scheme = "synchroniser"
