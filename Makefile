@@ -156,14 +156,14 @@ bank-clocks-cases:
 	tests/run_bank_clocks.sh rtl --case open_gate
 	tests/run_bank_clocks.sh rtl --case no_closing
 
-# the partition's ports, cycle by cycle, against release 1.5 over every bench run
+# the partition's ports, cycle by cycle, against release 1.5 with this tree's configuration crossing, over every bench run
 .PHONY: port-compare port-compare-cases
 port-compare:
 	tests/run_port_compare.sh
 port-compare-cases:
 	tests/run_port_compare.sh --case late_done
 
-# the top's ports against release 1.5 over the top bench, and the cases of a late matrix strobe and of
+# the top's ports against release 1.5, with the same crossing, over the top bench, and the cases of a late matrix strobe and of
 # slot 2's open time loaded at the wrong edges (sign-off's surviving mutant 17)
 .PHONY: port-compare-top port-compare-top-cases
 port-compare-top:

@@ -69,9 +69,12 @@ if [ "$jobs" -gt 4 ]; then
     jobs=4
 fi
 
-# release 1.5 is the reference
+# Release 1.5 is the reference, with the configuration crossing of this tree. That crossing counts the
+# configuration as loaded five edges later after a reset, which would move every top run from its first
+# frame on; the four-state runs check the crossing itself.
 release=1.5
 reference=860ada2
+reference_current=${REFERENCE_CURRENT-rtl/config_crossing.v}
 design=designs/$level.json
 reference_design=$run_dir/reference_design.json
 if ! git show "$reference:$design" >"$reference_design" 2>/dev/null; then
@@ -130,6 +133,13 @@ stage_sources() {
     local file
     if [ "$name" = reference ]; then
         for file in $reference_files; do
+            if [[ " $reference_current " == *" $file "* ]]; then
+                cp "$file" "$folder/$file" || {
+                    echo "$check: FAIL, cannot copy $file"
+                    return 1
+                }
+                continue
+            fi
             git show "$reference:$file" >"$folder/$file" 2>/dev/null || {
                 echo "$check: FAIL, cannot extract $file at $reference"
                 return 1
@@ -221,7 +231,7 @@ if [ "$build_status" -ne 0 ]; then
     echo "$check: FAIL, a bench did not build"
     exit 1
 fi
-echo "reference: release $release ($reference), $(wc -w <"$out/reference/src/files") files"
+echo "reference: release $release ($reference) with ${reference_current:-no file} of this tree, $(wc -w <"$out/reference/src/files") files"
 echo "$other_label: $(wc -w <"$other_folder/src/files") files, sources $(cd "$other_folder/src" &&
     sha256sum $(cat files) | sha256sum | cut -c1-12)"
 
