@@ -62,7 +62,9 @@ module config_crossing #(
   // The load after a reset has no tie to the ring side, so held may change under it. Whatever
   // load moved held then has moved the toggle by the next clk edge. Five edges later that toggle
   // has passed the synchronizer, even one resolved late, and has loaded held again, so loaded
-  // waits for them.
+  // waits for them. A toggle that had already passed the synchronizer at that load is taken as
+  // seen, since held was settled then; the toggle's reset value would otherwise load held again
+  // at the next edge, with nothing to show that it was settled.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_delayed <= 1'b0;
@@ -72,7 +74,7 @@ module config_crossing #(
       settled <= 1'b0;
     end else begin
       toggle_delayed <= toggle_synced;
-      toggle_seen <= toggle_delayed;
+      toggle_seen <= (pending & load_now) ? toggle_synced : toggle_delayed;
       pending <= pending_next;
       settling <= {settling[3:0], pending & load_now} & {5{~pending_next}};
       settled <= ~pending_next & (settled | settling[4]);
