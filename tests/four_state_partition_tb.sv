@@ -7,11 +7,16 @@ module four_state_partition_tb;
   localparam realtime RESET_START = 1.0;
   localparam realtime RESET_LENGTH = 500.0;
   localparam realtime WATCH_LENGTH = 5000.0;
+  localparam realtime SETTLING_TIME = 10.0;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n;
   logic ring_rst_n;
+  logic [511:0] mtx_region_flag = 512'd0;
+  logic frm_start = 1'b0;
+  logic ring_in = 1'b0;
+  logic ring_load = 1'b0;
   wire [191:0] mtx_window_sel;
   wire frm_done;
   wire clu_valid;
@@ -19,22 +24,22 @@ module four_state_partition_tb;
   wire ring_out;
   wire [4:0] scan_out;
 
-  // idle inputs, port always ready as at the top
+  // port always ready as at the top
   column_readout dut (
     .clk             (clk),
     .ring_clk        (ring_clk),
     .rst_n           (rst_n),
     .ring_rst_n      (ring_rst_n),
-    .mtx_region_flag (512'd0),
+    .mtx_region_flag (mtx_region_flag),
     .mtx_window_data (512'd0),
     .mtx_window_sel  (mtx_window_sel),
-    .frm_start       (1'b0),
+    .frm_start       (frm_start),
     .frm_done        (frm_done),
     .clu_valid       (clu_valid),
     .clu_ready       (1'b1),
     .clu_data        (clu_data),
-    .ring_in         (1'b0),
-    .ring_load       (1'b0),
+    .ring_in         (ring_in),
+    .ring_load       (ring_load),
     .ring_out        (ring_out),
     .scan_en         (1'b0),
     .test_mode       (1'b0),
@@ -127,7 +132,314 @@ module four_state_partition_tb;
         RESET_START + RESET_LENGTH, RESET_START + RESET_LENGTH + WATCH_LENGTH);
     else
       $error("FOUR STATE FAIL: column_readout, %0d control outputs unknown after reset", failed);
+
+    reset_rounds();
     $finish;
   end
 
+  // the mask as the frame logic gets it, from the hook that fits the design under test
+  string hook = "";
+  logic loaded;
+  logic [31:0] mask;
+  logic toggle;
+
+  bit load_watching = 1'b0;
+  int loaded_samples;
+  int mask_unknown;
+  int mask_taken_unknown;
+  realtime first_mask_unknown;
+
+  always @(negedge clk)
+    if (load_watching) begin
+      if ($isunknown(mask))
+        mask_taken_unknown++;
+      if (loaded !== 1'b0) begin
+        loaded_samples++;
+        if ($isunknown({loaded, mask})) begin
+          if (mask_unknown == 0)
+            first_mask_unknown = $realtime;
+          mask_unknown++;
+        end
+      end
+    end
+
+  // clock edges, to place a ring load against a load after a reset. The period is measured,
+  // since the half period is rounded to the time precision.
+  realtime clock_rise = 0.0;
+  realtime clock_step = CLOCK_PERIOD;
+  realtime ring_rise = 0.0;
+  int release_edges = 0;
+  int target_number = 0;
+  realtime target_time = 0.0;
+
+  always @(posedge clk) begin
+    if (clock_rise > 0.0)
+      clock_step = $realtime - clock_rise;
+    clock_rise = $realtime;
+    if (load_watching) begin
+      release_edges++;
+      if (release_edges == target_number)
+        target_time = $realtime;
+    end
+  end
+
+  always @(posedge ring_clk)
+    ring_rise = $realtime;
+
+  function automatic realtime next_clock_edge(realtime moment);
+    return clock_rise + $ceil((moment - clock_rise) / clock_step) * clock_step;
+  endfunction
+
+  // 32 bits into the segment, first bit first, and a load at the ring edge load_edge
+  task automatic ring_write(bit [31:0] value, realtime load_edge);
+    #(load_edge - 32.75 * RING_PERIOD - $realtime);
+    for (int i = 0; i < 32; i++) begin
+      @(negedge ring_clk);
+      ring_in = value[i];
+    end
+    @(negedge ring_clk);
+    ring_in = 1'b0;
+    ring_load = 1'b1;
+    @(negedge ring_clk);
+    ring_load = 1'b0;
+  endtask
+
+  // A reset of clk alone, and a ring load whose edge falls 3 to 7 ns before clk edge
+  // edge_number after the reset, where the crossing loads held with no toggle to show it
+  // stable. Edge 5 takes the pending load. Edge 6 is where a crossing that compares the toggle
+  // with its reset value would load again when the toggle stood at 1; a load there is not
+  // required, so that round checks only what loaded shows.
+  task automatic reset_under_load(string name, bit toggle_before, int edge_number, bit [31:0] value,
+                                  bit load_required = 1'b1);
+    realtime load_edge;
+    realtime target_edge;
+    logic toggle_at_reset;
+    int failed;
+
+    load_edge = ring_rise + 36.0 * RING_PERIOD;
+    target_edge = next_clock_edge(load_edge);
+    while (target_edge - load_edge < 3.0 || target_edge - load_edge > 7.0) begin
+      load_edge += RING_PERIOD;
+      target_edge = next_clock_edge(load_edge);
+    end
+
+    samples = 0;
+    for (int i = 0; i < OUTPUTS; i++)
+      unknown[i] = 0;
+    loaded_samples = 0;
+    mask_unknown = 0;
+    mask_taken_unknown = 0;
+    release_edges = 0;
+    target_number = edge_number;
+    target_time = 0.0;
+    mtx_region_flag = {512{1'b1}};
+    fork
+      ring_write(value, load_edge);
+      begin
+        #(target_edge - (edge_number - 0.5) * clock_step - RESET_LENGTH - $realtime);
+        rst_n = 1'b0;
+        toggle_at_reset = toggle;
+        #(RESET_LENGTH);
+        rst_n = 1'b1;
+        watching = 1'b1;
+        load_watching = 1'b1;
+
+        // frame start in the first cycle after the reset ends
+        #(2.0 * clock_step);
+        frm_start = 1'b1;
+        #(clock_step);
+        frm_start = 1'b0;
+        #(WATCH_LENGTH);
+        watching = 1'b0;
+        load_watching = 1'b0;
+      end
+    join
+    $display("%s: toggle %b before the clk reset, ring load at %.3f ns, held unknown to %.3f ns, clk edge %0d at %.3f ns",
+      name, toggle_at_reset, load_edge, load_edge + SETTLING_TIME, edge_number, target_time);
+
+    failed = 0;
+    if (toggle_at_reset !== toggle_before) begin
+      $display("%s: the toggle was not %b before the clk reset", name, toggle_before);
+      failed++;
+    end
+    if (target_time <= load_edge || target_time >= load_edge + SETTLING_TIME) begin
+      $display("%s: clk edge %0d missed the settling time of held", name, edge_number);
+      failed++;
+    end
+    for (int i = 0; i < OUTPUTS; i++) begin
+      if (unknown[i] == 0)
+        $display("%s: %s: known in all %0d samples after the clk reset%s", name, NAMES[i], samples,
+          CONTROL[i] ? "" : " (data)");
+      else
+        $display("%s: %s: unknown in %0d of %0d samples after the clk reset, first at %.3f ns%s", name, NAMES[i],
+          unknown[i], samples, first_unknown[i], CONTROL[i] ? "" : " (data)");
+      if (CONTROL[i] && unknown[i] != 0)
+        failed++;
+    end
+    if (hook == "") begin
+      $display("%s: cfg_enable: no hook, neither the crossing nor the held register was found", name);
+      failed++;
+    end
+    else if (mask_taken_unknown == 0 && load_required) begin
+      $display("%s: cfg_enable: no load took held while unknown (%s)", name, hook);
+      failed++;
+    end
+    else if (loaded_samples == 0) begin
+      $display("%s: cfg_enable: loaded never rose (%s)", name, hook);
+      failed++;
+    end
+    else if (mask_unknown == 0)
+      $display("%s: cfg_enable: known in all %0d samples while loaded, unknown in %0d before them (%s)", name,
+        loaded_samples, mask_taken_unknown, hook);
+    else begin
+      $display("%s: cfg_enable: unknown in %0d of %0d samples while loaded, first at %.3f ns (%s)", name, mask_unknown,
+        loaded_samples, first_mask_unknown, hook);
+      failed++;
+    end
+    if (failed == 0)
+      $display("FOUR STATE PASS: column_readout, %s, no unknown mask while loaded and no unknown control output", name);
+    else
+      $error("FOUR STATE FAIL: column_readout, %s, %0d unknown after a ring load at a load after a clk reset", name,
+        failed);
+  endtask
+
+  // the ring's first edge after its reset leaves the toggle high, and each round's load moves it
+  task automatic reset_rounds();
+    reset_under_load("toggle high, pending load", 1'b1, 5, 32'h00ff_ff00);
+    reset_under_load("toggle low, pending load", 1'b0, 5, 32'hff00_00ff);
+    reset_under_load("toggle high, mismatch reload", 1'b1, 6, 32'h0f0f_f0f0, 1'b0);
+  endtask
+
 endmodule
+
+// Held is unknown for its settling time after each ring load edge. The moved toggle reaches
+// the synchronizer as late as that time allows, and its first sample resolves to the old value.
+module partition_rtl_hook;
+
+  initial
+    four_state_partition_tb.hook = "rtl";
+
+  logic toggle_old;
+
+  // stage is a variable, so after the release it keeps the old value until the next edge
+  always @(posedge four_state_partition_tb.ring_clk)
+    if (four_state_partition_tb.ring_load === 1'b1) begin
+      toggle_old = four_state_partition_tb.dut.u_column_config.u_crossing.u_toggle_sync.stage;
+      force four_state_partition_tb.dut.u_column_config.u_crossing.u_toggle_sync.stage = toggle_old;
+      force four_state_partition_tb.dut.u_column_config.u_crossing.held = 32'bx;
+      #(four_state_partition_tb.SETTLING_TIME);
+      release four_state_partition_tb.dut.u_column_config.u_crossing.held;
+      @(posedge four_state_partition_tb.clk);
+      @(negedge four_state_partition_tb.clk);
+      release four_state_partition_tb.dut.u_column_config.u_crossing.u_toggle_sync.stage;
+    end
+
+  always @* begin
+    four_state_partition_tb.loaded = four_state_partition_tb.dut.u_column_config.u_crossing.loaded;
+    four_state_partition_tb.mask = four_state_partition_tb.dut.u_column_config.u_crossing.data;
+    four_state_partition_tb.toggle = four_state_partition_tb.dut.u_column_config.u_crossing.toggle;
+  end
+
+endmodule
+
+// the same in the synthesized netlist, where held and the crossing are flat
+`define PARTITION_HELD { \
+  four_state_partition_tb.dut.\u_column_config.held[31] , \
+  four_state_partition_tb.dut.\u_column_config.held[30] , \
+  four_state_partition_tb.dut.\u_column_config.held[29] , \
+  four_state_partition_tb.dut.\u_column_config.held[28] , \
+  four_state_partition_tb.dut.\u_column_config.held[27] , \
+  four_state_partition_tb.dut.\u_column_config.held[26] , \
+  four_state_partition_tb.dut.\u_column_config.held[25] , \
+  four_state_partition_tb.dut.\u_column_config.held[24] , \
+  four_state_partition_tb.dut.\u_column_config.held[23] , \
+  four_state_partition_tb.dut.\u_column_config.held[22] , \
+  four_state_partition_tb.dut.\u_column_config.held[21] , \
+  four_state_partition_tb.dut.\u_column_config.held[20] , \
+  four_state_partition_tb.dut.\u_column_config.held[19] , \
+  four_state_partition_tb.dut.\u_column_config.held[18] , \
+  four_state_partition_tb.dut.\u_column_config.held[17] , \
+  four_state_partition_tb.dut.\u_column_config.held[16] , \
+  four_state_partition_tb.dut.\u_column_config.held[15] , \
+  four_state_partition_tb.dut.\u_column_config.held[14] , \
+  four_state_partition_tb.dut.\u_column_config.held[13] , \
+  four_state_partition_tb.dut.\u_column_config.held[12] , \
+  four_state_partition_tb.dut.\u_column_config.held[11] , \
+  four_state_partition_tb.dut.\u_column_config.held[10] , \
+  four_state_partition_tb.dut.\u_column_config.held[9] , \
+  four_state_partition_tb.dut.\u_column_config.held[8] , \
+  four_state_partition_tb.dut.\u_column_config.held[7] , \
+  four_state_partition_tb.dut.\u_column_config.held[6] , \
+  four_state_partition_tb.dut.\u_column_config.held[5] , \
+  four_state_partition_tb.dut.\u_column_config.held[4] , \
+  four_state_partition_tb.dut.\u_column_config.held[3] , \
+  four_state_partition_tb.dut.\u_column_config.held[2] , \
+  four_state_partition_tb.dut.\u_column_config.held[1] , \
+  four_state_partition_tb.dut.\u_column_config.held[0] \
+}
+
+module partition_netlist_hook;
+
+  initial
+    four_state_partition_tb.hook = "netlist";
+
+  logic toggle_old;
+
+  // stage is a net here, so it is released after the edge at which its flop takes the new toggle
+  always @(posedge four_state_partition_tb.ring_clk)
+    if (four_state_partition_tb.ring_load === 1'b1) begin
+      toggle_old = four_state_partition_tb.dut.\u_column_config.u_crossing.u_toggle_sync.stage ;
+      force four_state_partition_tb.dut.\u_column_config.u_crossing.u_toggle_sync.stage = toggle_old;
+      force `PARTITION_HELD = 32'bx;
+      #(four_state_partition_tb.SETTLING_TIME);
+      release `PARTITION_HELD;
+      @(posedge four_state_partition_tb.clk);
+      @(posedge four_state_partition_tb.clk);
+      @(negedge four_state_partition_tb.clk);
+      release four_state_partition_tb.dut.\u_column_config.u_crossing.u_toggle_sync.stage ;
+    end
+
+  always @* begin
+    four_state_partition_tb.loaded = four_state_partition_tb.dut.\u_column_config.u_crossing.settled$_DFF_PN0_ .Q;
+    four_state_partition_tb.toggle = four_state_partition_tb.dut.\u_column_config.u_crossing.toggle ;
+    four_state_partition_tb.mask = {
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[31]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[30]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[29]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[28]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[27]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[26]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[25]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[24]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[23]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[22]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[21]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[20]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[19]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[18]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[17]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[16]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[15]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[14]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[13]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[12]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[11]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[10]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[9]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[8]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[7]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[6]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[5]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[4]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[3]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[2]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[1]$_DFFE_PN1P_ .Q,
+      four_state_partition_tb.dut.\u_column_config.u_crossing.data[0]$_DFFE_PN1P_ .Q
+    };
+  end
+
+endmodule
+
+// only the hook whose place exists is bound
+bind four_state_partition_tb.dut.u_column_config.u_crossing partition_rtl_hook rtl_hook();
+bind four_state_partition_tb.dut.\u_column_config.held[0]$_SDFFE_PP1P_  partition_netlist_hook netlist_hook();
