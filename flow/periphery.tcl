@@ -189,8 +189,8 @@ set partition_insertion_file build/column_readout/clock_insertion.tcl
 source $partition_insertion_file
 set partition_clock_delay sky130_fd_sc_hd__clkbuf_2
 set partition_clock_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-# a clkbuf_2 before a partition pin takes 0.20 ns at ss on the routed layout
-set partition_clock_step 0.2
+# a clkbuf_2 before a partition pin takes 0.153 to 0.156 ns at ss on the routed layout
+set partition_clock_step 0.155
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_max_skew 0.3
 # The tree builder holds each tap's tree to the skew bound alone, and builds
