@@ -98,3 +98,9 @@ max = 8.0
 top = "fetch_state_tb"
 files = ["tests/fetch_state_tb.sv"]
 plusargs = ["+test=reset_chained", "+test=test_mode_entries"]
+
+# directed cases of the project's own: frames started in the first cycles after a clk reset, and while the ring is still in reset
+[[extra_bench]]
+top = "reset_start_tb"
+files = ["tests/reset_start_tb.sv"]
+plusargs = ["+test=early_frames", "+test=late_ring"]
