@@ -438,6 +438,33 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - 6,869, within free tracks
      - 0
      - 199,934 um2
+   * - reset_mends, top balance at 0.20 ns a delay cell
+     - periphery
+     - flow and make checks; clock report failed at -0.176 ns
+     - +0.261 ns flow
+     - 0
+     - +0.107 ns flow
+     - not kept
+     - 0 router violations
+     - not kept
+   * - column_readout_signoff, release 1.7
+     - column_readout
+     - SIGNOFF PASS, recorded
+     - +0.457 ns
+     - 0
+     - +0.094 ns
+     - not kept
+     - 0
+     - 262,940 um2
+   * - periphery_signoff, release 1.7
+     - periphery
+     - sign-off, open on the outline goal, recorded
+     - +0.216 ns
+     - 0
+     - +0.127 ns
+     - not kept
+     - 0
+     - 204,972 um2
 
 Records:
 
@@ -459,3 +486,4 @@ Records:
 - partition_insertion.rst
 - reset_recovery.rst
 - periphery_extraction.rst
+- reset_mends.rst

@@ -660,3 +660,25 @@ where the two traces first part. The
 case is in ``make checks``. Sign-off's mutants check does not run the
 comparison, so it keeps 17 as a survivor.
 
+
+Release 1.7 survivors
+---------------------
+
+The mutants checks of release 1.7 (whole sign-off runs with
+``--record`` on the 1.7 layouts) caught 29 of 30 and 20 of 20 in the
+partition, with its two directed benches, and 26 of 30 and 19 of 20 at
+the top, with mutant 14 and control mutants 101 and 110 proved
+equivalent and mutants 4 and 19 set aside by rule. The top's mutants 10,
+11, 17 and 96 stand as argued above, since the lines that they change
+are those of release 1.6.
+
+The partition's mutant 27 and the top's mutant 28 (the former 29) remove
+the reset of a fetch unit's flags (``g_dcol[30]`` of the partition,
+``u_column2.g_dcol[10]`` at the top). In release 1.7 the flags are
+loaded at ``flag_load``, and a fetch unit selects windows only while its
+``active`` register is set. That register is cleared by the reset and
+set only at ``frame_load``, which never comes before the ``flag_load``
+of its frame, so no window is selected and no word leaves from flags
+that the reset would have cleared. ``capture_follow`` reads the flags
+only for a window that was selected. No port shows the change and no
+test can catch it.

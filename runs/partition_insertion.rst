@@ -269,3 +269,19 @@ a cost in the partition's clock power that was not measured. Placed
 again, the partition moves the top's balance with it instead of
 leaving the top balanced to a stale figure.
 
+
+Release 1.7
+-----------
+
+The mended partition, with 39 registers more and the layout scripts of
+release 1.6, was laid out by a new run of the flow:
+
+.. code-block:: text
+
+   insertion: clk 4733 registers, pin edge 0.100 ns, insertion 2.197 ns
+   insertion: clk 4733 registers, pin edge 0.450 ns, insertion 2.348 ns
+
+The tree stage gave 389 ``clk`` buffers (341 in release 1.6).
+The top's balance follows the new figure from the partition's build; its
+count of delay cells before the pins needed the measured 0.155 ns a
+cell in place of the typed 0.20 ns (doc/release_1.7.rst, Layout).
