@@ -52,19 +52,23 @@ repair_limits
 repair_timing -setup -setup_margin $placement_setup_margin {*}$repair_timing_options
 
 # The repair sized a double-column's inverter that drives a net of the shared
-# units and moved it 400 um out of its column, so every double-column cell
-# outside its own column goes back to the column's nearer edge before
-# legalization.
-if {[info exists dcol_pattern]} {
+# units and moved it 400 um out of its column, so after each repair every
+# double-column cell outside its own column goes back to the column's nearer
+# edge before legalization.
+proc return_to_columns {} {
+  if {![info exists ::dcol_pattern]} {
+    return
+  }
+  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set returned 0
   foreach inst [$block getInsts] {
-    if {![regexp $dcol_pattern [$inst getName] -> column]} {
+    if {![regexp $::dcol_pattern [$inst getName] -> column]} {
       continue
     }
     set box [$inst getBBox]
-    set left [expr {round($column * $dcol_region_width * $dbu)}]
-    set right [expr {round(($column + 1) * $dcol_region_width * $dbu) - [$box getDX]}]
+    set left [expr {round($column * $::dcol_region_width * $dbu)}]
+    set right [expr {round(($column + 1) * $::dcol_region_width * $dbu) - [$box getDX]}]
     set x [$box xMin]
     if {$x < $left || $x > $right} {
       $inst setLocation [expr {min(max($x, $left), $right)}] [$box yMin]
@@ -73,12 +77,14 @@ if {[info exists dcol_pattern]} {
   }
   puts "regions: $returned double-column cells returned to their columns"
 }
+return_to_columns
 detailed_placement
 
 # Repair puts some buffers over macros, from where legalization takes them far
 # away, so the limits are repaired once more on legal places.
 estimate_parasitics -placement
 repair_limits
+return_to_columns
 detailed_placement
 check_placement
 
