@@ -1,8 +1,8 @@
 Release 1.7
 ===========
 
-Release 1.7 is commit 51520b0, with the layout scripts of commit
-f10a148; its notes and records follow in the next commits. It mends two
+Release 1.7 is commit 681191f, with the layout scripts of commit
+1f7174c; its notes and records follow in the next commits. It mends two
 faults of release 1.6 in the first cycles after a reset, and both levels
 were laid out again by a new run of the flow from the mended RTL.
 
@@ -28,8 +28,8 @@ Sign-off
 --------
 
 The partition ``column_readout`` is signed off: SIGNOFF PASS at
-4.41 mW against its goal of 8.0 mW. The top ``periphery`` gives SIGNOFF
-OPEN on the locked outline goal alone, at 78.47 mW against its goal of
+4.26 mW against its goal of 8.0 mW. The top ``periphery`` gives SIGNOFF
+OPEN on the locked outline goal alone, at 75.91 mW against its goal of
 93.0 mW.
 
 .. list-table:: Sign-off, whole runs with ``--record``
@@ -47,19 +47,19 @@ OPEN on the locked outline goal alone, at 78.47 mW against its goal of
      - OPEN (outline goal)
    * - setup WNS at ss
      - +0.392 ns
-     - +0.457 ns
+     - +0.314 ns
      - +0.219 ns
-     - +0.216 ns
+     - +0.298 ns
    * - hold WNS
      - +0.124 ns
-     - +0.094 ns
+     - +0.125 ns
      - +0.118 ns
-     - +0.127 ns
+     - +0.098 ns
    * - power under the workload
      - 4.55 mW
-     - 4.41 mW
+     - 4.26 mW
      - 77.25 mW
-     - 78.47 mW
+     - 75.91 mW
    * - cells after synthesis
      - 14,358
      - 14,277
@@ -67,9 +67,9 @@ OPEN on the locked outline goal alone, at 78.47 mW against its goal of
      - 7,118
    * - cell area
      - 264,679 um2
-     - 262,940 um2
+     - 260,470 um2
      - 201,109 um2
-     - 204,972 um2
+     - 197,600 um2
 
 The partition's mutants check caught 29 of 30 and 20 of 20 with its
 directed benches, the top's 26 of 30 and 19 of 20. The new survivor of
@@ -78,20 +78,26 @@ a fetch unit selects nothing until ``frame_load`` sets its ``active``
 register (runs/bench_mutants.rst). Coverage is 100% of lines at both
 levels and 98.02% and 98.53% of branches. ``make views`` passes on all
 22 views, and ``make views-timing`` fails at the two reset inputs alone,
-with 16 ps or less elsewhere, as in every release.
+with 23 ps or less elsewhere, within its tolerance, as in every release.
 
 Layout
 ------
 
-The partition's layout scripts are those of release 1.6. Its registers
-now lie 2.20 ns behind its clock pin at ss (2.56 ns in release 1.6), and
-the top's clock balance, which reads that figure from the partition's
-build, counted each delay cell before a partition pin as 0.20 ns. The
-cells take 0.153 to 0.156 ns on this layout, so the count left
-``u_column3`` 0.176 ns early in the clock report, beyond its bound of
-0.15 ns. The balance now counts 0.155 ns a cell, and the four copies lie
--0.137 to -0.011 ns from the top's mean at ss and -0.056 to -0.001 ns at
-ff.
+The layout scripts are those of release 1.6 with two changes. The
+partition's registers now lie 2.31 ns behind its clock pin at ss
+(2.56 ns in release 1.6), and the top's clock balance, which reads that
+figure from the partition's build, counted each delay cell before a
+partition pin as 0.20 ns. The cells take 0.153 to 0.156 ns on the new
+partition, so the count left ``u_column3`` 0.176 ns early in the clock
+report of the first layout, beyond its bound of 0.15 ns; the balance now
+counts 0.155 ns a cell. The placement's legalization after its second
+repair left one double-column cell 5.4 um beyond its column, over the
+floorplan check's 5 um, and double-column cells now return to their
+columns after both repairs. On the released layouts the four copies lie
+-0.051 to 0.000 ns from the top's mean at ss and -0.022 to +0.010 ns at
+ff, the top's group balance places 189 delay cells after the tree and 93
+in the ECO, and its clock network takes 6.10 mW. A clean checkout
+rebuilds both final DEFs byte for byte (runs/reset_mends.rst).
 
 Open
 ----

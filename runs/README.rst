@@ -447,24 +447,33 @@ runs/signoff.csv holds the figures of the last recorded sign-off.
      - not kept
      - 0 router violations
      - not kept
+   * - reset_mends, balance at 0.155 ns, before the placement step
+     - both levels
+     - sign-off with --record (superseded); CI failed the placed partition's columns
+     - partition +0.457 ns, top +0.216 ns
+     - 0
+     - partition +0.094 ns, top +0.127 ns
+     - not kept
+     - 0
+     - 262,940 and 204,972 um2
    * - column_readout_signoff, release 1.7
      - column_readout
      - SIGNOFF PASS, recorded
-     - +0.457 ns
+     - +0.314 ns
      - 0
-     - +0.094 ns
+     - +0.125 ns
      - not kept
      - 0
-     - 262,940 um2
+     - 260,470 um2
    * - periphery_signoff, release 1.7
      - periphery
      - sign-off, open on the outline goal, recorded
-     - +0.216 ns
+     - +0.298 ns
      - 0
-     - +0.127 ns
+     - +0.098 ns
      - not kept
      - 0
-     - 204,972 um2
+     - 197,600 um2
 
 Records:
 

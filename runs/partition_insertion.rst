@@ -273,15 +273,16 @@ leaving the top balanced to a stale figure.
 Release 1.7
 -----------
 
-The mended partition, with 39 registers more and the layout scripts of
-release 1.6, was laid out by a new run of the flow:
+The mended partition, with 39 registers more, was laid out by a new run
+of the flow, whose placement now also returns double-column cells to
+their columns after its second repair:
 
 .. code-block:: text
 
-   insertion: clk 4733 registers, pin edge 0.100 ns, insertion 2.197 ns
-   insertion: clk 4733 registers, pin edge 0.450 ns, insertion 2.348 ns
+   insertion: clk 4733 registers, pin edge 0.100 ns, insertion 2.310 ns
+   insertion: clk 4733 registers, pin edge 0.450 ns, insertion 2.461 ns
 
-The tree stage gave 389 ``clk`` buffers (341 in release 1.6).
-The top's balance follows the new figure from the partition's build; its
-count of delay cells before the pins needed the measured 0.155 ns a
-cell in place of the typed 0.20 ns (doc/release_1.7.rst, Layout).
+The tree stage gave 381 ``clk`` buffers (341 in release 1.6). The top's
+balance follows the new figure from the partition's build, and counts
+each delay cell before a partition pin as the 0.155 ns that it takes
+(doc/release_1.7.rst, Layout).

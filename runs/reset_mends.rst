@@ -109,21 +109,32 @@ shows in no run of the sign-off benches.
 Layout
 ------
 
-Both levels were laid out again by a new run of the flow, with the
-layout scripts of release 1.6. The partition's registers now lie
-2.20 ns behind its clock pin at ss (2.56 ns in release 1.6; runs:
-Partition clock insertion). The top's balance counted each delay cell
-before a partition pin as 0.20 ns; on this layout the cells take 0.153
-to 0.156 ns, and the first top layout left ``u_column3`` early:
+Both levels were laid out again by a new run of the flow. The first
+layout, with the layout scripts of release 1.6, put the partition's
+registers 2.20 ns behind its clock pin at ss (2.56 ns in release 1.6).
+The top's balance counted each delay cell before a partition pin as
+0.20 ns, while the cells took 0.153 to 0.156 ns, and left ``u_column3``
+early:
 
 .. code-block:: text
 
    clock balance: u_column3 +2 -0 delay cells, registers at 6.468 ns, then 6.775 ns, against the top's mean 6.909 ns
    clock report: FAIL, periphery func ss_100C_1v60: u_column3 registers -0.176 ns from the top's mean, beyond 0.15 ns
 
-With 0.155 ns a cell the copies lie -0.137 to -0.011 ns from the top's
-mean at ss and -0.056 to -0.001 ns at ff, and every check of ``make
-checks`` passes.
+The balance now counts 0.155 ns a cell. A CI run on a clean clone of the
+layout with that change then failed the placed partition's floorplan
+check:
+
+.. code-block:: text
+
+   floorplan columns        FAIL  1 of 12423 double-column cells more than 5.0 um outside their own column
+
+The cell, ``g_dcol[4].u_fetch._452_``, stood at x = 252.31 um against its
+column's edge at 246.875 um, moved there by the legalization after the
+placement's second repair. Double-column cells now return to their
+columns after both repairs (871 cells at the second call), and the check
+passes. The partition's insertion is then 2.31 ns, and the ECO's balance
+adds no delay cell before any partition pin.
 
 .. list-table:: Sign-off, whole runs with ``--record``
    :header-rows: 1
@@ -135,19 +146,19 @@ checks`` passes.
      - ``periphery`` 1.7
    * - setup WNS at ss
      - +0.392 ns
-     - +0.457 ns
+     - +0.314 ns
      - +0.219 ns
-     - +0.216 ns
+     - +0.298 ns
    * - hold WNS
      - +0.124 ns
-     - +0.094 ns
+     - +0.125 ns
      - +0.118 ns
-     - +0.127 ns
+     - +0.098 ns
    * - power under the workload
      - 4.55 mW
-     - 4.41 mW
+     - 4.26 mW
      - 77.25 mW
-     - 78.47 mW
+     - 75.91 mW
    * - cells after synthesis
      - 14,358
      - 14,277
@@ -157,10 +168,18 @@ checks`` passes.
      -
      -
      - +5.01 ns
-     - +4.33 ns
+     - +5.62 ns
 
-The top's clock network takes 8.04 mW against 6.71 mW in release 1.5
-(``make power-groups``): its group balance placed 493 delay cells after
-the tree and 576 in the ECO on this layout. The top's goal of 93.0 mW is
-met. ``make bank-timing`` and ``make power-breakdown`` were not run on
-the 1.7 layouts.
+``make checks`` passes on the released layouts, the clock report with
+the copies -0.051 to 0.000 ns from the top's mean at ss and -0.022 to
++0.010 ns at ff, and flat timing with +0.305 ns of setup at ss and
++0.102 ns of hold at ff. The top's group balance placed 189 delay cells
+after the tree and 93 in the ECO, and its clock network takes 6.10 mW
+(``make power-groups``). ``make bank-timing`` and ``make
+power-breakdown`` were not run on the 1.7 layouts.
+
+``make build/periphery/7_final.gds`` on a fresh clone of the layout
+scripts' commit, with an empty build folder, took 4 min 24 s from
+synthesis and gave both final DEFs byte for byte (sha256 6165b30c… for
+the partition, a41d96e1… for the top). The whole ``make signoff`` was
+not run from a clean checkout for this release.
