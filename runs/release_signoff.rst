@@ -1,6 +1,30 @@
 Release sign-off from a clean checkout
 ======================================
 
+Release 1.7
+-----------
+
+The layouts of release 1.7 were rebuilt from a clean checkout, but the
+whole ``make signoff`` was not run from one for this release.
+``make build/periphery/7_final.gds`` on a fresh clone of commit 1f7174c
+(the layout scripts of release 1.7) with an empty build/ took 4 min 24 s
+from synthesis to both GDS files, and both final DEFs came out byte for
+byte those of the recorded runs (sha256 6165b30c… for the partition,
+a41d96e1… for the top). CI (.ci/run on a fresh clone with an empty
+HOME) passed on commit ece124a in 9 min 14 s.
+
+``signoff run --release`` then ran on each level from the working build
+of the recorded runs, each into a folder of its own, the partition
+first:
+
+.. code-block:: text
+
+   SIGNOFF PASS column_readout: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL periphery (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The partition passes the release bars. The top fails them on the
+locked outline goal alone, which stays in signoff/pending.
+
 Release 1.6
 -----------
 
