@@ -240,8 +240,8 @@ The partition registers ``frm_start`` before it reaches the 32
 double-columns, so the flags are taken at the edge after the one that
 samples it, while they are still valid. The enable mask is taken at
 that edge too, or, for a frame started before the configuration counts
-as loaded after a reset (Clocks and resets), at the third edge after it
-does, and the frame waits for it.
+as loaded after a reset of ``clk`` (Clocks and resets), at the third
+edge after it does, and the frame waits for it.
 
 ``frm_done`` comes from a register. It is low in reset and rises at the
 first edge after the reset ends. The edge that samples ``frm_start``

@@ -8,9 +8,9 @@ were laid out again by a new run of the flow from the mended RTL.
 
 - A partition takes a frame's flags at the edge after the one that
   samples ``frm_start``, also when the frame must wait for its mask
-  after a reset. The mask is taken with them, or, for a frame started
-  before the configuration counts as loaded, at the third edge after it
-  does (Interface, Partition port).
+  after a reset of ``clk``. The mask is taken with them, or, for a frame
+  started before the configuration counts as loaded after that reset, at
+  the third edge after it does (Interface, Partition port).
 - The configuration counts as loaded five ``clk`` edges after its load
   after a reset, once a ``ring_load`` that changed the held
   configuration under that load has been loaded again, so a mix of old
